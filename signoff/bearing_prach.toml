@@ -1,0 +1,3 @@
+# bearing-prach sign-off configuration
+include = "signoff/bearing_prach.limits.toml"
+design = "design.json"
