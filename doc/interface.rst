@@ -1,0 +1,285 @@
+bearing-prach interface
+=======================
+
+This document gives everything that you see at the ports of
+``bearing_prach`` and in its ring registers. The arithmetic behind the
+reported figures is in the Specification, sections Data path and Detector.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Port
+     - Dir
+     - Width
+     - Clock
+     - Budget in func
+   * - west
+     - ``s_axis_tdata``
+     - in
+     - 16
+     - ``clk_core``
+     - input 3.26 ns
+   * - west
+     - ``s_axis_tvalid``
+     - in
+     - 1
+     - ``clk_core``
+     - input 3.26 ns
+   * - west
+     - ``s_axis_tuser``
+     - in
+     - 5
+     - ``clk_core``
+     - input 3.26 ns
+   * - east
+     - ``report_data``
+     - out
+     - 48
+     - ``clk_core``
+     - output 4.70 ns
+   * - east
+     - ``report_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - output 4.70 ns
+   * - east
+     - ``report_ready``
+     - in
+     - 1
+     - ``clk_core``
+     - input 4.70 ns
+   * - north
+     - ``ring_si``, ``ring_update``
+     - in
+     - 1 each
+     - ``clk_ring``
+     - input 16 ns (40%)
+   * - north
+     - ``ring_so``
+     - out
+     - 1
+     - ``clk_ring``
+     - output 16 ns (40%)
+   * - north
+     - ``clk_core``, ``clk_ring``
+     - in
+     - 1 each
+     -
+     -
+   * - north
+     - ``rst_core_n``, ``rst_ring_n``
+     - in
+     - 1 each
+     - asynchronous
+     -
+   * - north
+     - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     - both (shift only)
+     - 40% of the clock in shift
+   * - north
+     - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - both
+     - 40% of the clock in shift
+
+Port delays count from the mean clock arrival at the registers. Every input is
+driven by ``sg13g2_buf_4``. Outputs carry 10 fF, and the east outputs 20 fF.
+Hold ``scan_en`` and ``test_mode`` at 0 in functional operation.
+
+Sample stream (west)
+--------------------
+
+A beat is accepted on a rising edge of ``clk_core`` with ``s_axis_tvalid``
+high. There is no ``tready``: the block takes every beat that arrives while
+its core is out of reset. Beats come at 7.68 MS/s, one every 18 cycles, and
+must never come closer than 18 cycles. Each beat holds one sample for each
+antenna:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``s_axis_tdata[3:0]``
+     - antenna 0, I
+   * - ``s_axis_tdata[7:4]``
+     - antenna 0, Q
+   * - ``s_axis_tdata[11:8]``
+     - antenna 1, I
+   * - ``s_axis_tdata[15:12]``
+     - antenna 1, Q
+   * - ``s_axis_tuser[0]``
+     - access-slot strobe
+   * - ``s_axis_tuser[4:1]``
+     - access-slot number (0 to 14; 15 is passed through)
+
+Beats alternate between the on-time and the half-chip-late sample of each
+chip. The strobe marks the beat that carries the on-time sample of the slot's
+first chip. ``s_axis_tuser`` is read only on a beat.
+
+A strobe starts a search if the searcher is enabled and idle. It is ignored
+and counted (status bits 51:48) if a search is in progress, and ignored
+without a count if the searcher is disabled.
+
+Reports (east)
+--------------
+
+``report_valid`` and ``report_data`` follow the usual valid and ready rules.
+A report is transferred on a rising edge of ``clk_core`` at which both
+``report_valid`` and ``report_ready`` are high. While ``report_valid`` is high
+and ``report_ready`` low, ``report_data`` holds. ``report_valid`` never falls
+without a transfer, except at a core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 47:44
+     - access-slot number of the search
+   * - 43:40
+     - signature (0 to 15)
+   * - 39:38
+     - bin: 0 for 0 Hz, 1 for +7.5 kHz, 2 for -7.5 kHz (3 is never sent)
+   * - 37:31
+     - delay in half-chips (0 to 127)
+   * - 30:15
+     - peak cell energy, the sum over segments and antennas
+   * - 14:0
+     - noise, the mean cell energy of the search saturated at 32,767
+
+A search sends at most 16 reports, in increasing signature order, after its
+last segment's sweep. A report whose peak is not strictly greater than the
+threshold is not sent. Reports of one search all carry the same slot number
+and noise.
+
+Register ring (north)
+---------------------
+
+The ring is clocked by ``clk_ring``. The shift register is 64 bits wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ring_update`` at the edge
+     - Action
+   * - 0
+     - shift right: bit 63 takes ``ring_si``, ``ring_so`` shows the new bit 0
+   * - 1, and 0 at the previous edge
+     - update: hold, check the frame, copy it to the shadow configuration if
+       the check field is 0xA5, else count it; flip the update toggle
+   * - 1, and 1 at the previous edge
+     - hold; load the status frame when the acknowledge arrives
+
+To write a configuration and read the status, you:
+
+1. drive ``ring_si`` with bit i of the configuration frame before edge i,
+   i = 0 to 63, with ``ring_update`` low, and sample ``ring_so`` after each
+   edge (after 64 edges the bits read are the status frame that the last
+   update returned, bit 0 first; ``ring_so`` shows bit 0 of the shift
+   register before the first edge),
+2. raise ``ring_update`` for at least 6 edges, then lower it.
+
+Frame layouts are in the Specification, section Register ring and crossings.
+The configuration takes effect in the core within 4 ``clk_core`` cycles of
+the update edge's toggle being seen there, and at the latest before the
+fourth ``clk_ring`` edge after the update edge. A search samples the
+configuration at its starting strobe, so a new configuration never changes
+a search in progress.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Strobe during a search
+     - Ignored, and counted in status bits 51:48 (saturating at 15). The
+       search in progress is not disturbed.
+   * - Strobe while disabled
+     - Ignored, not counted.
+   * - A configuration update reaches the core in the same cycle as a
+       starting strobe
+     - The search uses the configuration from before that cycle's update.
+       The update takes effect for the next search.
+   * - Update while a search runs
+     - The configuration in force changes at once, and the running search
+       keeps the configuration that its strobe sampled.
+   * - Queue full with ``report_ready`` low
+     - The queue holds 16 reports and the output register one more. Each
+       further report is dropped and counted in status bits 55:52
+       (saturating at 15). Queued reports are kept and leave in order once
+       ``report_ready`` rises.
+   * - Both antennas updating one energy word
+     - Antenna 0 adds first, antenna 1 adds to its sum in the next cycle, and
+       each addition saturates at 65,535. The result is the same as one
+       saturating sum of both.
+   * - Two sample words finished while the sweep owns the buffer port
+     - Both wait in the two-word write queue. No beat is lost at the
+       specified rate.
+   * - Frame with a wrong check field
+     - Ignored and counted in status bits 59:56. The configuration in force
+       does not change. The update toggle still flips, so a fresh status
+       frame is returned.
+   * - Update while the core is in reset, or within 3 cycles after
+     - Lost. The core keeps its defaults and takes no snapshot, so no status
+       frame is returned (the shift register keeps the frame that was
+       shifted in, and its bits 63:60 are not the status marker 0x5).
+       Repeat the update.
+   * - Ring reset while a search runs
+     - The search runs to its end with the configuration that it sampled,
+       and the core keeps its configuration.
+
+Resets and the first transfer
+-----------------------------
+
+``rst_core_n`` and ``rst_ring_n`` are asynchronous at the pins and
+synchronized in two stages inside. The clock of the domain must run for a
+reset to act.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event (counting rising edges of the domain's clock)
+     - Core domain
+     - Ring domain
+   * - Pin falls, edges 1 and 2
+     - A transfer on edge 1 or 2 completes at the port, but what it
+       delivered is then cleared.
+     - Shifts and updates on edges 1 and 2 still happen.
+   * - Just after edge 2
+     - Every register is cleared. ``report_valid`` falls, queued reports are
+       lost, any search stops, the configuration returns to its defaults
+       (disabled).
+     - The shift register, shadow configuration, bad-frame count and
+       toggles are cleared, so ``ring_so`` is 0.
+   * - While the pin is low
+     - Beats are dropped, ``report_valid`` is 0, ``report_ready`` is not
+       read.
+     - The ring does not shift or update.
+   * - Pin rises, edges 1 and 2
+     - Still in reset: a beat on edge 1 or 2 is dropped, and a strobe on it
+       starts nothing.
+     - Still in reset: no shift or update on edges 1 and 2.
+   * - Edge 3 after the pin rises
+     - First edge on which a beat (and a strobe) is accepted.
+     - First edge that shifts or updates.
+
+A reset of one domain alone does not disturb the other. After a ring reset
+the core keeps its configuration. After a core reset the ring keeps its
+shift register and shadow, but the core's configuration is back at its
+defaults until the next update: an update made before or during the core
+reset is not applied again.
+
+In ``test_mode`` the synchronizers are bypassed and the pins clear the
+registers directly. This serves scan only.

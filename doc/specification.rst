@@ -1,0 +1,547 @@
+bearing-prach specification
+===========================
+
+bearing-prach searches one carrier's physical random access channel (PRACH)
+for preambles. It takes the two antennas' samples from the receive front-end,
+correlates them against the cell's preamble scrambling code at 128 half-chip
+delays, separates the 16 signatures with a Hadamard transform, accumulates
+energy over 2 to 16 segments of 256 chips, and reports each signature whose
+peak stands above a programmable multiple of the mean cell energy. The block
+is hardened flat on IHP SG13G2 as one level, ``bearing_prach``, which is also
+the top module.
+
+What you see at the ports and in the ring's registers, including the outcome
+wherever two requests meet, is given in the Interface document. The review of
+the plan and the faults found while writing this specification are in the
+Design review document. The reference model in ``model/`` implements every
+rule below bit for bit.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (func)
+     - Period (shift)
+     - Drives
+   * - ``clk_core``
+     - 7.2338 ns (138.24 MHz, 36 cycles a chip, 18 a sample)
+     - 40 ns
+     - every datapath register and all eight SRAMs
+   * - ``clk_ring``
+     - 40 ns (25 MHz), asynchronous to ``clk_core``
+     - 40 ns
+     - the register ring
+
+In mode ``func`` both clocks run at their full rates with ``scan_en`` and
+``test_mode`` at 0. In mode ``shift`` both clocks run at 40 ns with
+``test_mode`` at 1, and ``scan_en`` is timed as an input at 40% of the period
+so that its tree to every scan enable is checked. Uncertainty is 217 ps for
+setup and 50 ps for hold on both clocks in both modes, with 5% on-chip
+variation on cells and nets. Setup is closed at the slow corner (1.08 V,
+125 C) and hold at the slow and the fast corner.
+
+Scan is full. Every flip-flop is a ``sg13g2_sdfrbp_1`` after the floorplan,
+stitched by location into eight chains: seven in ``clk_core`` and one in
+``clk_ring``. No chain crosses a clock domain or ends on a synchronizer's
+first stage. Clock gates (``sg13g2_slgcp_1``) take ``test_mode`` on their test
+enable, so every gated clock runs during shift and capture.
+
+Sizing parameter
+----------------
+
+``CHIPS_PER_CYCLE`` (written C below) is a parameter of the top with the
+values 8 and 4. It sets how many chips each correlator processes in a cycle
+and so the cycles that one delay takes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - C
+     - Cycles a delay
+     - Sweep (128 delays)
+     - Share of the 9,216-cycle segment
+   * - 8
+     - 32
+     - 4,096
+     - 44%
+   * - 4
+     - 64
+     - 8,192
+     - 89%
+
+The value in force is recorded in the runs table with the placed cell counts
+that chose it.
+
+Data path
+---------
+
+Every operation below is two's complement. Every narrowing truncates (drops
+low bits) and every stored width saturates.
+
+Samples
+~~~~~~~
+
+``s_axis_tdata`` carries antenna 0 in bits 7:0 and antenna 1 in bits 15:8.
+Each byte holds Q in its high nibble and I in its low nibble, both 4-bit two's
+complement. Beats alternate between the on-time and the half-chip-late sample
+of each chip. The beat that carries the access-slot strobe (``s_axis_tuser``
+bit 0) carries the on-time sample of the slot's first chip, so it is sample 0
+of the slot. Sample n of the slot belongs to chip n/2 (rounded down) and has
+phase n mod 2.
+
+Scrambling code
+~~~~~~~~~~~~~~~
+
+The preamble scrambling code with number n (0 to 8,191) is the uplink long
+scrambling code c\ :sub:`long,1,n` of the 3GPP spreading and modulation
+specification (section on uplink scrambling codes). Two 25-stage sequences
+are run:
+
+* x(i + 25) = x(i + 3) xor x(i), started with x(0) to x(23) equal to the
+  bits of n (x(0) its least significant bit) and x(24) = 1.
+* y(i + 25) = y(i + 3) xor y(i + 2) xor y(i + 1) xor y(i), started with
+  y(0) to y(24) all 1.
+
+The code bit of preamble chip k is z(k) = x(k) xor y(k), and the code value
+is +1 for z = 0 and -1 for z = 1. The preamble also turns by a quarter turn
+each chip (the factor e\ :sup:`j(pi/4 + k pi/2)`), which the descrambler
+removes.
+
+The code generator keeps x and y for the first chip of the current segment
+and restarts from them for every delay, so each delay sees chips 256 s to
+256 s + 255 of the code. After the last delay it advances them by 256 chips
+for the next segment.
+
+Descrambling
+~~~~~~~~~~~~
+
+For antenna a, delay d (in half-chips, 0 to 127) and preamble chip k (0 to
+4,095) the correlator takes sample 2 k + d of the slot, with components I and
+Q, and forms
+
+* u = I + Q and v = Q - I, which is the sample times (1 - j),
+* the quarter turn removed by chip k mod 4: (u, v), (v, -u), (-u, -v) or
+  (-v, u) for k mod 4 = 0, 1, 2 or 3,
+* both components negated where z(k) = 1.
+
+The result y(k) has 6-bit components in the range -16 to 16. Because the
+slot's first chip is lane 0 of a buffer word, k mod 4 is the lane number mod
+4, so the quarter turn is fixed for each lane.
+
+Position sums
+~~~~~~~~~~~~~
+
+Segment s covers preamble chips 256 s to 256 s + 255. Its first half is
+chips 256 s to 256 s + 127 and its second half the rest. For each antenna,
+delay and half the correlator sums y(k) by signature position p = k mod 16:
+
+  X\ :sub:`h`\ [p] = sum of y(k) over the 8 chips k of half h with k mod 16 = p.
+
+Each sum has 9-bit components (range -128 to 128).
+
+Hadamard transform and bins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Signatures are numbered as in the 3GPP preamble signature table, which is the
+16-point Hadamard matrix in natural (Sylvester) order: signature s has the
+value (-1)\ :sup:`popcount(s and p)` at position p. For each antenna and delay
+
+  A[s] = sum over p of (-1)\ :sup:`popcount(s and p)` X\ :sub:`0`\ [p], and
+  B[s] the same of X\ :sub:`1`.
+
+A and B have 13-bit components (range -2,048 to 2,048). The halves are
+combined at three frequency bins, each with 14-bit components:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bin
+     - Frequency
+     - Value
+     - I
+     - Q
+   * - 0
+     - 0 Hz
+     - A + B
+     - A\ :sub:`I` + B\ :sub:`I`
+     - A\ :sub:`Q` + B\ :sub:`Q`
+   * - 1
+     - +7.5 kHz
+     - A - jB
+     - A\ :sub:`I` + B\ :sub:`Q`
+     - A\ :sub:`Q` - B\ :sub:`I`
+   * - 2
+     - -7.5 kHz
+     - A + jB
+     - A\ :sub:`I` - B\ :sub:`Q`
+     - A\ :sub:`Q` + B\ :sub:`I`
+
+A preamble turned by +7.5 kHz advances by a quarter turn between the two
+halves, so it adds up in bin 1.
+
+Energy and its scale
+~~~~~~~~~~~~~~~~~~~~
+
+The energy of a cell (antenna, delay, signature, bin) in one segment is
+
+  e = min(2,047, (I\ :sup:`2` + Q\ :sup:`2`) >> 7).
+
+The stage takes two cycles: the squares are formed and registered in the
+first, and added, shifted and saturated in the second.
+
+The shift of 7 bits was chosen from the model. Complex Gaussian noise of
+2 LSB rms on each component at the 4-bit input gives a variance of
+512 x 4 LSB\ :sup:`2` on each bin component, so a mean energy of
+4,096 before the shift and 32 LSB after it. The model's noise-only case
+reads a mean cell energy in the tens of LSB (the figure is printed by the
+case generator). A preamble of 1 LSB amplitude in every chip gives a bin
+magnitude of about 2 x 256 x 1.4 and saturates at 2,047 rather than wrapping.
+
+A dominant preamble saturates its neighbouring delays and bins as well. The
+peak then goes to the first saturated cell in sweep order (see Detector),
+which can be one half-chip before the true delay. This is intended and is
+tested.
+
+Energy store
+~~~~~~~~~~~~
+
+The energy store holds one 16-bit saturating sum for every cell (delay d,
+signature s, bin b), 6,144 cells in six SRAMs with four cells in a word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Value
+   * - SRAM
+     - 2 b + s[3]
+   * - Address (8 bits)
+     - {d[6:0], s[2]}
+   * - Lane (bits 16 x lane + 15 down to 16 x lane)
+     - s[1:0]
+
+Each cell is the sum over the search's segments and both antennas of e,
+saturated at 65,535 after every addition. In the first segment the store's
+old content is not read: the sum starts from 0, so no clearing pass is
+needed.
+
+For each delay the back end issues 24 word updates in the order bin (0, 1,
+2), signature group s[3:2] (0 to 3), antenna (0, then 1), and then idles for 8
+cycles. A word is read two cycles before antenna 0's addition. Antenna 1's
+addition takes antenna 0's sum by forwarding in the next cycle, and the final
+sum is written in the cycle after that. No two updates of a delay touch the
+same word except the antenna pair, and each SRAM sees at most one access in a
+cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle (relative)
+     - SRAM 2 b (groups 0, 1)
+     - SRAM 2 b + 1 (groups 2, 3)
+   * - 8 b - 2
+     - read group 0
+     -
+   * - 8 b
+     - read group 1 (antenna 0 adds group 0)
+     -
+   * - 8 b + 2
+     - write group 0 (antenna 0 adds group 1)
+     - read group 2
+   * - 8 b + 4
+     - write group 1
+     - read group 3 (antenna 0 adds group 2)
+   * - 8 b + 6
+     -
+     - write group 2 (antenna 0 adds group 3)
+   * - 8 b + 8
+     -
+     - write group 3
+
+Detector
+~~~~~~~~
+
+In the last segment of a search each final cell value v (after both antennas)
+goes to the detector:
+
+* The total of all 6,144 final values is kept in 29 bits (it cannot
+  overflow).
+* Each signature keeps its peak value (16 bits), delay (7 bits) and bin
+  (2 bits). A value replaces the peak only if it is strictly greater. Values
+  arrive in sweep order: delays in the order of the sweep (see Sequencing),
+  and within a delay bins 0, 1, 2. So on a tie the first cell in sweep order
+  wins. The peak starts at value 0, delay 0, bin 0.
+
+The comparison is made in the cycle after the final addition, from the
+registered sum, because a signature's peak changes at most once in 8 cycles.
+
+When the last segment's sweep has drained:
+
+* noise = min(32,767, floor(total / 6,144)),
+* threshold = floor(K x noise / 16), where K is the 8-bit unsigned threshold
+  setting in Q4.4,
+* for each signature from 0 to 15, a report is queued if its peak is strictly
+  greater than the threshold.
+
+The division by 6,144 is done as a shift by 11 followed by a sequential
+division by 3, which is exact for integers.
+
+Reports
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``report_data`` bits
+     - Field
+   * - 47:44
+     - slot number, from ``s_axis_tuser[4:1]`` of the strobe that started the
+       search
+   * - 43:40
+     - signature
+   * - 39:38
+     - bin (0: 0 Hz, 1: +7.5 kHz, 2: -7.5 kHz)
+   * - 37:31
+     - delay in half-chips
+   * - 30:15
+     - peak cell energy
+   * - 14:0
+     - noise (the mean cell energy, saturated at 32,767)
+
+Reports enter a 16-entry queue in signature order, one a cycle, behind the
+east output register, which holds one more. A report that finds the queue
+full is dropped and counted. ``report_valid`` and ``report_data`` come
+straight from the output register's flops, and ``report_ready`` drives only
+that register's enable and the queue's pop.
+
+Sequencing
+----------
+
+Searches
+~~~~~~~~
+
+A search starts at a strobe (a beat with ``s_axis_tvalid`` and
+``s_axis_tuser[0]`` high) while the searcher is enabled and idle. That strobe
+samples the configuration in force (code number, segment count, threshold K)
+and the slot number, and re-anchors the sample buffers' write position so
+that the strobe's sample is sample 0, lane 0 of a fresh word. A strobe during
+a search is ignored and counted. A strobe while disabled is ignored and not
+counted. The searcher is busy from the starting strobe until the last report
+of the search has been queued or dropped.
+
+The segment field F (4 bits) gives the number of segments as max(F, 1) + 1,
+so 0 and 1 both mean two segments and 15 means sixteen.
+
+Sweeps
+~~~~~~
+
+The sweep of segment s starts once sample 512 s + 637 of the slot has been
+accepted, which is the last sample that delay 127 needs in that segment. It
+takes 128 delays in the order 0, 2, 4, ..., 126 (phase 0) and then 1, 3, ...,
+127 (phase 1), each in exactly 256 / C cycles with no stall, so a sweep takes
+4,096 cycles at C = 8. The sequencer counts the cycles of each sweep from its
+first read cycle to its last slot cycle inclusive and keeps the longest of the
+search for the status register.
+
+The next segment's sweep starts 9,216 cycles after the previous one, so
+sweeps never overlap. With 16 segments the last sweep starts (126 - d) x 18
+cycles after the last sample of a preamble at delay d, and its reports leave
+about 4,200 to 6,500 cycles after the preamble's last chip, well inside the
+36,864-cycle deadline.
+
+Sample buffer
+~~~~~~~~~~~~~
+
+Each antenna has one SRAM holding 2,048 samples in a circle. A word holds the
+8 samples of one phase for 8 consecutive chips, and sample n of the slot is
+stored at address {chip[9:3], phase}, lane chip[2:0], where chip = n / 2 and
+lane L occupies bits 8 L + 7 down to 8 L. A staging register per phase
+collects a word, and a two-word write queue holds finished words until the
+read schedule leaves the port free.
+
+The read schedule below gives every delay exactly 256 / C cycles. Delay d has
+phase p = d mod 2 and chip offset o = d / 2 (0 to 63). Write r = o mod 8 and
+g = o / 8. For segment s the delay needs chips 256 s + o to 256 s + o + 255,
+which lie in buffer words W(q) = 32 s + g + q of phase p, for q = 0 to 31 if
+r = 0 and q = 0 to 32 otherwise. Word 0 and word 32 are then partial, and
+they are the same words for all eight delays of one g: the aligned delay
+(r = 0) reads word 0 and keeps it in the first boundary register, and the
+delay with r = 1 reads word 32 in its spare cycle and keeps it in the last
+boundary register. Every other delay reads only words 1 to 31.
+
+Read slots at C = 8 (slot t = 0 to 31 of the delay):
+
+.. list-table::
+   :header-rows: 1
+
+   * - r
+     - t = 0 to 30
+     - t = 31
+   * - 0
+     - word t (word 0 is also kept as the first boundary word)
+     - word 31
+   * - 1
+     - word t + 1
+     - word 32, kept as the last boundary word
+   * - 2 to 7
+     - word t + 1
+     - free
+
+Read slots at C = 4 (slot t = 0 to 63): for r = 0, word t / 2 at even t;
+for r of 1 or more, word t / 2 + 1 at even t up to t = 60, and for r = 1 word
+32 at t = 62. Every other slot is free.
+
+Processing cycle j (0 to 256 / C - 1) of a delay covers chips k = C j to
+C j + C - 1 of the window. At C = 8 it uses lanes r to 7 of word j and lanes 0
+to r - 1 of word j + 1, rotated into chip order. Its chip k has position
+k mod 16 = 8 (j mod 2) + lane, and belongs to the first half for j < 16, so
+each cycle adds into 8 fixed position accumulators.
+
+Sample words are written only in free slots and outside sweeps. In a sweep
+the longest run without a free slot is 96 cycles (delays r = 0, 1 and 2 of
+one g), in which at most 6 beats arrive. A finished pair of words (one each
+phase, two beats apart) waits at most 96 cycles in the two-word queue, and
+the next pair comes 288 cycles later, so the queue never overflows. Every
+word that a sweep reads was complete, and written, more than 1,500 cycles
+before its first read.
+
+Because the slot's first chip is lane 0 of a word, each phase starts with an
+aligned delay, which reads its own first word. Two boundary registers are
+therefore enough, and no delay waits for a boundary word.
+
+Register ring and crossings
+---------------------------
+
+The ring is a 64-bit shift register clocked by ``clk_ring``. On each rising
+edge with ``ring_update`` low it shifts right, taking ``ring_si`` into bit 63,
+and ``ring_so`` is bit 0. The host shifts a configuration frame in least
+significant bit first, and in the same 64 edges shifts out the status frame
+that the last update returned.
+
+An update is taken on the first rising edge with ``ring_update`` high after
+an edge with it low. While ``ring_update`` stays high the ring holds. If the
+frame's check field is right, the frame's configuration is copied into the
+shadow register. In either case the update toggle flips, telling the core
+side, and a frame with a wrong check field is counted. The core side
+synchronizes the toggle, loads the shadow into its configuration if the check
+was right, takes a status snapshot in the next cycle, and flips the
+acknowledge toggle. The ring side synchronizes that toggle and loads the
+status frame into the shift register on the edge at which it sees the change,
+if ``ring_update`` is still high. You must hold ``ring_update`` high for at
+least 6 edges of ``clk_ring``; the round trip takes at most 4.
+
+Configuration frame:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Default after a core reset
+   * - 7:0
+     - threshold K, unsigned Q4.4
+     - 0x40 (4.0)
+   * - 11:8
+     - segments minus one (0 taken as 1)
+     - 0
+   * - 24:12
+     - code number (0 to 8,191)
+     - 0
+   * - 25
+     - enable
+     - 0
+   * - 55:26
+     - not used, ignored
+     -
+   * - 63:56
+     - check field, must be 0xA5
+     -
+
+Status frame:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 25:0
+     - the configuration in force in the core, laid out as above
+   * - 26
+     - busy: a search was in progress when the snapshot was taken
+   * - 40:27
+     - longest sweep of the last completed search, in cycles (0 before the
+       first)
+   * - 47:41
+     - searches completed, modulo 128
+   * - 51:48
+     - strobes ignored during a search, saturating at 15
+   * - 55:52
+     - reports dropped at a full queue, saturating at 15
+   * - 59:56
+     - frames ignored for a wrong check field, saturating at 15
+   * - 63:60
+     - status marker, 0x5
+
+Both directions cross as held data qualified by a toggle through a two-stage
+synchronizer: the shadow configuration with the update toggle, and the
+status snapshot with the acknowledge toggle. The held data does not change
+for at least 60 edges of the slower clock after its toggle flips. While
+either side is in reset, and for three cycles of the receiving clock after
+both are out of it, the receiving edge detector follows the synchronized
+toggle without acting on it, so a reset of one domain never produces an
+update or a snapshot. Each crossing is bounded in the constraints by one
+``clk_core`` period with hold checks removed.
+
+Resets
+------
+
+Each domain has its own active-low reset pin, ``rst_core_n`` and
+``rst_ring_n``. Both edges of each pin pass a two-stage synchronizer in its
+own domain, so every flop is cleared and released on a clock edge and every
+port changes only on a timed path. The east output register has its own
+synchronizer flop at the east edge. The ring reset is also synchronized into
+``clk_core`` and the core reset into ``clk_ring``, for the crossings' edge
+detectors. In ``test_mode`` the synchronizers are bypassed, so the pin
+controls the reset.
+
+The clock must run for a reset to act. The domain's registers are cleared
+just after the second rising edge after the pin falls, and released just
+after the second rising edge after it rises, so the third rising edge after
+the pin rises is the first on which a port of that domain accepts a
+transfer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it clears
+     - What it leaves
+   * - core alone
+     - the search, the write position and staging registers, the code
+       generator, correlators, back end and energy-store control, the
+       detector, the report queue and output register, the status counters,
+       and the core's configuration (back to its defaults, searcher disabled)
+     - the SRAM contents (never read before being written or re-anchored),
+       and the whole ring side
+   * - ring alone
+     - the shift register, the shadow configuration, the bad-frame counter
+       and the ring's toggles
+     - the core, which keeps running with the configuration it holds
+
+An update made while the core is in reset is lost and must be repeated. The
+frame's check field makes sure that a frame shifted two places off (after a
+ring reset that ended in mid-frame) is ignored and counted rather than
+loading a wrong code number.
+
+Figures the testbench prints
+----------------------------
+
+The workload run is one search of four segments with preambles present, at
+the full sample rate. It prints ``FIGURE segment_cycles N``, the longest sweep
+read from the status frame after the search (4,096 at C = 8). A run of 16
+segments prints ``FIGURE report_latency_cycles N``, the largest number of
+``clk_core`` cycles from the beat carrying the last sample of a preamble's
+last chip to the edge at which its report is first valid (at most 36,864).
