@@ -1,0 +1,136 @@
+// Register ring
+
+module bp_ring (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        rst_core_sync_n,
+  input  logic        ring_si,
+  input  logic        ring_update,
+  output logic        ring_so,
+  output logic [25:0] shadow_config,
+  output logic        shadow_good,
+  output logic        update_toggle,
+  input  logic [55:0] status_snapshot,
+  input  logic        ack_toggle
+);
+
+  localparam logic [7:0] CHECK_FIELD   = 8'hA5;
+  localparam logic [3:0] STATUS_MARKER = 4'h5;
+  localparam logic [1:0] SETTLE_CYCLES = 2'd3;
+
+  logic [63:0] shift_reg;
+  logic        update_last;
+  logic        update_edge;
+  logic        frame_good;
+  logic [3:0]  bad_frames;
+  logic        core_running;
+  logic        ack_sync;
+  logic        ack_last;
+  logic        ack_changed;
+  logic [1:0]  settle_count;
+  logic        detector_live;
+  logic        status_load;
+
+  // Synchronize the core reset and the acknowledge toggle
+  bp_sync u_sync_core_reset (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (rst_core_sync_n),
+    .data_out (core_running)
+  );
+
+  bp_sync u_sync_ack (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (ack_toggle),
+    .data_out (ack_sync)
+  );
+
+  // Detect the update edge
+  // The level is taken as high in reset, so an update needs an edge with
+  // ring_update low after the reset ends. A level held through the reset is
+  // never an update, and the earliest update (the fourth edge after the pin
+  // rises) is late enough for its status to pass the detector's masking.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_last <= 1'b1;
+    end else begin
+      update_last <= ring_update;
+    end
+  end
+
+  assign update_edge = ring_update & ~update_last;
+  assign frame_good  = shift_reg[63:56] == CHECK_FIELD;
+
+  // Count cycles since both sides left reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_count <= 2'd0;
+    end else if (!core_running) begin
+      settle_count <= 2'd0;
+    end else if (settle_count != SETTLE_CYCLES) begin
+      settle_count <= settle_count + 2'd1;
+    end
+  end
+
+  assign detector_live = core_running & (settle_count == SETTLE_CYCLES);
+
+  // Register the acknowledge change before acting on it
+  // A core reset clears the toggle and the reset itself in the same instant,
+  // but each crosses through its own synchronizer and may arrive one edge
+  // apart. The extra stage lets the core reset mask that change.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack_last    <= 1'b0;
+      ack_changed <= 1'b0;
+    end else begin
+      ack_last    <= ack_sync;
+      ack_changed <= ack_sync ^ ack_last;
+    end
+  end
+
+  assign status_load = ring_update & ack_changed & detector_live;
+
+  // Shift, or load the returned status
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift_reg <= 64'd0;
+    end else if (!ring_update) begin
+      shift_reg <= {ring_si, shift_reg[63:1]};
+    end else if (status_load) begin
+      shift_reg <= {STATUS_MARKER, bad_frames, status_snapshot};
+    end
+  end
+
+  assign ring_so = shift_reg[0];
+
+  // Copy a good frame to the shadow
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shadow_config <= 26'd0;
+    end else if (update_edge && frame_good) begin
+      shadow_config <= shift_reg[25:0];
+    end
+  end
+
+  // Flag the frame and flip the toggle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shadow_good   <= 1'b0;
+      update_toggle <= 1'b0;
+    end else if (update_edge) begin
+      shadow_good   <= frame_good;
+      update_toggle <= ~update_toggle;
+    end
+  end
+
+  // Count bad frames
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bad_frames <= 4'd0;
+    end else if (update_edge && !frame_good && bad_frames != 4'hF) begin
+      bad_frames <= bad_frames + 4'd1;
+    end
+  end
+
+endmodule
