@@ -1,0 +1,185 @@
+bearing-prach design review
+===========================
+
+The faults below were shown with concrete failing cases in the architecture
+plan before design work started (rows R1 to R12) and while the specification
+and the register ring were written (rows S1 to S5). The fixes are part of
+the Specification, where you find the rules themselves. The last column names
+the testbench run (``+test=NAME``), sign-off check or run record that covers
+the row.
+
+No row is covered yet by a run that has passed. The top-level testbench, the
+flow and the sign-off configuration are not complete, so every entry in the
+last column is still to be run. Row S5 has no fix yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - With the slot's first chip at lane 2 of a buffer word, the last even
+       delay holds both boundary registers until its 32nd cycle, and the
+       first odd delay needs two new boundary words with one free port cycle,
+       so the sweep takes 4,097 cycles. No port cycle was planned for reading
+       each new last boundary word.
+     - serious
+     - The starting strobe re-anchors the write position, so the slot's
+       first chip is lane 0 of a fresh word. The delay after each aligned one
+       reads the new last word in its free cycle. The read schedule is given
+       slot by slot (Specification, section Sample buffer).
+     - ``+test=beat_positions``, ``+test=workload``
+   * - R2
+     - After an odd number of updates, a ring reset alone clears the ring's
+       toggle. The core sees a change, loads the cleared shadow and disables
+       the searcher. A core reset alone with the toggle at 1 loads the old
+       configuration again. The status handshake has the same fault.
+     - serious
+     - Each reset is synchronized into the other domain. Each receiving edge
+       detector follows its toggle without acting while either side is in
+       reset and for three cycles after both are out of it.
+     - ``+test=ring_reset``, ``+test=core_reset``
+   * - R3
+     - The crossings were constrained with ``set_max_delay -datapath_only``,
+       which OpenSTA rejects, so every constraint file with a crossing stops
+       when it is read.
+     - serious
+     - Crossings use ``set_max_delay -ignore_clock_latency`` with
+       ``set_false_path -hold``, each with a written reason.
+     - ``signoff --early`` in CI, which reads the func and shift
+       constraints
+   * - R4
+     - The asynchronous assertion of ``rst_core_n`` reaches
+       ``report_valid`` and ``report_data`` untimed. A reset 0.5 ns after an
+       edge clears the east flops 2.5 to 2.8 ns later, which with the 4.70 ns
+       route can land across the neighbour's next edge, so valid is captured
+       with some data bits already cleared.
+     - serious
+     - Both edges of each reset pass a two-stage synchronizer (the pin acts
+       directly only in test mode), and the east output register has its own
+       synchronizer flop at the east edge, so clearing is a timed path.
+     - recovery and removal in sign-off timing, ``+test=core_reset``
+   * - R5
+     - A transfer in the first cycles after a reset is lost with no rule.
+       The first two ring edges after ``rst_ring_n`` rises do not shift, so a
+       frame sent from the first edge loses its first two bits. A strobe in
+       the first two core cycles starts no search.
+     - serious
+     - The third rising edge after the pin rises is named as the first that
+       accepts a transfer. The frame carries a check field (0xA5), and a
+       frame whose field is wrong is ignored and counted (see also S5).
+     - ``+test=ring_reset``, ``+test=core_reset``
+   * - R6
+     - Hold into the SRAM inputs fails at both corners. A register 20 um from
+       the data pins misses hold by 0.75 ns at the slow corner, where the SRAM
+       needs 1.04 ns, and by 0.28 ns at the fast one. About 1,180 delay cells
+       would be needed, which neither the cell count nor the channels
+       allowed.
+     - serious
+     - The SRAM clock pins get their own branch about 0.8 ns ahead of their
+       registers, which also gives the read path that time. Delay cells cover
+       the rest, in channels widened for them.
+     - hold at the slow and fast corners in sign-off timing, and the SRAM
+       clock advance that the clock-structure script reports
+   * - R7
+     - A one-cycle 14-bit I\ :sup:`2` + Q\ :sup:`2` stage sets the clock
+       instead of the read-modify-write loop. It has about 0.5 ns to spare
+       with an ideal clock tree, and is 0.31 ns short if synthesis builds two
+       products and then an adder.
+     - serious
+     - The energy stage takes two cycles (squares, then add, shift and
+       saturate), which the back end's 8 idle cycles a delay absorb.
+     - placed slow-corner timing record in ``runs/``
+   * - R8
+     - The outline rested on too few flops, and the 31,000-cell estimate
+       counts placed cells where the plan compared synthesized ones. Ties,
+       clock buffers and hold cells add 8,000 to 10,000 cells on this process.
+     - minor
+     - Every register is counted, the core is sized with scan flops, and
+       ``CHIPS_PER_CYCLE`` is chosen from the placed cell count.
+     - first synthesis and placement record in ``runs/``
+   * - R9
+     - Channels of 80 um between stacked SRAMs hold no rows once a 40 um
+       halo is kept on both sides.
+     - minor
+     - Channels are about 120 um wide, with the full halo only on the pin
+       edge.
+     - floorplan check in CI, global-route overflow in the runs table
+   * - R10
+     - The segment field had no rule for its range. A field of 0 with a
+       "last = N - 1" compare runs 32 segments and loses the next slot.
+     - minor
+     - The field holds segments minus one, and 0 is taken as 1 (two
+       segments).
+     - ``+test=segments``
+   * - R11
+     - With ``scan_en`` held at 1 by case analysis in shift mode, its tree
+       to every scan enable is untimed.
+     - minor
+     - Shift mode holds only ``test_mode``. ``scan_en`` is timed as an input
+       at 40% of the period.
+     - sign-off timing in mode shift
+   * - R12
+     - A dominant preamble saturates the neighbouring delays and bins at
+       2,047 per update. With strictly greater peaks and even delays swept
+       first, a true delay of 41 is reported as 40.
+     - minor
+     - The behaviour is kept and stated as the tie rule (the first cell in
+       sweep order wins), and the model follows it.
+     - ``+test=saturation``
+   * - S1
+     - The plan's third boundary register and the two priming reads of the
+       odd phase cost a register and port cycles for nothing, because with
+       lane-0 anchoring each phase starts with an aligned delay that reads its
+       own first word.
+     - minor
+     - Two boundary registers, and the read schedule without priming reads.
+     - ``+test=beat_positions``
+   * - S2
+     - The plan compared the final sum with the signature's peak in the same
+       cycle as the addition, which puts a 16-bit compare into the
+       read-modify-write loop that sets the clock.
+     - serious
+     - The compare uses the registered sum in the following cycle. A
+       signature's peak changes at most once in 8 cycles, so no update is
+       missed.
+     - ``+test=saturation``, ``+test=workload``, placed slow-corner timing
+       record in ``runs/``
+   * - S3
+     - The plan left the core reset out of the ring side. A core reset alone
+       after an odd number of updates clears the acknowledge toggle, and the
+       ring loads a status frame while ``ring_update`` is high, so the host
+       takes a lost update for an applied one.
+     - serious
+     - The core reset is synchronized into ``clk_ring`` and masks the ring's
+       acknowledge detector in the same way. The ring registers the change
+       once before it acts, so the reset masks it even when the two cross one
+       edge apart.
+     - ``+test=core_reset``
+   * - S4
+     - The plan did not say what happens when ``ring_update`` falls before
+       the status returns. The acknowledge then arrives while the host
+       shifts, and a status load at that edge would overwrite part of the
+       next frame.
+     - minor
+     - The status load is skipped, and the shift register keeps the frame
+       that was shifted in. The host must hold ``ring_update`` high for 6
+       edges.
+     - ``+test=ring_reset``
+   * - S5
+     - The check field is the last byte shifted, so it cannot catch a frame
+       whose first bits were lost. When a ring reset ends while the host is
+       shifting, the bits that arrive land in their right places and the
+       lower ones stay clear. When frame bit 18 is the first to shift after
+       the reset, code number 0x666 loads as 0x640, with K and the segment
+       field 0, and the check passes. A frame sent from the first edge after
+       the pin rises loads K with bits 1:0 clear.
+     - serious
+     - Open. A check pattern among the first bits shifted (for example 0xA5
+       in bits 7:0, with the configuration moved up) would catch it, because
+       a ring reset clears the shift register.
+     - ``+test=ring_reset``, once the frame is changed
