@@ -10,7 +10,7 @@ the row.
 
 No row is covered yet by a run that has passed. The top-level testbench, the
 flow and the sign-off configuration are not complete, so every entry in the
-last column is still to be run. Row S5 has no fix yet.
+last column is still to be run.
 
 .. list-table::
    :header-rows: 1
@@ -167,8 +167,8 @@ last column is still to be run. Row S5 has no fix yet.
        next frame.
      - minor
      - The status load is skipped, and the shift register keeps the frame
-       that was shifted in. The host must hold ``ring_update`` high for 6
-       edges.
+       that was shifted in. The host must hold ``ring_update`` high for 7
+       edges, since the round trip takes 4 or 5.
      - ``+test=ring_reset``
    * - S5
      - The check field is the last byte shifted, so it cannot catch a frame
@@ -179,7 +179,7 @@ last column is still to be run. Row S5 has no fix yet.
        field 0, and the check passes. A frame sent from the first edge after
        the pin rises loads K with bits 1:0 clear.
      - serious
-     - Open. A check pattern among the first bits shifted (for example 0xA5
-       in bits 7:0, with the configuration moved up) would catch it, because
-       a ring reset clears the shift register.
-     - ``+test=ring_reset``, once the frame is changed
+     - The check field moved to bits 7:0, the first byte shifted, with the
+       configuration in bits 33:8. A ring reset clears the shift register, so
+       a frame that lost its first bits has bit 0 clear and is refused.
+     - ``+test=ring_reset``

@@ -126,7 +126,7 @@ chip. The strobe marks the beat that carries the on-time sample of the slot's
 first chip. ``s_axis_tuser`` is read only on a beat.
 
 A strobe starts a search if the searcher is enabled and idle. It is ignored
-and counted (status bits 51:48) if a search is in progress, and ignored
+and counted (status bits 55:52) if a search is in progress, and ignored
 without a count if the searcher is disabled.
 
 Reports (east)
@@ -182,16 +182,16 @@ The ring is clocked by ``clk_ring``. The shift register is 64 bits wide.
 To write a configuration and read the status, you:
 
 1. drive ``ring_si`` with bit i of the configuration frame before edge i,
-   i = 0 to 63, with ``ring_update`` low, and sample ``ring_so`` after each
-   edge (after 64 edges the bits read are the status frame that the last
-   update returned, bit 0 first; ``ring_so`` shows bit 0 of the shift
-   register before the first edge),
-2. raise ``ring_update`` for at least 6 edges, then lower it.
+   i = 0 to 63, with ``ring_update`` low, and read ``ring_so`` before each
+   edge: before edge i it shows bit i of the status frame that the last
+   update returned,
+2. raise ``ring_update`` for at least 7 edges, then lower it.
 
 Frame layouts are in the Specification, section Register ring and crossings.
-The configuration takes effect in the core within 4 ``clk_core`` cycles of
-the update edge's toggle being seen there, and at the latest before the
-fourth ``clk_ring`` edge after the update edge. A search samples the
+The configuration takes effect in the core about 4 ``clk_core`` cycles after
+the core first sees the update toggle's change, and at the latest before the
+third ``clk_ring`` edge after the update edge. The status frame is loaded on
+the fourth or fifth edge after the update edge. A search samples the
 configuration at its starting strobe, so a new configuration never changes
 a search in progress.
 
@@ -204,7 +204,7 @@ Where requests meet
    * - Case
      - Outcome
    * - Strobe during a search
-     - Ignored, and counted in status bits 51:48 (saturating at 15). The
+     - Ignored, and counted in status bits 55:52 (saturating at 15). The
        search in progress is not disturbed.
    * - Strobe while disabled
      - Ignored, not counted.
@@ -217,7 +217,7 @@ Where requests meet
        keeps the configuration that its strobe sampled.
    * - Queue full with ``report_ready`` low
      - The queue holds 16 reports and the output register one more. Each
-       further report is dropped and counted in status bits 55:52
+       further report is dropped and counted in status bits 59:56
        (saturating at 15). Queued reports are kept and leave in order once
        ``report_ready`` rises.
    * - Both antennas updating one energy word
@@ -228,13 +228,13 @@ Where requests meet
      - Both wait in the two-word write queue. No beat is lost at the
        specified rate.
    * - Frame with a wrong check field
-     - Ignored and counted in status bits 59:56. The configuration in force
+     - Ignored and counted in status bits 63:60. The configuration in force
        does not change. The update toggle still flips, so a fresh status
        frame is returned.
    * - Update while the core is in reset, or within 3 cycles after
      - Lost. The core keeps its defaults and takes no snapshot, so no status
        frame is returned (the shift register keeps the frame that was
-       shifted in, and its bits 63:60 are not the status marker 0x5).
+       shifted in, and its bits 3:0 are not the status marker 0x5).
        Repeat the update.
    * - Ring reset while a search runs
      - The search runs to its end with the configuration that it sampled,
@@ -273,7 +273,9 @@ reset to act.
      - Still in reset: no shift or update on edges 1 and 2.
    * - Edge 3 after the pin rises
      - First edge on which a beat (and a strobe) is accepted.
-     - First edge that shifts or updates.
+     - First edge that shifts. The ring takes ``ring_update`` as high during
+       reset, so the earliest update is on edge 4, after an edge with it
+       low.
 
 A reset of one domain alone does not disturb the other. After a ring reset
 the core keeps its configuration. After a core reset the ring keeps its

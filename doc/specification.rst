@@ -429,9 +429,15 @@ side, and a frame with a wrong check field is counted. The core side
 synchronizes the toggle, loads the shadow into its configuration if the check
 was right, takes a status snapshot in the next cycle, and flips the
 acknowledge toggle. The ring side synchronizes that toggle and loads the
-status frame into the shift register on the edge at which it sees the change,
-if ``ring_update`` is still high. You must hold ``ring_update`` high for at
-least 6 edges of ``clk_ring``; the round trip takes at most 4.
+status frame into the shift register on the edge after the one at which it
+sees the change, if ``ring_update`` is still high. The round trip takes 4 or
+5 edges of ``clk_ring``, so you must hold ``ring_update`` high for at least 7
+edges.
+
+Both edge detectors register the change of their synchronized toggle once
+before acting on it. A reset clears the toggle and the reset itself crosses
+through its own synchronizer, so the two can arrive one edge apart. The extra
+stage lets the reset mask the toggle's change.
 
 Configuration frame:
 
@@ -442,23 +448,27 @@ Configuration frame:
      - Field
      - Default after a core reset
    * - 7:0
-     - threshold K, unsigned Q4.4
-     - 0x40 (4.0)
-   * - 11:8
-     - segments minus one (0 taken as 1)
-     - 0
-   * - 24:12
-     - code number (0 to 8,191)
-     - 0
-   * - 25
-     - enable
-     - 0
-   * - 55:26
-     - not used, ignored
-     -
-   * - 63:56
      - check field, must be 0xA5
      -
+   * - 15:8
+     - threshold K, unsigned Q4.4
+     - 0x40 (4.0)
+   * - 19:16
+     - segments minus one (0 taken as 1)
+     - 0
+   * - 32:20
+     - code number (0 to 8,191)
+     - 0
+   * - 33
+     - enable
+     - 0
+   * - 63:34
+     - not used, ignored
+     -
+
+The check field is the first byte shifted in. A ring reset clears the shift
+register, so a frame that lost its first bits to a ring reset has zeros in
+bit 0 and is refused, and so is a frame shifted too far.
 
 Status frame:
 
@@ -467,32 +477,36 @@ Status frame:
 
    * - Bits
      - Field
-   * - 25:0
-     - the configuration in force in the core, laid out as above
-   * - 26
+   * - 3:0
+     - status marker, 0x5
+   * - 29:4
+     - the configuration in force in the core, in the order of frame bits
+       33:8 (K in 11:4, segments field in 15:12, code in 28:16, enable in 29)
+   * - 30
      - busy: a search was in progress when the snapshot was taken
-   * - 40:27
+   * - 44:31
      - longest sweep of the last completed search, in cycles (0 before the
        first)
-   * - 47:41
+   * - 51:45
      - searches completed, modulo 128
-   * - 51:48
-     - strobes ignored during a search, saturating at 15
    * - 55:52
-     - reports dropped at a full queue, saturating at 15
+     - strobes ignored during a search, saturating at 15
    * - 59:56
-     - frames ignored for a wrong check field, saturating at 15
+     - reports dropped at a full queue, saturating at 15
    * - 63:60
-     - status marker, 0x5
+     - frames ignored for a wrong check field, saturating at 15
 
 Both directions cross as held data qualified by a toggle through a two-stage
 synchronizer: the shadow configuration with the update toggle, and the
-status snapshot with the acknowledge toggle. The held data does not change
-for at least 60 edges of the slower clock after its toggle flips. While
+status snapshot with the acknowledge toggle. The held data changes only at
+the next update or snapshot, and the host starts an update only after the
+previous round trip has ended, so the receiver always reads it stable. While
 either side is in reset, and for three cycles of the receiving clock after
 both are out of it, the receiving edge detector follows the synchronized
 toggle without acting on it, so a reset of one domain never produces an
-update or a snapshot. Each crossing is bounded in the constraints by one
+update or a snapshot. The ring side takes ``ring_update`` as high while in
+reset, so after a ring reset an update needs an edge with ``ring_update`` low
+first: the earliest update is on the fourth edge after the pin rises. Each crossing is bounded in the constraints by one
 ``clk_core`` period with hold checks removed.
 
 Resets

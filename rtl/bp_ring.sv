@@ -60,7 +60,7 @@ module bp_ring (
   end
 
   assign update_edge = ring_update & ~update_last;
-  assign frame_good  = shift_reg[63:56] == CHECK_FIELD;
+  assign frame_good  = shift_reg[7:0] == CHECK_FIELD;
 
   // Count cycles since both sides left reset
   always_ff @(posedge clk or negedge rst_n) begin
@@ -98,18 +98,20 @@ module bp_ring (
     end else if (!ring_update) begin
       shift_reg <= {ring_si, shift_reg[63:1]};
     end else if (status_load) begin
-      shift_reg <= {STATUS_MARKER, bad_frames, status_snapshot};
+      shift_reg <= {bad_frames, status_snapshot, STATUS_MARKER};
     end
   end
 
   assign ring_so = shift_reg[0];
 
   // Copy a good frame to the shadow
+  // The check field is shifted in first, so a frame that lost its first bits
+  // to a ring reset shows zeros there and is refused.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       shadow_config <= 26'd0;
     end else if (update_edge && frame_good) begin
-      shadow_config <= shift_reg[25:0];
+      shadow_config <= shift_reg[33:8];
     end
   end
 
