@@ -26,6 +26,7 @@ module bearing_prach #(
 );
 
   localparam int BANKS = 16 / CHIPS_PER_CYCLE;
+  localparam int OFFSET_BITS = (CHIPS_PER_CYCLE == 4) ? 4 : 3;
 
   // Each synchronized reset also enters the other domain's synchronizer as
   // data, for the crossings' edge detectors.
@@ -72,7 +73,7 @@ module bearing_prach #(
   logic [CHIPS_PER_CYCLE-1:0] code;
 
   logic correlator_enable;
-  logic [3:0] window_offset;
+  logic [OFFSET_BITS-1:0] window_offset;
   logic low_from_first;
   logic low_from_read;
   logic high_from_last;

@@ -1,7 +1,8 @@
 // Correlator of one antenna
 
 module bp_correlator #(
-  parameter int CHIPS_PER_CYCLE = 8
+  parameter int CHIPS_PER_CYCLE = 8,
+  localparam int OFFSET_BITS = (CHIPS_PER_CYCLE == 4) ? 4 : 3
 ) (
   input  logic                            clk,
   input  logic                            rst_n,
@@ -9,7 +10,7 @@ module bp_correlator #(
   input  logic                            clock_enable,
   input  logic [63:0]                     read_word,
   input  logic                            capture_load,
-  input  logic [3:0]                      window_offset,
+  input  logic [OFFSET_BITS-1:0]          window_offset,
   input  logic                            low_from_first,
   input  logic                            low_from_read,
   input  logic                            high_from_last,
@@ -94,7 +95,7 @@ module bp_correlator #(
   always_comb begin
     logic [3:0] source_lane;
     for (int lane = 0; lane < C; lane++) begin
-      source_lane = window_offset + 4'(lane);
+      source_lane = 4'(window_offset) + 4'(lane);
       window_next[lane] = word_pair[8 * source_lane +: 8];
     end
   end

@@ -1,7 +1,8 @@
 // Search sequencer and buffer schedule
 
 module bp_sequencer #(
-  parameter int CHIPS_PER_CYCLE = 8
+  parameter int CHIPS_PER_CYCLE = 8,
+  localparam int OFFSET_BITS = (CHIPS_PER_CYCLE == 4) ? 4 : 3
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -30,7 +31,7 @@ module bp_sequencer #(
   output logic                          code_restart,
   output logic                          code_advance,
   output logic                          correlator_enable,
-  output logic [3:0]                    window_offset,
+  output logic [OFFSET_BITS-1:0]        window_offset,
   output logic                          low_from_first,
   output logic                          low_from_read,
   output logic                          high_from_last,
@@ -271,6 +272,8 @@ module bp_sequencer #(
     end
   end
 
+  assign code_step = window_valid;
+
   // Carry the slot down the correlator pipeline
   assign capture_offset = capture_delay[2:0];
   assign capture_group = capture_slot[SLOT_BITS-1 -: 5];
@@ -292,7 +295,6 @@ module bp_sequencer #(
       high_from_last <= 1'b0;
       first_boundary_load <= 1'b0;
       last_boundary_load <= 1'b0;
-      code_step <= 1'b0;
       code_restart <= 1'b0;
       code_advance <= 1'b0;
       window_valid <= 1'b0;
@@ -322,13 +324,12 @@ module bp_sequencer #(
       capture_slot <= port_slot;
 
       // Window selection and code step
-      window_offset <= {capture_upper, 2'b00} + {1'b0, capture_offset};
+      window_offset <= OFFSET_BITS'({capture_upper, 2'b00} + {1'b0, capture_offset});
       low_from_read <= capture_offset == 3'd0 || capture_closing;
       low_from_first <= capture_offset != 3'd0 && capture_group == 5'd0;
       high_from_last <= capture_closing;
       first_boundary_load <= capture_valid && capture_offset == 3'd0 && capture_slot == '0;
       last_boundary_load <= capture_valid && capture_offset == 3'd1 && capture_group == 5'd31 && !capture_upper;
-      code_step <= capture_valid;
       code_restart <= capture_slot == '0;
       code_advance <= capture_slot == LAST_SLOT && capture_delay == 7'd127;
       window_valid <= capture_valid;
