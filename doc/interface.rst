@@ -207,7 +207,9 @@ Where requests meet
      - Ignored, and counted in status bits 55:52 (saturating at 15). The
        search in progress is not disturbed.
    * - Strobe while disabled
-     - Ignored, not counted.
+     - Ignored, not counted, if no search is in progress. A search in
+       progress decides: a strobe during it is counted even if the searcher
+       was disabled after it started.
    * - A configuration update reaches the core in the same cycle as a
        starting strobe
      - The search uses the configuration from before that cycle's update.

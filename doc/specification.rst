@@ -127,9 +127,10 @@ Q, and forms
   (-v, u) for k mod 4 = 0, 1, 2 or 3,
 * both components negated where z(k) = 1.
 
-The result y(k) has 6-bit components in the range -16 to 16. Because the
-slot's first chip is lane 0 of a buffer word, k mod 4 is the lane number mod
-4, so the quarter turn is fixed for each lane.
+The result y(k) has 6-bit components in the range -16 to 16. The
+correlator rotates each cycle's samples into chip order, so lane L of the
+rotated window holds a chip with k mod 4 = L mod 4, and the quarter turn is
+fixed for each lane of the window.
 
 Position sums
 ~~~~~~~~~~~~~
@@ -328,8 +329,10 @@ A search starts at a strobe (a beat with ``s_axis_tvalid`` and
 samples the configuration in force (code number, segment count, threshold K)
 and the slot number, and re-anchors the sample buffers' write position so
 that the strobe's sample is sample 0, lane 0 of a fresh word. A strobe during
-a search is ignored and counted. A strobe while disabled is ignored and not
-counted. The searcher is busy from the starting strobe until the last report
+a search is ignored and counted, even if the searcher has been disabled
+since the search started. A strobe while disabled and idle is ignored and not
+counted. The stream is registered at the port, so the core acts on a strobe
+one cycle after the edge that accepts it. The searcher is busy from the starting strobe until the last report
 of the search has been queued or dropped.
 
 The segment field F (4 bits) gives the number of segments as max(F, 1) + 1,
@@ -349,8 +352,8 @@ search for the status register.
 The next segment's sweep starts 9,216 cycles after the previous one, so
 sweeps never overlap. With 16 segments the last sweep starts (126 - d) x 18
 cycles after the last sample of a preamble at delay d, and its reports leave
-about 4,200 to 6,500 cycles after the preamble's last chip, well inside the
-36,864-cycle deadline.
+about 4,200 to 6,500 cycles after the preamble's last chip at C = 8 (8,300 to
+10,600 at C = 4), well inside the 36,864-cycle deadline.
 
 Sample buffer
 ~~~~~~~~~~~~~
@@ -401,10 +404,12 @@ k mod 16 = 8 (j mod 2) + lane, and belongs to the first half for j < 16, so
 each cycle adds into 8 fixed position accumulators.
 
 Sample words are written only in free slots and outside sweeps. In a sweep
-the longest run without a free slot is 96 cycles (delays r = 0, 1 and 2 of
+the longest run without a free slot is 95 cycles (delays r = 0, 1 and 2 of
 one g), in which at most 6 beats arrive. A finished pair of words (one each
-phase, two beats apart) waits at most 96 cycles in the two-word queue, and
-the next pair comes 288 cycles later, so the queue never overflows. Every
+phase, samples 16 m + 14 and 16 m + 15, one beat apart) waits at most 95
+cycles in the two-word queue, and the next pair comes 288 cycles later, so
+the queue never overflows. Beats that come later than every 18 cycles are
+handled too, because sweeps are keyed to sample counts. Every
 word that a sweep reads was complete, and written, more than 1,500 cycles
 before its first read.
 
