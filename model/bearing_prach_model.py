@@ -278,10 +278,10 @@ def run_stream(tdata, tuser, config):
     busy_until = -1
     for beat in np.flatnonzero(tuser & 1):
         beat = int(beat)
-        if not config.enable:
-            continue
         if beat <= busy_until:
             ignored.append(beat)
+            continue
+        if not config.enable:
             continue
         segments = segment_count(config.segments_field)
         search = Search(index=len(searches), start_beat=beat, slot=int(tuser[beat] >> 1) & 0xF,
