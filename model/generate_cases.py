@@ -1,0 +1,346 @@
+#!/usr/bin/env python3
+# PRACH test case generator
+
+import argparse
+import math
+import os
+import sys
+from dataclasses import dataclass, field
+from pathlib import Path
+
+# pin the numerical library to one thread
+os.environ["OPENBLAS_NUM_THREADS"] = "1"
+os.environ["OMP_NUM_THREADS"] = "1"
+
+import numpy as np  # noqa: E402
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import bearing_prach_model as model  # noqa: E402
+
+CASE_DIRECTORY = Path(__file__).resolve().parent.parent / "tests" / "cases"
+CASE_SUFFIXES = (".stim", ".exp", ".cfg")
+
+SAMPLE_RATE = 7.68e6
+FREQUENCY_STEP = 7500.0
+NOISE_RMS = 2.0
+CHIPS_PER_CYCLE = 8
+
+# A sweep at 8 chips a cycle takes 4,096 cycles, 228 beats of 18 cycles.
+SWEEP_BEATS = math.ceil(4096 / 18)
+TAIL_BEATS = 400
+STROBE_MARGIN = 60
+NO_PREAMBLE = 0xFFFF
+
+
+@dataclass
+class Preamble:
+    signature: int
+    delay: int
+    offset: int
+    amplitude: float
+    expected_delay: int = None
+
+
+@dataclass
+class SearchPlan:
+    strobe: int
+    slot: int
+    preambles: list = field(default_factory=list)
+
+
+@dataclass
+class Case:
+    name: str
+    seed: int
+    config: model.Config
+    searches: list
+    extra_strobes: list = field(default_factory=list)
+    noise_rms: float = NOISE_RMS
+
+
+# preamble waveform
+
+def signature_values(signature):
+    return np.array([1 - 2 * (bin(signature & p).count("1") & 1) for p in range(16)])
+
+
+def preamble_chips(code, signature, chips):
+    """C(k) = S(k) P(k mod 16) exp(j (pi/4 + pi/2 k)) for k = 0 .. chips - 1."""
+    k = np.arange(chips)
+    scrambling = 1 - 2 * code[:chips]
+    rotation = np.exp(1j * (np.pi / 4 + np.pi / 2 * (k % 4)))
+    return scrambling * signature_values(signature)[k % 16] * rotation
+
+
+def preamble_samples(code, signature, chips, delay, offset, amplitude, phase):
+    """Return the first slot sample and the samples of a planted preamble.
+
+    The chip pulse is a triangle two samples wide at its base, so the on-time
+    sample of chip k is C(k) and the half-chip-late sample is the mean of C(k)
+    and C(k + 1).
+    """
+    values = preamble_chips(code, signature, chips)
+    samples = np.zeros(2 * chips + 1, dtype=complex)
+    samples[1::2] = values
+    samples[0::2] = 0.5 * (np.concatenate([[0], values]) + np.concatenate([values, [0]]))
+
+    # turn by the frequency offset from the first on-time sample
+    first = delay - 1
+    elapsed = np.arange(2 * chips + 1) - 1
+    turn = np.exp(2j * np.pi * offset * FREQUENCY_STEP * elapsed / SAMPLE_RATE)
+    return first, amplitude * np.exp(1j * phase) * samples * turn
+
+
+def preamble_end_beat(strobe, segments, delay):
+    return strobe + 2 * model.SEGMENT_CHIPS * segments - 1 + delay
+
+
+def quantize(values):
+    return np.clip(np.floor(values + 0.5), -8, 7).astype(np.int64)
+
+
+# stream
+
+def stream_length(case):
+    segments = model.segment_count(case.config.segments_field)
+    last = case.searches[-1].strobe
+    return last + model.SEGMENT_SAMPLES * (segments - 1) + model.SWEEP_START_SAMPLE \
+        + SWEEP_BEATS + TAIL_BEATS + 1
+
+
+def build_stream(case):
+    beats = stream_length(case)
+    segments = model.segment_count(case.config.segments_field)
+    code = model.code_bits(case.config.code)
+    rng = np.random.RandomState(case.seed)
+    signal = np.zeros((2, beats), dtype=complex)
+
+    # plant the preambles
+    for plan in case.searches:
+        for preamble in plan.preambles:
+            phases = rng.uniform(0, 2 * np.pi, 2)
+            for antenna in (0, 1):
+                first, samples = preamble_samples(
+                    code, preamble.signature, model.SEGMENT_CHIPS * segments,
+                    preamble.delay, preamble.offset, preamble.amplitude, phases[antenna])
+                start = plan.strobe + first
+                if start < 0:
+                    raise ValueError(f"{case.name}: preamble starts before beat 0")
+                signal[antenna, start:start + len(samples)] += samples
+
+    # add the noise and quantize
+    noise = rng.standard_normal((2, 2, beats)) * case.noise_rms
+    signal += noise[:, 0] + 1j * noise[:, 1]
+    i = quantize(signal.real)
+    q = quantize(signal.imag)
+    tdata = model.pack_sample(i[0], q[0], i[1], q[1])
+
+    # mark the strobes
+    tuser = np.zeros(beats, dtype=np.int64)
+    for strobe, slot in [(p.strobe, p.slot) for p in case.searches] + case.extra_strobes:
+        tuser[strobe] = (slot & 0xF) << 1 | 1
+    return tdata, tuser
+
+
+def check_plan(case, result):
+    """Return the rule breaks between a case's plan and the model's result."""
+    problems = []
+    segments = model.segment_count(case.config.segments_field)
+    if stream_length(case) > NO_PREAMBLE:
+        problems.append(f"{stream_length(case)} beats do not fit a 16-bit beat index")
+    starts = [s.start_beat for s in result.searches]
+    if starts != [p.strobe for p in case.searches]:
+        problems.append(f"searches start at {starts}, planned {[p.strobe for p in case.searches]}")
+    if result.ignored_strobe_beats != sorted(s for s, _ in case.extra_strobes):
+        problems.append(f"strobes ignored at {result.ignored_strobe_beats}")
+
+    # keep strobes clear of every busy-window end
+    strobes = [p.strobe for p in case.searches] + [s for s, _ in case.extra_strobes]
+    for search in result.searches:
+        for strobe in strobes:
+            if abs(strobe - search.busy_end) <= STROBE_MARGIN:
+                problems.append(f"strobe at {strobe} is near the busy end {search.busy_end}")
+
+    # find every planted preamble where it was planted
+    for index, plan in enumerate(case.searches):
+        reports = {r.signature: r for r in result.searches[index].reports} \
+            if index < len(result.searches) else {}
+        for preamble in plan.preambles:
+            expected_delay = preamble.delay if preamble.expected_delay is None \
+                else preamble.expected_delay
+            expected_bin = {0: 0, 1: 1, -1: 2}[preamble.offset]
+            report = reports.get(preamble.signature)
+            if report is None or (report.delay, report.bin) != (expected_delay, expected_bin):
+                problems.append(f"search {index} signature {preamble.signature}: expected delay "
+                                f"{expected_delay} bin {expected_bin}, got {report}")
+            if preamble_end_beat(plan.strobe, segments, preamble.delay) >= stream_length(case):
+                problems.append(f"search {index} signature {preamble.signature} ends after the stream")
+    return problems
+
+
+# case files
+
+def case_files(case):
+    tdata, tuser = build_stream(case)
+    result = model.run_stream(tdata, tuser, case.config)
+    problems = check_plan(case, result)
+    segments = model.segment_count(case.config.segments_field)
+
+    stim = "".join(f"{(int(u) << 16) | int(d):06x}\n" for d, u in zip(tdata, tuser))
+
+    expected = []
+    for search, plan in zip(result.searches, case.searches):
+        planted = {p.signature: p for p in plan.preambles}
+        for report in search.reports:
+            preamble = planted.get(report.signature)
+            end = NO_PREAMBLE if preamble is None \
+                else preamble_end_beat(search.start_beat, segments, preamble.delay)
+            expected.append(f"{search.index:04x}{end:04x}{report.data():012x}\n")
+
+    config_lines = [case.config.frame(), len(tdata), len(expected), len(result.searches),
+                    result.ignored_strobes, CHIPS_PER_CYCLE]
+    cfg = "".join(f"{value:08x}\n" for value in config_lines)
+
+    files = {case.name + ".stim": stim, case.name + ".exp": "".join(expected),
+             case.name + ".cfg": cfg}
+    return files, result, problems
+
+
+def mean_cell_energy(search):
+    """Mean energy of a cell in one segment and antenna."""
+    return search.total / model.CELLS / (2 * search.segments)
+
+
+def summary(case, result):
+    reports = sum(len(s.reports) for s in result.searches)
+    noise = sorted({s.noise for s in result.searches})
+    noise_text = str(noise[0]) if len(noise) == 1 else f"{noise[0]}..{noise[-1]}"
+    energy = np.mean([mean_cell_energy(s) for s in result.searches])
+    return (f"{case.name:15s} searches {len(result.searches):2d}  reports {reports:3d}  "
+            f"strobes ignored {result.ignored_strobes}  noise {noise_text} "
+            f"({energy:.1f} LSB a segment and antenna)")
+
+
+# cases
+
+def config(threshold, segments_field, code):
+    return model.Config(threshold=threshold, segments_field=segments_field, code=code, enable=True)
+
+
+def spaced_strobes(first, count, gap):
+    return [first + gap * n for n in range(count)]
+
+
+def earliest_next_strobe(strobe, segments_field):
+    busy_end = model.busy_end_beat(strobe, model.segment_count(segments_field))
+    return busy_end + STROBE_MARGIN + 1
+
+
+def beat_position_searches():
+    # Each strobe's distance from the previous anchor takes every residue
+    # modulo 16 once. The first search counts from beat 0, where the write
+    # position starts after reset.
+    residues = [5, 0, 11, 2, 15, 8, 1, 13, 6, 3, 10, 14, 7, 12, 4, 9]
+    signatures = [9, 2, 14, 5, 0, 11, 7, 3, 12, 1, 15, 6, 10, 4, 13, 8]
+    offsets = [0, 1, -1]
+    searches = []
+    strobe = 16 + residues[0]
+    for index, residue in enumerate(residues):
+        if index:
+            earliest = earliest_next_strobe(strobe, 1)
+            strobe = earliest + (strobe + residue - earliest) % 16
+        delay = (7 + 37 * index) % model.DELAYS
+        searches.append(SearchPlan(strobe, index, [
+            Preamble(signatures[index], delay, offsets[index % 3], 0.9)]))
+    return searches
+
+
+def all_cases():
+    two_segments_next = earliest_next_strobe(20, 1)
+    return [
+        Case("workload", 101, config(0x40, 3, 4321), [
+            SearchPlan(40, 3, [Preamble(3, 17, 0, 2.0),
+                               Preamble(9, 64, 1, 1.0),
+                               Preamble(14, 100, -1, 0.8)])]),
+        Case("latency", 102, config(0x40, 15, 777), [
+            SearchPlan(20, 7, [Preamble(0, 0, 0, 0.6),
+                               Preamble(5, 126, 0, 0.6),
+                               Preamble(11, 63, 1, 0.7),
+                               Preamble(6, 90, -1, 0.7)])]),
+        Case("beat_positions", 103, config(0x40, 1, 8191), beat_position_searches()),
+        Case("segments_zero", 104, config(0x40, 0, 1), [
+            SearchPlan(30, 2, [Preamble(12, 77, 1, 1.0)])]),
+        Case("saturation", 105, config(0x40, 1, 2989), [
+            SearchPlan(25, 9, [Preamble(7, 41, 0, 6.0, expected_delay=40)])]),
+        Case("noise", 106, config(0x20, 1, 5000), [SearchPlan(20, 0)]),
+        Case("queue_full", 107, config(0x00, 1, 123), [
+            SearchPlan(20, 4, [Preamble(1, 10, 0, 1.0)]),
+            SearchPlan(two_segments_next, 5, [Preamble(2, 33, 0, 1.0)])]),
+        Case("strobe_rules", 108, config(0x40, 1, 6543), [
+            SearchPlan(20, 1, [Preamble(4, 50, 0, 1.0)]),
+            SearchPlan(two_segments_next, 5, [Preamble(13, 99, -1, 1.0)])],
+            extra_strobes=[(21, 2), (720, 3), (1405, 4)]),
+        Case("reset_recovery", 109, config(0x40, 1, 4096), [
+            SearchPlan(strobe, 10 + n, [preamble]) for n, (strobe, preamble) in enumerate(zip(
+                spaced_strobes(20, 3, 2100),
+                [Preamble(8, 5, 0, 1.0), Preamble(10, 71, 1, 1.0), Preamble(15, 120, -1, 1.0)]))]),
+    ]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the PRACH test cases from the reference model.")
+    parser.add_argument("--check", action="store_true",
+                        help="compare the case files with what the model generates, exit 1 on a difference")
+    parser.add_argument("--directory", type=Path, default=CASE_DIRECTORY,
+                        help="case directory (default tests/cases)")
+    args = parser.parse_args()
+
+    failed = False
+    generated = set()
+    noise_search = None
+    for case in all_cases():
+        files, result, problems = case_files(case)
+        print(summary(case, result), flush=True)
+        for problem in problems:
+            print(f"  FAIL {case.name}: {problem}")
+            failed = True
+        if case.name == "noise":
+            noise_search = result.searches[0]
+
+        # write or compare
+        for name, text in files.items():
+            generated.add(name)
+            path = args.directory / name
+            if args.check:
+                if not path.is_file():
+                    print(f"  FAIL {name}: missing")
+                    failed = True
+                elif path.read_text() != text:
+                    print(f"  FAIL {name}: differs from the generated file")
+                    failed = True
+            else:
+                args.directory.mkdir(parents=True, exist_ok=True)
+                path.write_text(text)
+
+    # catch case files that no case generates
+    if args.check:
+        for path in sorted(args.directory.glob("*")):
+            if path.suffix in CASE_SUFFIXES and path.name not in generated:
+                print(f"  FAIL {path.name}: not generated by any case")
+                failed = True
+
+    print(f"noise-only mean cell energy {mean_cell_energy(noise_search):.2f} LSB a segment and "
+          f"antenna (noise field {noise_search.noise} over {noise_search.segments} segments "
+          f"and 2 antennas)")
+    total_bytes = sum((args.directory / name).stat().st_size
+                      for name in generated if (args.directory / name).is_file())
+    print(f"{len(generated)} case files, {total_bytes} bytes in {args.directory}")
+    if failed:
+        print("case generation FAILED")
+        return 1
+    print("case files " + ("match the model" if args.check else "written"))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
