@@ -195,11 +195,17 @@ first, and added, shifted and saturated in the second.
 
 The shift of 7 bits was chosen from the model. Complex Gaussian noise of
 2 LSB rms on each component at the 4-bit input gives a variance of
-512 x 4 LSB\ :sup:`2` on each bin component, so a mean energy of
-4,096 before the shift and 32 LSB after it. The model's noise-only case
-reads a mean cell energy in the tens of LSB (the figure is printed by the
-case generator). A preamble of 1 LSB amplitude in every chip gives a bin
-magnitude of about 2 x 256 x 1.4 and saturates at 2,047 rather than wrapping.
+512 x 4 LSB\ :sup:`2` on each bin component, so a mean energy of 4,096
+before the shift and 32 LSB after it. The model's noise-only case reads a
+mean cell energy of 31.6 LSB for each segment and antenna, so the noise
+field of a report, which sums 2 antennas over N segments, reads about
+63 N. A preamble of 1 LSB on each component in every chip gives a bin
+magnitude of 512 and an energy of 2,047, and anything stronger saturates
+rather than wrapping.
+
+The store's 16-bit saturation cannot be reached by the specified settings:
+16 segments of 2 antennas at 2,047 give at most 65,504. It is kept so that the
+stored width is safe by construction.
 
 A dominant preamble saturates its neighbouring delays and bins as well. The
 peak then goes to the first saturated cell in sweep order (see Detector),
