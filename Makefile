@@ -18,7 +18,7 @@ cases-check:
 
 # Run the model's own tests
 model-test:
-	python3 -m unittest discover -s tests/model -v
+	python3 tests/model/test_model.py
 
 # Lock, design description and every testbench run on the RTL
 bench:
