@@ -1,0 +1,964 @@
+// bearing_prach top-level testbench
+
+`timescale 1ns / 1ps
+
+module bearing_prach_tb;
+
+  localparam real RING_PERIOD_NS = 40.0;
+  localparam real RING_PHASE_NS = 13.1;
+  localparam int BEAT_CYCLES = 18;
+  localparam int MAX_BEATS = 32768;
+  localparam int MAX_REPORTS = 1024;
+  localparam int MAX_SEARCHES = 256;
+  localparam int LATENCY_LIMIT = 36864;
+  localparam int ERROR_LIMIT = 25;
+
+  localparam logic [7:0] CHECK_FIELD = 8'hA5;
+  localparam logic [25:0] DEFAULT_CONFIG = 26'h0000040;
+
+  // The update edge meant to meet a strobe comes this many core periods before it. The Interface
+  // document (Register ring) gives the crossing's latency only as about four cycles, and at the ports an
+  // advance of 3.5 already puts the new configuration in force before the strobe, so 2.5 is the closest
+  // meeting that can be made from outside.
+  localparam real COINCIDENCE_ADVANCE_CYCLES = 2.5;
+
+  localparam int READY_HIGH = 0;
+  localparam int READY_LOW = 1;
+  localparam int READY_RANDOM = 2;
+
+  // Ports
+  logic        clk_core = 1'b0;
+  logic        clk_ring = 1'b0;
+  logic        rst_core_n = 1'b0;
+  logic        rst_ring_n = 1'b0;
+  logic [15:0] s_axis_tdata = '0;
+  logic        s_axis_tvalid = 1'b0;
+  logic [4:0]  s_axis_tuser = '0;
+  logic [47:0] report_data;
+  logic        report_valid;
+  logic        report_ready = 1'b0;
+  logic        ring_si = 1'b0;
+  logic        ring_update = 1'b0;
+  logic        ring_so;
+  logic [7:0]  scan_in = '0;
+  logic [7:0]  scan_out;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+
+  bearing_prach dut (
+    .clk_core      (clk_core),
+    .clk_ring      (clk_ring),
+    .rst_core_n    (rst_core_n),
+    .rst_ring_n    (rst_ring_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tuser  (s_axis_tuser),
+    .report_data   (report_data),
+    .report_valid  (report_valid),
+    .report_ready  (report_ready),
+    .ring_si       (ring_si),
+    .ring_update   (ring_update),
+    .ring_so       (ring_so),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode)
+  );
+
+  // Failures and the verdict
+  int errors = 0;
+  bit finished = 1'b0;
+
+  // The simulator ends the run only after the current time step, so print the verdict once and stay
+  // quiet afterwards.
+  function automatic void finish_run();
+    if (finished)
+      return;
+    finished = 1'b1;
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endfunction
+
+  function automatic void fail(string message);
+    if (finished)
+      return;
+    errors++;
+    $display("ERROR at %0.3f ns: %s", $realtime, message);
+    if (errors >= ERROR_LIMIT) begin
+      $display("stopping after %0d errors", errors);
+      finish_run();
+    end
+  endfunction
+
+  task automatic abort_run();
+    finish_run();
+    forever
+      @(negedge clk_core);
+  endtask
+
+  // Core clock from +period_ns, in whole picoseconds
+  real core_half_ns = 3.617;
+
+  initial begin
+    real period_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 7.2338;
+    core_half_ns = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
+    forever begin
+      #(core_half_ns);
+      clk_core = ~clk_core;
+    end
+  end
+
+  // Ring clock, 40 ns, started off the core's grid
+  real ring_stretch_ns = 0.0;
+
+  initial begin
+    #(RING_PHASE_NS);
+    forever begin
+      clk_ring = 1'b1;
+      #(RING_PERIOD_NS / 2.0);
+      clk_ring = 1'b0;
+      #(RING_PERIOD_NS / 2.0);
+      if (ring_stretch_ns > 0.0) begin
+        #(ring_stretch_ns);
+        ring_stretch_ns = 0.0;
+      end
+    end
+  end
+
+  // Edge counts and reset state as the design's synchronizers see it
+  longint unsigned core_edge = 0;
+  longint unsigned ring_edge = 0;
+  logic core_sync1 = 1'b1;
+  logic core_sync2 = 1'b1;
+  logic ring_sync1 = 1'b1;
+  logic ring_sync2 = 1'b1;
+  bit core_judging = 1'b0;
+  bit ring_judging = 1'b0;
+
+  always @(posedge clk_core) begin
+    core_edge <= core_edge + 1;
+    core_sync1 <= rst_core_n;
+    core_sync2 <= core_sync1;
+  end
+
+  always @(posedge clk_ring) begin
+    ring_edge <= ring_edge + 1;
+    ring_sync1 <= rst_ring_n;
+    ring_sync2 <= ring_sync1;
+  end
+
+  function automatic realtime core_edge_time(longint unsigned edge_number);
+    return (2.0 * edge_number - 1.0) * core_half_ns;
+  endfunction
+
+  // Return at the falling edge after the given edge, which must still lie ahead.
+  task automatic core_negedge_after(longint unsigned edge_number);
+    if (core_edge >= edge_number)
+      fail($sformatf("schedule slipped: edge %0d is past (now %0d)", edge_number, core_edge));
+    do
+      @(negedge clk_core);
+    while (core_edge < edge_number);
+  endtask
+
+  task automatic core_cycles(int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  // Case files
+  string case_dir = "tests/cases";
+  string case_name;
+  logic [23:0] stim [0:MAX_BEATS-1];
+  logic [79:0] expected [0:MAX_REPORTS-1];
+  logic [31:0] case_word [0:7];
+  int case_beats;
+  int case_reports;
+  logic [25:0] case_config;
+  int sweep_cycles;
+
+  int search_count = 0;
+  int search_beat [0:MAX_SEARCHES-1];
+  int search_segments [0:MAX_SEARCHES-1];
+  int search_busy_end [0:MAX_SEARCHES-1];
+  int search_first_report [0:MAX_SEARCHES-1];
+  int search_report_count [0:MAX_SEARCHES-1];
+  int stream_ignored = 0;
+
+  function automatic int segments_of(logic [25:0] configuration);
+    int field;
+    field = int'(configuration[11:8]);
+    return (field < 1 ? 1 : field) + 1;
+  endfunction
+
+  function automatic logic [63:0] config_frame(logic [25:0] configuration);
+    return {30'd0, configuration, CHECK_FIELD};
+  endfunction
+
+  function automatic logic [63:0] bad_frame(logic [25:0] configuration);
+    return {30'd0, configuration, ~CHECK_FIELD};
+  endfunction
+
+  task automatic load_case(string name);
+    string path;
+    int previous;
+    int busy_until;
+    case_name = name;
+
+    // Read the three files over sentinels
+    for (int i = 0; i < MAX_BEATS; i++)
+      stim[i] = 24'hFFFFFF;
+    for (int i = 0; i < MAX_REPORTS; i++)
+      expected[i] = '1;
+    for (int i = 0; i < 8; i++)
+      case_word[i] = '1;
+    path = {case_dir, "/", name, ".cfg"};
+    $readmemh(path, case_word);
+    path = {case_dir, "/", name, ".stim"};
+    $readmemh(path, stim);
+    path = {case_dir, "/", name, ".exp"};
+    $readmemh(path, expected);
+
+    // Check the counts against the files
+    for (int i = 0; i < 6; i++)
+      if (case_word[i] == '1)
+        fail($sformatf("%s.cfg: word %0d is missing", name, i));
+    case_config = case_word[0][25:0];
+    case_beats = int'(case_word[1]);
+    case_reports = int'(case_word[2]);
+    if (case_word[0][31:26] != 0)
+      fail($sformatf("%s.cfg: configuration word %08h has bits above 25", name, case_word[0]));
+    if (case_beats < 1 || case_beats >= MAX_BEATS)
+      fail($sformatf("%s.cfg: %0d beats is out of range", name, case_beats));
+    if (case_reports < 0 || case_reports >= MAX_REPORTS)
+      fail($sformatf("%s.cfg: %0d reports is out of range", name, case_reports));
+    if (case_word[5] != 4 && case_word[5] != 8)
+      fail($sformatf("%s.cfg: chips per cycle %0d is neither 4 nor 8", name, case_word[5]));
+    if (errors > 0)
+      abort_run();
+    if (stim[case_beats - 1] == 24'hFFFFFF || stim[case_beats] != 24'hFFFFFF)
+      fail($sformatf("%s.stim does not hold exactly %0d beats", name, case_beats));
+    for (int i = 0; i < case_beats; i++)
+      if (stim[i][23:21] != 3'b000) begin
+        fail($sformatf("%s.stim: beat %0d (%06h) is not a beat", name, i, stim[i]));
+        break;
+      end
+    if ((case_reports > 0 && expected[case_reports - 1] == '1) || expected[case_reports] != '1)
+      fail($sformatf("%s.exp does not hold exactly %0d reports", name, case_reports));
+    if (errors > 0)
+      abort_run();
+    sweep_cycles = 32768 / int'(case_word[5]);
+
+    // Find the searches with the model's busy window
+    busy_until = -1;
+    for (int i = 0; i < case_beats; i++) begin
+      if (stim[i][16]) begin
+        if (i <= busy_until) begin
+          int sweep_end;
+          stream_ignored++;
+          sweep_end = search_beat[search_count - 1] + 512 * (search_segments[search_count - 1] - 1) + 637
+                      + (sweep_cycles + BEAT_CYCLES - 1) / BEAT_CYCLES;
+          if (i > sweep_end)
+            fail($sformatf("%s: the strobe at beat %0d is taken as ignored, but search %0d's last sweep ends at beat %0d and the searcher may be idle by then",
+                           name, i, search_count - 1, sweep_end));
+        end else if (case_config[25]) begin
+          if (search_count == MAX_SEARCHES) begin
+            fail("too many searches");
+            break;
+          end
+          search_beat[search_count] = i;
+          search_segments[search_count] = segments_of(case_config);
+          busy_until = i + 512 * (search_segments[search_count] - 1) + 637 + 300;
+          search_busy_end[search_count] = busy_until;
+          search_first_report[search_count] = -1;
+          search_report_count[search_count] = 0;
+          search_count++;
+        end
+      end
+    end
+    if (search_count != int'(case_word[3]))
+      fail($sformatf("%s: the stream starts %0d searches, the case says %0d", name, search_count, case_word[3]));
+    if (stream_ignored != int'(case_word[4]))
+      fail($sformatf("%s: the stream has %0d strobes during searches, the case says %0d", name, stream_ignored, case_word[4]));
+
+    // Group the expected reports by search
+    previous = 0;
+    for (int i = 0; i < case_reports; i++) begin
+      int search;
+      search = int'(expected[i][79:64]);
+      if (search < previous || search >= search_count) begin
+        fail($sformatf("%s.exp: report %0d has search %0d out of order or range", name, i, search));
+        break;
+      end
+      if (search_first_report[search] < 0)
+        search_first_report[search] = i;
+      search_report_count[search]++;
+      previous = search;
+    end
+    if (errors > 0)
+      abort_run();
+
+    $display("case %s: %0d beats, %0d searches, %0d reports, %0d ignored strobes, configuration %07h, sweep %0d cycles",
+             name, case_beats, search_count, case_reports, stream_ignored, case_config, sweep_cycles);
+    for (int k = 0; k < search_count; k++)
+      $display("  search %0d: strobe at beat %0d, %0d segments, busy to beat %0d, %0d reports",
+               k, search_beat[k], search_segments[k], search_busy_end[k], search_report_count[k]);
+  endtask
+
+  // Watchdog, sized from the case
+  real watchdog_ns = 0.0;
+
+  initial begin
+    wait (watchdog_ns > 0.0);
+    #(watchdog_ns);
+    fail("watchdog expired");
+    finish_run();
+  end
+
+  // Sample stream
+  longint unsigned stream_edge0 = 0;
+  int beats_sent = 0;
+  bit stream_done = 1'b0;
+  int strobe_beat = -1;
+  logic [31:0] idle_noise = 32'h1234_5678;
+
+  function automatic longint unsigned beat_edge(int beat);
+    return stream_edge0 + longint'(BEAT_CYCLES) * longint'(beat);
+  endfunction
+
+  // Drive junk between beats, which the design must not read.
+  task automatic idle_inputs();
+    idle_noise = idle_noise ^ (idle_noise << 13);
+    idle_noise = idle_noise ^ (idle_noise >> 17);
+    idle_noise = idle_noise ^ (idle_noise << 5);
+    s_axis_tvalid = 1'b0;
+    s_axis_tdata = idle_noise[15:0];
+    s_axis_tuser = idle_noise[20:16];
+  endtask
+
+  task automatic send_beat(logic [20:0] beat);
+    s_axis_tvalid = 1'b1;
+    s_axis_tdata = beat[15:0];
+    s_axis_tuser = beat[20:16];
+    @(negedge clk_core);
+    idle_inputs();
+  endtask
+
+  task automatic send_stream();
+    core_negedge_after(stream_edge0 - 1);
+    $display("stream %s: beat 0 at edge %0d", case_name, stream_edge0);
+    for (int i = 0; i < case_beats; i++) begin
+      logic [20:0] beat;
+      beat = stim[i][20:0];
+      if (i == strobe_beat)
+        beat[16] = 1'b1;
+      send_beat(beat);
+      beats_sent = i + 1;
+      if (beats_sent % 2048 == 0)
+        $display("stream %s: %0d of %0d beats", case_name, beats_sent, case_beats);
+      if (i != case_beats - 1)
+        core_cycles(BEAT_CYCLES - 1);
+    end
+    $display("stream %s: all %0d beats sent", case_name, case_beats);
+    stream_done = 1'b1;
+  endtask
+
+  task automatic start_stream();
+    stream_edge0 = core_edge + 24;
+    fork
+      send_stream();
+    join_none
+  endtask
+
+  task automatic wait_beat(int beat);
+    while (core_edge < beat_edge(beat))
+      @(negedge clk_core);
+  endtask
+
+  // Report scoreboard
+  int wanted [$];
+  int received = 0;
+  int ready_policy = READY_HIGH;
+  bit check_report_deadline = 1'b1;
+  int latency_max = -1;
+  logic [15:0] ready_lfsr = 16'hACE1;
+
+  bit last_valid = 1'b0;
+  bit last_ready = 1'b0;
+  logic [47:0] last_data = '0;
+  bit head_shown = 1'b0;
+  longint unsigned head_edge = 0;
+
+  function automatic string report_text(logic [47:0] data);
+    return $sformatf("slot %0d signature %0d bin %0d delay %0d peak %0d noise %0d",
+                     data[47:44], data[43:40], data[39:38], data[37:31], data[30:15], data[14:0]);
+  endfunction
+
+  function automatic void want_search(int search);
+    for (int i = 0; i < search_report_count[search]; i++)
+      wanted.push_back(search_first_report[search] + i);
+  endfunction
+
+  function automatic void want_all();
+    for (int i = 0; i < case_reports; i++)
+      wanted.push_back(i);
+  endfunction
+
+  function automatic void take_report(logic [47:0] data, longint unsigned first_edge);
+    int index;
+    int search;
+    int end_beat;
+    longint unsigned sweep_edge;
+    longint unsigned deadline_edge;
+    if (received >= wanted.size()) begin
+      fail($sformatf("unexpected report: %s", report_text(data)));
+      received++;
+      return;
+    end
+    index = wanted[received];
+    search = int'(expected[index][79:64]);
+    end_beat = int'(expected[index][63:48]);
+    received++;
+    if (data != expected[index][47:0]) begin
+      fail($sformatf("report %0d of %0d (search %0d) is %012h: %s", received, wanted.size(), search, data, report_text(data)));
+      $display("  expected %012h: %s", expected[index][47:0], report_text(expected[index][47:0]));
+      return;
+    end
+
+    // Check the search's window
+    sweep_edge = beat_edge(search_beat[search] + 512 * (search_segments[search] - 1) + 637);
+    deadline_edge = beat_edge(search_busy_end[search]);
+    if (first_edge <= sweep_edge + longint'(sweep_cycles))
+      fail($sformatf("report %0d is valid at edge %0d, before search %0d's last sweep can end (edge %0d)",
+                     received, first_edge, search, sweep_edge + longint'(sweep_cycles)));
+    if (check_report_deadline && first_edge > deadline_edge)
+      fail($sformatf("report %0d is valid at edge %0d, after search %0d's busy window (edge %0d)",
+                     received, first_edge, search, deadline_edge));
+
+    // Latency from the preamble's end beat
+    if (check_report_deadline && end_beat != 65535) begin
+      int latency;
+      latency = int'(first_edge - beat_edge(end_beat));
+      if (latency > latency_max)
+        latency_max = latency;
+      if (latency > LATENCY_LIMIT)
+        fail($sformatf("report %0d comes %0d cycles after its preamble, over %0d", received, latency, LATENCY_LIMIT));
+      $display("report %0d of %0d ok (search %0d): %s, %0d cycles after beat %0d",
+               received, wanted.size(), search, report_text(data), latency, end_beat);
+    end else begin
+      $display("report %0d of %0d ok (search %0d): %s", received, wanted.size(), search, report_text(data));
+    end
+  endfunction
+
+  // East port: drive report_ready and check the valid and ready rules
+  always @(negedge clk_core) begin
+    logic ready_next;
+    if (!core_sync2)
+      core_judging = 1'b1;
+    if (core_judging) begin
+      if (!core_sync2) begin
+        if (report_valid !== 1'b0)
+          fail("report_valid is high while the core is in reset");
+      end else begin
+        if ($isunknown(report_valid) || (report_valid && $isunknown(report_data)))
+          fail("report_valid or report_data is unknown");
+        if (last_valid && !last_ready) begin
+          if (!report_valid)
+            fail("report_valid fell without a transfer");
+          else if (report_data != last_data)
+            fail($sformatf("report_data changed from %012h to %012h while waiting for report_ready", last_data, report_data));
+        end
+      end
+    end
+
+    // Note the first edge at which each report is valid
+    if (!core_judging || !core_sync2 || !report_valid)
+      head_shown = 1'b0;
+    else if (!head_shown) begin
+      head_shown = 1'b1;
+      head_edge = core_edge + 1;
+    end
+
+    // Choose report_ready for the next edge
+    ready_lfsr = {ready_lfsr[14:0], ready_lfsr[15] ^ ready_lfsr[13] ^ ready_lfsr[12] ^ ready_lfsr[10]};
+    case (ready_policy)
+      READY_LOW: ready_next = 1'b0;
+      READY_RANDOM: ready_next = |ready_lfsr[1:0];
+      default: ready_next = 1'b1;
+    endcase
+    report_ready = ready_next;
+
+    last_valid = core_judging && core_sync2 && report_valid;
+    last_ready = ready_next;
+    last_data = report_data;
+    if (last_valid && ready_next) begin
+      take_report(report_data, head_edge);
+      head_shown = 1'b0;
+    end
+  end
+
+  // North port: ring_so stays cleared while the ring is in reset
+  always @(negedge clk_ring) begin
+    if (!ring_sync2)
+      ring_judging = 1'b1;
+    if (ring_judging) begin
+      if (!ring_sync2 && ring_so !== 1'b0)
+        fail("ring_so is not 0 while the ring is in reset");
+      if (ring_sync2 && $isunknown(ring_so))
+        fail("ring_so is unknown");
+    end
+  end
+
+  // Register ring
+  int ring_updates = 0;
+
+  // Shift bits in, LSB first, and return the bits seen at ring_so before each shift.
+  task automatic ring_shift(input logic [65:0] bits, input int count, input bit at_negedge, output logic [63:0] seen);
+    seen = '0;
+    for (int i = 0; i < count; i++) begin
+      if (!(at_negedge && i == 0))
+        @(negedge clk_ring);
+      if (i < 64)
+        seen[i] = ring_so;
+      ring_update = 1'b0;
+      ring_si = bits[i];
+    end
+  endtask
+
+  // Raise ring_update for eight edges and leave it high, so the ring holds the returned status.
+  task automatic ring_raise_update();
+    @(negedge clk_ring);
+    ring_update = 1'b1;
+    repeat (8) @(negedge clk_ring);
+    ring_updates++;
+  endtask
+
+  task automatic config_write(logic [63:0] frame);
+    logic [63:0] seen;
+    ring_shift({2'b00, frame}, 64, 1'b0, seen);
+    ring_raise_update();
+  endtask
+
+  task automatic status_read(input logic [63:0] next_frame, output logic [63:0] status);
+    ring_shift({2'b00, next_frame}, 64, 1'b0, status);
+  endtask
+
+  // Write a frame whose update edge falls at the given time, by stretching one low phase of clk_ring.
+  task automatic config_write_at(logic [63:0] frame, realtime update_time);
+    realtime first_shift;
+    realtime fall;
+    logic [63:0] seen;
+    first_shift = update_time - 64 * RING_PERIOD_NS;
+    forever begin
+      @(negedge clk_ring);
+      fall = $realtime;
+      if (first_shift - fall - RING_PERIOD_NS / 2.0 < RING_PERIOD_NS)
+        break;
+    end
+    if (first_shift < fall + RING_PERIOD_NS / 2.0)
+      fail("too late to align the ring update");
+    ring_stretch_ns = first_shift - fall - RING_PERIOD_NS / 2.0;
+    ring_shift({2'b00, frame}, 64, 1'b1, seen);
+    ring_raise_update();
+  endtask
+
+  // Status frame
+  task automatic check_status(string label, logic [63:0] status, logic [25:0] configuration, int busy, int longest,
+                              int completed, int ignored, int dropped, int bad);
+    $display("status %s: %016h (configuration %07h, busy %0d, longest sweep %0d, searches %0d, ignored %0d, dropped %0d, bad frames %0d)",
+             label, status, status[29:4], status[30], status[44:31], status[51:45], status[55:52], status[59:56], status[63:60]);
+    if ($isunknown(status))
+      fail($sformatf("status %s has unknown bits", label));
+    if (status[3:0] != 4'h5)
+      fail($sformatf("status %s: marker %0h, expected 5", label, status[3:0]));
+    if (status[29:4] != configuration)
+      fail($sformatf("status %s: configuration %07h, expected %07h", label, status[29:4], configuration));
+    if (busy >= 0 && int'(status[30]) != busy)
+      fail($sformatf("status %s: busy %0d, expected %0d", label, status[30], busy));
+    if (longest >= 0 && int'(status[44:31]) != longest)
+      fail($sformatf("status %s: longest sweep %0d, expected %0d", label, status[44:31], longest));
+    if (completed >= 0 && int'(status[51:45]) != completed % 128)
+      fail($sformatf("status %s: %0d searches completed, expected %0d", label, status[51:45], completed % 128));
+    if (ignored >= 0 && int'(status[55:52]) != (ignored > 15 ? 15 : ignored))
+      fail($sformatf("status %s: %0d strobes ignored, expected %0d", label, status[55:52], ignored));
+    if (dropped >= 0 && int'(status[59:56]) != (dropped > 15 ? 15 : dropped))
+      fail($sformatf("status %s: %0d reports dropped, expected %0d", label, status[59:56], dropped));
+    if (bad >= 0 && int'(status[63:60]) != (bad > 15 ? 15 : bad))
+      fail($sformatf("status %s: %0d bad frames, expected %0d", label, status[63:60], bad));
+  endtask
+
+  // Write a configuration and read back the status that its update returned.
+  task automatic configure(string label, logic [25:0] configuration, int busy, int longest, int completed,
+                           int ignored, int dropped, int bad);
+    logic [63:0] status;
+    config_write(config_frame(configuration));
+    status_read(config_frame(configuration), status);
+    check_status(label, status, configuration, busy, longest, completed, ignored, dropped, bad);
+  endtask
+
+  // Resets
+  task automatic power_on_reset();
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    repeat (4) @(negedge clk_ring);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    @(negedge clk_ring);
+    rst_ring_n = 1'b1;
+    repeat (4) @(negedge clk_ring);
+    if (!core_sync2 || !ring_sync2)
+      fail("the reset did not end");
+    $display("reset: both domains out of reset at core edge %0d, ring edge %0d", core_edge, ring_edge);
+  endtask
+
+  task automatic start_run(string name, int policy);
+    load_case(name);
+    watchdog_ns = (real'(case_beats) * BEAT_CYCLES + 300000.0) * 2.0 * core_half_ns;
+    ready_policy = policy;
+    power_on_reset();
+  endtask
+
+  task automatic wait_reports(int cycles);
+    for (int i = 0; i < cycles && received < wanted.size(); i++)
+      @(negedge clk_core);
+  endtask
+
+  task automatic check_all_received(string label);
+    if (received != wanted.size())
+      fail($sformatf("%s: %0d of %0d expected reports arrived", label, received, wanted.size()));
+    else
+      $display("%s: all %0d expected reports arrived", label, wanted.size());
+  endtask
+
+  // Status after the stream, read with a fresh update of the same configuration
+  task automatic final_status(string label, logic [25:0] configuration, int completed, int ignored, int dropped,
+                              int bad, output logic [63:0] status);
+    config_write(config_frame(configuration));
+    status_read(config_frame(configuration), status);
+    check_status(label, status, configuration, 0, sweep_cycles, completed, ignored, dropped, bad);
+  endtask
+
+  // One case with report_ready under the given policy
+  task automatic run_case(string name, int policy, bit segment_figure, bit latency_figure);
+    logic [63:0] status;
+    start_run(name, policy);
+    want_all();
+    configure("before the stream", case_config, 0, 0, 0, 0, 0, 0);
+    start_stream();
+    wait (stream_done);
+    wait_reports(2000);
+    check_all_received(name);
+    final_status("after the stream", case_config, search_count, stream_ignored, 0, 0, status);
+    if (segment_figure)
+      $display("FIGURE segment_cycles %0d", status[44:31]);
+    if (latency_figure) begin
+      if (latency_max < 0)
+        fail("no report carries a preamble end beat, so no latency was measured");
+      else
+        $display("FIGURE report_latency_cycles %0d", latency_max);
+    end
+  endtask
+
+  // Searches started at every beat position of a buffer word, each followed by a status read
+  task automatic run_beat_positions();
+    logic [63:0] status;
+    bit [15:0] positions;
+    int anchor;
+    start_run("beat_positions", READY_HIGH);
+    want_all();
+
+    // Check that the strobes cover all sixteen positions
+    positions = '0;
+    anchor = 0;
+    for (int k = 0; k < search_count; k++) begin
+      positions[(search_beat[k] - anchor) % 16] = 1'b1;
+      anchor = search_beat[k];
+    end
+    if (search_count != 16 || positions != 16'hFFFF)
+      fail($sformatf("beat_positions: the starting strobes cover positions %04h, not all sixteen", positions));
+
+    configure("before the stream", case_config, 0, 0, 0, 0, 0, 0);
+    start_stream();
+    for (int k = 0; k < search_count; k++) begin
+      int busy;
+      wait_beat(search_busy_end[k] + 4);
+      config_write(config_frame(case_config));
+      busy = (k + 1 < search_count && core_edge >= beat_edge(search_beat[k + 1])) ? -1 : 0;
+      status_read(config_frame(case_config), status);
+      check_status($sformatf("after search %0d", k), status, case_config, busy, sweep_cycles, k + 1,
+                   stream_ignored, 0, 0);
+    end
+    wait (stream_done);
+    wait_reports(2000);
+    check_all_received("beat_positions");
+  endtask
+
+  // Report queue filled with report_ready held low
+  task automatic run_queue_full();
+    logic [63:0] status;
+    int kept;
+    start_run("queue_full", READY_LOW);
+    kept = case_reports < 17 ? case_reports : 17;
+    for (int i = 0; i < kept; i++)
+      wanted.push_back(i);
+    check_report_deadline = 1'b0;
+    configure("before the stream", case_config, 0, 0, 0, 0, 0, 0);
+    start_stream();
+    wait (stream_done);
+    core_cycles(200);
+    if (!report_valid || report_data != expected[0][47:0])
+      fail($sformatf("with report_ready low the output shows valid %0d, %012h, expected the first report", report_valid, report_data));
+    final_status("with the queue full", case_config, search_count, stream_ignored, case_reports - kept, 0, status);
+
+    // Drain the queue
+    $display("queue_full: raising report_ready");
+    ready_policy = READY_HIGH;
+    wait_reports(200);
+    core_cycles(200);
+    check_all_received("queue_full");
+  endtask
+
+  // Strobes while disabled, during a search and at a configuration update
+  task automatic run_strobe_rules();
+    logic [63:0] status;
+    logic [25:0] changed;
+    logic [25:0] disabled;
+    realtime update_time;
+    start_run("strobe_rules", READY_HIGH);
+    want_all();
+    if (search_count != 2)
+      fail("strobe_rules: the case must start two searches");
+
+    // Send strobes while disabled
+    core_cycles(4);
+    for (int i = 0; i < 3; i++) begin
+      send_beat({4'd3, 1'b1, 16'h0000});
+      core_cycles(BEAT_CYCLES - 1);
+    end
+    configure("after strobes while disabled", case_config, 0, 0, 0, 0, 0, 0);
+
+    // Change the configuration during the first search
+    start_stream();
+    wait_beat(search_beat[0] + 200);
+    changed = case_config;
+    changed[7:0] = ~case_config[7:0];
+    changed[11:8] = 4'd15;
+    changed[24:12] = case_config[24:12] ^ 13'h1555;
+    configure("during the first search", changed, 1, 0, 0, -1, 0, 0);
+    configure("restored", case_config, 1, 0, 0, -1, 0, 0);
+
+    // Disable in the cycle of the second search's strobe
+    if (core_edge + 4000 > beat_edge(search_beat[1]))
+      fail("strobe_rules: too little time before the second search");
+    disabled = case_config;
+    disabled[25] = 1'b0;
+    update_time = core_edge_time(beat_edge(search_beat[1])) - COINCIDENCE_ADVANCE_CYCLES * 2.0 * core_half_ns;
+    config_write_at(config_frame(disabled), update_time);
+    $display("strobe_rules: update edge %0.3f ns, strobe edge %0.3f ns", update_time, core_edge_time(beat_edge(search_beat[1])));
+    status_read(config_frame(disabled), status);
+    check_status("after the update at the second strobe", status, disabled, 1, sweep_cycles, 1, -1, 0, 0);
+
+    wait (stream_done);
+    wait_reports(2000);
+    check_all_received("strobe_rules");
+    final_status("after the stream", disabled, 2, stream_ignored, 0, 0, status);
+  endtask
+
+  // Core reset alone, in mid-traffic
+  task automatic run_core_reset();
+    logic [63:0] status;
+    logic [63:0] seen;
+    logic [63:0] probe;
+    logic [63:0] lost;
+    logic [25:0] lost_config;
+    int release_beat;
+    start_run("reset_recovery", READY_HIGH);
+    if (search_count != 3 || stream_ignored != 0 || search_report_count[1] == 0)
+      fail("core_reset: the case must start three searches, ignore no strobe and report in the second");
+    if (errors > 0)
+      abort_run();
+    want_search(2);
+    probe = bad_frame(case_config);
+    lost_config = case_config;
+    lost_config[7:0] = 8'h11;
+    lost = config_frame(lost_config);
+
+    configure("before the stream", case_config, 0, 0, 0, 0, 0, 0);
+    start_stream();
+
+    // Reset during the first search's sweep with the update toggle at 1
+    wait_beat(search_beat[0] + 700);
+    $display("core_reset: reset during search 0 after %0d updates", ring_updates);
+    rst_core_n = 1'b0;
+    release_beat = search_beat[0] + 702;
+    strobe_beat = release_beat;
+    core_negedge_after(beat_edge(release_beat) - 1);
+    rst_core_n = 1'b1;
+    $display("core_reset: released with a strobe and report_ready on the first edge");
+    core_cycles(20);
+    ring_shift({2'b00, probe}, 64, 1'b0, seen);
+    ring_raise_update();
+    status_read(config_frame(case_config), status);
+    check_status("after the reset in search 0", status, DEFAULT_CONFIG, 0, 0, 0, 0, 0, 1);
+
+    // Reset while a report waits, with an update lost inside it that returns the toggle to 0
+    configure("before search 1", case_config, 0, 0, 0, 0, 0, 1);
+    wait_beat(search_beat[1] - 20);
+    ready_policy = READY_LOW;
+    wait (report_valid);
+    core_cycles(40);
+    if (report_data != expected[search_first_report[1]][47:0])
+      fail($sformatf("core_reset: search 1 shows %012h, expected %012h", report_data, expected[search_first_report[1]][47:0]));
+    $display("core_reset: reset with report_valid high and report_ready low after %0d updates", ring_updates);
+    fork
+      begin
+        ring_shift({2'b00, lost}, 64, 1'b0, seen);
+        ring_raise_update();
+      end
+      begin
+        repeat (40) @(negedge clk_ring);
+        rst_core_n = 1'b0;
+      end
+    join
+    repeat (8) @(negedge clk_ring);
+    release_beat = (int'(core_edge - stream_edge0) + 3 * BEAT_CYCLES) / BEAT_CYCLES;
+    strobe_beat = release_beat;
+    core_negedge_after(beat_edge(release_beat) - 3);
+    rst_core_n = 1'b1;
+    $display("core_reset: released after %0d updates", ring_updates);
+    repeat (2) @(posedge clk_core);
+    ready_policy = READY_HIGH;
+    $display("core_reset: released with a strobe and report_ready on the third edge");
+    core_cycles(20);
+
+    // The lost update returns no status, and its frame stays in the ring
+    ring_shift({2'b00, probe}, 64, 1'b0, seen);
+    if (seen != lost)
+      fail($sformatf("core_reset: the ring returned %016h after an update lost in reset, expected its own frame %016h", seen, lost));
+    ring_raise_update();
+    status_read(config_frame(case_config), status);
+    check_status("after the reset in search 1", status, DEFAULT_CONFIG, 0, 0, 0, 0, 0, 2);
+
+    // Clean search
+    configure("before search 2", case_config, 0, 0, 0, 0, 0, 2);
+    if (core_edge >= beat_edge(search_beat[2]))
+      fail("core_reset: the configuration came after search 2's strobe");
+    strobe_beat = -1;
+    wait (stream_done);
+    wait_reports(2000);
+    check_all_received("core_reset");
+    final_status("after the stream", case_config, 1, 0, 0, 2, status);
+  endtask
+
+  // Ring reset alone: hold ring_update low around the reset and try to shift and update inside it.
+  task automatic ring_reset_pulse();
+    @(negedge clk_ring);
+    ring_update = 1'b0;
+    repeat (2) @(negedge clk_ring);
+    rst_ring_n = 1'b0;
+    repeat (3) @(negedge clk_ring);
+    for (int i = 0; i < 6; i++) begin
+      @(negedge clk_ring);
+      ring_si = ~ring_si;
+      ring_update = (i == 2 || i == 3);
+    end
+    repeat (2) @(negedge clk_ring);
+    rst_ring_n = 1'b1;
+  endtask
+
+  task automatic run_ring_reset();
+    logic [63:0] status;
+    logic [63:0] seen;
+    logic [25:0] changed;
+    start_run("reset_recovery", READY_HIGH);
+    if (search_count != 3 || stream_ignored != 0)
+      fail("ring_reset: the case must start three searches and ignore no strobe");
+    want_all();
+    changed = case_config;
+    changed[7:0] = case_config[7:0] ^ 8'h03;
+
+    configure("before the stream", case_config, 0, 0, 0, 0, 0, 0);
+    start_stream();
+
+    // After an odd number of updates, a frame from the first edge loses its check field's first bits
+    wait_beat(search_beat[0] + 100);
+    $display("ring_reset: reset during search 0 after %0d updates, frame from the first edge", ring_updates);
+    ring_reset_pulse();
+    ring_updates = 0;
+    ring_shift({2'b00, config_frame(changed)}, 64, 1'b1, seen);
+    ring_raise_update();
+    status_read(config_frame(case_config), status);
+    check_status("after a frame from the first edge", status, case_config, 1, 0, 0, 0, 0, 1);
+
+    // After an even number of updates, a frame with a wrong check field from the third edge
+    config_write(config_frame(case_config));
+    $display("ring_reset: reset during search 0 after %0d updates, bad frame from the third edge", ring_updates);
+    ring_reset_pulse();
+    ring_updates = 0;
+    repeat (2) @(negedge clk_ring);
+    ring_shift({2'b00, bad_frame(changed)}, 64, 1'b1, seen);
+    ring_raise_update();
+    status_read(config_frame(case_config), status);
+    check_status("after a bad frame", status, case_config, 1, 0, 0, 0, 0, 1);
+
+    // A frame from the second edge still loses its first bit
+    wait_beat(search_beat[1] + 100);
+    $display("ring_reset: reset during search 1 after %0d updates, frame from the second edge", ring_updates);
+    ring_reset_pulse();
+    ring_updates = 0;
+    @(negedge clk_ring);
+    ring_shift({2'b00, config_frame(changed)}, 64, 1'b1, seen);
+    ring_raise_update();
+    status_read(config_frame(case_config), status);
+    check_status("after a frame from the second edge", status, case_config, 1, sweep_cycles, 1, 0, 0, 1);
+
+    // A frame from the third edge is taken whole, and a frame two places off is refused
+    $display("ring_reset: reset during search 1 after %0d updates, frame from the third edge", ring_updates);
+    ring_reset_pulse();
+    ring_updates = 0;
+    repeat (2) @(negedge clk_ring);
+    ring_shift({2'b00, config_frame(changed)}, 64, 1'b1, seen);
+    ring_raise_update();
+    ring_shift({2'b00, config_frame(case_config)}, 66, 1'b0, status);
+    check_status("after a frame from the third edge", status, changed, 1, sweep_cycles, 1, 0, 0, 0);
+    ring_raise_update();
+    status_read(config_frame(case_config), status);
+    check_status("after a frame two places off", status, changed, 1, sweep_cycles, 1, 0, 0, 1);
+    configure("restored", case_config, 1, sweep_cycles, 1, 0, 0, 1);
+    if (core_edge >= beat_edge(search_beat[2]))
+      fail("ring_reset: the configuration came after search 2's strobe");
+
+    wait (stream_done);
+    wait_reports(2000);
+    check_all_received("ring_reset");
+    final_status("after the stream", case_config, 3, 0, 0, 1, status);
+  endtask
+
+  // Run selection
+  initial begin
+    string test_name;
+    void'($value$plusargs("cases=%s", case_dir));
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "";
+    $display("run %s, core period %0.3f ns, ring period %0.1f ns", test_name, 2.0 * core_half_ns, RING_PERIOD_NS);
+    case (test_name)
+      "workload": run_case("workload", READY_RANDOM, 1'b1, 1'b0);
+      "latency": run_case("latency", READY_HIGH, 1'b0, 1'b1);
+      "beat_positions": run_beat_positions();
+      "core_reset": run_core_reset();
+      "ring_reset": run_ring_reset();
+      "segments": run_case("segments_zero", READY_HIGH, 1'b0, 1'b0);
+      "saturation": run_case("saturation", READY_HIGH, 1'b0, 1'b0);
+      "queue_full": run_queue_full();
+      "strobe_rules": run_strobe_rules();
+      "noise": run_case("noise", READY_RANDOM, 1'b0, 1'b0);
+      default: fail($sformatf("unknown run '%s'", test_name));
+    endcase
+    core_cycles(10);
+    finish_run();
+  end
+
+endmodule
