@@ -1,0 +1,54 @@
+# bearing_prach layout settings
+
+FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+CHIPS_PER_CYCLE ?= 8
+
+export DESIGN_NAME = bearing_prach
+export DESIGN_NICKNAME = bearing_prach
+export PLATFORM = ihp-sg13g2
+export FLOW_VARIANT = cpc$(CHIPS_PER_CYCLE)
+
+# Synthesis
+# The netlist comes from the project's own synthesis step.
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/cpc$(CHIPS_PER_CYCLE)/bearing_prach.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/bearing_prach_func.sdc
+export SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Cells
+# Every flop is sg13g2_sdfrbp_1 once scan is in, so repair may not resize or replace flops.
+export DONT_USE_CELLS = sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1 sg13g2_dfrbp_1 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
+export SCAN_FLOP = sg13g2_sdfrbp_1
+
+# Floorplan
+# The die follows from the netlist in die_size.tcl: 52% utilization of cells, scan flops and macros, aspect 1.25.
+export CORE_TARGET_UTILIZATION = 52
+export CORE_TARGET_ASPECT = 1.25
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/die_size.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+# The macro placer finds the macros fixed and adds no halo of its own; macro_place.tcl sets the pin-edge halos.
+export MACRO_PLACE_HALO = 0 0
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Pins
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
+export IO_PLACER_V = Metal2
+export IO_PLACER_H = Metal3
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
