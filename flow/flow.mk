@@ -34,6 +34,7 @@ layout-image:
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" PLACED_DEF=$(PLACED_DEF) IMAGE_FILE=$(CURDIR)/doc/layout_placed.png \
 	  $(OPENROAD) -exit -no_init flow/layout_image.tcl
 
-# The layout part of CI: synthesis, placement, checks, equivalence and early sign-off
-ci-flow:
-	$(MAKE) synth synth-reference place place-check check-floorplan equivalence signoff-early
+# The layout part of CI: synthesis, placement, checks, equivalence and early sign-off, one after another
+.NOTPARALLEL: ci-flow
+ci-flow: synth synth-reference place place-check check-floorplan equivalence signoff-early
+	@echo "ci-flow: CHIPS_PER_CYCLE=$(CHIPS_PER_CYCLE) passed"
