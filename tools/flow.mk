@@ -1,0 +1,114 @@
+# Synthesis, layout and equivalence with the team's tools
+
+SYNTH_THREADS ?= 8
+FLOW_THREADS ?= 8
+EQCHECK_THREADS ?= 8
+GATESYN ?= gatesyn
+LAYPNR ?= $(shell command -v laypnr)
+EQCHECK ?= eqcheck
+
+LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+DESIGN_JSON ?= design.json
+RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+SYNTH_NETLIST = $(SYNTH_DIR)/bearing_prach.v
+REFERENCE = $(SYNTH_DIR)/reference/bearing_prach.v
+EQUIVALENCE_DIR = $(FLOW_WORK)/equivalence/cpc$(CHIPS_PER_CYCLE)
+
+# The netlist is synthesized here, so the flow's own synthesis targets are marked done, and a new netlist clears the stages by hand.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(FLOW_WORK) CHIPS_PER_CYCLE=$(CHIPS_PER_CYCLE) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
+  -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+LAYPNR_RUN = $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS)
+
+.PHONY: synth synth-reference place-global place place-defs place-check place-timing equivalence
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(DESIGN_JSON) constraints/bearing_prach_func.sdc tools/synth.tcl
+	@echo "synthesis: CHIPS_PER_CYCLE=$(CHIPS_PER_CYCLE) into $(SYNTH_DIR)"
+	@rm -rf $(SYNTH_DIR)/stages && mkdir -p $(SYNTH_DIR)
+	DESIGN_TOP=bearing_prach SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) CHIPS_PER_CYCLE=$(CHIPS_PER_CYCLE) \
+	  RTL_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/bearing_prach_func.sdc \
+	  $(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+	@cat $(SYNTH_DIR)/counts.txt
+
+# Reference for the equivalence check, without the scan outputs
+synth-reference: $(REFERENCE)
+
+$(REFERENCE): $(RTL_FILES) $(DESIGN_JSON)
+	@mkdir -p $(dir $@)
+	$(GATESYN) ref --top bearing_prach $(addprefix --lib ,$(SLOW_LIB_FILES)) -G CHIPS_PER_CYCLE=$(CHIPS_PER_CYCLE) \
+	  --remove-port scan_out --findings $@.found -o $@ $(RTL_FILES) > $(dir $@)reference.log 2>&1 \
+	  || { tail -20 $(dir $@)reference.log; exit 1; }
+	@echo "reference: $@"
+
+# Layout through placement
+# A new netlist, constraint or flow script starts the layout again from the floorplan.
+$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) constraints/bearing_prach_func.sdc flow/config.mk $(wildcard flow/*.tcl)
+	@mkdir -p $(FLOW_RESULTS)
+	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[2-6]_*
+	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp constraints/bearing_prach_func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+
+place-global: $(FLOW_RESULTS)/1_2_yosys.v
+	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
+	ODB_FILE=$(FLOW_RESULTS)/3_3_place_gp.odb DEF_FILE=$(FLOW_RESULTS)/3_3_place_gp.def $(LAYPNR_RUN) flow/write_def.tcl
+
+place: $(FLOW_RESULTS)/1_2_yosys.v
+	$(ORFS) $(FLOW_RESULTS)/3_place.odb
+	ODB_FILE=$(FLOW_RESULTS)/2_1_floorplan.odb DEF_FILE=$(FLOORPLAN_DEF) $(LAYPNR_RUN) flow/write_def.tcl
+	ODB_FILE=$(FLOW_RESULTS)/3_place.odb DEF_FILE=$(PLACED_DEF) $(LAYPNR_RUN) flow/write_def.tcl
+
+# Gate on the placed design: constraints that match nothing, untimed endpoints, illegal macros, open supplies
+place-check:
+	SLOW_LIB_FILES="$(SLOW_LIB_FILES)" ODB_FILE=$(FLOW_RESULTS)/3_place.odb TIMING_SDC=constraints/bearing_prach_func.sdc \
+	  $(LAYPNR_RUN) flow/check_stage.tcl
+
+place-defs:
+	@for stage in 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp; do \
+	  ODB_FILE=$(FLOW_RESULTS)/$$stage.odb DEF_FILE=$(FLOW_RESULTS)/$$stage.def $(LAYPNR_RUN) flow/write_def.tcl || exit 1; \
+	done
+
+# Slow-corner timing of the placed design under the functional constraints
+place-timing:
+	SLOW_LIB_FILES="$(SLOW_LIB_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) SRAM=$(SRAM) ODB_FILE=$(FLOW_RESULTS)/3_place.odb \
+	  TIMING_SDC=constraints/bearing_prach_func.sdc TIMING_REPORT=$(FLOW_REPORTS)/3_place_timing.rpt \
+	  $(LAYPNR_RUN) flow/report_timing.tcl
+
+# Equivalence of the placed netlist with the RTL
+# Scan is held off and its outputs are left out; with two clocks the glitch and crossing rule is off.
+# The reference has x where the RTL reads past a word (its findings name them), so x counts as don't care.
+equivalence: $(REFERENCE)
+	@rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/inputs
+	ODB_FILE=$(FLOW_RESULTS)/3_place.odb VERILOG_FILE=$(EQUIVALENCE_DIR)/inputs/placed.v $(LAYPNR_RUN) flow/equivalence_netlist.tcl
+	cp $(REFERENCE) $(REFERENCE).boxes $(EQUIVALENCE_DIR)/inputs/
+	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/inputs/stages
+	@printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['inputs/bearing_prach.v', 'inputs/bearing_prach.v.boxes']" \
+	  "  - ['inputs/placed.v', 'inputs/bearing_prach.v.boxes']" \
+	  "verilog_design1_top: 'bearing_prach'" \
+	  "verilog_design2_top: 'bearing_prach'" \
+	  "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SLOW_LIB_FILES)))]" \
+	  "mode: replace" \
+	  "golden_x: dont_care" \
+	  "coarse_cells: true" \
+	  "clock: ['clk_core', 'clk_ring']" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "reset: {rst_core_n: 0, rst_ring_n: 0}" \
+	  "reset_cycles: 4" \
+	  "hints: ['inputs/stages']" \
+	  "threads: $(EQCHECK_THREADS)" \
+	  "budget_wall_s: 600" \
+	  "report_json: 'report.json'" \
+	  "log_file: 'eqcheck.log'" > $(EQUIVALENCE_DIR)/job.yaml
+	@echo "equivalence: placed netlist against the RTL"
+	cd $$(readlink -f $(EQUIVALENCE_DIR)) && $(EQCHECK) --config job.yaml
