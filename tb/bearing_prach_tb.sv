@@ -16,10 +16,11 @@ module bearing_prach_tb;
   localparam logic [7:0] CHECK_FIELD = 8'hA5;
   localparam logic [25:0] DEFAULT_CONFIG = 26'h0000040;
 
-  // The update edge meant to meet a strobe comes this many core periods before it. The Interface
-  // document (Register ring) gives the crossing's latency only as about four cycles, and at the ports an
-  // advance of 3.5 already puts the new configuration in force before the strobe, so 2.5 is the closest
-  // meeting that can be made from outside.
+  // Place an update edge this many core periods before a strobe's accepting edge, so that the new
+  // configuration loads in the cycle in which the core acts on the strobe. The core takes the toggle
+  // on the fourth core edge after the update edge (two synchronizer stages, the registered change and
+  // the load) and acts on a strobe one cycle after accepting it (Specification, Register ring and
+  // crossings, and Searches).
   localparam real COINCIDENCE_ADVANCE_CYCLES = 2.5;
 
   localparam int READY_HIGH = 0;
@@ -727,6 +728,7 @@ module bearing_prach_tb;
     logic [25:0] changed;
     logic [25:0] disabled;
     realtime update_time;
+    int last_extra;
     start_run("strobe_rules", READY_HIGH);
     want_all();
     if (search_count != 2)
@@ -740,18 +742,24 @@ module bearing_prach_tb;
     end
     configure("after strobes while disabled", case_config, 0, 0, 0, 0, 0, 0);
 
-    // Change the configuration during the first search
+    // Disable and change the configuration during the first search, past its last extra strobe
+    last_extra = search_beat[0];
+    for (int i = search_beat[0] + 1; i < search_beat[1]; i++)
+      if (stim[i][16])
+        last_extra = i;
     start_stream();
     wait_beat(search_beat[0] + 200);
     changed = case_config;
     changed[7:0] = ~case_config[7:0];
     changed[11:8] = 4'd15;
     changed[24:12] = case_config[24:12] ^ 13'h1555;
+    changed[25] = 1'b0;
     configure("during the first search", changed, 1, 0, 0, -1, 0, 0);
-    configure("restored", case_config, 1, 0, 0, -1, 0, 0);
+    wait_beat(last_extra + 10);
+    configure("restored", case_config, -1, -1, -1, stream_ignored, 0, 0);
 
-    // Disable in the cycle of the second search's strobe
-    if (core_edge + 4000 > beat_edge(search_beat[1]))
+    // Disable in the cycle in which the core acts on the second search's strobe
+    if (core_edge + 800 > beat_edge(search_beat[1]))
       fail("strobe_rules: too little time before the second search");
     disabled = case_config;
     disabled[25] = 1'b0;
