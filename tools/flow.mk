@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 LAYPNR_RUN = $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS)
 
-.PHONY: synth synth-reference place-global place place-defs place-check place-timing equivalence
+.PHONY: synth synth-reference place-global place-stages place place-check place-timing equivalence
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -61,20 +61,19 @@ place-global: $(FLOW_RESULTS)/1_2_yosys.v
 	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
 	ODB_FILE=$(FLOW_RESULTS)/3_3_place_gp.odb DEF_FILE=$(FLOW_RESULTS)/3_3_place_gp.def $(LAYPNR_RUN) flow/write_def.tcl
 
-place: $(FLOW_RESULTS)/1_2_yosys.v
+place-stages: $(FLOW_RESULTS)/1_2_yosys.v
 	$(ORFS) $(FLOW_RESULTS)/3_place.odb
-	ODB_FILE=$(FLOW_RESULTS)/2_1_floorplan.odb DEF_FILE=$(FLOORPLAN_DEF) $(LAYPNR_RUN) flow/write_def.tcl
-	ODB_FILE=$(FLOW_RESULTS)/3_place.odb DEF_FILE=$(PLACED_DEF) $(LAYPNR_RUN) flow/write_def.tcl
+
+# Write a DEF beside each stage's database, for sign-off and the checks
+place: place-stages
+	@for stage in 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_place; do \
+	  ODB_FILE=$(FLOW_RESULTS)/$$stage.odb DEF_FILE=$(FLOW_RESULTS)/$$stage.def $(LAYPNR_RUN) flow/write_def.tcl || exit 1; \
+	done
 
 # Gate on the placed design: constraints that match nothing, untimed endpoints, illegal macros, open supplies
 place-check:
 	SLOW_LIB_FILES="$(SLOW_LIB_FILES)" ODB_FILE=$(FLOW_RESULTS)/3_place.odb TIMING_SDC=constraints/bearing_prach_func.sdc \
 	  $(LAYPNR_RUN) flow/check_stage.tcl
-
-place-defs:
-	@for stage in 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp; do \
-	  ODB_FILE=$(FLOW_RESULTS)/$$stage.odb DEF_FILE=$(FLOW_RESULTS)/$$stage.def $(LAYPNR_RUN) flow/write_def.tcl || exit 1; \
-	done
 
 # Slow-corner timing of the placed design under the functional constraints
 place-timing:
