@@ -24,8 +24,9 @@ SWEEP_START_SAMPLE = 637
 SEGMENT_SAMPLES = 512
 
 # The tail covers a sweep at 8 chips a cycle (228 beats) and the drain of
-# the reports. A sweep at 4 chips a cycle alone takes 456 beats.
-BUSY_TAIL_BEATS = 300
+# the back end and the reports (under 12 beats). A sweep at 4 chips a cycle
+# alone takes 456 beats, so the cases hold for 8 chips a cycle only.
+BUSY_TAIL_BEATS = 240
 
 
 def segment_count(field_value):

@@ -279,7 +279,7 @@ def all_cases():
         Case("strobe_rules", 108, config(0x40, 1, 6543), [
             SearchPlan(20, 1, [Preamble(4, 50, 0, 1.0)]),
             SearchPlan(two_segments_next, 5, [Preamble(13, 99, -1, 1.0)])],
-            extra_strobes=[(21, 2), (720, 3), (1405, 4)]),
+            extra_strobes=[(21, 2), (720, 3), (1300, 4)]),
         Case("reset_recovery", 109, config(0x40, 1, 4096), [
             SearchPlan(strobe, 10 + n, [preamble]) for n, (strobe, preamble) in enumerate(zip(
                 spaced_strobes(20, 3, 2100),
