@@ -70,16 +70,77 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Keep global placement out of the pin halos
-# The pin edge keeps the full 40 um halo for pin access, as soft blockages so that hold cells may still be legalized there.
-# The channels get no partial blockage: one at 50% let legalization move cells up to 230 um and cost 2.5 ns (runs/floorplan_channels.rst).
-set pin_halo 40.0
-foreach inst [list $buffer0 $buffer1] {
-  set box [$inst getBBox]
-  create_blockage -soft -region [list [expr {[$box xMin] / double($dbu)}] [expr {$north_y - $pin_halo}] [expr {[$box xMax] / double($dbu)}] $north_y]
+# Find the registers that take an SRAM's read data
+# A read pin drives a flop directly or through buffers and up to two other cells, such as an enable mux and its inverter; all of them belong at the pins.
+set scan_flop [[ord::get_db] findMaster $::env(SCAN_FLOP)]
+proc capture_cone {net depth} {
+  set cells {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set cell [$load getInst]
+    if {[$cell getMaster] eq $::scan_flop} {
+      if {[[$load getMTerm] getName] eq "D"} {
+        lappend cells $cell
+      }
+      continue
+    }
+    if {$depth == 0 || [[$cell getMaster] isBlock]} {
+      continue
+    }
+    set next [expr {[string match {sg13g2_buf_*} [[$cell getMaster] getName]] ? $depth : $depth - 1}]
+    foreach output [$cell getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        set found [capture_cone [$output getNet] $next]
+        if {[llength $found]} {
+          lappend cells $cell {*}$found
+        }
+      }
+    }
+  }
+  return $cells
 }
-foreach y $row_y {
-  set pin_edge [expr {$y + $sram_height}]
-  create_blockage -soft -region [list $west_x $pin_edge [expr {$west_x + $sram_width}] [expr {$pin_edge + $pin_halo}]]
-  create_blockage -soft -region [list $east_x $pin_edge [expr {$east_x + $sram_width}] [expr {$pin_edge + $pin_halo}]]
+proc capture_cells {inst} {
+  set cells {}
+  foreach iterm [$inst getITerms] {
+    if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend cells {*}[capture_cone [$iterm getNet] 2]
+    }
+  }
+  return [lsort -unique $cells]
+}
+
+# Reserve a band at each SRAM's read pins for its capture registers
+# The read data arrives about 5.5 ns after the clock at the slow corner, so these flops sit in the first 20 um of the pin halo and nothing else is placed there.
+# The rest of the 40 um halo is a soft blockage for pin access, where hold cells may still be legalized.
+# The channels get no partial blockage: one at 50% let legalization move cells up to 257 um and cost 2.55 ns of slack.
+set ::scan_flop $scan_flop
+set capture_band 20.0
+set pin_halo 40.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(SRAM)} {
+    continue
+  }
+  set box [$inst getBBox]
+  set left [expr {[$box xMin] / double($dbu)}]
+  set right [expr {[$box xMax] / double($dbu)}]
+  if {[$inst getOrient] eq "R0"} {
+    set pin_edge [expr {[$box yMin] / double($dbu)}]
+    set side -1
+  } else {
+    set pin_edge [expr {[$box yMax] / double($dbu)}]
+    set side 1
+  }
+  set band_edge [expr {$pin_edge + $side * $capture_band}]
+  set halo_edge [expr {$pin_edge + $side * $pin_halo}]
+  set cells [capture_cells $inst]
+  set region [odb::dbRegion_create $block "capture.[$inst getName]"]
+  odb::dbBox_create $region [$box xMin] [expr {round(min($pin_edge, $band_edge) * $dbu)}] [$box xMax] [expr {round(max($pin_edge, $band_edge) * $dbu)}]
+  $region setRegionType EXCLUSIVE
+  foreach cell $cells {
+    $region addInst $cell
+  }
+  create_blockage -soft -region [list $left [expr {min($band_edge, $halo_edge)}] $right [expr {max($band_edge, $halo_edge)}]]
+  puts "macro place: [llength $cells] capture cells at the read pins of [$inst getName]"
 }
