@@ -122,7 +122,7 @@ foreach upper [list $middle_row $top_row] lower [list $bottom_row $middle_row] {
   check [expr {$channel >= 115.0}] [format "channel of %.1f um above the row at %.1f um" $channel $lower]
 }
 
-# Halo on the pin edge, and rows clear of the macros
+# Halo on the pin edge: a band for the capture registers, then a soft blockage, 40 um in all
 set soft {}
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} {
@@ -131,15 +131,38 @@ foreach blockage [$block getBlockages] {
 }
 foreach inst $srams {
   lassign [box $inst] left bottom right top
-  set pin_edge [expr {[$inst getOrient] eq "R0" ? $bottom : $top}]
-  set covered 0
-  foreach blockage $soft {
-    set depth [expr {[$inst getOrient] eq "R0" ? $pin_edge - [um [$blockage yMin]] : [um [$blockage yMax]] - $pin_edge}]
-    if {[um [$blockage xMin]] <= $left && [um [$blockage xMax]] >= $right && $depth >= 40.0 && ([um [$blockage yMin]] == $pin_edge || [um [$blockage yMax]] == $pin_edge)} {
-      set covered 1
+  set facing_down [expr {[$inst getOrient] eq "R0"}]
+  set pin_edge [expr {$facing_down ? $bottom : $top}]
+  # Depth of a box from the pin edge, if it spans the SRAM and starts at the given depth
+  set band_depth 0.0
+  set members 0
+  set outside 0
+  foreach region [$block getRegions] {
+    foreach area [$region getBoundaries] {
+      set near [expr {$facing_down ? $pin_edge - [um [$area yMax]] : [um [$area yMin]] - $pin_edge}]
+      set far [expr {$facing_down ? $pin_edge - [um [$area yMin]] : [um [$area yMax]] - $pin_edge}]
+      if {[um [$area xMin]] <= $left && [um [$area xMax]] >= $right && abs($near) < 0.01} {
+        set band_depth $far
+        foreach member [$region getRegionInsts] {
+          incr members
+          set cell [$member getBBox]
+          if {[$cell xMin] < [$area xMin] || [$cell xMax] > [$area xMax] || [$cell yMin] < [$area yMin] || [$cell yMax] > [$area yMax]} {
+            incr outside
+          }
+        }
+      }
     }
   }
-  check $covered "[$inst getName] keeps a 40 um halo on its pin edge"
+  set depth $band_depth
+  foreach blockage $soft {
+    set near [expr {$facing_down ? $pin_edge - [um [$blockage yMax]] : [um [$blockage yMin]] - $pin_edge}]
+    set far [expr {$facing_down ? $pin_edge - [um [$blockage yMin]] : [um [$blockage yMax]] - $pin_edge}]
+    if {[um [$blockage xMin]] <= $left && [um [$blockage xMax]] >= $right && abs($near - $band_depth) < 0.01} {
+      set depth [expr {max($depth, $far)}]
+    }
+  }
+  check [expr {$depth >= 40.0 - 0.01}] [format "[$inst getName] keeps a %.0f um halo on its pin edge, %.0f um of it for capture registers" $depth $band_depth]
+  check [expr {$members > 0 && $outside == 0}] "[$inst getName] has $members capture cells at its read pins, $outside outside their band"
   set crossed 0
   foreach row $rows {
     set box [$row getBBox]
