@@ -63,7 +63,7 @@ reason = "the status snapshot is held from the request until clk_ring loads it o
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace every flop after the floorplan and are stitched into eight chains after global placement; scan_in and scan_out are tied off in the RTL"
+reason = "scan flops replace every flop after the floorplan and are stitched into eight chains after global placement, and the RTL ties scan_out low and leaves scan_in unread"
 
 # Supply at the assumed chip TopMetal2 straps, over the block's TopMetal1 straps
 [power]
