@@ -101,22 +101,30 @@ proc capture_cone {net depth} {
   }
   return $cells
 }
-proc capture_cells {inst} {
-  set cells {}
+# Group the capture cells of an SRAM by the slice of its width that holds their read pin
+proc capture_cells {inst slices} {
+  set box [$inst getBBox]
+  set width [expr {double([$box dx]) / $slices}]
+  set groups [lrepeat $slices {}]
   foreach iterm [$inst getITerms] {
-    if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-      lappend cells {*}[capture_cone [$iterm getNet] 2]
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
     }
+    set pin [$iterm getBBox]
+    set slice [expr {min($slices - 1, int((([$pin xMin] + [$pin xMax]) / 2 - [$box xMin]) / $width))}]
+    lset groups $slice [concat [lindex $groups $slice] [capture_cone [$iterm getNet] 2]]
   }
-  return [lsort -unique $cells]
+  return [lmap group $groups {lsort -unique $group}]
 }
 
 # Reserve a band at each SRAM's read pins for its capture registers
 # The read data arrives about 5.5 ns after the clock at the slow corner, so these flops sit in the first 20 um of the pin halo and nothing else is placed there.
+# The band is cut into four slices, each holding the cells of the read pins above it, so no flop lies more than a slice from its pin.
 # The rest of the 40 um halo is a soft blockage for pin access, where hold cells may still be legalized.
 # The channels get no partial blockage: one at 50% let legalization move cells up to 257 um and cost 2.55 ns of slack.
 set ::scan_flop $scan_flop
 set capture_band 20.0
+set capture_slices 4
 set pin_halo 40.0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $::env(SRAM)} {
@@ -134,13 +142,21 @@ foreach inst [$block getInsts] {
   }
   set band_edge [expr {$pin_edge + $side * $capture_band}]
   set halo_edge [expr {$pin_edge + $side * $pin_halo}]
-  set cells [capture_cells $inst]
-  set region [odb::dbRegion_create $block "capture.[$inst getName]"]
-  odb::dbBox_create $region [$box xMin] [expr {round(min($pin_edge, $band_edge) * $dbu)}] [$box xMax] [expr {round(max($pin_edge, $band_edge) * $dbu)}]
-  $region setRegionType EXCLUSIVE
-  foreach cell $cells {
-    $region addInst $cell
+  set slice_width [expr {[$box dx] / $capture_slices}]
+  set count 0
+  set slice 0
+  foreach cells [capture_cells $inst $capture_slices] {
+    set slice_left [expr {[$box xMin] + $slice * $slice_width}]
+    set slice_right [expr {$slice == $capture_slices - 1 ? [$box xMax] : $slice_left + $slice_width}]
+    set region [odb::dbRegion_create $block "capture.[$inst getName].$slice"]
+    odb::dbBox_create $region $slice_left [expr {round(min($pin_edge, $band_edge) * $dbu)}] $slice_right [expr {round(max($pin_edge, $band_edge) * $dbu)}]
+    $region setRegionType EXCLUSIVE
+    foreach cell $cells {
+      $region addInst $cell
+    }
+    incr count [llength $cells]
+    incr slice
   }
   create_blockage -soft -region [list $left [expr {min($band_edge, $halo_edge)}] $right [expr {max($band_edge, $halo_edge)}]]
-  puts "macro place: [llength $cells] capture cells at the read pins of [$inst getName]"
+  puts "macro place: $count capture cells in $capture_slices slices at the read pins of [$inst getName]"
 }
