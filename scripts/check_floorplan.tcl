@@ -134,15 +134,18 @@ foreach inst $srams {
   set facing_down [expr {[$inst getOrient] eq "R0"}]
   set pin_edge [expr {$facing_down ? $bottom : $top}]
   # Depth of a box from the pin edge, if it spans the SRAM and starts at the given depth
-  set band_depth 0.0
+  # The band may be cut into slices along the edge; together they must span the SRAM
+  set band_depth 40.0
+  set covered 0.0
   set members 0
   set outside 0
   foreach region [$block getRegions] {
     foreach area [$region getBoundaries] {
       set near [expr {$facing_down ? $pin_edge - [um [$area yMax]] : [um [$area yMin]] - $pin_edge}]
       set far [expr {$facing_down ? $pin_edge - [um [$area yMin]] : [um [$area yMax]] - $pin_edge}]
-      if {[um [$area xMin]] <= $left && [um [$area xMax]] >= $right && abs($near) < 0.01} {
-        set band_depth $far
+      if {[um [$area xMin]] >= $left - 0.01 && [um [$area xMax]] <= $right + 0.01 && abs($near) < 0.01} {
+        set band_depth [expr {min($band_depth, $far)}]
+        set covered [expr {$covered + [um [$area getDX]]}]
         foreach member [$region getRegionInsts] {
           incr members
           set cell [$member getBBox]
@@ -152,6 +155,9 @@ foreach inst $srams {
         }
       }
     }
+  }
+  if {$covered < $right - $left - 0.01} {
+    set band_depth 0.0
   }
   set depth $band_depth
   foreach blockage $soft {
