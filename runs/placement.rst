@@ -16,23 +16,23 @@ functional constraints, with placement parasitics.
 Sizes
 -----
 
-=================================  ==============  ==============
-Figure                             8 per cycle     4 per cycle
-=================================  ==============  ==============
-Synthesized cells                  36,274          35,516
-of them buffers                    2,456           2,142
-Flops                              6,976           6,836
-Placed cells, with the 8 SRAMs     42,500          41,967
-Cell and macro area (um2)          1,536,858       1,522,202
-Core (um)                          1898.9 x 1519.6 1885.9 x 1512.0
-Utilization at the start           52.2%           52.2%
-=================================  ==============  ==============
+=================================  ===============  ===============
+Figure                             8 per cycle      4 per cycle
+=================================  ===============  ===============
+Synthesized cells                  36,274           35,516
+of them buffers                    2,456            2,142
+Flops                              6,976            6,836
+Placed cells, with the 8 SRAMs     42,585           41,728
+Cell and macro area (um2)          1,537,584        1,522,026
+Core (um)                          1898.9 x 1519.6  1885.9 x 1512.0
+Utilization at the start           52.2%            52.2%
+=================================  ===============  ===============
 
-Both widths place about 11,000 cells above the 31,000 of the estimate, before
-the clock tree and hold repair add theirs, and they differ by only 533 placed
-cells. Four chips per cycle is the nearer of the two. Most of the growth is
-in buffers and inverters: 14,862 of the 42,906 cells of the first placement
-at 8 per cycle.
+Both widths place more than 10,000 cells above the 31,000 of the estimate,
+before the clock tree and hold repair add theirs, and they differ by only 857
+placed cells. Four chips per cycle is the nearer of the two. Most of the
+growth is in buffers and inverters: 14,862 of the 42,906 cells of the first
+placement at 8 per cycle.
 
 Worst slack by unit
 -------------------
@@ -40,60 +40,75 @@ Worst slack by unit
 ==========================  ===========  ===========
 Unit                        8 per cycle  4 per cycle
 ==========================  ===========  ===========
-u_back_end.u_store          +0.302       +0.474
-u_back_end.u_queue          +0.497       +0.669
-u_back_end.u_hadamard       +0.663       +0.840
-u_back_end.u_energy         +0.757       +0.806
-u_back_end.u_detector       +0.757       +0.969
-u_buffer0                   +0.863       +0.853
-u_buffer1                   +0.927       +0.924
-u_correlator0               +1.361       +1.180
-u_correlator1               +1.298       +1.381
-u_sequencer                 +2.423       +1.941
+u_back_end.u_queue          +0.494       +0.687
+u_back_end.u_hadamard       +0.742       +0.832
+u_back_end.u_energy         +0.749       +0.980
+u_back_end.u_detector       +0.873       +1.119
+u_buffer0                   +0.929       +0.910
+u_buffer1                   +0.932       +0.906
+u_back_end.u_store          +0.959       +0.942
+u_correlator0               +1.234       +1.602
+u_correlator1               +1.323       +1.540
+u_sequencer                 +2.325       +2.386
 ==========================  ===========  ===========
 
-The worst path at both widths is the energy store's read: the SRAM's read
-data, 5.42 ns after its clock, into a capture register::
+TNS is 0 at both widths. The worst path starts at ``report_ready``, whose
+input delay of 4.70 ns leaves 2.3 ns for the queue's count update::
 
-    u_back_end.u_store.u_ram0.u_macro/A_DOUT[0]  5.420  5.420 ^
-    rebuffer2449/X (sg13g2_buf_1)                 0.646  6.066 ^
-    u_back_end.u_store.captured[0][0]/D           0.103  6.169 ^
-    slack (MET)                                          0.302
+    report_ready (in)                             0.037  4.737 ^
+    _58958_/X (sg13g2_xor2_1)                     0.157  6.174 ^
+    u_back_end.u_queue.count[3]/D                        6.174
+    slack (MET)                                          0.494
 
-The two-cycle energy stage leaves 0.76 ns at 8 per cycle. The queue's worst
-path starts at ``report_ready`` with its 4.70 ns input delay. At global
-placement, before repair, 8 per cycle read -0.083 ns (TNS -0.1 ns) and 4 per
-cycle +0.483 ns.
+The two-cycle energy stage leaves 0.75 ns. The SRAM read paths leave 0.93 ns
+in the sample buffers, where an enable mux stands between the read pin and
+the register, and 0.96 ns in the energy store::
+
+    u_buffer0.u_ram.u_macro/A_DOUT[29]            5.427  5.427 ^
+    rebuffer2861/X (sg13g2_buf_1)                 0.132  5.559 ^
+    _56375_/Y (sg13g2_a22oi_1)                    0.109  5.667 v
+    _56376_/Y (sg13g2_inv_1)                      0.083  5.751 ^
+    u_buffer0.read_word[29]/D                            5.751
+    slack (MET)                                          0.929
+
+At global placement, before repair, 8 per cycle read -0.364 ns (TNS -1.7 ns,
+the read-modify-write from ``schedule_index`` to ``sram_write_data``) and 4 per
+cycle +0.479 ns.
 
 Cause and fix
 -------------
 
-The first placement at 8 per cycle met timing (+0.067 ns), but the capture
-registers of the energy store sat near their readers and the SRAMs' read pins
-drove up to 150 fF, past the 64 fF that the SRAM's delay tables reach::
+The first placement at 8 per cycle met timing (+0.067 ns), but the energy
+store's capture registers sat near their readers, so the read path was the
+worst in the design and the SRAMs' read pins drove up to 150 fF, past the
+64 fF that the SRAM's delay tables reach::
 
     u_back_end.u_store.u_ram1.u_macro/A_DOUT[31]    0.00    0.15   -0.15 (VIOLATED)
 
 The macro placement now puts every register that takes read data, with the
 buffers and enable logic in front of it, in an exclusive 20 um band at the
-SRAM's pin edge. That alone brought the read path to +0.69 ns but left the
-reset tree to the bottom row as a chain of about 40 small buffers, and
-recovery missed by 0.593 ns::
+SRAM's pin edge. With the band in one piece the read path rose to +0.69 ns,
+but recovery of the reset tree to the bottom row, a chain of more than 30
+small buffers, missed by 0.593 ns::
 
     u_back_end.u_store.captured[4][10]/RESET_B   6.76   7.35   -0.59 (VIOLATED)
 
 A setup repair before detailed placement, with no logic rebuilt and no
-register copied, closed it. The read pins now drive at most 0.01 pF as
-reported.
+register copied, closed it (+0.302 ns). The worst path was then still a read
+path, where a flop had been placed 716 um along the band from its read pin.
+Cutting the band into four slices, each holding the registers of the pins
+above it, brought the read paths to +0.93 ns and the worst slack to +0.494 ns.
+The read pins now drive at most 0.01 pF as reported.
 
-=============================================  ==========  ==========
-Run at 8 per cycle                             WNS (ns)    TNS (ns)
-=============================================  ==========  ==========
-first placement                                +0.067      0.0
-same, global placement not timing-driven      -2.654      -229.4
-capture band, no repair                        -0.593      -7.6
-capture band and repair                        +0.302      0.0
-=============================================  ==========  ==========
+===============================================  ==========  ==========
+Run at 8 per cycle                               WNS (ns)    TNS (ns)
+===============================================  ==========  ==========
+first placement                                  +0.067      0.0
+same, global placement not timing-driven         -2.654      -229.4
+capture band, no repair                          -0.593      -7.6
+capture band and repair                          +0.302      0.0
+capture band in four slices and repair           +0.494      0.0
+===============================================  ==========  ==========
 
 Not checked
 -----------

@@ -4,8 +4,12 @@ channels_partial_70,8,detailed placement,-13.486,-1758.1,not run,0.100,not run,n
 channels_none,8,detailed placement,0.238,0.0,not run,0.099,not run,not kept,not kept,floorplan_channels.rst
 placement_cpc8_first,8,detailed placement,0.067,0.0,not run,0.099,not run,1541498,42906,placement.rst
 placement_cpc8_not_timing_driven,8,detailed placement,-2.654,-229.4,not run,0.099,not run,1550958,42656,placement.rst
-placement_cpc8_capture_band,8,detailed placement,-0.593,-7.6,not run,0.103,not run,1542625,not kept,placement.rst
-placement_cpc8,8,global placement,-0.083,-0.1,not run,0.104,not run,1535394,42160,placement.rst
-placement_cpc8,8,detailed placement,0.302,0.0,not run,0.104,not run,1536858,42500,placement.rst
-placement_cpc4,4,global placement,0.483,0.0,not run,0.103,not run,1518640,41469,placement.rst
-placement_cpc4,4,detailed placement,0.474,0.0,not run,0.103,not run,1522202,41967,placement.rst
+placement_cpc8_one_band_no_repair,8,detailed placement,-0.593,-7.6,not run,0.103,not run,1542625,not kept,placement.rst
+placement_cpc8_one_band,8,global placement,-0.083,-0.1,not run,0.104,not run,1535394,42160,placement.rst
+placement_cpc8_one_band,8,detailed placement,0.302,0.0,not run,0.104,not run,1536858,42500,placement.rst
+placement_cpc4_one_band,4,global placement,0.483,0.0,not run,0.103,not run,1518640,41469,placement.rst
+placement_cpc4_one_band,4,detailed placement,0.474,0.0,not run,0.103,not run,1522202,41967,placement.rst
+placement_cpc8,8,global placement,-0.364,-1.7,not run,0.103,not run,1534320,42184,placement.rst
+placement_cpc8,8,detailed placement,0.494,0.0,not run,0.103,not run,1537584,42585,placement.rst
+placement_cpc4,4,global placement,0.479,0.0,not run,0.103,not run,1517698,41310,placement.rst
+placement_cpc4,4,detailed placement,0.687,0.0,not run,0.103,not run,1522026,41728,placement.rst
