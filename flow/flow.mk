@@ -5,6 +5,7 @@ PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
 LEF_FILES = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SRAM).lef
@@ -27,7 +28,7 @@ check-floorplan:
 
 # Constraints and taps of the placed design in every mode
 signoff-early:
-	$(SIGNOFF) run signoff/bearing_prach.toml -D cpc=$(CHIPS_PER_CYCLE) --early $(PLACED_DEF) --out build/flow/signoff-early/cpc$(CHIPS_PER_CYCLE)
+	$(SIGNOFF) run signoff/bearing_prach.toml -D cpc=$(CHIPS_PER_CYCLE) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out build/flow/signoff-early/cpc$(CHIPS_PER_CYCLE)
 
 # Picture of the placed layout
 layout-image:
