@@ -22,11 +22,19 @@ Figure                             8 per cycle      4 per cycle
 Synthesized cells                  36,274           35,516
 of them buffers                    2,456            2,142
 Flops                              6,976            6,836
-Placed cells, with the 8 SRAMs     42,585           41,728
-Cell and macro area (um2)          1,537,584        1,522,026
-Core (um)                          1898.9 x 1519.6  1885.9 x 1512.0
+Cells with scan flops (um2)        750,407          733,575
+SRAMs (um2)                        745,444          745,444
+Core (um)                          1896.5 x 1519.6  1885.9 x 1512.0
 Utilization at the start           52.2%            52.2%
+Placed cells, with the 8 SRAMs     42,585           41,728
+Cell and macro area, placed (um2)  1,537,584        1,522,026
 =================================  ===============  ===============
+
+The core is the area of the synthesized cells, each flop counted as the scan
+flop that replaces it, plus the SRAMs, over 0.52, cut at an aspect of 1.25 and
+rounded up to whole sites and rows. At 8 per cycle that is 1,495,851 um2 over
+0.52, or 2.877 mm2. The utilization at the start is measured on the floorplan
+after the scan flops are in.
 
 Both widths place more than 10,000 cells above the 31,000 of the estimate,
 before the clock tree and hold repair add theirs, and they differ by only 857
