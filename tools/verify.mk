@@ -1,0 +1,64 @@
+# Scan shift and four-state reset checks with the team's simulator
+
+SHELL := /bin/bash
+CHIPS_PER_CYCLE ?= 8
+PDK_ROOT ?= /opt/pdk
+POPPY ?= poppy
+LAYPNR ?= $(shell command -v laypnr)
+VERIFY_THREADS ?= 2
+
+VERIFY_DIR = $(CURDIR)/build/verify/cpc$(CHIPS_PER_CYCLE)
+VERIFY_RESULTS = $(CURDIR)/build/flow/results/ihp-sg13g2/bearing_prach/cpc$(CHIPS_PER_CYCLE)
+XCHECK_RTL_FILES ?= $(addprefix $(CURDIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json))
+
+KIT_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_MODELS = $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+
+# Four states from X, specify blocks off, the SRAM's functional model
+POPPY_SIM = $(POPPY) sim -DFUNCTIONAL -nospecify --timescale 1ns/1ps --threads $(VERIFY_THREADS) \
+  --build-threads $(VERIFY_THREADS) --seed 1
+
+# The latest layout stage that has a database
+VERIFY_STAGES = 6_final 5_route 4_cts 3_place
+VERIFY_STAGE ?= $(firstword $(foreach stage,$(VERIFY_STAGES),$(if $(wildcard $(VERIFY_RESULTS)/$(stage).odb),$(stage))) 3_place)
+SCAN_NETLIST ?= $(VERIFY_DIR)/netlist/$(VERIFY_STAGE).v
+SCAN_CHAINS ?= $(VERIFY_RESULTS)/scan_chains.tsv
+
+.PHONY: verify verify-netlist scan-shift reset-xcheck reset-xcheck-netlist
+
+verify: scan-shift reset-xcheck reset-xcheck-netlist
+
+# Netlist of the layout stage, chains stitched
+verify-netlist: $(SCAN_NETLIST)
+
+$(VERIFY_DIR)/netlist/%.v: $(VERIFY_RESULTS)/%.odb tests/scan/write_netlist.tcl
+	@mkdir -p $(dir $@)
+	ODB_FILE=$< VERILOG_FILE=$@ $(LAYPNR) -exit -no_init -threads $(VERIFY_THREADS) tests/scan/write_netlist.tcl \
+	  > $(VERIFY_DIR)/netlist/$*.log 2>&1 || { tail -20 $(VERIFY_DIR)/netlist/$*.log; rm -f $@; exit 1; }
+
+# Shift a pattern through every chain of the netlist
+scan-shift: $(SCAN_NETLIST)
+	@echo "scan-shift: $(SCAN_NETLIST) with the chains of $(SCAN_CHAINS)"
+	@rm -rf $(VERIFY_DIR)/scan && mkdir -p $(VERIFY_DIR)/scan
+	python3 tests/scan/scan_chains.py --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) --output $(VERIFY_DIR)/scan/scan_chains.svh
+	cd $(VERIFY_DIR)/scan && $(POPPY_SIM) --top scan_shift_tb -I$(VERIFY_DIR)/scan $(CELL_MODELS) $(SCAN_NETLIST) \
+	  $(CURDIR)/tests/scan/scan_shift_tb.sv 2>&1 | tee scan_shift.log; \
+	  test $${PIPESTATUS[0]} -eq 0 && grep -q '^scan: PASS' scan_shift.log
+
+# Reset from X on the RTL
+reset-xcheck:
+	@echo "reset-xcheck: RTL at CHIPS_PER_CYCLE=$(CHIPS_PER_CYCLE)"
+	@rm -rf $(VERIFY_DIR)/xcheck_rtl && mkdir -p $(VERIFY_DIR)/xcheck_rtl
+	cd $(VERIFY_DIR)/xcheck_rtl && $(POPPY_SIM) --top reset_xcheck_tb -G CHIPS_PER_CYCLE=$(CHIPS_PER_CYCLE) \
+	  $(CELL_MODELS) $(XCHECK_RTL_FILES) $(CURDIR)/tests/xcheck/reset_xcheck_tb.sv 2>&1 | tee reset_xcheck.log; \
+	  test $${PIPESTATUS[0]} -eq 0 && grep -q '^xcheck: PASS' reset_xcheck.log
+
+# Reset from X on the netlist
+reset-xcheck-netlist: $(SCAN_NETLIST)
+	@echo "reset-xcheck-netlist: $(SCAN_NETLIST)"
+	@rm -rf $(VERIFY_DIR)/xcheck_netlist && mkdir -p $(VERIFY_DIR)/xcheck_netlist
+	cd $(VERIFY_DIR)/xcheck_netlist && $(POPPY_SIM) --top reset_xcheck_tb -G CHIPS_PER_CYCLE=0 \
+	  $(CELL_MODELS) $(SCAN_NETLIST) $(CURDIR)/tests/xcheck/reset_xcheck_tb.sv 2>&1 | tee reset_xcheck.log; \
+	  test $${PIPESTATUS[0]} -eq 0 && grep -q '^xcheck: PASS' reset_xcheck.log
