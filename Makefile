@@ -37,3 +37,6 @@ ci: cases-check model-test bench
 
 clean:
 	rm -rf build/signoff build/flow build/synth
+
+# Synthesis, layout and the project's own checks
+include flow/flow.mk $(wildcard tools/*.mk)
