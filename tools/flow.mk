@@ -40,9 +40,10 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(DESIGN_JSON) constraints/bearing_prach_func.sdc
 	@cat $(SYNTH_DIR)/counts.txt
 
 # Reference for the equivalence check, without the scan outputs
+# It is made right after the netlist, from the same RTL.
 synth-reference: $(REFERENCE)
 
-$(REFERENCE): $(RTL_FILES) $(DESIGN_JSON)
+$(REFERENCE): $(RTL_FILES) $(DESIGN_JSON) $(SYNTH_NETLIST)
 	@mkdir -p $(dir $@)
 	$(GATESYN) ref --top bearing_prach $(addprefix --lib ,$(SLOW_LIB_FILES)) -G CHIPS_PER_CYCLE=$(CHIPS_PER_CYCLE) \
 	  --remove-port scan_out --findings $@.found -o $@ $(RTL_FILES) > $(dir $@)reference.log 2>&1 \
@@ -84,7 +85,7 @@ place-timing:
 # Equivalence of the placed netlist with the RTL
 # Scan is held off and its outputs are left out; with two clocks the glitch and crossing rule is off.
 # The reference has x where the RTL reads past a word (its findings name them), so x counts as don't care.
-equivalence: $(REFERENCE)
+equivalence: place $(REFERENCE)
 	@rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/inputs
 	ODB_FILE=$(FLOW_RESULTS)/3_place.odb VERILOG_FILE=$(EQUIVALENCE_DIR)/inputs/placed.v $(LAYPNR_RUN) flow/equivalence_netlist.tcl
 	cp $(REFERENCE) $(REFERENCE).boxes $(EQUIVALENCE_DIR)/inputs/
