@@ -78,3 +78,12 @@ sources.VSS = [
   ["TopMetal1", 30.08, 700.0], ["TopMetal1", 330.08, 700.0], ["TopMetal1", 630.08, 700.0], ["TopMetal1", 930.08, 700.0], ["TopMetal1", 1230.08, 700.0], ["TopMetal1", 1530.08, 700.0],
   ["TopMetal1", 30.08, 1100.0], ["TopMetal1", 330.08, 1100.0], ["TopMetal1", 630.08, 1100.0], ["TopMetal1", 930.08, 1100.0], ["TopMetal1", 1230.08, 1100.0], ["TopMetal1", 1530.08, 1100.0],
 ]
+
+# Wrappers simulated as written in the error-injection runs
+[[mutants.keep]]
+module = "bp_sram"
+reason = "the SRAM's kit model drives its inputs through timing-check delays, which are lost when the RTL is read for mutation"
+
+[[mutants.keep]]
+module = "bp_clock_gate"
+reason = "the clock gate is a kit latch cell whose gated clock must keep its edge order"
