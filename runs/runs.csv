@@ -9,7 +9,11 @@ placement_cpc8_one_band,8,global placement,-0.083,-0.1,not run,0.104,not run,153
 placement_cpc8_one_band,8,detailed placement,0.302,0.0,not run,0.104,not run,1536858,42500,placement.rst
 placement_cpc4_one_band,4,global placement,0.483,0.0,not run,0.103,not run,1518640,41469,placement.rst
 placement_cpc4_one_band,4,detailed placement,0.474,0.0,not run,0.103,not run,1522202,41967,placement.rst
-placement_cpc8,8,global placement,-0.364,-1.7,not run,0.103,not run,1534320,42184,placement.rst
-placement_cpc8,8,detailed placement,0.494,0.0,not run,0.103,not run,1537584,42585,placement.rst
-placement_cpc4,4,global placement,0.479,0.0,not run,0.103,not run,1517698,41310,placement.rst
-placement_cpc4,4,detailed placement,0.687,0.0,not run,0.103,not run,1522026,41728,placement.rst
+placement_cpc8_slices,8,global placement,-0.364,-1.7,not run,0.103,not run,1534320,42184,placement.rst
+placement_cpc8_slices,8,detailed placement,0.494,0.0,not run,0.103,not run,1537584,42585,placement.rst
+placement_cpc4_slices,4,global placement,0.479,0.0,not run,0.103,not run,1517698,41310,placement.rst
+placement_cpc4_slices,4,detailed placement,0.687,0.0,not run,0.103,not run,1522026,41728,placement.rst
+placement_cpc8,8,global placement,0.111,0.0,not run,0.091,not run,1536309,42130,placement.rst
+placement_cpc8,8,detailed placement,0.279,0.0,not run,0.091,not run,1539384,42492,placement.rst
+placement_cpc4,4,global placement,0.159,0.0,not run,0.097,not run,1518792,41282,placement.rst
+placement_cpc4,4,detailed placement,0.225,0.0,not run,0.097,not run,1519184,41590,placement.rst
