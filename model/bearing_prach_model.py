@@ -23,18 +23,23 @@ SWEEP_ORDER = list(range(0, DELAYS, 2)) + list(range(1, DELAYS, 2))
 SWEEP_START_SAMPLE = 637
 SEGMENT_SAMPLES = 512
 
-# The tail covers a sweep at 8 chips a cycle (228 beats) and the drain of
-# the back end and the reports (under 12 beats). A sweep at 4 chips a cycle
-# alone takes 456 beats, so the cases hold for 8 chips a cycle only.
-BUSY_TAIL_BEATS = 240
+# The tail covers the sweep (228 beats at 8 chips a cycle, 456 at 4) and the
+# drain of the back end and the reports (under 12 beats).
+DRAIN_BEATS = 12
+BEAT_CYCLES = 18
+
+
+def busy_tail_beats(chips_per_cycle):
+    sweep_cycles = DELAYS * SEGMENT_CHIPS // chips_per_cycle
+    return -(-sweep_cycles // BEAT_CYCLES) + DRAIN_BEATS
 
 
 def segment_count(field_value):
     return max(field_value, 1) + 1
 
 
-def busy_end_beat(start_beat, segments):
-    return start_beat + SEGMENT_SAMPLES * (segments - 1) + SWEEP_START_SAMPLE + BUSY_TAIL_BEATS
+def busy_end_beat(start_beat, segments, chips_per_cycle):
+    return start_beat + SEGMENT_SAMPLES * (segments - 1) + SWEEP_START_SAMPLE + busy_tail_beats(chips_per_cycle)
 
 
 # configuration frame
@@ -267,7 +272,7 @@ class StreamResult:
     ignored_strobe_beats: list
 
 
-def run_stream(tdata, tuser, config):
+def run_stream(tdata, tuser, config, chips_per_cycle):
     """Run the searches that the strobes of a beat stream start."""
     tdata = np.asarray(tdata, dtype=np.int64)
     tuser = np.asarray(tuser, dtype=np.int64)
@@ -287,7 +292,7 @@ def run_stream(tdata, tuser, config):
         segments = segment_count(config.segments_field)
         search = Search(index=len(searches), start_beat=beat, slot=int(tuser[beat] >> 1) & 0xF,
                         config=config, segments=segments,
-                        busy_end=busy_end_beat(beat, segments))
+                        busy_end=busy_end_beat(beat, segments, chips_per_cycle))
         searches.append(search)
         busy_until = search.busy_end
 

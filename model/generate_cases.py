@@ -23,10 +23,10 @@ CASE_SUFFIXES = (".stim", ".exp", ".cfg")
 SAMPLE_RATE = 7.68e6
 FREQUENCY_STEP = 7500.0
 NOISE_RMS = 2.0
-CHIPS_PER_CYCLE = 8
+CHIPS_PER_CYCLE = 4
 
-# A sweep at 8 chips a cycle takes 4,096 cycles, 228 beats of 18 cycles.
-SWEEP_BEATS = math.ceil(4096 / 18)
+# A sweep takes 128 delays of 256 / CHIPS_PER_CYCLE cycles, in beats of 18 cycles.
+SWEEP_BEATS = math.ceil(128 * 256 / CHIPS_PER_CYCLE / 18)
 TAIL_BEATS = 400
 STROBE_MARGIN = 60
 NO_PREAMBLE = 0xFFFF
@@ -182,7 +182,7 @@ def check_plan(case, result):
 
 def case_files(case):
     tdata, tuser = build_stream(case)
-    result = model.run_stream(tdata, tuser, case.config)
+    result = model.run_stream(tdata, tuser, case.config, CHIPS_PER_CYCLE)
     problems = check_plan(case, result)
     segments = model.segment_count(case.config.segments_field)
 
@@ -232,7 +232,7 @@ def spaced_strobes(first, count, gap):
 
 
 def earliest_next_strobe(strobe, segments_field):
-    busy_end = model.busy_end_beat(strobe, model.segment_count(segments_field))
+    busy_end = model.busy_end_beat(strobe, model.segment_count(segments_field), CHIPS_PER_CYCLE)
     return busy_end + STROBE_MARGIN + 1
 
 

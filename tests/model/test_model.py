@@ -39,7 +39,7 @@ def one_search(preamble, segments_field=1, noise_rms=1.0, seed=11):
     case = cases.Case("test", seed, config, [cases.SearchPlan(10, 6, [preamble])],
                       noise_rms=noise_rms)
     tdata, tuser = cases.build_stream(case)
-    return model.run_stream(tdata, tuser, config)
+    return model.run_stream(tdata, tuser, config, 8)
 
 
 class CodeGenerator(unittest.TestCase):
@@ -209,7 +209,7 @@ class Stream(unittest.TestCase):
         tuser = np.zeros(beats, dtype=np.int64)
         for beat, slot in ((3, 9), (4, 1), (1300, 2), (1500, 15)):
             tuser[beat] = slot << 1 | 1
-        result = model.run_stream(np.zeros(beats, dtype=np.int64), tuser, config)
+        result = model.run_stream(np.zeros(beats, dtype=np.int64), tuser, config, 8)
         self.assertEqual([(s.start_beat, s.slot, s.segments) for s in result.searches],
                          [(3, 9, 2), (1500, 15, 2)])
         self.assertEqual(result.ignored_strobe_beats, [4, 1300])
@@ -218,7 +218,7 @@ class Stream(unittest.TestCase):
         config = model.Config(enable=False)
         tuser = np.zeros(2000, dtype=np.int64)
         tuser[[5, 6]] = 1
-        result = model.run_stream(np.zeros(2000, dtype=np.int64), tuser, config)
+        result = model.run_stream(np.zeros(2000, dtype=np.int64), tuser, config, 8)
         self.assertEqual((result.searches, result.ignored_strobes), ([], 0))
 
     def test_report_fields(self):
