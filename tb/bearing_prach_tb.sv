@@ -272,7 +272,8 @@ module bearing_prach_tb;
           end
           search_beat[search_count] = i;
           search_segments[search_count] = segments_of(case_config);
-          busy_until = i + 512 * (search_segments[search_count] - 1) + 637 + 300;
+          busy_until = i + 512 * (search_segments[search_count] - 1) + 637
+                       + (sweep_cycles + BEAT_CYCLES - 1) / BEAT_CYCLES + 12;
           search_busy_end[search_count] = busy_until;
           search_first_report[search_count] = -1;
           search_report_count[search_count] = 0;
