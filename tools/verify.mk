@@ -1,7 +1,7 @@
 # Scan shift and four-state reset checks with the team's simulator
 
 SHELL := /bin/bash
-CHIPS_PER_CYCLE ?= 8
+CHIPS_PER_CYCLE ?= 4
 PDK_ROOT ?= /opt/pdk
 POPPY ?= poppy
 LAYPNR ?= $(shell command -v laypnr)
