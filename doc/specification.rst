@@ -72,8 +72,11 @@ and so the cycles that one delay takes.
      - 8,192
      - 89%
 
-The value in force is recorded in the runs table with the placed cell counts
-that chose it.
+The plan was to take the value whose placed cell count lies nearest the
+31,000-cell estimate. The first placements of the full design gave 41,590
+placed cells at C = 4 and 42,492 at C = 8 (both with the 8 SRAMs, before the
+clock tree), so C = 4 is the top's default and the chosen width. Its sweep
+takes 8,192 of the segment's 9,216 cycles.
 
 Data path
 ---------
@@ -560,6 +563,72 @@ An update made while the core is in reset is lost and must be repeated. The
 frame's check field makes sure that a frame shifted two places off (after a
 ring reset that ended in mid-frame) is ignored and counted rather than
 loading a wrong code number.
+
+Floorplan
+---------
+
+The block is a rectangle of 1.25:1 (width to height) whose core is sized at
+52% utilization of the standard cells, counted with every flop at the size of
+the scan flop that replaces it, and the eight SRAMs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Standard cells with scan flops (6,846 flops)
+     - 732,784 um\ :sup:`2`
+   * - SRAMs, 8 x 784.48 x 118.78 um
+     - 745,444 um\ :sup:`2`
+   * - Core at 52%
+     - 1,885.44 x 1,512.00 um (site 0.48 um, row 3.78 um)
+   * - Margin for the pins
+     - 21 sites (10.08 um) each side, 3 rows (11.34 um) top and bottom
+   * - Die
+     - 1,905.60 x 1,534.68 um, 2,924,486 um\ :sup:`2`
+
+The figures are from the synthesis of the chosen width that the placement
+record in ``runs/`` names. They are recomputed from the netlist until RTL
+freeze, when the outline is fixed.
+
+Data flows from north and west to south and east:
+
+* North edge: both sample buffers in one row, in orientation R0 so their pins
+  face down into the core, antenna 0 in the west corner and antenna 1 in the
+  east corner. The gap between them carries the north pins (ring, scan,
+  clocks and resets).
+* Below the buffers: the correlators, each under its own buffer, and the
+  code generator between them. The Hadamard, bins and energy stages sit in
+  the centre.
+* South: the six energy-store SRAMs in three rows of two, mirrored (MX) so
+  that their pins face up. The columns stand 120 um apart for the buses, and
+  each of the upper two rows stands 120 um above the row below it, so that
+  every row's capture and write registers, hold cells and ties have a channel
+  at its pin edge. The full halo is kept only on the pin edge.
+* The registers that take an SRAM's read data are placed in a 20 um band at
+  its pin edge, so that no read pin drives a long wire.
+* East edge: the report queue and the output register. West edge: the sample
+  staging registers.
+
+Power and clocks
+----------------
+
+The power grid stops at TopMetal1, because TopMetal2 belongs to the chip
+grid. It has Metal1 rails on every row, Metal5 straps over the SRAMs that
+cross their Metal4 supply stripes, and vertical TopMetal1 straps (5 um wide,
+60 um pitch) that are the block's supply pins. The chip's TopMetal2 straps
+are assumed to cross them at the points that the Integration notes give,
+and the static drop is judged from those points against 3% per rail.
+
+Both clock trees start at their pins in the north gap. The ``clk_core`` tree
+runs its trunk straight to the centre and keeps the insertion delay at most
+2.7 ns at the slow corner, which the top matches at the east neighbour. The
+eight SRAM clock pins hang on their own branch, about 0.8 ns ahead of the
+registers that drive them, because the SRAM inputs need about 1.0 ns of hold
+at the slow corner and 0.4 ns at the fast one. The lead also gives the read
+data, which appears about 5.25 ns after the SRAM clock, that much more time.
+Clock gates stop the correlators, the back end and the report queue's
+storage between sweeps.
 
 Figures the testbench prints
 ----------------------------
