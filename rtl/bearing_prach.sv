@@ -208,7 +208,6 @@ module bearing_prach #(
     .ram_write       (ram_write),
     .ram_address     (ram_address),
     .ram_write_phase (ram_write_phase),
-    .capture_load    (capture_load),
     .read_word       (read_word0)
   );
 
@@ -223,7 +222,6 @@ module bearing_prach #(
     .ram_write       (ram_write),
     .ram_address     (ram_address),
     .ram_write_phase (ram_write_phase),
-    .capture_load    (capture_load),
     .read_word       (read_word1)
   );
 

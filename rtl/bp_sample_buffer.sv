@@ -11,7 +11,6 @@ module bp_sample_buffer (
   input  logic        ram_write,
   input  logic [7:0]  ram_address,
   input  logic        ram_write_phase,
-  input  logic        capture_load,
   output logic [63:0] read_word
 );
 
@@ -52,11 +51,12 @@ module bp_sample_buffer (
     .read_data  (read_data)
   );
 
-  // Capture read data next to the pins
+  // Capture read data next to the pins on every edge. The SRAM holds its
+  // output until the next read, so the register follows the last word read.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_word <= '0;
-    end else if (capture_load) begin
+    end else begin
       read_word <= read_data;
     end
   end
