@@ -35,6 +35,7 @@ module bp_detector (
   logic [15:0] peak_value [16];
   logic [6:0]  peak_delay [16];
   logic [1:0]  peak_bin [16];
+  logic [15:0] group_peak [4];
   logic [3:0]  greater;
   logic [15:0] wins;
   logic [17:0] lane_total;
@@ -57,10 +58,17 @@ module bp_detector (
   assign clear = (state == FLUSH);
 
   // Compare each lane with its signature's peak; strictly greater wins, so a
-  // tie keeps the cell that came first in sweep order
+  // tie keeps the cell that came first in sweep order. Each lane picks its
+  // peak with constant indexes, so no select can reach past the array.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      greater[lane] = final_sum[16 * lane +: 16] > peak_value[{final_group, 2'(lane)}];
+      group_peak[lane] = peak_value[lane];
+      for (int group = 1; group < 4; group++) begin
+        if (final_group == 2'(group)) begin
+          group_peak[lane] = peak_value[4 * group + lane];
+        end
+      end
+      greater[lane] = final_sum[16 * lane +: 16] > group_peak[lane];
     end
     for (int sig = 0; sig < 16; sig++) begin
       wins[sig] = take && (final_group == 2'(sig / 4)) && greater[sig % 4];
@@ -107,8 +115,41 @@ module bp_detector (
   end
 
   // Divide by 3 one bit a cycle, most significant first
+  // The divider and the multiplier sit outside the state case, and the step
+  // count has a default, because a register that only some of a case's
+  // exclusive branches write gets an x default in the equivalence reference.
   assign trial = {remainder, quotient[17]};
   assign quotient_bit = (trial >= 3'd3);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quotient <= '0;
+      remainder <= '0;
+    end else begin
+      if (state == LOAD) begin
+        quotient <= total[28:11];
+        remainder <= '0;
+      end
+      if (state == DIVIDE) begin
+        quotient <= {quotient[16:0], quotient_bit};
+        remainder <= quotient_bit ? 2'(trial - 3'd3) : trial[1:0];
+      end
+    end
+  end
+
+  // Multiply the noise by K, one bit of K a cycle from the top
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product <= '0;
+    end else begin
+      if (state == LOAD) begin
+        product <= '0;
+      end
+      if (state == MULTIPLY) begin
+        product <= {product[21:0], 1'b0} + (threshold_k[3'd7 - step[2:0]] ? 23'(noise) : 23'd0);
+      end
+    end
+  end
 
   // Noise and threshold
   assign noise = (quotient[17:15] != 3'd0) ? 15'h7fff : quotient[14:0];
@@ -122,14 +163,15 @@ module bp_detector (
     if (!rst_n) begin
       state <= IDLE;
       step <= '0;
-      quotient <= '0;
-      remainder <= '0;
-      product <= '0;
       candidate_valid <= 1'b0;
       candidate <= '0;
       search_done <= 1'b0;
     end else begin
       search_done <= 1'b0;
+
+      // Count steps, restarted where each phase begins
+      step <= step + 5'd1;
+
       case (state)
         IDLE: begin
           if (sweep_end) begin
@@ -140,24 +182,16 @@ module bp_detector (
           state <= LOAD;
         end
         LOAD: begin
-          quotient <= total[28:11];
-          remainder <= '0;
-          product <= '0;
           step <= '0;
           state <= DIVIDE;
         end
         DIVIDE: begin
-          quotient <= {quotient[16:0], quotient_bit};
-          remainder <= quotient_bit ? 2'(trial - 3'd3) : trial[1:0];
-          step <= step + 5'd1;
           if (step == 5'd17) begin
             step <= '0;
             state <= MULTIPLY;
           end
         end
         MULTIPLY: begin
-          product <= {product[21:0], 1'b0} + (threshold_k[3'd7 - step[2:0]] ? 23'(noise) : 23'd0);
-          step <= step + 5'd1;
           if (step == 5'd7) begin
             step <= '0;
             state <= REPORT;
@@ -166,7 +200,6 @@ module bp_detector (
         REPORT: begin
           candidate_valid <= {3'd0, peak_value[signature]} > threshold;
           candidate <= {signature, peak_bin[signature], peak_delay[signature], peak_value[signature]};
-          step <= step + 5'd1;
           if (step == 5'd15) begin
             state <= FLUSH;
           end

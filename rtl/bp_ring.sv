@@ -95,10 +95,12 @@ module bp_ring (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       shift_reg <= 64'd0;
-    end else if (!ring_update) begin
+    end else if (ring_update) begin
+      if (status_load) begin
+        shift_reg <= {bad_frames, status_snapshot, STATUS_MARKER};
+      end
+    end else begin
       shift_reg <= {ring_si, shift_reg[63:1]};
-    end else if (status_load) begin
-      shift_reg <= {bad_frames, status_snapshot, STATUS_MARKER};
     end
   end
 

@@ -36,8 +36,13 @@ module bp_sample_buffer (
     end else if (store_valid) begin
       if (store_lane == 3'd7) begin
         write_queue[store_phase] <= {sample_reg, staging[store_phase]};
-      end else begin
-        staging[store_phase][8 * store_lane +: 8] <= sample_reg;
+      end
+
+      // Write each lane by a constant index, as lane 7 has no place here
+      for (int lane = 0; lane < 7; lane++) begin
+        if (store_lane == 3'(lane)) begin
+          staging[store_phase][8 * lane +: 8] <= sample_reg;
+        end
       end
     end
   end
