@@ -10,6 +10,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
 LEF_FILES = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SRAM).lef
 SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 
 SYNTH_DIR = build/synth/cpc$(CHIPS_PER_CYCLE)
 FLOW_WORK = $(CURDIR)/build/flow
@@ -18,7 +19,7 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/bearing_prach/cpc$(CHIPS_PER_CYCL
 FLOORPLAN_DEF = $(FLOW_RESULTS)/2_1_floorplan.def
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 
-.PHONY: check-floorplan signoff-early layout-image ci-flow
+.PHONY: check-floorplan check-clock-tree signoff-early signoff layout-image layout-image-routed ci-flow
 
 # Floorplan and scan targets on the placed design
 check-floorplan:
@@ -30,9 +31,30 @@ check-floorplan:
 signoff-early:
 	$(SIGNOFF) run signoff/bearing_prach.toml -D cpc=$(CHIPS_PER_CYCLE) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out build/flow/signoff-early/cpc$(CHIPS_PER_CYCLE)
 
+# Insertion delay, skew and the SRAM branch's lead, one session a corner
+# It reads the tree's DEF by default; give CLOCK_TREE_DEF and CLOCK_TREE_SPEF for the routed layout.
+CLOCK_TREE_DEF ?= $(FLOW_RESULTS)/4_cts.def
+CLOCK_TREE_SPEF ?=
+check-clock-tree:
+	@for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(SLOW_LIB_FILES)"; else libs="$(FAST_LIB_FILES)"; fi; \
+	  CORNER=$$corner CORNER_LIB_FILES="$$libs" LEF_FILES="$(LEF_FILES)" LAYOUT_DEF=$(CLOCK_TREE_DEF) SPEF_FILE=$(CLOCK_TREE_SPEF) \
+	    TIMING_SDC=constraints/bearing_prach_func.sdc PLATFORM_DIR=$(PLATFORM_DIR) SRAM=$(SRAM) \
+	    $(OPENROAD) -exit -no_init -threads 8 scripts/check_clock_tree.tcl || exit 1; \
+	done
+
+# Every sign-off check on the routed layout
+signoff:
+	$(SIGNOFF) run signoff/bearing_prach.toml -D cpc=$(CHIPS_PER_CYCLE) -j $(SIGNOFF_JOBS) --out build/signoff/full/cpc$(CHIPS_PER_CYCLE)
+
 # Picture of the placed layout
 layout-image:
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" PLACED_DEF=$(PLACED_DEF) IMAGE_FILE=$(CURDIR)/doc/layout_placed.png \
+	  $(OPENROAD) -exit -no_init flow/layout_image.tcl
+
+# Picture of the routed layout
+layout-image-routed:
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" PLACED_DEF=$(FLOW_RESULTS)/6_final.def IMAGE_FILE=$(CURDIR)/doc/layout_routed.png \
 	  $(OPENROAD) -exit -no_init flow/layout_image.tcl
 
 # The layout part of CI: synthesis, placement, checks, equivalence and early sign-off, one after another
