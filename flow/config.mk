@@ -53,3 +53,22 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/repair_placed.tcl
+
+# Clock tree
+# The SRAM clock pins are taken off before the tree and driven from the root through a branch of their own.
+export CTS_CLUSTER_SIZE = 8
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree_detach.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_repair.tcl
+export FLOW_SDC = $(PROJECT_DIR)/constraints/bearing_prach_flow.sdc
+# Hold into the SRAMs needs a margin of 0.1 ns to stand at sign-off.
+export HOLD_SLACK_MARGIN = 0.1
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Detailed route and finish
+# Decap cells break Metal1 spacing (M1.b) in the kit's rules, so only plain fill cells are used.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
