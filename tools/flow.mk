@@ -21,10 +21,13 @@ EQUIVALENCE_DIR = $(FLOW_WORK)/equivalence/cpc$(CHIPS_PER_CYCLE)
 # The netlist is synthesized here, so the flow's own synthesis targets are marked done, and a new netlist clears the stages by hand.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) CHIPS_PER_CYCLE=$(CHIPS_PER_CYCLE) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
-  -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+  -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc \
+  CTS_ARGS="$(CTS_FLAGS)"
 LAYPNR_RUN = $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS)
+# CTS_ARGS replaces the cluster size, so it is given again; -max_skew keeps the tree builder from spending skew on timing.
+CTS_FLAGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.25
 
-.PHONY: synth synth-reference place-global place-stages place place-check place-timing equivalence
+.PHONY: synth synth-reference place-global place-stages place place-check place-timing equivalence cts route final handoff
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -52,7 +55,9 @@ $(REFERENCE): $(RTL_FILES) $(DESIGN_JSON) $(SYNTH_NETLIST)
 
 # Layout through placement
 # A new netlist, constraint or flow script starts the layout again from the floorplan.
-$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) constraints/bearing_prach_func.sdc flow/config.mk $(wildcard flow/*.tcl)
+# The hooks of the later stages restart only their own stage.
+LATE_HOOKS = $(wildcard flow/clock_tree_*.tcl flow/route_*.tcl flow/write_views.tcl)
+$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) constraints/bearing_prach_func.sdc flow/config.mk $(filter-out $(LATE_HOOKS),$(wildcard flow/*.tcl))
 	@mkdir -p $(FLOW_RESULTS)
 	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[2-6]_*
 	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
@@ -112,3 +117,36 @@ equivalence: place $(REFERENCE)
 	  "log_file: 'eqcheck.log'" > $(EQUIVALENCE_DIR)/job.yaml
 	@echo "equivalence: placed netlist against the RTL"
 	cd $$(readlink -f $(EQUIVALENCE_DIR)) && $(EQCHECK) --config job.yaml
+
+# Stages after placement
+# A changed clock-tree hook or flow constraint clears the stages from the tree on.
+$(FLOW_RESULTS)/clock_tree.stamp: $(wildcard flow/clock_tree_*.tcl) constraints/bearing_prach_flow.sdc $(FLOW_RESULTS)/1_2_yosys.v
+	rm -f $(FLOW_RESULTS)/[4-6]_*
+	touch $@
+
+cts: place $(FLOW_RESULTS)/clock_tree.stamp
+	$(ORFS) $(FLOW_RESULTS)/4_cts.odb
+	@for stage in 4_1_cts 4_cts; do \
+	  ODB_FILE=$(FLOW_RESULTS)/$$stage.odb DEF_FILE=$(FLOW_RESULTS)/$$stage.def $(LAYPNR_RUN) flow/write_def.tcl || exit 1; \
+	done
+
+route: cts
+	$(ORFS) $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
+	@for stage in 5_1_grt 5_2_route 5_3_fillcell 5_route; do \
+	  ODB_FILE=$(FLOW_RESULTS)/$$stage.odb DEF_FILE=$(FLOW_RESULTS)/$$stage.def $(LAYPNR_RUN) flow/write_def.tcl || exit 1; \
+	done
+
+final: route
+	$(ORFS) $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.sdc
+	@ls -l $(FLOW_RESULTS)/6_final.*
+
+# Hand-off views, each corner's timing view in a session of its own
+HANDOFF_DIR = build/handoff/cpc$(CHIPS_PER_CYCLE)
+handoff: final
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/6_final.sdc $(HANDOFF_DIR)/
+	VIEW_CORNER=slow VIEW_LIB_FILES="$(SLOW_LIB_FILES)" ODB_FILE=$(FLOW_RESULTS)/6_final.odb SPEF_FILE=$(FLOW_RESULTS)/6_final.spef \
+	  VIEW_SDC=constraints/bearing_prach_func.sdc VIEW_DIR=$(HANDOFF_DIR) VIEW_LEF=1 $(LAYPNR_RUN) flow/write_views.tcl
+	VIEW_CORNER=fast VIEW_LIB_FILES="$(FAST_LIB_FILES)" ODB_FILE=$(FLOW_RESULTS)/6_final.odb SPEF_FILE=$(FLOW_RESULTS)/6_final.spef \
+	  VIEW_SDC=constraints/bearing_prach_func.sdc VIEW_DIR=$(HANDOFF_DIR) VIEW_LEF=0 $(LAYPNR_RUN) flow/write_views.tcl
+	@ls -l $(HANDOFF_DIR)
