@@ -384,6 +384,7 @@ module bearing_prach_tb;
   int wanted [$];
   int received = 0;
   int ready_policy = READY_HIGH;
+  int ready_allowed = 0;
   bit check_report_deadline = 1'b1;
   int latency_max = -1;
   logic [15:0] ready_lfsr = 16'hACE1;
@@ -458,10 +459,14 @@ module bearing_prach_tb;
   // East port: drive report_ready and check the valid and ready rules
   always @(negedge clk_core) begin
     logic ready_next;
-    if (!core_sync2)
+    bit in_reset;
+
+    // Test mode bypasses the synchronizer, so the pin itself holds the reset.
+    in_reset = test_mode ? !rst_core_n : !core_sync2;
+    if (in_reset)
       core_judging = 1'b1;
     if (core_judging) begin
-      if (!core_sync2) begin
+      if (in_reset) begin
         if (report_valid !== 1'b0)
           fail("report_valid is high while the core is in reset");
       end else begin
@@ -477,7 +482,7 @@ module bearing_prach_tb;
     end
 
     // Note the first edge at which each report is valid
-    if (!core_judging || !core_sync2 || !report_valid)
+    if (!core_judging || in_reset || !report_valid)
       head_shown = 1'b0;
     else if (!head_shown) begin
       head_shown = 1'b1;
@@ -487,13 +492,13 @@ module bearing_prach_tb;
     // Choose report_ready for the next edge
     ready_lfsr = {ready_lfsr[14:0], ready_lfsr[15] ^ ready_lfsr[13] ^ ready_lfsr[12] ^ ready_lfsr[10]};
     case (ready_policy)
-      READY_LOW: ready_next = 1'b0;
+      READY_LOW: ready_next = received < ready_allowed;
       READY_RANDOM: ready_next = |ready_lfsr[1:0];
       default: ready_next = 1'b1;
     endcase
     report_ready = ready_next;
 
-    last_valid = core_judging && core_sync2 && report_valid;
+    last_valid = core_judging && !in_reset && report_valid;
     last_ready = ready_next;
     last_data = report_data;
     if (last_valid && ready_next) begin
@@ -628,6 +633,11 @@ module bearing_prach_tb;
       @(negedge clk_core);
   endtask
 
+  task automatic wait_reports_count(int count, int cycles);
+    for (int i = 0; i < cycles && received < count; i++)
+      @(negedge clk_core);
+  endtask
+
   task automatic check_all_received(string label);
     if (received != wanted.size())
       fail($sformatf("%s: %0d of %0d expected reports arrived", label, received, wanted.size()));
@@ -698,29 +708,80 @@ module bearing_prach_tb;
     check_all_received("beat_positions");
   endtask
 
-  // Report queue filled with report_ready held low
+  // Report queue filled with report_ready held low. Ten reports leave between the searches, so the
+  // second search drops five, below the counter's saturation at 15.
   task automatic run_queue_full();
     logic [63:0] status;
+    int drained;
     int kept;
+    int busy;
     start_run("queue_full", READY_LOW);
-    kept = case_reports < 17 ? case_reports : 17;
+    if (search_count != 2 || search_report_count[0] != 16 || search_report_count[1] != 16)
+      fail("queue_full: the case must start two searches of 16 reports each");
+    if (errors > 0)
+      abort_run();
+    drained = 10;
+    kept = 17 + drained;
     for (int i = 0; i < kept; i++)
       wanted.push_back(i);
     check_report_deadline = 1'b0;
     configure("before the stream", case_config, 0, 0, 0, 0, 0, 0);
     start_stream();
+
+    // Hold the first search's reports in the output register and the queue
+    wait_beat(search_busy_end[0] + 4);
+    if (!report_valid || report_data != expected[0][47:0])
+      fail($sformatf("queue_full: with report_ready low the output shows valid %0d, %012h, expected the first report",
+                     report_valid, report_data));
+    config_write(config_frame(case_config));
+    busy = core_edge >= beat_edge(search_beat[1]) ? -1 : 0;
+    status_read(config_frame(case_config), status);
+    check_status("after the first search", status, case_config, busy, sweep_cycles, 1, 0, 0, 0);
+
+    // Let ten reports leave before the second search ends
+    $display("queue_full: letting %0d reports leave", drained);
+    ready_allowed = drained;
+    wait_reports_count(drained, 200);
+    if (received != drained)
+      fail($sformatf("queue_full: %0d of %0d reports left while report_ready was raised", received, drained));
+    if (core_edge >= beat_edge(search_busy_end[1] - 200))
+      fail("queue_full: the reports left too late for the second search");
+
+    // The second search fills the queue and the rest is dropped
     wait (stream_done);
     core_cycles(200);
-    if (!report_valid || report_data != expected[0][47:0])
-      fail($sformatf("with report_ready low the output shows valid %0d, %012h, expected the first report", report_valid, report_data));
+    if (!report_valid || report_data != expected[drained][47:0])
+      fail($sformatf("queue_full: with the queue full the output shows valid %0d, %012h, expected report %0d",
+                     report_valid, report_data, drained + 1));
     final_status("with the queue full", case_config, search_count, stream_ignored, case_reports - kept, 0, status);
 
-    // Drain the queue
-    $display("queue_full: raising report_ready");
+    // Drain all but the last report
+    $display("queue_full: letting all but the last report leave");
+    ready_allowed = kept - 1;
+    wait_reports_count(kept - 1, 400);
+    core_cycles(20);
+    if (received != kept - 1 || !report_valid || report_data != expected[kept - 1][47:0])
+      fail($sformatf("queue_full: %0d reports left and the output shows valid %0d, %012h, expected %0d and the last report",
+                     received, report_valid, report_data, kept - 1));
+
+    // In test mode the pin clears the output register without waiting for a clock edge
+    $display("queue_full: core reset in test mode with the last report waiting");
+    @(negedge clk_core);
+    test_mode = 1'b1;
+    #(core_half_ns / 2.0);
+    rst_core_n = 1'b0;
+    #(core_half_ns / 4.0);
+    if (report_valid !== 1'b0)
+      fail("queue_full: report_valid is still high after rst_core_n fell in test mode");
+    void'(wanted.pop_back());
+    core_cycles(4);
+    rst_core_n = 1'b1;
+    core_cycles(4);
+    test_mode = 1'b0;
     ready_policy = READY_HIGH;
-    wait_reports(200);
     core_cycles(200);
     check_all_received("queue_full");
+    configure("after the reset in test mode", DEFAULT_CONFIG, 0, 0, 0, 0, 0, 0);
   endtask
 
   // Strobes while disabled, during a search and at a configuration update
