@@ -325,6 +325,7 @@ module bearing_prach_tb;
   int beats_sent = 0;
   bit stream_done = 1'b0;
   int strobe_beat = -1;
+  int negate_from = -1;
   logic [31:0] idle_noise = 32'h1234_5678;
 
   function automatic longint unsigned beat_edge(int beat);
@@ -340,6 +341,10 @@ module bearing_prach_tb;
     s_axis_tdata = idle_noise[15:0];
     s_axis_tuser = idle_noise[20:16];
   endtask
+
+  function automatic logic [3:0] negated(logic [3:0] value);
+    return value == 4'h8 ? 4'h7 : -value;
+  endfunction
 
   task automatic send_beat(logic [20:0] beat);
     s_axis_tvalid = 1'b1;
@@ -357,6 +362,8 @@ module bearing_prach_tb;
       beat = stim[i][20:0];
       if (i == strobe_beat)
         beat[16] = 1'b1;
+      if (negate_from >= 0 && i >= negate_from && ((i - negate_from) / 2) % 2 == 1)
+        beat[15:0] = {negated(beat[15:12]), negated(beat[11:8]), negated(beat[7:4]), negated(beat[3:0])};
       send_beat(beat);
       beats_sent = i + 1;
       if (beats_sent % 2048 == 0)
@@ -369,6 +376,7 @@ module bearing_prach_tb;
   endtask
 
   task automatic start_stream();
+    stream_done = 1'b0;
     stream_edge0 = core_edge + 24;
     fork
       send_stream();
@@ -410,12 +418,20 @@ module bearing_prach_tb;
       wanted.push_back(i);
   endfunction
 
+  bit collect_reports = 1'b0;
+  logic [47:0] collected [$];
+
   function automatic void take_report(logic [47:0] data, longint unsigned first_edge);
     int index;
     int search;
     int end_beat;
     longint unsigned sweep_edge;
     longint unsigned deadline_edge;
+    if (collect_reports) begin
+      collected.push_back(data);
+      $display("report %0d taken without a model value: %s", collected.size(), report_text(data));
+      return;
+    end
     if (received >= wanted.size()) begin
       fail($sformatf("unexpected report: %s", report_text(data)));
       received++;
@@ -672,6 +688,55 @@ module bearing_prach_tb;
       else
         $display("FIGURE report_latency_cycles %0d", latency_max);
     end
+  endtask
+
+  // Check that reports taken without a model value come in signature order with one slot and noise.
+  function automatic void check_collected(string label, logic [3:0] slot);
+    for (int i = 0; i < collected.size(); i++) begin
+      if (i > 0 && collected[i][43:40] <= collected[i - 1][43:40])
+        fail($sformatf("%s: report %0d is not in signature order", label, i + 1));
+      if (collected[i][47:44] != slot)
+        fail($sformatf("%s: report %0d has slot %0d, expected %0d", label, i + 1, collected[i][47:44], slot));
+      if (collected[i][14:0] != collected[0][14:0])
+        fail($sformatf("%s: report %0d has noise %0d, report 1 has %0d", label, i + 1, collected[i][14:0],
+                       collected[0][14:0]));
+    end
+  endfunction
+
+  // The saturation case, then its stream again with every odd chip negated. The dominant preamble
+  // (signature 7 at the odd delay 41) then carries signature 6 on its on-time samples, which saturates
+  // the energy lane of signatures 2, 6, 10 and 14 as well. The model has no value for that stream, so
+  // only the dominant report is checked.
+  task automatic run_saturation();
+    logic [63:0] status;
+    int found;
+    int saturated;
+    run_case("saturation", READY_HIGH, 1'b0, 1'b0);
+    if (search_count != 1)
+      fail("saturation: the case must start one search");
+    saturated = 2 * search_segments[0] * 2047;
+
+    $display("saturation: the stream again with odd chips negated");
+    collect_reports = 1'b1;
+    negate_from = search_beat[0];
+    start_stream();
+    wait (stream_done);
+    core_cycles(200);
+    check_collected("saturation", expected[0][47:44]);
+    found = 0;
+    for (int i = 0; i < collected.size(); i++)
+      if (collected[i][43:40] == 4'd6) begin
+        found++;
+        if (collected[i][30:15] != saturated || collected[i][39:38] != 2'd0
+            || collected[i][37:31] < 7'd40 || collected[i][37:31] > 7'd42)
+          fail($sformatf("saturation: signature 6 of the negated stream is %s, expected bin 0, delay 40 to 42 and peak %0d",
+                         report_text(collected[i]), saturated));
+        else
+          $display("saturation: signature 6 is saturated in the negated stream");
+      end
+    if (found != 1)
+      fail($sformatf("saturation: the negated stream gave %0d reports of signature 6, expected one", found));
+    final_status("after the negated stream", case_config, 2, 0, 0, 0, status);
   endtask
 
   // Searches started at every beat position of a buffer word, each followed by a status read
@@ -1021,7 +1086,7 @@ module bearing_prach_tb;
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
       "segments": run_case("segments_zero", READY_HIGH, 1'b0, 1'b0);
-      "saturation": run_case("saturation", READY_HIGH, 1'b0, 1'b0);
+      "saturation": run_saturation();
       "queue_full": run_queue_full();
       "strobe_rules": run_strobe_rules();
       "noise": run_case("noise", READY_RANDOM, 1'b0, 1'b0);
