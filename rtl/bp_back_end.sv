@@ -40,6 +40,7 @@ module bp_back_end (
   logic        detector_busy;
   logic        report_push;
   logic [47:0] report_entry;
+  logic        reset_seen;
 
   // Clock gates, open from the sums pulse until the updates have drained
   assign update_enable = sums_valid || issue_valid || store_busy;
@@ -107,6 +108,7 @@ module bp_back_end (
     .clk           (update_clk),
     .sram_clk      (clk),
     .rst_n         (rst_n),
+    .reset_seen    (reset_seen),
     .issue_valid   (issue_valid),
     .issue_index   (issue_index),
     .delay         (delay),
@@ -122,6 +124,7 @@ module bp_back_end (
   bp_detector u_detector (
     .clk          (detector_clk),
     .rst_n        (rst_n),
+    .reset_seen   (reset_seen),
     .final_valid  (final_valid),
     .final_bin    (final_bin),
     .final_group  (final_group),
@@ -140,6 +143,7 @@ module bp_back_end (
     .clk            (clk),
     .rst_n          (rst_n),
     .rst_east_n     (rst_east_n),
+    .reset_seen     (reset_seen),
     .test_mode      (test_mode),
     .push           (report_push),
     .push_data      (report_entry),
@@ -151,9 +155,19 @@ module bp_back_end (
 
   assign active = issue_valid || store_busy || detector_busy;
 
+  // Flag the first reset for the checks here and in the units
+  // A four-state simulation can begin with the reset high and every register
+  // unknown, so the checks wait for the first reset. The flag runs on the
+  // free clock because the units' gated clocks are stopped in reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A new delay arrives only after the previous one has drained
   always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       a_pulse_spacing : assert (!sums_valid || !(issue_valid || store_busy));
     end
   end

@@ -3,6 +3,7 @@
 module bp_detector (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        reset_seen,
   input  logic        final_valid,
   input  logic [1:0]  final_bin,
   input  logic [1:0]  final_group,
@@ -168,16 +169,12 @@ module bp_detector (
       search_done <= 1'b0;
     end else begin
       search_done <= 1'b0;
+      candidate_valid <= 1'b0;
 
       // Count steps, restarted where each phase begins
       step <= step + 5'd1;
 
       case (state)
-        IDLE: begin
-          if (sweep_end) begin
-            state <= TOTAL;
-          end
-        end
         TOTAL: begin
           state <= LOAD;
         end
@@ -204,11 +201,15 @@ module bp_detector (
             state <= FLUSH;
           end
         end
-        // FLUSH: the last candidate is pushed
-        default: begin
-          candidate_valid <= 1'b0;
+        // Push the last candidate and end the search
+        FLUSH: begin
           search_done <= 1'b1;
           state <= IDLE;
+        end
+        // Wait in IDLE for the sweep end. An unused or unknown state returns
+        // to IDLE here without a search end.
+        default: begin
+          state <= sweep_end ? TOTAL : IDLE;
         end
       endcase
     end
@@ -220,7 +221,7 @@ module bp_detector (
 
   // The last segment's cells stop before the search end begins
   always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       a_quiet_end : assert (!take || (state == IDLE));
     end
   end

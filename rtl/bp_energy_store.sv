@@ -4,6 +4,7 @@ module bp_energy_store (
   input  logic        clk,
   input  logic        sram_clk,
   input  logic        rst_n,
+  input  logic        reset_seen,
   input  logic        issue_valid,
   input  logic [4:0]  issue_index,
   input  logic [6:0]  delay,
@@ -215,7 +216,7 @@ module bp_energy_store (
 
   // A read and a write never meet on one SRAM, and the bin is never 3
   always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       a_one_access : assert ((read_due & write_due) == 6'd0);
       a_bin_range : assert (!add_valid || (add_index[4:3] != 2'd3));
     end

@@ -4,6 +4,7 @@ module bp_report_queue (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        rst_east_n,
+  input  logic        reset_seen,
   input  logic        test_mode,
   input  logic        push,
   input  logic [47:0] push_data,
@@ -110,7 +111,7 @@ module bp_report_queue (
 
   // The queue never holds more than its depth, and the head matches its slot
   always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       a_fill_range : assert (5'(write_pointer - read_pointer) <= 5'd16);
       a_head_copy : assert (head_valid == (write_pointer != read_pointer) && head_data == entry[read_pointer[3:0]]);
     end

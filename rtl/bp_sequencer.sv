@@ -107,6 +107,7 @@ module bp_sequencer #(
   logic sum_last;
   logic [6:0] sum_delay;
   logic [6:0] output_delay;
+  logic reset_seen;
 
   // Register the stream controls at the port
   always_ff @(posedge clk or negedge rst_n) begin
@@ -172,13 +173,6 @@ module bp_sequencer #(
           waiting <= 1'b0;
         end
 
-        // Sweeps never overlap in the back end. The reset is tested again
-        // here and below because a four-state simulation starts with it
-        // unknown, which takes this branch.
-        if (rst_n) begin
-          back_end_drained : assert (!(trigger && back_end_active));
-        end
-
         if (sweep_end && !sweep_last) begin
           segment <= segment + 4'd1;
           waiting <= 1'b1;
@@ -242,11 +236,6 @@ module bp_sequencer #(
       pending_word[0] <= '0;
       pending_word[1] <= '0;
     end else begin
-      // A finished word never finds its phase's queue entry still waiting
-      if (rst_n) begin
-        write_queue_free : assert (!(word_done && pending[store_phase]));
-      end
-
       for (int phase = 0; phase < 2; phase++) begin
         if (word_done && store_phase == phase[0]) begin
           pending[phase] <= 1'b1;
@@ -370,6 +359,24 @@ module bp_sequencer #(
         sums_first_segment <= sweep_first;
         sums_last_segment <= sweep_last;
       end
+    end
+  end
+
+  // Flag the first reset for the checks
+  // A four-state simulation can begin with the reset high and every register
+  // unknown, so the checks wait for the first reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Sweeps never overlap in the back end, and a finished word never finds
+  // its phase's queue entry still waiting
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n && reset_seen) begin
+      back_end_drained : assert (!(trigger && back_end_active));
+      write_queue_free : assert (!(word_done && pending[store_phase]));
     end
   end
 
