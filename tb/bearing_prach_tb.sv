@@ -739,6 +739,66 @@ module bearing_prach_tb;
     final_status("after the negated stream", case_config, 2, 0, 0, 0, status);
   endtask
 
+  // The noise case, then a burst of eight chips of signature 13 at amplitude 1 on antenna 0 alone.
+  // Every cell then holds 0, 1 or 2, and signatures 5 and 13, which agree in positions 0 to 7, reach
+  // 2 in every bin at the burst's delay. With K at 0 every signature with a nonzero cell is reported,
+  // so a peak comparison that is off by one or two loses these small peaks.
+  task automatic run_noise();
+    localparam int BURST_DELAY = 20;
+    localparam int BURST_SIGNATURE = 13;
+    localparam logic [3:0] BURST_SLOT = 4'd6;
+    logic [63:0] status;
+    logic [25:0] open_config;
+    int found;
+    run_case("noise", READY_RANDOM, 1'b0, 1'b0);
+    if (search_count != 1)
+      fail("noise: the case must start one search");
+
+    // Build the burst. Chip k lies on sample 2 k + d as (1 + j) j^k times its code and signature
+    // values, and the code bit z of chip k < 24 is bit k of the code number inverted.
+    case_beats = 1300;
+    for (int i = 0; i < case_beats; i++)
+      stim[i] = '0;
+    stim[0][20:16] = {BURST_SLOT, 1'b1};
+    for (int k = 0; k < 8; k++) begin
+      logic [3:0] one;
+      logic [3:0] minus_one;
+      bit flip;
+      flip = !case_config[12 + k] ^ ($countones(BURST_SIGNATURE & k) % 2 == 1);
+      one = flip ? 4'hF : 4'h1;
+      minus_one = flip ? 4'h1 : 4'hF;
+      case (k % 4)
+        0: stim[2 * k + BURST_DELAY][7:0] = {one, one};
+        1: stim[2 * k + BURST_DELAY][7:0] = {one, minus_one};
+        2: stim[2 * k + BURST_DELAY][7:0] = {minus_one, minus_one};
+        default: stim[2 * k + BURST_DELAY][7:0] = {minus_one, one};
+      endcase
+    end
+
+    $display("noise: a burst of signature %0d at delay %0d, amplitude 1, with K at 0", BURST_SIGNATURE, BURST_DELAY);
+    open_config = case_config;
+    open_config[7:0] = 8'h00;
+    configure("before the burst", open_config, 0, sweep_cycles, 1, 0, 0, 0);
+    collect_reports = 1'b1;
+    start_stream();
+    wait (stream_done);
+    core_cycles(9000);
+    check_collected("noise", BURST_SLOT);
+    found = 0;
+    for (int i = 0; i < collected.size(); i++) begin
+      if (collected[i][30:15] == 0 || collected[i][30:15] > 2)
+        fail($sformatf("noise: burst report %0d is %s, expected a peak of 1 or 2", i + 1, report_text(collected[i])));
+      if (collected[i][43:40] == 4'd5 || collected[i][43:40] == 4'(BURST_SIGNATURE)) begin
+        found++;
+        if (collected[i][30:15] != 2 || collected[i][39:38] != 2'd0)
+          fail($sformatf("noise: burst report %0d is %s, expected bin 0 and peak 2", i + 1, report_text(collected[i])));
+      end
+    end
+    if (found != 2)
+      fail($sformatf("noise: the burst gave %0d reports of signatures 5 and 13, expected two", found));
+    final_status("after the burst", open_config, 2, 0, 0, 0, status);
+  endtask
+
   // Searches started at every beat position of a buffer word, each followed by a status read
   task automatic run_beat_positions();
     logic [63:0] status;
@@ -1089,7 +1149,7 @@ module bearing_prach_tb;
       "saturation": run_saturation();
       "queue_full": run_queue_full();
       "strobe_rules": run_strobe_rules();
-      "noise": run_case("noise", READY_RANDOM, 1'b0, 1'b0);
+      "noise": run_noise();
       default: fail($sformatf("unknown run '%s'", test_name));
     endcase
     core_cycles(10);
