@@ -3,10 +3,10 @@
 # Signal layers and capacity
 # Metal2 and Metal3 carry the pin access, so less of them is promised to global routing, which keeps detailed routing short.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.45
-set_global_routing_layer_adjustment Metal3 0.35
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
 
 # Protect the nets that cross an SRAM's edge
 # The SRAM's abstract states no antenna areas, so the router's antenna check cannot see these nets.
