@@ -162,11 +162,13 @@ module bp_back_end (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
+    end else begin
+      reset_seen <= reset_seen;
     end
   end
 
   // A new delay arrives only after the previous one has drained
-  always_ff @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n && reset_seen) begin
       a_pulse_spacing : assert (!sums_valid || !(issue_valid || store_busy));
     end

@@ -220,7 +220,7 @@ module bp_detector (
   assign busy = (state != IDLE) || lane_total_valid || candidate_valid || search_done;
 
   // The last segment's cells stop before the search end begins
-  always_ff @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n && reset_seen) begin
       a_quiet_end : assert (!take || (state == IDLE));
     end

@@ -215,7 +215,7 @@ module bp_energy_store (
   assign busy = (|schedule_valid) || (|sram_enable) || final_valid;
 
   // A read and a write never meet on one SRAM, and the bin is never 3
-  always_ff @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n && reset_seen) begin
       a_one_access : assert ((read_due & write_due) == 6'd0);
       a_bin_range : assert (!add_valid || (add_index[4:3] != 2'd3));

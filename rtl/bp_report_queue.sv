@@ -110,7 +110,7 @@ module bp_report_queue (
   end
 
   // The queue never holds more than its depth, and the head matches its slot
-  always_ff @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n && reset_seen) begin
       a_fill_range : assert (5'(write_pointer - read_pointer) <= 5'd16);
       a_head_copy : assert (head_valid == (write_pointer != read_pointer) && head_data == entry[read_pointer[3:0]]);

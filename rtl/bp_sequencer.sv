@@ -368,12 +368,14 @@ module bp_sequencer #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
+    end else begin
+      reset_seen <= reset_seen;
     end
   end
 
   // Sweeps never overlap in the back end, and a finished word never finds
   // its phase's queue entry still waiting
-  always_ff @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n && reset_seen) begin
       back_end_drained : assert (!(trigger && back_end_active));
       write_queue_free : assert (!(word_done && pending[store_phase]));
