@@ -15,10 +15,9 @@ set ::branch_cells 0
 proc add_buffer {master x y input} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set name sram_clock_$::branch_cells
+  set inst [odb::dbInst_create $block $master sram_clock_buffer$::branch_cells]
+  set output [odb::dbNet_create $block sram_clock$::branch_cells]
   incr ::branch_cells
-  set inst [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block $name]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm X] connect $output
@@ -80,6 +79,46 @@ foreach entry $entries {
 # Connect the supplies of the new cells
 global_connect
 puts "clock tree: SRAM branch of $::branch_cells buffers"
+
+# Buffer the scan ports that the chains were stitched to
+# Ports get their buffers before placement, when scan_in and scan_out still had no loads and no driver.
+set scan_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+set scan_buffers 0
+foreach port [$block getBTerms] {
+  if {![string match scan_in* [$port getName]] && ![string match scan_out* [$port getName]]} {
+    continue
+  }
+  set net [$port getNet]
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      set direct 1
+    }
+  }
+  if {!$direct} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $scan_buffer scan_port_buffer$scan_buffers]
+  set inner [odb::dbNet_create $block scan_port_net$scan_buffers]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  if {[$port getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm X] connect $net
+  }
+  set box [$port getBBox]
+  $buffer setLocation [expr {min(max([$box xMin], [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax] - 10000)}] \
+    [expr {min(max([$box yMin], [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax] - 10000)}]
+  $buffer setPlacementStatus PLACED
+  incr scan_buffers
+}
+global_connect
+puts "clock tree: $scan_buffers scan ports buffered"
 
 # Time against the tree
 # Port budgets follow the registers' mean clock arrival, so the constraints are read again now that the tree stands.
