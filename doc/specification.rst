@@ -601,10 +601,13 @@ Data flows from north and west to south and east:
   code generator between them. The Hadamard, bins and energy stages sit in
   the centre.
 * South: the six energy-store SRAMs in three rows of two, mirrored (MX) so
-  that their pins face up. The columns stand 120 um apart for the buses, and
-  each of the upper two rows stands 120 um above the row below it, so that
-  every row's capture and write registers, hold cells and ties have a channel
-  at its pin edge. The full halo is kept only on the pin edge.
+  that their pins face up. Each of the upper two rows stands 160 um above
+  the row below it, so that every row's capture and write registers, hold
+  cells and ties have a channel at its pin edge, and the columns stand 200 um
+  apart. The SRAMs block Metal2 to Metal4, so the store's wiring between rows
+  runs up the gap between the columns and along the channels. The plan's
+  120 um left global routing 15% to 20% short of tracks there (run record of
+  the first full pass). The full halo is kept only on the pin edge.
 * The registers that take an SRAM's read data are placed in a 20 um band at
   its pin edge, so that no read pin drives a long wire.
 * East edge: the report queue and the output register. West edge: the sample
