@@ -537,6 +537,7 @@ module bearing_prach_tb;
 
   // Register ring
   int ring_updates = 0;
+  int acknowledged = 0;
 
   // Shift bits in, LSB first, and return the bits seen at ring_so before each shift.
   task automatic ring_shift(input logic [65:0] bits, input int count, input bit at_negedge, output logic [63:0] seen);
@@ -557,6 +558,7 @@ module bearing_prach_tb;
     ring_update = 1'b1;
     repeat (8) @(negedge clk_ring);
     ring_updates++;
+    acknowledged++;
   endtask
 
   task automatic config_write(logic [63:0] frame);
@@ -624,6 +626,7 @@ module bearing_prach_tb;
 
   // Resets
   task automatic power_on_reset();
+    acknowledged = 0;
     rst_core_n = 1'b0;
     rst_ring_n = 1'b0;
     repeat (4) @(negedge clk_ring);
@@ -1130,6 +1133,27 @@ module bearing_prach_tb;
     wait_reports(2000);
     check_all_received("ring_reset");
     final_status("after the stream", case_config, 3, 0, 0, 1, status);
+
+    // Reset the ring with ring_update held high and the core's acknowledge toggle at 1. The ring's
+    // cleared synchronizer then sees the toggle change inside the settling cycles, so no status may
+    // be loaded and the ring must still read zeros.
+    if (acknowledged % 2 == 0)
+      config_write(config_frame(case_config));
+    $display("ring_reset: reset with ring_update high after %0d acknowledged updates", acknowledged);
+    @(negedge clk_ring);
+    rst_ring_n = 1'b0;
+    repeat (3) @(negedge clk_ring);
+    ring_update = 1'b1;
+    repeat (2) @(negedge clk_ring);
+    rst_ring_n = 1'b1;
+    ring_updates = 0;
+    repeat (10) @(negedge clk_ring);
+    ring_shift({2'b00, config_frame(case_config)}, 64, 1'b0, seen);
+    if (seen != '0)
+      fail($sformatf("ring_reset: the ring returned %016h after a reset with ring_update high, expected zeros", seen));
+    ring_raise_update();
+    status_read(config_frame(case_config), status);
+    check_status("after a reset with ring_update high", status, case_config, 0, sweep_cycles, 3, 0, 0, 0);
   endtask
 
   // Run selection
