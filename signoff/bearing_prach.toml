@@ -65,6 +65,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace every flop after the floorplan and are stitched into eight chains after global placement, and the RTL ties scan_out low and leaves scan_in unread"
 
+# SRAM read pins
+[[timing.macro_pin]]
+name = ["*u_macro/A_DOUT*"]
+reason = "the SRAM's Liberty gives A_DOUT a max_capacitance of 6.4e-14 with no unit, which reads as 0 pF, so no load meets it; each read pin drives only its capture register in the band at the pin edge, within the 64 fF that the pin's delay tables reach"
+
 # Supply at the assumed chip TopMetal2 straps, over the block's TopMetal1 straps
 [power]
 sources.VDD = [
