@@ -76,13 +76,16 @@ module reset_xcheck_tb #(
   endfunction
 
   // Check the core outputs between edges once the core reset has acted
+  // The scan outputs are left out: in functional mode each shows the last
+  // flop of its chain, which after stitching can be an SRAM capture register
+  // holding the SRAM's unwritten content. The scan shift simulation checks
+  // them in shift mode.
   always @(negedge clk_core) begin
     if (core_edges >= SETTLE_EDGES) begin
       automatic string phase = rst_core_n ? "after the core reset" : "in the core reset";
       expect_known("report_valid", report_valid, phase);
       if (report_valid === 1'b1)
         expect_known("report_data", report_data, phase);
-      expect_known("scan_out[6:0]", scan_out[6:0], phase);
     end
   end
 
@@ -91,7 +94,6 @@ module reset_xcheck_tb #(
     if (ring_edges >= SETTLE_EDGES) begin
       automatic string phase = rst_ring_n ? "after the ring reset" : "in the ring reset";
       expect_known("ring_so", ring_so, phase);
-      expect_known("scan_out[7]", scan_out[7], phase);
     end
   end
 
