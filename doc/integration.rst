@@ -11,7 +11,7 @@ the Specification.
 Outline and pins
 ----------------
 
-The outline is a rectangle of 1,905.60 x 1,534.68 um (Specification,
+The outline is a rectangle of 1,907.52 x 1,534.68 um (Specification,
 Floorplan). Pins are placed by edge:
 
 .. list-table::

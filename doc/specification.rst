@@ -576,20 +576,19 @@ the scan flop that replaces it, and the eight SRAMs:
 
    * - Item
      - Value
-   * - Standard cells with scan flops (6,846 flops)
-     - 732,784 um\ :sup:`2`
+   * - Standard cells with scan flops (6,895 flops)
+     - 736,013 um\ :sup:`2`
    * - SRAMs, 8 x 784.48 x 118.78 um
      - 745,444 um\ :sup:`2`
    * - Core at 52%
-     - 1,885.44 x 1,512.00 um (site 0.48 um, row 3.78 um)
+     - 1,887.36 x 1,512.00 um (site 0.48 um, row 3.78 um), aspect 1.248
    * - Margin for the pins
      - 21 sites (10.08 um) each side, 3 rows (11.34 um) top and bottom
    * - Die
-     - 1,905.60 x 1,534.68 um, 2,924,486 um\ :sup:`2`
+     - 1,907.52 x 1,534.68 um, 2,927,433 um\ :sup:`2`
 
-The figures are from the synthesis of the chosen width that the placement
-record in ``runs/`` names. They are recomputed from the netlist until RTL
-freeze, when the outline is fixed.
+The figures are from the synthesis of the frozen RTL (commit e8a4ee9) at the
+chosen width, recorded in the run record of the first full pass.
 
 Data flows from north and west to south and east:
 
@@ -612,6 +611,15 @@ Data flows from north and west to south and east:
   its pin edge, so that no read pin drives a long wire.
 * East edge: the report queue and the output register. West edge: the sample
   staging registers.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL was frozen at commit e8a4ee9, after the first full pass to GDS. The
+outline above is fixed from then on: core 1,887.36 x 1,512.00 um, die
+1,907.52 x 1,534.68 um (die_area_um2 2,927,433). An RTL change after the
+freeze needs a reason from a report, a review finding or a failing test,
+named in its commit.
 
 Power and clocks
 ----------------
