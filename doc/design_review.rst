@@ -8,9 +8,11 @@ the Specification, where you find the rules themselves. The last column names
 the testbench run (``+test=NAME``), sign-off check or run record that covers
 the row.
 
-No row is covered yet by a run that has passed. The top-level testbench, the
-flow and the sign-off configuration are not complete, so every entry in the
-last column is still to be run.
+Every testbench run named below passes on the frozen RTL (commit e8a4ee9,
+testbench of commit 9f5664c). The placement and the early sign-off run pass
+in CI on every landing. The rows covered by the whole sign-off run (R4, R6,
+R7 and R11) are judged in the run record of the first full pass, which also
+lists what is still open.
 
 .. list-table::
    :header-rows: 1
