@@ -17,3 +17,10 @@ placement_cpc8,8,global placement,0.111,0.0,not run,0.091,not run,1536309,42130,
 placement_cpc8,8,detailed placement,0.279,0.0,not run,0.091,not run,1539384,42492,placement.rst
 placement_cpc4,4,global placement,0.159,0.0,not run,0.097,not run,1518792,41282,placement.rst
 placement_cpc4,4,detailed placement,0.225,0.0,not run,0.097,not run,1519184,41590,placement.rst
+first_pass_working_tree,4,clock tree,0.720,0.0,0.100,not run,not run,1553329,43357,first_full_pass.rst
+first_pass_working_tree,4,global route,0.536,0.0,0.100,13 tracks,not run,1583570,48209,first_full_pass.rst
+first_pass_working_tree,4,final,0.679,0.0,0.086,13 tracks,0,1583640,48222,first_full_pass.rst
+second_pass_e8a4ee9,4,clock tree,0.725,0.0,0.100,not run,not run,1552043,43197,first_full_pass.rst
+second_pass_e8a4ee9,4,global route,0.382,0.0,0.100,11 tracks,not run,1582830,48146,first_full_pass.rst
+second_pass_e8a4ee9,4,final,0.573,0.0,0.027,11 tracks,0,1582888,48156,first_full_pass.rst
+second_pass_e8a4ee9,4,sign-off,0.649,0.0,0.023,11 tracks,0,1582888,48148,first_full_pass.rst
