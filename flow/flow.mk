@@ -19,7 +19,7 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/bearing_prach/cpc$(CHIPS_PER_CYCL
 FLOORPLAN_DEF = $(FLOW_RESULTS)/2_1_floorplan.def
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 
-.PHONY: check-floorplan check-clock-tree signoff-early signoff layout-image layout-image-routed ci-flow
+.PHONY: check-floorplan check-clock-tree signoff-early signoff own-checks layout-image layout-image-routed ci-flow
 
 # Floorplan and scan targets on the placed design
 check-floorplan:
@@ -43,9 +43,14 @@ check-clock-tree:
 	    $(OPENROAD) -exit -no_init -threads 8 scripts/check_clock_tree.tcl || exit 1; \
 	done
 
-# Every sign-off check on the routed layout
-signoff:
+# Every sign-off check on the routed layout, built first if it is missing or stale, then the project's own checks
+signoff: final
 	$(SIGNOFF) run signoff/bearing_prach.toml -D cpc=$(CHIPS_PER_CYCLE) -j $(SIGNOFF_JOBS) --out build/signoff/full/cpc$(CHIPS_PER_CYCLE)
+	$(MAKE) --no-print-directory own-checks
+
+# Floorplan and scan targets, scan shift, reset check, and the routed clock trees
+own-checks: check-floorplan verify
+	$(MAKE) --no-print-directory check-clock-tree CLOCK_TREE_DEF=$(FLOW_RESULTS)/6_final.def CLOCK_TREE_SPEF=$(FLOW_RESULTS)/6_final.spef
 
 # Picture of the placed layout
 layout-image:
