@@ -38,7 +38,9 @@ run `make signoff`), and from the testbench at commit 9f5664c.
 ## Status
 
 The block is not signed off. The whole sign-off run on the routed layout
-passes 28 checks and ends OPEN on two pending rows in `signoff/pending`:
+(`signoff run --record`, 03:08 to 04:08 UTC, on commit f2655bb's layout)
+passes 28 checks. Its figures are now in `runs/signoff.csv`, so the only
+item left is the pending row in `signoff/pending`:
 
 - `goals:bench_segment_cycles`: the locked limit of 4,096 cycles is the
   segment time at 8 chips per cycle. The requirements accept 4 to 8 chips per
@@ -47,8 +49,6 @@ passes 28 checks and ends OPEN on two pending rows in `signoff/pending`:
   31,000-cell estimate than that of 8 (42,492), and its sweep takes 8,192
   cycles. The limit misstates the requirement at this width, so the row stays
   open until the limit is settled.
-- `record`: `runs/signoff.csv` had no row when the run was made, so the
-  row stands in `signoff/pending` until a run with `--record` is committed.
 
 Closed: the specification, interface and review table; the bit-exact model
 and its generated cases; the full RTL, frozen at e8a4ee9; the ten-run
