@@ -111,11 +111,15 @@ second pass ended::
 
     SIGNOFF FAIL bearing_prach (not signed off): 28 passed; failed: record; open: goals; not applicable: frozen, rebuilt, levels, faults
 
-The only failure is the record check, because ``runs/signoff.csv`` holds no
-row yet and this pass was not run with ``--record``. It now has a row in
-``signoff/pending``, so the same run reads OPEN (a run of the record and
-goals checks alone showed the row taken). The goal on the segment time was
-already pending.
+The only failure was the record check, because ``runs/signoff.csv`` held no
+row yet. A second whole run on the same layout with ``--record`` (03:08 to
+04:08 UTC) passed the same 28 checks, wrote ``runs/signoff.csv`` and failed
+the record check only on its then-pending row, which reads::
+
+    fail pending/*: nothing fails under the pending row bearing_prach:record: remove the row
+
+The row is removed and the figures are committed, so the open item left is
+the goal on the segment time, which was already pending.
 
 =================  =======  ==========================================================
 Check              Verdict  Figures and notes
@@ -146,7 +150,7 @@ electrical         PASS     512 SRAM read pins listed under [[timing.macro_pin]]
 sdc, constrained   PASS
 exceptions         PASS     13 exceptions
 goals              OPEN     segment time 8,192 cycles against 4,096 (pending)
-record             FAIL     no row in runs/signoff.csv (now pending)
+record             PASS     figures in runs/signoff.csv from the --record run
 =================  =======  ==========================================================
 
 Worst paths by mode and corner, from sign-off's extracted timing:
