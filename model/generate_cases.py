@@ -23,6 +23,11 @@ CASE_SUFFIXES = (".stim", ".exp", ".cfg")
 SAMPLE_RATE = 7.68e6
 FREQUENCY_STEP = 7500.0
 NOISE_RMS = 2.0
+
+# The front end holds its output at 2 LSB rms on each component, so a preamble
+# at that level with little noise is the strongest input that it passes.
+SET_LEVEL_NOISE_RMS = 0.6
+SET_LEVEL_AMPLITUDE = math.sqrt(2 * NOISE_RMS ** 2 - 2 * SET_LEVEL_NOISE_RMS ** 2)
 CHIPS_PER_CYCLE = 4
 
 # A sweep takes 128 delays of 256 / CHIPS_PER_CYCLE cycles, in beats of 18 cycles.
@@ -271,7 +276,7 @@ def all_cases():
         Case("segments_zero", 104, config(0x40, 0, 1), [
             SearchPlan(30, 2, [Preamble(12, 77, 1, 1.0)])]),
         Case("saturation", 105, config(0x40, 1, 2989), [
-            SearchPlan(25, 9, [Preamble(7, 41, 0, 6.0, expected_delay=40)])]),
+            SearchPlan(25, 9, [Preamble(7, 41, 0, 10.0, expected_delay=40)])]),
         Case("noise", 106, config(0x20, 1, 5000), [SearchPlan(20, 0)]),
         Case("queue_full", 107, config(0x00, 1, 123), [
             SearchPlan(20, 4, [Preamble(1, 10, 0, 1.0)]),
@@ -280,6 +285,10 @@ def all_cases():
             SearchPlan(20, 1, [Preamble(4, 50, 0, 1.0)]),
             SearchPlan(two_segments_next, 5, [Preamble(13, 99, -1, 1.0)])],
             extra_strobes=[(21, 2), (720, 3), (1300, 4)]),
+        Case("set_level", 110, config(0x40, 3, 8191), [
+            SearchPlan(20, 11, [Preamble(5, 20, 1, SET_LEVEL_AMPLITUDE)]),
+            SearchPlan(earliest_next_strobe(20, 3), 12, [Preamble(10, 21, -1, SET_LEVEL_AMPLITUDE)])],
+            noise_rms=SET_LEVEL_NOISE_RMS),
         Case("reset_recovery", 109, config(0x40, 1, 4096), [
             SearchPlan(strobe, 10 + n, [preamble]) for n, (strobe, preamble) in enumerate(zip(
                 spaced_strobes(20, 3, 2100),

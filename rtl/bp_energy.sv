@@ -31,15 +31,15 @@ module bp_energy (
     end
   end
 
-  // Add, drop 7 bits and saturate to 11 bits
+  // Add, drop 10 bits and saturate to 11 bits
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       energy <= '0;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
-        logic [18:0] scaled;
-        scaled = 19'(({1'b0, square_i[lane]} + {1'b0, square_q[lane]}) >> 5);
-        energy[11 * lane +: 11] <= (scaled[18:11] != 8'd0) ? 11'h7ff : scaled[10:0];
+        logic [15:0] scaled;
+        scaled = 16'(({1'b0, square_i[lane]} + {1'b0, square_q[lane]}) >> 8);
+        energy[11 * lane +: 11] <= (scaled[15:11] != 5'd0) ? 11'h7ff : scaled[10:0];
       end
     end
   end

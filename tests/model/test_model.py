@@ -95,7 +95,7 @@ class Correlator(unittest.TestCase):
             row = []
             for bin_i, bin_q in ((a_i + b_i, a_q + b_q), (a_i + b_q, a_q - b_i),
                                  (a_i - b_q, a_q + b_i)):
-                row.append(min(2047, (bin_i * bin_i + bin_q * bin_q) >> 7))
+                row.append(min(2047, (bin_i * bin_i + bin_q * bin_q) >> 10))
             energies.append(row)
         return energies
 
@@ -130,11 +130,13 @@ class Energy(unittest.TestCase):
     def test_shift_and_saturation(self):
         table = [
             ((0, 0), 0),
-            ((11, 5), 1),
-            ((-11, 5), 1),
-            ((511, 0), 2040),
-            ((362, 362), 2047),
-            ((512, 0), 2047),
+            ((31, 5), 0),
+            ((32, 0), 1),
+            ((-32, 5), 1),
+            ((724, 724), 1023),
+            ((1448, 0), 2047),
+            ((1449, 0), 2047),
+            ((1024, 1024), 2047),
             ((0, -4096), 2047),
             ((4096, 4096), 2047),
         ]
