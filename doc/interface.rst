@@ -175,7 +175,8 @@ The ring is clocked by ``clk_ring``. The shift register is 64 bits wide.
      - shift right: bit 63 takes ``ring_si``, ``ring_so`` shows the new bit 0
    * - 1, and 0 at the previous edge
      - update: hold, check the frame, copy it to the shadow configuration if
-       the check field is 0xA5, else count it; flip the update toggle
+       the check field is 0xA5, else count it; flip the update toggle and
+       clear bits 3:0
    * - 1, and 1 at the previous edge
      - hold; load the status frame when the acknowledge arrives
 
@@ -185,7 +186,8 @@ To write a configuration and read the status, you:
    i = 0 to 63, with ``ring_update`` low, and read ``ring_so`` before each
    edge: before edge i it shows bit i of the status frame that the last
    update returned,
-2. raise ``ring_update`` for at least 7 edges, then lower it.
+2. raise ``ring_update`` for at least 7 edges, then lower it,
+3. take the frame read out as a status only if its bits 3:0 are 0x5.
 
 Frame layouts are in the Specification, section Register ring and crossings.
 The configuration takes effect in the core about 4 ``clk_core`` cycles after
@@ -233,11 +235,17 @@ Where requests meet
      - Ignored and counted in status bits 63:60. The configuration in force
        does not change. The update toggle still flips, so a fresh status
        frame is returned.
-   * - Update while the core is in reset, or within 3 cycles after
-     - Lost. The core keeps its defaults and takes no snapshot, so no status
-       frame is returned (the shift register keeps the frame that was
-       shifted in, and its bits 3:0 are not the status marker 0x5).
-       Repeat the update.
+   * - Update while the core is in reset, or a core reset before the
+       update's acknowledge reaches the ring
+     - Issued again by the ring once it sees the core ready, about 0.3 us
+       after the core reset ends. The core then loads the frame (if its check
+       field was good) and returns a status. If ``ring_update`` has fallen by
+       then, the frame read back has bits 3:0 other than 0x5 and carries no
+       status, and you repeat the update for one.
+   * - ``ring_update`` falls before the status returns
+     - The status is not loaded. The update cleared bits 3:0, so the frame
+       read back has a marker of 0x0 (no status), with the rest of the frame
+       that was shifted in above it.
    * - Ring reset while a search runs
      - The search runs to its end with the configuration that it sampled,
        and the core keeps its configuration.
@@ -281,9 +289,11 @@ reset to act.
 
 A reset of one domain alone does not disturb the other. After a ring reset
 the core keeps its configuration. After a core reset the ring keeps its
-shift register and shadow, but the core's configuration is back at its
-defaults until the next update: an update made before or during the core
-reset is not applied again.
+shift register and shadow, and the core's configuration is back at its
+defaults until the next update. The exception is a request still pending at
+the ring when the core reset began: the ring issues it again, so its frame
+is applied after the reset. A request whose status had already returned is
+not applied again.
 
 In ``test_mode`` the synchronizers are bypassed and the pins clear the
 registers directly. This serves scan only.

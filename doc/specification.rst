@@ -191,29 +191,36 @@ Energy and its scale
 
 The energy of a cell (antenna, delay, signature, bin) in one segment is
 
-  e = min(2,047, (I\ :sup:`2` + Q\ :sup:`2`) >> 7).
+  e = min(2,047, (I\ :sup:`2` + Q\ :sup:`2`) >> 10).
 
 The stage takes two cycles: the squares are formed and registered in the
 first, and added, shifted and saturated in the second.
 
-The shift of 7 bits was chosen from the model. Complex Gaussian noise of
-2 LSB rms on each component at the 4-bit input gives a variance of
-512 x 4 LSB\ :sup:`2` on each bin component, so a mean energy of 4,096
-before the shift and 32 LSB after it. The model's noise-only case reads a
-mean cell energy of 31.6 LSB for each segment and antenna, so the noise
-field of a report, which sums 2 antennas over N segments, reads about
-63 N. A preamble of 1 LSB on each component in every chip gives a bin
-magnitude of 512 and an energy of 2,047, and anything stronger saturates
-rather than wrapping.
+The shift is set by the strongest input that the front end passes. The front
+end holds its output at 2 LSB rms on each component, noise and preambles
+together, so the strongest preamble it can deliver has a complex amplitude
+of 2.83 LSB (2 LSB on each component) and no noise. A preamble of 1 LSB on
+each component in every chip gives a bin magnitude of 512, so that preamble
+gives 1,024 (I\ :sup:`2` + Q\ :sup:`2` = 2\ :sup:`20`). After the shift
+of 10 bits its true cell reads 1,024, half the saturation value, which
+leaves 3 dB for the gain control's error. Every cell therefore keeps its own
+value, and the peak is found at the preamble's own delay and bin.
 
-The store's 16-bit saturation cannot be reached by the specified settings:
-16 segments of 2 antennas at 2,047 give at most 65,504. It is kept so that the
-stored width is safe by construction.
+Noise of 2 LSB rms on each component gives a variance of 512 x 4
+LSB\ :sup:`2` on each bin component, so a mean energy of 4,096 before the
+shift and 4 LSB after it. Truncation lowers that to a mean of 3.5 LSB: the
+model's noise-only case reads 3.55 LSB for each segment and antenna, so the
+noise field of a report, which sums 2 antennas over N segments, reads about
+7 N. Set K with that bias in mind. Over the 4 to 32 values of a sum the
+noise keeps enough levels for the threshold.
 
-A dominant preamble saturates its neighbouring delays and bins as well. The
-peak then goes to the first saturated cell in sweep order (see Detector),
-which can be one half-chip before the true delay. This is intended and is
-tested.
+Input beyond the set level (a clipped or mis-set front end) saturates each
+value at 2,047 rather than wrapping. A preamble that strong also saturates
+its neighbouring delays and bins, and the peak then goes to the first
+saturated cell in sweep order (see Detector), which can be one half-chip
+before the true delay. The store's 16-bit saturation cannot be reached by
+the specified settings: 16 segments of 2 antennas at 2,047 give at most
+65,504. It is kept so that the stored width is safe by construction.
 
 Energy store
 ~~~~~~~~~~~~
@@ -439,19 +446,38 @@ An update is taken on the first rising edge with ``ring_update`` high after
 an edge with it low. While ``ring_update`` stays high the ring holds. If the
 frame's check field is right, the frame's configuration is copied into the
 shadow register. In either case the update toggle flips, telling the core
-side, and a frame with a wrong check field is counted. The core side
-synchronizes the toggle, loads the shadow into its configuration if the check
-was right, takes a status snapshot in the next cycle, and flips the
-acknowledge toggle. The ring side synchronizes that toggle and loads the
-status frame into the shift register on the edge after the one at which it
-sees the change, if ``ring_update`` is still high. The round trip takes 4 or
-5 edges of ``clk_ring``, so you must hold ``ring_update`` high for at least 7
-edges.
+side, a frame with a wrong check field is counted, and the status marker
+(bits 3:0 of the shift register) is cleared. The core side synchronizes the
+toggle, loads the shadow into its configuration if the check was right,
+takes a status snapshot in the next cycle, and flips the acknowledge toggle.
+The ring side synchronizes that toggle and loads the status frame into the
+shift register on the edge after the one at which it sees the change, if
+``ring_update`` is still high. The round trip takes 4 or 5 edges of
+``clk_ring``, so you must hold ``ring_update`` high for at least 7 edges.
+A frame read back with a marker other than 0x5 carries no status: the
+status did not return while ``ring_update`` was high, and the bits above the
+marker are what was shifted in. Repeat the update to get a status.
+
+A request that meets a core reset is not lost. The ring side marks a
+request as pending from its update until the acknowledge is acted on. When
+it sees a core reset while a request is pending, it flips the update toggle
+again once its masking of the core has ended, and the core then loads the
+shadow (if its frame was good), takes the snapshot and acknowledges as for
+an update. If ``ring_update`` is still high when that status returns, it is
+loaded as usual. If not, the frame read back carries no status. A new update
+on the same edge as the repeated request gives a single flip, and the core
+loads the newer frame. A request that the core acted on before its reset
+may be carried out a second time after it, with the same frame.
 
 Both edge detectors register the change of their synchronized toggle once
-before acting on it. A reset clears the toggle and the reset itself crosses
-through its own synchronizer, so the two can arrive one edge apart. The extra
-stage lets the reset mask the toggle's change.
+before acting on it. A reset clears the toggle, and the reset itself crosses
+through its own synchronizer from a flop cleared at the same instant, so the
+two can arrive one edge apart. The extra stage lets the reset mask the
+toggle's change. From the ring, the synchronized ring reset crosses. From the
+core, a ready flag crosses, which the core reset clears and which rises 8
+cycles after the reset ends. It is low for at least 9 ``clk_core`` cycles
+(65 ns), so the ring sees even a one-cycle core reset, and it rises only
+after the core's own masking of the update toggle has ended.
 
 Configuration frame:
 
@@ -480,9 +506,12 @@ Configuration frame:
      - not used, ignored
      -
 
-The check field is the first byte shifted in. A ring reset clears the shift
-register, so a frame that lost its first bits to a ring reset has zeros in
-bit 0 and is refused, and so is a frame shifted too far.
+The check field is the first byte shifted in, and its first bit is 1. A
+ring reset clears the shift register, and the bits that arrive after it land
+in their right places, so a frame that lost any of its first bits to a ring
+reset has bit 0 clear and is refused. A frame shifted one place too far has
+bit 0 of the check field (0xA5 has bit 1 clear) in bit 0 and is refused as
+well.
 
 Status frame:
 
@@ -492,7 +521,7 @@ Status frame:
    * - Bits
      - Field
    * - 3:0
-     - status marker, 0x5
+     - status marker, 0x5 (any other value: no status returned)
    * - 29:4
      - the configuration in force in the core, in the order of frame bits
        33:8 (K in 11:4, segments field in 15:12, code in 28:16, enable in 29)
@@ -531,8 +560,8 @@ Each domain has its own active-low reset pin, ``rst_core_n`` and
 own domain, so every flop is cleared and released on a clock edge and every
 port changes only on a timed path. The east output register has its own
 synchronizer flop at the east edge. The ring reset is also synchronized into
-``clk_core`` and the core reset into ``clk_ring``, for the crossings' edge
-detectors. In ``test_mode`` the synchronizers are bypassed, so the pin
+``clk_core``, and the core's ready flag into ``clk_ring``, for the crossings'
+edge detectors. In ``test_mode`` the synchronizers are bypassed, so the pin
 controls the reset.
 
 The clock must run for a reset to act. The domain's registers are cleared
@@ -553,16 +582,17 @@ transfer.
        detector, the report queue and output register, the status counters,
        and the core's configuration (back to its defaults, searcher disabled)
      - the SRAM contents (never read before being written or re-anchored),
-       and the whole ring side
+       and the whole ring side, which issues a pending request again
    * - ring alone
-     - the shift register, the shadow configuration, the bad-frame counter
-       and the ring's toggles
+     - the shift register, the shadow configuration, the bad-frame counter,
+       the pending request and the ring's toggles
      - the core, which keeps running with the configuration it holds
 
-An update made while the core is in reset is lost and must be repeated. The
-frame's check field makes sure that a frame shifted two places off (after a
-ring reset that ended in mid-frame) is ignored and counted rather than
-loading a wrong code number.
+An update made while the core is in reset, or one whose acknowledge had not
+reached the ring when a core reset began, is issued again after the reset
+(see Register ring and crossings). A frame whose first bits were lost to a
+ring reset that ended in mid-frame is ignored and counted, because its check
+field's first bit reads 0, rather than loading a wrong code number.
 
 Floorplan
 ---------

@@ -28,12 +28,12 @@ module bearing_prach #(
   localparam int BANKS = 16 / CHIPS_PER_CYCLE;
   localparam int OFFSET_BITS = (CHIPS_PER_CYCLE == 4) ? 4 : 3;
 
-  // Each synchronized reset also enters the other domain's synchronizer as
-  // data, for the crossings' edge detectors.
+  // The ring's synchronized reset also enters a clk_core synchronizer as data,
+  // for the crossing's edge detector.
   /* verilator lint_off SYNCASYNCNET */
-  logic rst_core_sync_n;
   logic rst_ring_sync_n;
   /* verilator lint_on SYNCASYNCNET */
+  logic rst_core_sync_n;
   logic rst_east_n;
 
   logic [25:0] shadow_config;
@@ -41,6 +41,7 @@ module bearing_prach #(
   logic update_toggle;
   logic [55:0] status_snapshot;
   logic ack_toggle;
+  logic core_ready;
 
   logic cfg_enable;
   logic [12:0] cfg_code;
@@ -119,7 +120,7 @@ module bearing_prach #(
   bp_ring u_ring (
     .clk             (clk_ring),
     .rst_n           (rst_ring_sync_n),
-    .rst_core_sync_n (rst_core_sync_n),
+    .core_ready      (core_ready),
     .ring_si         (ring_si),
     .ring_update     (ring_update),
     .ring_so         (ring_so),
@@ -139,6 +140,7 @@ module bearing_prach #(
     .update_toggle   (update_toggle),
     .status_snapshot (status_snapshot),
     .ack_toggle      (ack_toggle),
+    .core_ready      (core_ready),
     .cfg_enable      (cfg_enable),
     .cfg_code        (cfg_code),
     .cfg_segments    (cfg_segments),

@@ -9,6 +9,7 @@ module bp_control (
   input  logic        update_toggle,
   output logic [55:0] status_snapshot,
   output logic        ack_toggle,
+  output logic        core_ready,
   output logic        cfg_enable,
   output logic [12:0] cfg_code,
   output logic [3:0]  cfg_segments,
@@ -22,6 +23,7 @@ module bp_control (
 
   localparam logic [7:0] DEFAULT_THRESHOLD = 8'h40;
   localparam logic [1:0] SETTLE_CYCLES     = 2'd3;
+  localparam logic [2:0] READY_DELAY       = 3'd7;
 
   logic       ring_running;
   logic       update_sync;
@@ -34,6 +36,7 @@ module bp_control (
   logic [6:0] searches_completed;
   logic [3:0] strobes_ignored;
   logic [3:0] reports_dropped;
+  logic [2:0] ready_count;
 
   // Synchronize the ring reset and the update toggle
   bp_sync u_sync_ring_reset (
@@ -126,6 +129,21 @@ module bp_control (
       ack_toggle <= 1'b0;
     end else if (ack_flip) begin
       ack_toggle <= ~ack_toggle;
+    end
+  end
+
+  // Raise the ready flag eight cycles after the reset
+  // The ring sees a core reset only through this flag. Held low for at least
+  // nine cycles, it spans a clk_ring period even for a one-cycle reset, and it
+  // rises after this side's own masking of the update toggle has ended.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_count <= 3'd0;
+      core_ready  <= 1'b0;
+    end else if (ready_count != READY_DELAY) begin
+      ready_count <= ready_count + 3'd1;
+    end else begin
+      core_ready <= 1'b1;
     end
   end
 

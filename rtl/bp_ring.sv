@@ -3,7 +3,7 @@
 module bp_ring (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        rst_core_sync_n,
+  input  logic        core_ready,
   input  logic        ring_si,
   input  logic        ring_update,
   output logic        ring_so,
@@ -16,6 +16,7 @@ module bp_ring (
 
   localparam logic [7:0] CHECK_FIELD   = 8'hA5;
   localparam logic [3:0] STATUS_MARKER = 4'h5;
+  localparam logic [3:0] NO_STATUS     = 4'h0;
   localparam logic [1:0] SETTLE_CYCLES = 2'd3;
 
   logic [63:0] shift_reg;
@@ -30,12 +31,15 @@ module bp_ring (
   logic [1:0]  settle_count;
   logic        detector_live;
   logic        status_load;
+  logic        request_pending;
+  logic        request_lost;
+  logic        reissue;
 
-  // Synchronize the core reset and the acknowledge toggle
-  bp_sync u_sync_core_reset (
+  // Synchronize the core's ready flag and the acknowledge toggle
+  bp_sync u_sync_core_ready (
     .clk      (clk),
     .rst_n    (rst_n),
-    .data_in  (rst_core_sync_n),
+    .data_in  (core_ready),
     .data_out (core_running)
   );
 
@@ -89,14 +93,44 @@ module bp_ring (
     end
   end
 
-  assign status_load = ring_update & ack_changed & detector_live;
+  // An acknowledge that meets an update edge belongs to the request before it
+  assign status_load = ring_update & ~update_edge & ack_changed & detector_live;
+
+  // Track the request until its acknowledge
+  // A request that meets a core reset is followed there without being acted
+  // on, so it is marked lost and issued again once the masking has ended.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_pending <= 1'b0;
+    end else if (update_edge) begin
+      request_pending <= 1'b1;
+    end else if (ack_changed && detector_live) begin
+      request_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_lost <= 1'b0;
+    end else if (reissue) begin
+      request_lost <= 1'b0;
+    end else if (request_pending && !core_running) begin
+      request_lost <= 1'b1;
+    end
+  end
+
+  assign reissue = request_lost & detector_live;
 
   // Shift, or load the returned status
+  // The update clears the status marker, so a frame that no status replaced
+  // before ring_update fell is read back as carrying no status.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       shift_reg <= 64'd0;
     end else if (ring_update) begin
-      if (status_load) begin
+      if (update_edge) begin
+        shift_reg[3:0] <= NO_STATUS;
+      end else if (status_load) begin
         shift_reg <= {bad_frames, status_snapshot, STATUS_MARKER};
       end
     end else begin
@@ -117,13 +151,21 @@ module bp_ring (
     end
   end
 
-  // Flag the frame and flip the toggle
+  // Flag the frame
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      shadow_good   <= 1'b0;
-      update_toggle <= 1'b0;
+      shadow_good <= 1'b0;
     end else if (update_edge) begin
-      shadow_good   <= frame_good;
+      shadow_good <= frame_good;
+    end
+  end
+
+  // Flip the toggle for an update or a lost request
+  // When both come on one edge, a single flip carries the newer frame.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_toggle <= 1'b0;
+    end else if (update_edge || reissue) begin
       update_toggle <= ~update_toggle;
     end
   end

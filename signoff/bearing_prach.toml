@@ -44,8 +44,8 @@ reason = "the configuration update toggle enters clk_core through u_control.u_sy
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reset_ring.stage2*", "u_reset_core.stage2*"]
-reason = "each domain's synchronized reset reaches the other domain through a two-stage bp_sync (u_control.u_sync_ring_reset, u_ring.u_sync_core_reset), so a reset of one side masks the toggles"
+from = ["u_reset_ring.stage2*", "u_control.core_ready*"]
+reason = "the ring's synchronized reset enters clk_core through u_control.u_sync_ring_reset, and the core's ready flag (low through a core reset and eight cycles after) enters clk_ring through u_ring.u_sync_core_ready, so a reset of one side masks the toggles"
 
 # Held data qualified by the toggles
 [[crossing]]
