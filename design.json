@@ -65,7 +65,8 @@
       "+test=saturation",
       "+test=queue_full",
       "+test=strobe_rules",
-      "+test=noise"
+      "+test=noise",
+      "+test=set_level"
     ]
   },
   "spec": "doc/specification.rst",
