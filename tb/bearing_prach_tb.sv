@@ -354,17 +354,22 @@ module bearing_prach_tb;
     idle_inputs();
   endtask
 
+  // Negate both phases of every odd chip after negate_from
+  function automatic logic [20:0] stream_beat(int i);
+    logic [20:0] beat;
+    beat = stim[i][20:0];
+    if (i == strobe_beat)
+      beat[16] = 1'b1;
+    if (negate_from >= 0 && i >= negate_from && ((i - negate_from) / 2) % 2 == 1)
+      beat[15:0] = {negated(beat[15:12]), negated(beat[11:8]), negated(beat[7:4]), negated(beat[3:0])};
+    return beat;
+  endfunction
+
   task automatic send_stream();
     core_negedge_after(stream_edge0 - 1);
     $display("stream %s: beat 0 at edge %0d", case_name, stream_edge0);
     for (int i = 0; i < case_beats; i++) begin
-      logic [20:0] beat;
-      beat = stim[i][20:0];
-      if (i == strobe_beat)
-        beat[16] = 1'b1;
-      if (negate_from >= 0 && i >= negate_from && ((i - negate_from) / 2) % 2 == 1)
-        beat[15:0] = {negated(beat[15:12]), negated(beat[11:8]), negated(beat[7:4]), negated(beat[3:0])};
-      send_beat(beat);
+      send_beat(stream_beat(i));
       beats_sent = i + 1;
       if (beats_sent % 2048 == 0)
         $display("stream %s: %0d of %0d beats", case_name, beats_sent, case_beats);
@@ -387,6 +392,155 @@ module bearing_prach_tb;
     while (core_edge < beat_edge(beat))
       @(negedge clk_core);
   endtask
+
+  // Search arithmetic of the specification, for streams that have no case file
+  bit code_bit [0:4095];
+  int cell_value [0:127][0:15][0:2];
+  logic [47:0] computed [$];
+  int computed_total;
+
+  // Run the code's two sequences, x started from the code number and y from all ones
+  function automatic void compute_code(logic [12:0] number, int chips);
+    logic [24:0] x;
+    logic [24:0] y;
+    x = {1'b1, 11'd0, number};
+    y = '1;
+    for (int k = 0; k < chips; k++) begin
+      code_bit[k] = x[0] ^ y[0];
+      x = {x[0] ^ x[3], x[24:1]};
+      y = {y[0] ^ y[1] ^ y[2] ^ y[3], y[24:1]};
+    end
+  endfunction
+
+  function automatic int nibble_value(logic [3:0] nibble);
+    return int'($signed(nibble));
+  endfunction
+
+  // Add the energies of one antenna, delay and segment into the cells
+  function automatic void compute_segment(int start, int antenna, int delay, int segment);
+    int sum_i [0:1][0:15];
+    int sum_q [0:1][0:15];
+    for (int h = 0; h < 2; h++)
+      for (int p = 0; p < 16; p++) begin
+        sum_i[h][p] = 0;
+        sum_q[h][p] = 0;
+      end
+
+    // Descramble and sum by position
+    for (int c = 0; c < 256; c++) begin
+      logic [20:0] beat;
+      int k;
+      int u;
+      int v;
+      int y_i;
+      int y_q;
+      k = 256 * segment + c;
+      beat = stream_beat(start + 2 * k + delay);
+      u = nibble_value(beat[8 * antenna +: 4]) + nibble_value(beat[8 * antenna + 4 +: 4]);
+      v = nibble_value(beat[8 * antenna + 4 +: 4]) - nibble_value(beat[8 * antenna +: 4]);
+      case (k % 4)
+        0: begin y_i = u; y_q = v; end
+        1: begin y_i = v; y_q = -u; end
+        2: begin y_i = -u; y_q = -v; end
+        default: begin y_i = -v; y_q = u; end
+      endcase
+      if (code_bit[k]) begin
+        y_i = -y_i;
+        y_q = -y_q;
+      end
+      sum_i[c / 128][k % 16] += y_i;
+      sum_q[c / 128][k % 16] += y_q;
+    end
+
+    // Transform, combine the halves at three bins and scale
+    for (int s = 0; s < 16; s++) begin
+      int a_i;
+      int a_q;
+      int b_i;
+      int b_q;
+      int bin_i [0:2];
+      int bin_q [0:2];
+      a_i = 0;
+      a_q = 0;
+      b_i = 0;
+      b_q = 0;
+      for (int p = 0; p < 16; p++) begin
+        int sign;
+        sign = ($countones(s & p) % 2 == 1) ? -1 : 1;
+        a_i += sign * sum_i[0][p];
+        a_q += sign * sum_q[0][p];
+        b_i += sign * sum_i[1][p];
+        b_q += sign * sum_q[1][p];
+      end
+      bin_i[0] = a_i + b_i;
+      bin_q[0] = a_q + b_q;
+      bin_i[1] = a_i + b_q;
+      bin_q[1] = a_q - b_i;
+      bin_i[2] = a_i - b_q;
+      bin_q[2] = a_q + b_i;
+      for (int b = 0; b < 3; b++) begin
+        int energy;
+        energy = (bin_i[b] * bin_i[b] + bin_q[b] * bin_q[b]) >>> 10;
+        if (energy > 2047)
+          energy = 2047;
+        cell_value[delay][s][b] += energy;
+        if (cell_value[delay][s][b] > 65535)
+          cell_value[delay][s][b] = 65535;
+      end
+    end
+  endfunction
+
+  // Find the peaks in sweep order and queue the reports that a search started at this beat gives
+  function automatic void compute_search(int start, logic [25:0] configuration);
+    int segments;
+    int peak [0:15];
+    int peak_delay [0:15];
+    int peak_bin [0:15];
+    int noise;
+    int threshold;
+    logic [3:0] slot;
+    segments = segments_of(configuration);
+    slot = stream_beat(start)[20:17];
+    compute_code(configuration[24:12], 256 * segments);
+    for (int d = 0; d < 128; d++)
+      for (int s = 0; s < 16; s++)
+        for (int b = 0; b < 3; b++)
+          cell_value[d][s][b] = 0;
+    for (int segment = 0; segment < segments; segment++)
+      for (int antenna = 0; antenna < 2; antenna++)
+        for (int d = 0; d < 128; d++)
+          compute_segment(start, antenna, d, segment);
+
+    computed_total = 0;
+    for (int s = 0; s < 16; s++) begin
+      peak[s] = 0;
+      peak_delay[s] = 0;
+      peak_bin[s] = 0;
+    end
+    for (int order = 0; order < 128; order++) begin
+      int d;
+      d = order < 64 ? 2 * order : 2 * (order - 64) + 1;
+      for (int b = 0; b < 3; b++)
+        for (int s = 0; s < 16; s++) begin
+          computed_total += cell_value[d][s][b];
+          if (cell_value[d][s][b] > peak[s]) begin
+            peak[s] = cell_value[d][s][b];
+            peak_delay[s] = d;
+            peak_bin[s] = b;
+          end
+        end
+    end
+    noise = computed_total / 6144;
+    if (noise > 32767)
+      noise = 32767;
+    threshold = int'(configuration[7:0]) * noise / 16;
+    computed.delete();
+    for (int s = 0; s < 16; s++)
+      if (peak[s] > threshold)
+        computed.push_back({slot, 4'(s), 2'(peak_bin[s]), 7'(peak_delay[s]), 16'(peak[s]), 15'(noise)});
+    $display("computed search at beat %0d: total %0d, noise %0d, threshold %0d, %0d reports",
+             start, computed_total, noise, threshold, computed.size());
+  endfunction
 
   // Report scoreboard
   int wanted [$];
@@ -706,100 +860,135 @@ module bearing_prach_tb;
     end
   endfunction
 
+  // Compare the reports taken without a case file with those computed for their stream
+  function automatic void check_computed(string label);
+    if (collected.size() != computed.size())
+      fail($sformatf("%s: %0d reports arrived, %0d computed", label, collected.size(), computed.size()));
+    for (int i = 0; i < collected.size() && i < computed.size(); i++)
+      if (collected[i] != computed[i]) begin
+        fail($sformatf("%s: report %0d is %012h: %s", label, i + 1, collected[i], report_text(collected[i])));
+        $display("  computed %012h: %s", computed[i], report_text(computed[i]));
+      end
+    for (int i = collected.size(); i < computed.size(); i++)
+      $display("  missing %012h: %s", computed[i], report_text(computed[i]));
+    if (collected.size() == computed.size())
+      $display("%s: all %0d computed reports arrived", label, computed.size());
+  endfunction
+
   // The saturation case, then its stream again with every odd chip negated. The dominant preamble
-  // (signature 7 at the odd delay 41) then carries signature 6 on its on-time samples, which saturates
-  // the energy lane of signatures 2, 6, 10 and 14 as well. The model has no value for that stream, so
-  // only the dominant report is checked.
+  // (signature 7 at the odd delay 41, clipped) then carries signature 6 on its on-time samples and
+  // saturates it at delays 40 to 42 in every bin. The case files have no value for that stream, so
+  // its reports are computed.
   task automatic run_saturation();
     logic [63:0] status;
-    int found;
     int saturated;
+    bit found;
     run_case("saturation", READY_HIGH, 1'b0, 1'b0);
     if (search_count != 1)
       fail("saturation: the case must start one search");
     saturated = 2 * search_segments[0] * 2047;
 
+    // Check the computation on the plain stream against the case file
+    compute_search(search_beat[0], case_config);
+    if (computed.size() != search_report_count[0])
+      fail($sformatf("saturation: %0d reports computed for the case, its file has %0d", computed.size(),
+                     search_report_count[0]));
+    foreach (computed[i])
+      if (i < search_report_count[0] && computed[i] != expected[search_first_report[0] + i][47:0])
+        fail($sformatf("saturation: computed report %0d is %s, the case file has %s", i + 1, report_text(computed[i]),
+                       report_text(expected[search_first_report[0] + i][47:0])));
+
+    // Check that the negated stream saturates signature 6 first at delay 40 to 42, bin 0
     $display("saturation: the stream again with odd chips negated");
-    collect_reports = 1'b1;
     negate_from = search_beat[0];
+    compute_search(search_beat[0], case_config);
+    found = 1'b0;
+    foreach (computed[i])
+      if (computed[i][43:40] == 4'd6) begin
+        found = 1'b1;
+        if (computed[i][30:15] != saturated || computed[i][39:38] != 2'd0
+            || computed[i][37:31] < 7'd40 || computed[i][37:31] > 7'd42)
+          fail($sformatf("saturation: signature 6 of the negated stream computes as %s, expected bin 0, delay 40 to 42 and peak %0d",
+                         report_text(computed[i]), saturated));
+      end
+    if (!found)
+      fail("saturation: the negated stream computes no report of signature 6");
+
+    collect_reports = 1'b1;
     start_stream();
     wait (stream_done);
     core_cycles(200);
-    check_collected("saturation", expected[0][47:44]);
-    found = 0;
-    for (int i = 0; i < collected.size(); i++)
-      if (collected[i][43:40] == 4'd6) begin
-        found++;
-        if (collected[i][30:15] != saturated || collected[i][39:38] != 2'd0
-            || collected[i][37:31] < 7'd40 || collected[i][37:31] > 7'd42)
-          fail($sformatf("saturation: signature 6 of the negated stream is %s, expected bin 0, delay 40 to 42 and peak %0d",
-                         report_text(collected[i]), saturated));
-        else
-          $display("saturation: signature 6 is saturated in the negated stream");
-      end
-    if (found != 1)
-      fail($sformatf("saturation: the negated stream gave %0d reports of signature 6, expected one", found));
+    check_computed("saturation");
     final_status("after the negated stream", case_config, 2, 0, 0, 0, status);
   endtask
 
-  // The noise case, then a burst of eight chips of signature 13 at amplitude 1 on antenna 0 alone.
-  // Every cell then holds 0, 1 or 2, and signatures 5 and 13, which agree in positions 0 to 7, reach
-  // 2 in every bin at the burst's delay. With K at 0 every signature with a nonzero cell is reported,
-  // so a peak comparison that is off by one or two loses these small peaks.
+  // Plant chips first to first + count - 1 of a signature at a delay on one antenna. Chip k lies on
+  // sample 2 k + d as (1 + j) j^k times the amplitude and its code and signature values.
+  function automatic void plant_burst(int antenna, int signature, int first, int count, int delay, int amplitude);
+    for (int k = first; k < first + count; k++) begin
+      int value;
+      logic [3:0] plus;
+      logic [3:0] minus;
+      value = amplitude;
+      if (code_bit[k])
+        value = -value;
+      if ($countones(signature & (k % 16)) % 2 == 1)
+        value = -value;
+      plus = 4'(value);
+      minus = 4'(-value);
+      case (k % 4)
+        0: stim[2 * k + delay][8 * antenna +: 8] = {plus, plus};
+        1: stim[2 * k + delay][8 * antenna +: 8] = {plus, minus};
+        2: stim[2 * k + delay][8 * antenna +: 8] = {minus, minus};
+        default: stim[2 * k + delay][8 * antenna +: 8] = {minus, plus};
+      endcase
+    end
+  endfunction
+
+  // The noise case, then bursts of eight chips at amplitude 2 with K at 0. A full burst on one antenna
+  // gives an energy of exactly 1 at its own delay (a bin magnitude of 32), and stray alignments of the
+  // code give 1 elsewhere, so every cell holds 0, 1 or 2. With the threshold at 0 every signature with a
+  // nonzero cell is reported, so a peak comparison that is off by one adds or loses reports, and one
+  // that takes ties moves them off bin 0.
   task automatic run_noise();
-    localparam int BURST_DELAY = 20;
-    localparam int BURST_SIGNATURE = 13;
     localparam logic [3:0] BURST_SLOT = 4'd6;
     logic [63:0] status;
     logic [25:0] open_config;
-    int found;
+    int peaks [0:2];
     run_case("noise", READY_RANDOM, 1'b0, 1'b0);
     if (search_count != 1)
       fail("noise: the case must start one search");
 
-    // Build the burst. Chip k lies on sample 2 k + d as (1 + j) j^k times its code and signature
-    // values, and the code bit z of chip k < 24 is bit k of the code number inverted.
+    // Signature 13 on both antennas at delay 20, and signature 3 in positions 8 to 15 on antenna 0 at delay 40
+    open_config = case_config;
+    open_config[7:0] = 8'h00;
     case_beats = 1300;
     for (int i = 0; i < case_beats; i++)
       stim[i] = '0;
     stim[0][20:16] = {BURST_SLOT, 1'b1};
-    for (int k = 0; k < 8; k++) begin
-      logic [3:0] one;
-      logic [3:0] minus_one;
-      bit flip;
-      flip = !case_config[12 + k] ^ ($countones(BURST_SIGNATURE & k) % 2 == 1);
-      one = flip ? 4'hF : 4'h1;
-      minus_one = flip ? 4'h1 : 4'hF;
-      case (k % 4)
-        0: stim[2 * k + BURST_DELAY][7:0] = {one, one};
-        1: stim[2 * k + BURST_DELAY][7:0] = {one, minus_one};
-        2: stim[2 * k + BURST_DELAY][7:0] = {minus_one, minus_one};
-        default: stim[2 * k + BURST_DELAY][7:0] = {minus_one, one};
-      endcase
-    end
+    compute_code(open_config[24:12], 16);
+    plant_burst(0, 13, 0, 8, 20, 2);
+    plant_burst(1, 13, 0, 8, 20, 2);
+    plant_burst(0, 3, 8, 8, 40, 2);
+    compute_search(0, open_config);
 
-    $display("noise: a burst of signature %0d at delay %0d, amplitude 1, with K at 0", BURST_SIGNATURE, BURST_DELAY);
-    open_config = case_config;
-    open_config[7:0] = 8'h00;
-    configure("before the burst", open_config, 0, sweep_cycles, 1, 0, 0, 0);
+    // Check that the bursts give peaks of 1 and 2 and nothing larger
+    peaks = '{0, 0, 0};
+    foreach (computed[i])
+      peaks[computed[i][30:15] > 2 ? 0 : int'(computed[i][30:15])]++;
+    if (peaks[0] != 0 || peaks[1] == 0 || peaks[2] == 0 || computed.size() == 16)
+      fail($sformatf("noise: the bursts compute %0d reports of peak 1, %0d of peak 2 and %0d others out of %0d",
+                     peaks[1], peaks[2], peaks[0], computed.size()));
+    $display("noise: bursts computed to give %0d reports of peak 1 and %0d of peak 2", peaks[1], peaks[2]);
+
+    configure("before the bursts", open_config, 0, sweep_cycles, 1, 0, 0, 0);
     collect_reports = 1'b1;
     start_stream();
     wait (stream_done);
     core_cycles(9000);
     check_collected("noise", BURST_SLOT);
-    found = 0;
-    for (int i = 0; i < collected.size(); i++) begin
-      if (collected[i][30:15] == 0 || collected[i][30:15] > 2)
-        fail($sformatf("noise: burst report %0d is %s, expected a peak of 1 or 2", i + 1, report_text(collected[i])));
-      if (collected[i][43:40] == 4'd5 || collected[i][43:40] == 4'(BURST_SIGNATURE)) begin
-        found++;
-        if (collected[i][30:15] != 2 || collected[i][39:38] != 2'd0)
-          fail($sformatf("noise: burst report %0d is %s, expected bin 0 and peak 2", i + 1, report_text(collected[i])));
-      end
-    end
-    if (found != 2)
-      fail($sformatf("noise: the burst gave %0d reports of signatures 5 and 13, expected two", found));
-    final_status("after the burst", open_config, 2, 0, 0, 0, status);
+    check_computed("noise");
+    final_status("after the bursts", open_config, 2, 0, 0, 0, status);
   endtask
 
   // Searches started at every beat position of a buffer word, each followed by a status read
