@@ -632,7 +632,7 @@ Data flows from north and west to south and east:
 * South: the six energy-store SRAMs in three rows of two, mirrored (MX) so
   that their pins face up. Each of the upper two rows stands 160 um above
   the row below it, so that every row's capture and write registers, hold
-  cells and ties have a channel at its pin edge, and the columns stand 200 um
+  cells and ties have a channel at its pin edge, and the columns stand 240 um
   apart. The SRAMs block Metal2 to Metal4, so the store's wiring between rows
   runs up the gap between the columns and along the channels. The plan's
   120 um left global routing 15% to 20% short of tracks there (run record of
