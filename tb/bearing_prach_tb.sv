@@ -574,6 +574,7 @@ module bearing_prach_tb;
 
   bit collect_reports = 1'b0;
   logic [47:0] collected [$];
+  logic [47:0] arrived [$];
 
   function automatic void take_report(logic [47:0] data, longint unsigned first_edge);
     int index;
@@ -586,6 +587,7 @@ module bearing_prach_tb;
       $display("report %0d taken without a model value: %s", collected.size(), report_text(data));
       return;
     end
+    arrived.push_back(data);
     if (received >= wanted.size()) begin
       fail($sformatf("unexpected report: %s", report_text(data)));
       received++;
@@ -859,6 +861,43 @@ module bearing_prach_tb;
                        collected[0][14:0]));
     end
   endfunction
+
+  // The strongest preamble at the front end's set level, in bin 1 and then in bin 2, must keep its own
+  // delay and bin, with a peak near half the saturated sum.
+  task automatic run_set_level();
+    int saturated;
+    int wanted_signature [0:1];
+    int wanted_delay [0:1];
+    int wanted_bin [0:1];
+    run_case("set_level", READY_HIGH, 1'b0, 1'b0);
+    if (search_count != 2)
+      fail("set_level: the case must start two searches");
+    saturated = 2 * search_segments[0] * 2047;
+    wanted_signature = '{5, 10};
+    wanted_delay = '{20, 21};
+    wanted_bin = '{1, 2};
+    for (int k = 0; k < 2; k++) begin
+      logic [3:0] slot;
+      bit found;
+      slot = expected[search_first_report[k]][47:44];
+      found = 1'b0;
+      foreach (arrived[i])
+        if (arrived[i][47:44] == slot && int'(arrived[i][43:40]) == wanted_signature[k]) begin
+          found = 1'b1;
+          if (arrived[i][39:38] != 2'(wanted_bin[k]) || arrived[i][37:31] != 7'(wanted_delay[k]))
+            fail($sformatf("set_level: search %0d reports %s, expected delay %0d and bin %0d", k,
+                           report_text(arrived[i]), wanted_delay[k], wanted_bin[k]));
+          else if (4 * int'(arrived[i][30:15]) > 3 * saturated)
+            fail($sformatf("set_level: search %0d reports a peak of %0d, over three quarters of the saturated %0d",
+                           k, arrived[i][30:15], saturated));
+          else
+            $display("set_level: signature %0d at delay %0d, bin %0d, peak %0d of a saturated %0d",
+                     wanted_signature[k], wanted_delay[k], wanted_bin[k], arrived[i][30:15], saturated);
+        end
+      if (!found)
+        fail($sformatf("set_level: search %0d has no report of signature %0d", k, wanted_signature[k]));
+    end
+  endtask
 
   // Compare the reports taken without a case file with those computed for their stream
   function automatic void check_computed(string label);
@@ -1363,6 +1402,7 @@ module bearing_prach_tb;
       "queue_full": run_queue_full();
       "strobe_rules": run_strobe_rules();
       "noise": run_noise();
+      "set_level": run_set_level();
       default: fail($sformatf("unknown run '%s'", test_name));
     endcase
     core_cycles(10);
