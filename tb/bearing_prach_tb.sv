@@ -1193,14 +1193,42 @@ module bearing_prach_tb;
     final_status("after the stream", disabled, 2, stream_ignored, 0, 0, status);
   endtask
 
+  // Shift a frame in and raise ring_update at a falling edge, so that the next rising edge is the update
+  task automatic ring_start_update(logic [63:0] frame);
+    logic [63:0] seen;
+    ring_shift({2'b00, frame}, 64, 1'b0, seen);
+    @(negedge clk_ring);
+    ring_update = 1'b1;
+    ring_updates++;
+  endtask
+
+  // Hold ring_update high until the marker's first bit (1 in a status) reaches ring_so, for a bounded wait
+  task automatic wait_status(string label, int limit);
+    int edges;
+    edges = 0;
+    while (edges < limit && ring_so !== 1'b1) begin
+      @(negedge clk_ring);
+      edges++;
+    end
+    if (ring_so === 1'b1)
+      $display("%s: ring_so rose after %0d ring edges of waiting", label, edges);
+    else
+      $display("%s: ring_so still low after %0d ring edges", label, edges);
+  endtask
+
+  function automatic logic [25:0] trial_config(int number);
+    return {1'b1, 13'(1000 + 997 * number), 4'(number % 16), 8'(8'h21 + 8'(number))};
+  endfunction
+
   // Core reset alone, in mid-traffic
   task automatic run_core_reset();
     logic [63:0] status;
     logic [63:0] seen;
     logic [63:0] probe;
-    logic [63:0] lost;
-    logic [25:0] lost_config;
+    logic [25:0] reissued_config;
+    logic [25:0] trial;
     int release_beat;
+    int bad;
     start_run("reset_recovery", READY_HIGH);
     if (search_count != 3 || stream_ignored != 0 || search_report_count[1] == 0)
       fail("core_reset: the case must start three searches, ignore no strobe and report in the second");
@@ -1208,14 +1236,13 @@ module bearing_prach_tb;
       abort_run();
     want_search(2);
     probe = bad_frame(case_config);
-    lost_config = case_config;
-    lost_config[7:0] = 8'h11;
-    lost = config_frame(lost_config);
+    reissued_config = case_config;
+    reissued_config[7:0] = 8'h11;
 
     configure("before the stream", case_config, 0, 0, 0, 0, 0, 0);
     start_stream();
 
-    // Reset during the first search's sweep with the update toggle at 1
+    // Reset during the first search's sweep with the update toggle at 1 and no request pending
     wait_beat(search_beat[0] + 700);
     $display("core_reset: reset during search 0 after %0d updates", ring_updates);
     rst_core_n = 1'b0;
@@ -1230,7 +1257,7 @@ module bearing_prach_tb;
     status_read(config_frame(case_config), status);
     check_status("after the reset in search 0", status, DEFAULT_CONFIG, 0, 0, 0, 0, 0, 1);
 
-    // Reset while a report waits, with an update lost inside it that returns the toggle to 0
+    // Reset while a report waits, with an update made inside it that the ring issues again after it
     configure("before search 1", case_config, 0, 0, 0, 0, 0, 1);
     wait_beat(search_beat[1] - 20);
     ready_policy = READY_LOW;
@@ -1241,7 +1268,7 @@ module bearing_prach_tb;
     $display("core_reset: reset with report_valid high and report_ready low after %0d updates", ring_updates);
     fork
       begin
-        ring_shift({2'b00, lost}, 64, 1'b0, seen);
+        ring_shift({2'b00, config_frame(reissued_config)}, 64, 1'b0, seen);
         ring_raise_update();
       end
       begin
@@ -1258,15 +1285,14 @@ module bearing_prach_tb;
     repeat (2) @(posedge clk_core);
     ready_policy = READY_HIGH;
     $display("core_reset: released with a strobe and report_ready on the third edge");
-    core_cycles(20);
 
-    // The lost update returns no status, and its frame stays in the ring
-    ring_shift({2'b00, probe}, 64, 1'b0, seen);
-    if (seen != lost)
-      fail($sformatf("core_reset: the ring returned %016h after an update lost in reset, expected its own frame %016h", seen, lost));
+    // The update returns its status after the reset with ring_update still high, and its frame stays in force
+    wait_status("core_reset: update made in reset", 40);
+    ring_shift({2'b00, probe}, 64, 1'b0, status);
+    check_status("after the update made in reset", status, reissued_config, 0, 0, 0, 0, 0, 1);
     ring_raise_update();
     status_read(config_frame(case_config), status);
-    check_status("after the reset in search 1", status, DEFAULT_CONFIG, 0, 0, 0, 0, 0, 2);
+    check_status("after the reset in search 1", status, reissued_config, 0, 0, 0, 0, 0, 2);
 
     // Clean search
     configure("before search 2", case_config, 0, 0, 0, 0, 0, 2);
@@ -1277,6 +1303,92 @@ module bearing_prach_tb;
     wait_reports(2000);
     check_all_received("core_reset");
     final_status("after the stream", case_config, 1, 0, 0, 2, status);
+    bad = 2;
+
+    // Core reset falling one or two ring edges after the update edge, held 200 ns
+    for (int lag = 1; lag <= 2; lag++) begin
+      string label;
+      trial = trial_config(lag);
+      label = $sformatf("core reset %0d ring edges after the update", lag);
+      $display("core_reset: %s, frame %07h", label, trial);
+      ring_start_update(config_frame(trial));
+      @(posedge clk_ring);
+      repeat (lag) @(posedge clk_ring);
+      #1.0;
+      rst_core_n = 1'b0;
+      #200.0;
+      rst_core_n = 1'b1;
+      wait_status({"core_reset: ", label}, 40 - lag - 5);
+      status_read(config_frame(trial), status);
+      check_status(label, status, trial, 0, 0, 0, 0, 0, bad);
+    end
+
+    // The same with ring_update lowered after 7 edges and a 1 us reset: no status, then the frame in force
+    trial = trial_config(3);
+    $display("core_reset: 1 us core reset with ring_update high for 7 edges, frame %07h", trial);
+    ring_start_update(config_frame(trial));
+    @(posedge clk_ring);
+    @(posedge clk_ring);
+    #1.0;
+    rst_core_n = 1'b0;
+    fork
+      begin
+        #1000.0;
+        rst_core_n = 1'b1;
+      end
+    join_none
+    repeat (5) @(posedge clk_ring);
+    ring_shift({2'b00, bad_frame(trial)}, 64, 1'b0, seen);
+    if (seen[3:0] == 4'h5 || seen != {config_frame(trial)[63:4], 4'h0})
+      fail($sformatf("core_reset: the ring returned %016h after ring_update fell before the status, expected %016h",
+                     seen, {config_frame(trial)[63:4], 4'h0}));
+    ring_raise_update();
+    bad++;
+    status_read(config_frame(trial), status);
+    check_status("after a refused frame following the 1 us reset", status, trial, 0, 0, 0, 0, 0, bad);
+    ring_raise_update();
+    status_read(config_frame(trial), status);
+    check_status("after the update repeated", status, trial, 0, 0, 0, 0, 0, bad);
+
+    // A reset pulse across exactly one core edge at several points of the round trip
+    for (int offset = 0; offset <= 18; offset += 3) begin
+      string label;
+      trial = trial_config(4 + offset);
+      label = $sformatf("one-edge core reset %0d core edges after the update", offset);
+      $display("core_reset: %s, frame %07h", label, trial);
+      ring_start_update(config_frame(trial));
+      @(posedge clk_ring);
+      repeat (offset) @(posedge clk_core);
+      #(core_half_ns / 2.0);
+      rst_core_n = 1'b0;
+      @(posedge clk_core);
+      #(core_half_ns / 2.0);
+      rst_core_n = 1'b1;
+      wait_status({"core_reset: ", label}, 38);
+      status_read(config_frame(trial), status);
+      check_status(label, status, trial, 0, 0, 0, 0, 0, bad);
+    end
+
+    // An update made and ended inside a core reset is applied after it
+    trial = trial_config(14);
+    $display("core_reset: update inside a core reset with ring_update high for 8 edges, frame %07h", trial);
+    @(negedge clk_ring);
+    rst_core_n = 1'b0;
+    config_write(config_frame(trial));
+    fork
+      begin
+        repeat (10) @(negedge clk_ring);
+        rst_core_n = 1'b1;
+      end
+    join_none
+    ring_shift({2'b00, bad_frame(trial)}, 64, 1'b0, seen);
+    if (seen != {config_frame(trial)[63:4], 4'h0})
+      fail($sformatf("core_reset: the ring returned %016h after an update inside a core reset, expected %016h",
+                     seen, {config_frame(trial)[63:4], 4'h0}));
+    ring_raise_update();
+    bad++;
+    status_read(config_frame(case_config), status);
+    check_status("after an update inside a core reset", status, trial, 0, 0, 0, 0, 0, bad);
   endtask
 
   // Ring reset alone: hold ring_update low around the reset and try to shift and update inside it.
