@@ -26,7 +26,7 @@ VERIFY_STAGE ?= $(firstword $(foreach stage,$(VERIFY_STAGES),$(if $(wildcard $(V
 SCAN_NETLIST ?= $(VERIFY_DIR)/netlist/$(VERIFY_STAGE).v
 SCAN_CHAINS ?= $(VERIFY_RESULTS)/scan_chains.tsv
 
-.PHONY: verify verify-netlist scan-shift reset-xcheck reset-xcheck-netlist
+.PHONY: verify verify-netlist scan-shift reset-xcheck reset-xcheck-netlist crossing-test
 
 verify: scan-shift reset-xcheck reset-xcheck-netlist
 
@@ -62,3 +62,14 @@ reset-xcheck-netlist: $(SCAN_NETLIST)
 	cd $(VERIFY_DIR)/xcheck_netlist && $(POPPY_SIM) --top reset_xcheck_tb -G CHIPS_PER_CYCLE=0 \
 	  $(CELL_MODELS) $(SCAN_NETLIST) $(CURDIR)/tests/xcheck/reset_xcheck_tb.sv 2>&1 | tee reset_xcheck.log; \
 	  test $${PIPESTATUS[0]} -eq 0 && grep -q '^xcheck: PASS' reset_xcheck.log
+
+# Crossing skew of the ring and the core control, on their own
+CROSSING_RTL_DIR ?= $(CURDIR)/rtl
+CROSSING_DIR ?= $(VERIFY_DIR)/crossing
+
+crossing-test:
+	@echo "crossing-test: $(CROSSING_RTL_DIR)"
+	@rm -rf $(CROSSING_DIR) && mkdir -p $(CROSSING_DIR)
+	cd $(CROSSING_DIR) && $(POPPY_SIM) --top crossing_tb $(addprefix $(CROSSING_RTL_DIR)/,bp_sync.sv bp_ring.sv bp_control.sv) \
+	  $(CURDIR)/tests/crossing/crossing_tb.sv 2>&1 | tee crossing.log; \
+	  test $${PIPESTATUS[0]} -eq 0 && grep -q '^crossing: PASS' crossing.log
