@@ -1407,29 +1407,66 @@ module bearing_prach_tb;
     rst_ring_n = 1'b1;
   endtask
 
+  // Start a frame so that its first bits meet the edges on which the ring is still in reset. The pin
+  // rises after a falling edge, and the third rising edge after it is the first that shifts.
+  task automatic ring_reset_cut(int lost, logic [63:0] frame);
+    logic [63:0] seen;
+    int rise;
+    int start;
+    rise = (lost > 2 ? lost : 2) + 2;
+    start = rise + 2 - lost;
+    @(negedge clk_ring);
+    ring_update = 1'b0;
+    rst_ring_n = 1'b0;
+    fork
+      begin
+        repeat (rise) @(negedge clk_ring);
+        rst_ring_n = 1'b1;
+      end
+      begin
+        repeat (start) @(negedge clk_ring);
+        ring_shift({2'b00, frame}, 64, 1'b1, seen);
+      end
+    join
+    ring_updates = 0;
+  endtask
+
+  // Pull rst_ring_n low across exactly the given number of rising edges of clk_ring
+  task automatic ring_reset_short(int edges);
+    @(negedge clk_ring);
+    ring_update = 1'b0;
+    @(posedge clk_ring);
+    #(RING_PERIOD_NS / 4.0);
+    rst_ring_n = 1'b0;
+    repeat (edges) @(posedge clk_ring);
+    #(RING_PERIOD_NS / 4.0);
+    rst_ring_n = 1'b1;
+    ring_updates = 0;
+  endtask
+
   task automatic run_ring_reset();
     logic [63:0] status;
     logic [63:0] seen;
     logic [25:0] changed;
+    logic [25:0] cut;
     start_run("reset_recovery", READY_HIGH);
     if (search_count != 3 || stream_ignored != 0)
       fail("ring_reset: the case must start three searches and ignore no strobe");
     want_all();
     changed = case_config;
     changed[7:0] = case_config[7:0] ^ 8'h03;
+    cut = {1'b1, 13'd8191, case_config[11:8] ^ 4'h5, case_config[7:0] ^ 8'h5A};
 
     configure("before the stream", case_config, 0, 0, 0, 0, 0, 0);
     start_stream();
 
-    // After an odd number of updates, a frame from the first edge loses its check field's first bits
+    // After an odd number of updates, a frame of code 8191 that loses its first 2 bits
     wait_beat(search_beat[0] + 100);
-    $display("ring_reset: reset during search 0 after %0d updates, frame from the first edge", ring_updates);
-    ring_reset_pulse();
-    ring_updates = 0;
-    ring_shift({2'b00, config_frame(changed)}, 64, 1'b1, seen);
+    $display("ring_reset: reset during search 0 after %0d updates, frame %07h losing 2 bits", ring_updates, cut);
+    ring_reset_cut(2, config_frame(cut));
     ring_raise_update();
     status_read(config_frame(case_config), status);
-    check_status("after a frame from the first edge", status, case_config, 1, 0, 0, 0, 0, 1);
+    check_status("after a frame that lost 2 bits", status, case_config, 1, 0, 0, 0, 0, 1);
 
     // After an even number of updates, a frame with a wrong check field from the third edge
     config_write(config_frame(case_config));
@@ -1442,32 +1479,57 @@ module bearing_prach_tb;
     status_read(config_frame(case_config), status);
     check_status("after a bad frame", status, case_config, 1, 0, 0, 0, 0, 1);
 
-    // A frame from the second edge still loses its first bit
-    wait_beat(search_beat[1] + 100);
-    $display("ring_reset: reset during search 1 after %0d updates, frame from the second edge", ring_updates);
-    ring_reset_pulse();
-    ring_updates = 0;
-    @(negedge clk_ring);
-    ring_shift({2'b00, config_frame(changed)}, 64, 1'b1, seen);
+    // A frame that loses its first 10 bits
+    $display("ring_reset: reset during search 0 after %0d updates, frame %07h losing 10 bits", ring_updates, cut);
+    ring_reset_cut(10, config_frame(cut));
     ring_raise_update();
     status_read(config_frame(case_config), status);
-    check_status("after a frame from the second edge", status, case_config, 1, sweep_cycles, 1, 0, 0, 1);
+    check_status("after a frame that lost 10 bits", status, case_config, 1, 0, 0, 0, 0, 1);
 
-    // A frame from the third edge is taken whole, and a frame two places off is refused
+    // A frame that loses its first bit
+    wait_beat(search_beat[1] + 100);
+    $display("ring_reset: reset during search 1 after %0d updates, frame %07h losing 1 bit", ring_updates, cut);
+    ring_reset_cut(1, config_frame(cut));
+    ring_raise_update();
+    status_read(config_frame(case_config), status);
+    check_status("after a frame that lost 1 bit", status, case_config, 1, sweep_cycles, 1, 0, 0, 1);
+
+    // A frame from the third edge is taken whole, and frames one and two places off are refused
     $display("ring_reset: reset during search 1 after %0d updates, frame from the third edge", ring_updates);
     ring_reset_pulse();
     ring_updates = 0;
     repeat (2) @(negedge clk_ring);
     ring_shift({2'b00, config_frame(changed)}, 64, 1'b1, seen);
     ring_raise_update();
-    ring_shift({2'b00, config_frame(case_config)}, 66, 1'b0, status);
+    ring_shift({2'b00, config_frame(cut)}, 65, 1'b0, status);
     check_status("after a frame from the third edge", status, changed, 1, sweep_cycles, 1, 0, 0, 0);
     ring_raise_update();
+    ring_shift({2'b00, config_frame(case_config)}, 66, 1'b0, status);
+    check_status("after a frame one place off", status, changed, 1, sweep_cycles, 1, 0, 0, 1);
+    ring_raise_update();
     status_read(config_frame(case_config), status);
-    check_status("after a frame two places off", status, changed, 1, sweep_cycles, 1, 0, 0, 1);
-    configure("restored", case_config, 1, sweep_cycles, 1, 0, 0, 1);
+    check_status("after a frame two places off", status, changed, 1, sweep_cycles, 1, 0, 0, 2);
+    configure("restored", case_config, 1, sweep_cycles, 1, 0, 0, 2);
     if (core_edge >= beat_edge(search_beat[2]))
       fail("ring_reset: the configuration came after search 2's strobe");
+
+    // Ring reset pulses across one and two rising edges with the update toggle at 1 while search 2 runs
+    wait_beat(search_beat[2] + 100);
+    for (int edges = 1; edges <= 2; edges++) begin
+      string label;
+      if (ring_updates % 2 == 0)
+        config_write(config_frame(case_config));
+      label = $sformatf("a ring reset across %0d edges", edges);
+      $display("ring_reset: %s during search 2 after %0d updates", label, ring_updates);
+      ring_reset_short(edges);
+      repeat (4) @(negedge clk_ring);
+      ring_shift({2'b00, bad_frame(changed)}, 64, 1'b0, seen);
+      ring_raise_update();
+      status_read(config_frame(case_config), status);
+      check_status({"after ", label}, status, case_config, 1, sweep_cycles, 2, 0, 0, 1);
+      if (!status[29])
+        fail($sformatf("ring_reset: the searcher is disabled after %s", label));
+    end
 
     wait (stream_done);
     wait_reports(2000);
