@@ -242,6 +242,11 @@ Where requests meet
        field was good) and returns a status. If ``ring_update`` has fallen by
        then, the frame read back has bits 3:0 other than 0x5 and carries no
        status, and you repeat the update for one.
+   * - Core reset after the core acknowledged, before the ring acted on it
+     - Either the ring loads the snapshot taken before the reset (and the
+       configuration is at its defaults after the reset), or the reset masks
+       the acknowledge and the request is issued again as above. The status
+       that you read is a true snapshot in both cases.
    * - ``ring_update`` falls before the status returns
      - The status is not loaded. The update cleared bits 3:0, so the frame
        read back has a marker of 0x0 (no status), with the rest of the frame
@@ -271,8 +276,8 @@ reset to act.
      - Every register is cleared. ``report_valid`` falls, queued reports are
        lost, any search stops, the configuration returns to its defaults
        (disabled).
-     - The shift register, shadow configuration, bad-frame count and
-       toggles are cleared, so ``ring_so`` is 0.
+     - The shift register, bad-frame count and toggles are cleared, so
+       ``ring_so`` is 0. The shadow configuration is kept.
    * - While the pin is low
      - Beats are dropped, ``report_valid`` is 0, ``report_ready`` is not
        read.

@@ -466,8 +466,15 @@ shadow (if its frame was good), takes the snapshot and acknowledges as for
 an update. If ``ring_update`` is still high when that status returns, it is
 loaded as usual. If not, the frame read back carries no status. A new update
 on the same edge as the repeated request gives a single flip, and the core
-loads the newer frame. A request that the core acted on before its reset
-may be carried out a second time after it, with the same frame.
+loads the newer frame.
+
+A core reset that begins after the core's acknowledge meets a round trip
+already answered. If the acknowledge reaches the ring's detector before the
+reset does, the ring loads the snapshot taken before the reset, and the reset
+then returns the configuration to its defaults. If the reset reaches the
+detector first, the acknowledge is masked and the request is issued again,
+so the frame is applied after the reset. Either way the status that is loaded
+is a true snapshot, because a reset never changes held data (below).
 
 Both edge detectors register the change of their synchronized toggle once
 before acting on it. A reset clears the toggle, and the reset itself crosses
@@ -543,7 +550,9 @@ Both directions cross as held data qualified by a toggle through a two-stage
 synchronizer: the shadow configuration with the update toggle, and the
 status snapshot with the acknowledge toggle. The held data changes only at
 the next update or snapshot, and the host starts an update only after the
-previous round trip has ended, so the receiver always reads it stable. While
+previous round trip has ended, so the receiver always reads it stable. The
+held registers have no reset, because the receiver can still load them after
+a reset of the sending side has begun. While
 either side is in reset, and for three cycles of the receiving clock after
 both are out of it, the receiving edge detector follows the synchronized
 toggle without acting on it, so a reset of one domain never produces an
@@ -582,11 +591,13 @@ transfer.
        detector, the report queue and output register, the status counters,
        and the core's configuration (back to its defaults, searcher disabled)
      - the SRAM contents (never read before being written or re-anchored),
-       and the whole ring side, which issues a pending request again
+       the last status snapshot, and the whole ring side, which issues a
+       pending request again
    * - ring alone
-     - the shift register, the shadow configuration, the bad-frame counter,
-       the pending request and the ring's toggles
-     - the core, which keeps running with the configuration it holds
+     - the shift register, the bad-frame counter, the pending request and the
+       ring's toggles
+     - the shadow configuration, and the core, which keeps running with the
+       configuration it holds
 
 An update made while the core is in reset, or one whose acknowledge had not
 reached the ring when a core reset began, is issued again after the reset

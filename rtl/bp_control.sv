@@ -107,10 +107,10 @@ module bp_control (
   end
 
   // Take the status snapshot
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      status_snapshot <= 56'd0;
-    end else if (snapshot_load) begin
+  // The snapshot has no reset. The ring may load it after a core reset has
+  // begun, so a reset must not change it while it crosses.
+  always_ff @(posedge clk) begin
+    if (snapshot_load) begin
       status_snapshot <= {reports_dropped,
                           strobes_ignored,
                           searches_completed,

@@ -143,19 +143,17 @@ module bp_ring (
   // Copy a good frame to the shadow
   // The check field is shifted in first, so a frame that lost its first bits
   // to a ring reset shows zeros there and is refused.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      shadow_config <= 26'd0;
-    end else if (update_edge && frame_good) begin
+  // The shadow and its flag have no reset. The core may load them after a
+  // ring reset has begun, so a reset must not change them while they cross.
+  always_ff @(posedge clk) begin
+    if (update_edge && frame_good) begin
       shadow_config <= shift_reg[33:8];
     end
   end
 
   // Flag the frame
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      shadow_good <= 1'b0;
-    end else if (update_edge) begin
+  always_ff @(posedge clk) begin
+    if (update_edge) begin
       shadow_good <= frame_good;
     end
   end
