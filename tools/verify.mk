@@ -26,16 +26,22 @@ VERIFY_STAGE ?= $(firstword $(foreach stage,$(VERIFY_STAGES),$(if $(wildcard $(V
 SCAN_NETLIST ?= $(VERIFY_DIR)/netlist/$(VERIFY_STAGE).v
 SCAN_CHAINS ?= $(VERIFY_RESULTS)/scan_chains.tsv
 
-.PHONY: verify verify-netlist scan-shift reset-xcheck reset-xcheck-netlist crossing-test
+.PHONY: verify verify-netlist scan-shift reset-xcheck reset-xcheck-netlist FORCE crossing-test
 
 verify: scan-shift reset-xcheck reset-xcheck-netlist
 
 # Netlist of the layout stage, chains stitched
 verify-netlist: $(SCAN_NETLIST)
 
-$(VERIFY_DIR)/netlist/%.v: $(VERIFY_RESULTS)/%.odb tests/scan/write_netlist.tcl
+# The stamp follows the database's content, so a copy with an old file time still rebuilds the netlist.
+$(VERIFY_DIR)/netlist/%.sha256: FORCE
 	@mkdir -p $(dir $@)
-	ODB_FILE=$< VERILOG_FILE=$@ $(LAYPNR) -exit -no_init -threads $(VERIFY_THREADS) tests/scan/write_netlist.tcl \
+	@sha256sum $(VERIFY_RESULTS)/$*.odb tests/scan/write_netlist.tcl > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(VERIFY_DIR)/netlist/%.v: $(VERIFY_DIR)/netlist/%.sha256
+	@mkdir -p $(dir $@)
+	ODB_FILE=$(VERIFY_RESULTS)/$*.odb VERILOG_FILE=$@ $(LAYPNR) -exit -no_init -threads $(VERIFY_THREADS) tests/scan/write_netlist.tcl \
 	  > $(VERIFY_DIR)/netlist/$*.log 2>&1 || { tail -20 $(VERIFY_DIR)/netlist/$*.log; rm -f $@; exit 1; }
 
 # Shift a pattern through every chain of the netlist
@@ -73,3 +79,7 @@ crossing-test:
 	cd $(CROSSING_DIR) && $(POPPY_SIM) --top crossing_tb $(addprefix $(CROSSING_RTL_DIR)/,bp_sync.sv bp_ring.sv bp_control.sv) \
 	  $(CURDIR)/tests/crossing/crossing_tb.sv 2>&1 | tee crossing.log; \
 	  test $${PIPESTATUS[0]} -eq 0 && grep -q '^crossing: PASS' crossing.log
+
+.PRECIOUS: $(VERIFY_DIR)/netlist/%.sha256
+
+FORCE:
