@@ -19,7 +19,7 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/bearing_prach/cpc$(CHIPS_PER_CYCL
 FLOORPLAN_DEF = $(FLOW_RESULTS)/2_1_floorplan.def
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 
-.PHONY: check-floorplan check-clock-tree signoff-early signoff own-checks layout-image layout-image-routed ci-flow
+.PHONY: check-floorplan check-clock-tree signoff-early signoff own-checks antenna-strict layout-image layout-image-routed ci-flow
 
 # Floorplan and scan targets on the placed design
 check-floorplan:
@@ -48,9 +48,27 @@ signoff: final
 	$(SIGNOFF) run signoff/bearing_prach.toml -D cpc=$(CHIPS_PER_CYCLE) -j $(SIGNOFF_JOBS) --out build/signoff/full/cpc$(CHIPS_PER_CYCLE)
 	$(MAKE) --no-print-directory own-checks
 
-# Floorplan and scan targets, scan shift, reset check, and the routed clock trees
+# Floorplan and scan targets, scan shift, reset check, the routed clock trees and the strict antenna rules
 own-checks: check-floorplan verify
 	$(MAKE) --no-print-directory check-clock-tree CLOCK_TREE_DEF=$(FLOW_RESULTS)/6_final.def CLOCK_TREE_SPEF=$(FLOW_RESULTS)/6_final.spef
+	$(MAKE) --no-print-directory antenna-strict
+
+# Antenna rules on the GDS, with a diode counted only where it sits on the net
+# The kit's deck passes a net whose driver only a higher metal joins, so the nets into the SRAMs, whose abstract has no antenna areas, could pass unchecked.
+# A run-time copy of the deck drops that allowance and looks for a diode on each net instead. It takes about 25 minutes.
+ANTENNA_DECK_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_DIR = $(CURDIR)/build/antenna/cpc$(CHIPS_PER_CYCLE)
+ANTENNA_GDS ?= $(FLOW_RESULTS)/6_final.gds
+antenna-strict:
+	@echo "antenna-strict: $(ANTENNA_GDS)"
+	@rm -rf $(ANTENNA_DIR) && mkdir -p $(ANTENNA_DIR)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECK_DIR)'|" $(ANTENNA_DECK_DIR)/antenna.drc > $(ANTENNA_DIR)/antenna_strict.drc
+	@grep -q "put('has_diode', 0)" $(ANTENNA_DIR)/antenna_strict.drc && grep -q '"d" => diode, var =>' $(ANTENNA_DIR)/antenna_strict.drc \
+	  || { echo "antenna-strict: FAIL, the kit's deck no longer has the lines that the copy changes"; exit 1; }
+	klayout -b -r $(ANTENNA_DIR)/antenna_strict.drc -rd input=$(ANTENNA_GDS) -rd topcell=bearing_prach \
+	  -rd report=$(ANTENNA_DIR)/antenna_strict.lyrdb > $(ANTENNA_DIR)/antenna_strict.log 2>&1
+	python3 scripts/antenna_report.py $(ANTENNA_DIR)/antenna_strict.lyrdb
 
 # Picture of the placed layout
 layout-image:
