@@ -2,14 +2,16 @@ bearing-prach design review
 ===========================
 
 The faults below were shown with concrete failing cases in the architecture
-plan before design work started (rows R1 to R12) and while the specification
-and the register ring were written (rows S1 to S5). The fixes are part of
+plan before design work started (rows R1 to R12), while the specification
+and the register ring were written (rows S1 to S5), and in a second reading
+of the plan against the requirements after RTL freeze (rows C1 to C4). The fixes are part of
 the Specification, where you find the rules themselves. The last column names
 the testbench run (``+test=NAME``), sign-off check or run record that covers
 the row.
 
-Every testbench run named below passes on the frozen RTL (commit e8a4ee9,
-testbench of commit 9f5664c). The placement and the early sign-off run pass
+Every testbench run named below passes on the RTL of commit 77aba49 with
+the testbench of commit 60ff83b (``make bench``), and the crossing unit test
+passes on the same RTL. The placement and the early sign-off run pass
 in CI on every landing. The rows covered by the whole sign-off run (R4, R6,
 R7 and R11) are judged in the run record of the first full pass, which also
 lists what is still open.
@@ -130,8 +132,9 @@ lists what is still open.
        2,047 per update. With strictly greater peaks and even delays swept
        first, a true delay of 41 is reported as 40.
      - minor
-     - The behaviour is kept and stated as the tie rule (the first cell in
-       sweep order wins), and the model follows it.
+     - The tie rule (the first cell in sweep order wins) is stated and the
+       model follows it. Since C1 it applies only to input beyond the front
+       end's set level.
      - ``+test=saturation``
    * - S1
      - The plan's third boundary register and the two priming reads of the
@@ -185,3 +188,59 @@ lists what is still open.
        configuration in bits 33:8. A ring reset clears the shift register, so
        a frame that lost its first bits has bit 0 clear and is refused.
      - ``+test=ring_reset``
+   * - C1
+     - The plan's energy scale let noise read tens of LSBs, so a preamble at
+       0 dB chip SNR saturated its true cell at 2,047. At delay 20 and
+       +7.5 kHz the 0 Hz bin holds half the energy and saturates too, and
+       bin 0 wins the tie. At delay 21 the neighbour at delay 20 saturates
+       and is swept first. Both report a cell that is not the peak's own.
+     - serious
+     - 10 bits are dropped instead of 7, so the strongest preamble at the
+       front end's set level (2 LSB rms on each component) reads 1,024 and
+       every cell keeps its own value. Noise reads 3.5 LSB a value. The tie
+       rule now applies only to input beyond the set level.
+     - ``+test=set_level`` (the case generator's plan check reported bin 0
+       for both preambles at the old scale), ``+test=saturation``
+   * - C2
+     - A ring reset alone clears the update toggle and crosses into
+       ``clk_core`` through its own synchronizer, which can resolve one
+       edge after the toggle's. The core would then load the cleared shadow
+       and stop searching. Zero-delay simulation aligns the two and hides
+       it.
+     - serious
+     - Already handled by the fix of R2 and S3: the synchronized ring
+       reset, not the pin, crosses, and the toggle's change is registered
+       once more before it is acted on, so the reset masks it.
+     - ``+test=ring_reset`` with ring reset pulses across one and two ring
+       edges during a search, and the crossing unit test
+       (``make crossing-test``), which skews the toggle and the reset by one
+       edge each way
+   * - C3
+     - With the check field shifted in last, a frame whose first bits were
+       lost to a ring reset lands with the remaining bits in their right
+       places and zeros below, so code 8,191 loads as 2,047 with a good
+       check field.
+     - serious
+     - Already handled by the fix of S5: the check field is the first byte
+       shifted in and its first bit is 1, so any lost leading bit leaves
+       bit 0 clear and the frame is refused and counted.
+     - ``+test=ring_reset`` with code 8,191 and 1, 2 and 10 bits lost, and
+       a frame shifted one place too far
+   * - C4
+     - A core reset between an update and its acknowledge swallows the
+       request, so no status returns. The frame left in the shift register
+       has the check field's low nibble 0x5 in bits 3:0, which is the status
+       marker, so the host reads its own frame as a status.
+     - serious
+     - The update clears bits 3:0, so a frame without a returned status
+       reads marker 0. The ring keeps the request pending until its
+       acknowledge, and issues it again when it has seen a core reset
+       meanwhile. The core reset reaches the ring as a ready flag held low
+       for 8 cycles after the reset, so a one-cycle reset is seen. The
+       testbench then showed that a core reset just after the acknowledge
+       cleared the snapshot while the ring loaded it, so the held data of
+       both crossings (snapshot and shadow) has no reset.
+     - ``+test=core_reset`` with an update inside a core reset, core resets
+       one and two ring edges after the update edge, one-edge reset pulses
+       0 to 18 core edges after it, and ``ring_update`` lowered before the
+       status, and the crossing unit test

@@ -660,7 +660,29 @@ The RTL was frozen at commit e8a4ee9, after the first full pass to GDS. The
 outline above is fixed from then on: core 1,887.36 x 1,512.00 um, die
 1,907.52 x 1,534.68 um (die_area_um2 2,927,433). An RTL change after the
 freeze needs a reason from a report, a review finding or a failing test,
-named in its commit.
+named in its commit. These changes were made after the freeze, from the
+second review of the plan (rows C1 to C4 of the design review) and a test
+that failed on the first of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - dfaf3a5
+     - energy shift of 10 bits instead of 7
+     - C1: a preamble at the front end's set level saturated and was
+       reported in the wrong bin
+   * - 911ab4a
+     - status marker cleared at the update, lost requests issued again,
+       core ready flag into ``clk_ring``
+     - C4: a core reset swallowed a request, and the frame read back looked
+       like a status
+   * - 77aba49
+     - no reset on the shadow configuration and the status snapshot
+     - ``+test=core_reset`` failed: a core reset just after the acknowledge
+       cleared the snapshot while the ring loaded it
 
 Power and clocks
 ----------------
