@@ -44,8 +44,10 @@ check-clock-tree:
 	done
 
 # Every sign-off check on the routed layout, built first if it is missing or stale, then the project's own checks
+# After a change that moves the main figures, give SIGNOFF_FLAGS=--record and commit runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: final
-	$(SIGNOFF) run signoff/bearing_prach.toml -D cpc=$(CHIPS_PER_CYCLE) -j $(SIGNOFF_JOBS) --out build/signoff/full/cpc$(CHIPS_PER_CYCLE)
+	$(SIGNOFF) run signoff/bearing_prach.toml -D cpc=$(CHIPS_PER_CYCLE) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full/cpc$(CHIPS_PER_CYCLE)
 	$(MAKE) --no-print-directory own-checks
 
 # Floorplan and scan targets, scan shift, reset check, the routed clock trees and the strict antenna rules
