@@ -641,7 +641,7 @@ Data flows from north and west to south and east:
   code generator between them. The Hadamard, bins and energy stages sit in
   the centre.
 * South: the six energy-store SRAMs in three rows of two, mirrored (MX) so
-  that their pins face up. Each of the upper two rows stands 160 um above
+  that their pins face up. Each of the upper two rows stands 180 um above
   the row below it, so that every row's capture and write registers, hold
   cells and ties have a channel at its pin edge, and the columns stand 240 um
   apart. The SRAMs block Metal2 to Metal4, so the store's wiring between rows

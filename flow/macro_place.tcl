@@ -51,7 +51,8 @@ place_macro -macro_name [$buffer1 getName] -location [list [snap [expr {$core_ri
 # The SRAMs block Metal2 to Metal4, so the store's wiring between rows runs up the gap between the columns and along the channels into it.
 # With 120 um of each, global routing needed 115% of the tracks in the gap, and with the gap at 200 um, 120% in the channel beside it.
 # Channels of 160 um and a 200 um gap still left 13 tracks over at the channel mouths, where each SRAM's captured data turns into the gap; 240 um left 5.
-set channel 160.0
+# The detector's peak registers can then settle in a channel beside a mouth: 160 um channels left 92 tracks over there, mostly on horizontal edges, and 180 um left 4.
+set channel 180.0
 set column_gap 240.0
 set store_width [expr {2 * $sram_width + $column_gap}]
 set west_x [snap [expr {$core_left + ($core_right - $core_left - $store_width) / 2}] $site_width $core_left]
