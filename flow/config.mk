@@ -29,9 +29,12 @@ export DONT_USE_CELLS = sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2
 export SCAN_FLOP = sg13g2_sdfrbp_1
 
 # Floorplan
-# The die follows from the netlist in die_size.tcl: 52% utilization of cells, scan flops and macros, aspect 1.25.
+# die_size.tcl derives the die from the netlist (52% utilization of cells, scan flops and macros, aspect 1.25) and reports it, but places the frozen outline.
 export CORE_TARGET_UTILIZATION = 52
 export CORE_TARGET_ASPECT = 1.25
+# The outline was fixed at RTL freeze from the netlist of commit e8a4ee9; later netlists keep it.
+export FROZEN_CORE_UM = 1887.36 1512.00
+export FROZEN_DIE_UM = 1907.52 1534.68
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/die_size.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl

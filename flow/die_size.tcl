@@ -41,8 +41,14 @@ set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
 # Margin of a few rows for the pins
 set margin_x [expr {21 * $site_width}]
 set margin_y [expr {3 * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+set derived_core "[format %.2f $core_width] x [format %.2f $core_height]"
+
+# Keep the outline fixed at RTL freeze
+lassign $::env(FROZEN_CORE_UM) core_width core_height
+lassign $::env(FROZEN_DIE_UM) die_width die_height
+if {abs($die_width - $core_width - 2 * $margin_x) > 0.001 || abs($die_height - $core_height - 2 * $margin_y) > 0.001} {
+  utl::error FLW 902 "frozen die $die_width x $die_height does not hold the frozen core $core_width x $core_height with its margins"
+}
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 
@@ -53,6 +59,7 @@ foreach line [list \
   "flops $flops" \
   "macros_um2 [format %.1f $macro_area]" \
   "utilization $utilization" \
+  "derived_core_um $derived_core" \
   "core_um [format %.2f $core_width] x [format %.2f $core_height]" \
   "die_um [format %.2f $die_width] x [format %.2f $die_height]" \
   "start_utilization_pct [format %.1f [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]"] {

@@ -64,6 +64,16 @@ check [expr {abs($utilization - $target) <= 1.0}] [format "utilization at the st
 set aspect [expr {$core_width / $core_height}]
 check [expr {abs($aspect / [dict get $settings CORE_TARGET_ASPECT] - 1) <= 0.01}] [format "core %.1f x %.1f um, aspect %.3f" $core_width $core_height $aspect]
 
+# Outline fixed at RTL freeze
+lassign [dict get $settings FROZEN_CORE_UM] frozen_core_width frozen_core_height
+lassign [dict get $settings FROZEN_DIE_UM] frozen_die_width frozen_die_height
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+check [expr {abs($core_width - $frozen_core_width) < 0.001 && abs($core_height - $frozen_core_height) < 0.001}] \
+  [format "core %.2f x %.2f um, frozen %.2f x %.2f" $core_width $core_height $frozen_core_width $frozen_core_height]
+check [expr {abs($die_width - $frozen_die_width) < 0.001 && abs($die_height - $frozen_die_height) < 0.001}] \
+  [format "die %.2f x %.2f um, frozen %.2f x %.2f" $die_width $die_height $frozen_die_width $frozen_die_height]
+
 # Find the SRAMs
 set sram_name [dict get $settings SRAM]
 set srams {}
