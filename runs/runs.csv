@@ -24,3 +24,17 @@ second_pass_e8a4ee9,4,clock tree,0.725,0.0,0.100,not run,not run,1552043,43197,f
 second_pass_e8a4ee9,4,global route,0.382,0.0,0.100,11 tracks,not run,1582830,48146,first_full_pass.rst
 second_pass_e8a4ee9,4,final,0.573,0.0,0.027,11 tracks,0,1582888,48156,first_full_pass.rst
 second_pass_e8a4ee9,4,sign-off,0.649,0.0,0.023,11 tracks,0,1582888,48148,first_full_pass.rst
+review_fixes_a873fcb_gap200,4,final,0.60,0.0,not reported,13 tracks,0,1587570,48663,review_fixes.rst
+review_fixes_gap240_channels180,4,final,0.53,0.0,not reported,3 tracks,0,1589010,49007,review_fixes.rst
+review_fixes_gap280,4,final,0.76,0.0,not reported,5 tracks,0,1589970,49208,review_fixes.rst
+review_fixes_5c4d4ed_gap240,4,final,0.77,0.0,not reported,5 tracks,0,1585110,48195,review_fixes.rst
+review_fixes_5c4d4ed_gap240,4,sign-off (timing only),0.455,0.0,0.048,5 tracks,not run,1585110,48195,review_fixes.rst
+review_fixes_gap240_no_diodes,4,final,0.76,0.0,not reported,3 tracks,0,1563910,44623,review_fixes.rst
+review_fixes_6446f14_channels160,4,final,0.63,0.0,not reported,92 tracks,0,1562870,44687,review_fixes.rst
+review_fixes_6446f14_channels160,4,sign-off (stopped before drc),0.347,0.0,0.051,92 tracks,not run,1562870,44687,review_fixes.rst
+review_fixes_6446f14_density058,4,final,0.53,0.0,not reported,15 tracks,0,1563190,44952,review_fixes.rst
+review_fixes_6446f14_channels180,4,final,0.56,0.0,not reported,4 tracks,0,1557010,43907,review_fixes.rst
+review_fixes_fae4836,4,final,0.56,0.0,not reported,4 tracks,0,1557010,43907,review_fixes.rst
+review_fixes_fae4836,4,sign-off,0.522,0.0,0.038,4 tracks,0,1557010,43907,review_fixes.rst
+review_fixes_4944a73,4,final,0.49,0.0,not reported,3 tracks,0,1557140,43821,review_fixes.rst
+review_fixes_4944a73,4,sign-off,0.525,0.0,0.036,3 tracks,0,1557140,43821,review_fixes.rst

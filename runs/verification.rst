@@ -1,21 +1,28 @@
-Testbench, coverage and error injection on the frozen RTL
-=========================================================
+Testbench, coverage and error injection
+=======================================
 
-The ten runs of the top-level testbench were run on the frozen RTL (commit
-e8a4ee9) with the testbench of commit 9f5664c, through sign-off's bench,
-coverage and mutants checks, at 4 chips per cycle.
+The eleven runs of the top-level testbench were run on the RTL of commit
+77aba49 (the frozen RTL with the changes that the specification lists after
+its freeze) with the testbench of commit 60ff83b, through sign-off's bench,
+coverage and mutants checks, at 4 chips per cycle, in CI's ``make ci`` on a
+clean clone of commit 6446f14.
 
 ========================  =======================================================
 Check                     Result
 ========================  =======================================================
-bench                     10 of 10 runs end BENCH PASS, 5.2 s of simulation in all
+bench                     11 of 11 runs end BENCH PASS, 6.0 s of simulation in all
 figures                   segment_cycles 8,192, report_latency_cycles 10,529
-coverage                  lines 100% (753 of 753), branches 99.6% (280 of 281)
+coverage                  lines 100% (780 of 780), branches 99.7% (295 of 296)
 mutants, all              27 of 30 caught, 2 proved equivalent (90%, bar 85%)
 mutants, control logic    19 of 20 caught (95%, bar 70%)
-gatesim                   all runs on the synthesized and the final netlist, from
-                          three random starts and from all ones
+crossing unit test        passes (``make crossing-test``, 0.2 s)
+gatesim                   22 of 22 items pass: every run on the synthesized and
+                          the final netlist (whole sign-off run of commit 4944a73)
 ========================  =======================================================
+
+The frozen RTL (commit e8a4ee9, testbench of commit 9f5664c) had given 10 of
+10 runs, lines 100% (753 of 753) and branches 99.6% (280 of 281), with the
+same mutant figures.
 
 The one branch that no run reaches is in ``bp_energy_store.sv`` (line 196 of
 the frozen RTL). At 8 chips per cycle all ten runs also passed once, on cases
@@ -88,9 +95,57 @@ Faults found by the checks
   routed database, whose chain table no longer matched: 1 listed flop was not
   a scan flop. Writing the netlist again from the current database passed.
 
+Cases from the second review of the plan
+----------------------------------------
+
+The testbench got a check for each case of rows C1 to C4 of the design
+review, written from the specification:
+
+=============================  ======================================================
+Check                          What it catches
+=============================  ======================================================
+``set_level``                  the strongest preamble at the front end's set level,
+                               at delay 20 in bin 1 and delay 21 in bin 2, reported
+                               there with peaks of 6,039 and 6,095 (saturated would
+                               be 16,376); at the old shift of 7 both came back
+                               saturated in bin 0
+``ring_reset``, ring pulses    ring reset across one and across two ring edges while a
+                               search runs with the update toggle at 1: all reports
+                               arrive and the configuration stays, enable at 1
+``ring_reset``, cut frames     code-8191 frames that lose their first 1, 2 or 10 bits,
+                               and a frame shifted one place too far, are refused
+                               and counted
+``core_reset``                 an update inside a core reset, core resets one and two
+                               ring edges after the update edge, one-edge pulses 0
+                               to 18 core edges after it, and ``ring_update``
+                               lowered before the status (marker 0 read back)
+crossing unit test             the toggle and the reset that cross beside it skewed
+                               by one receiving edge, each way, in both directions
+=============================  ======================================================
+
+The ring as it was before commit 911ab4a fails 25 checks of ``core_reset``,
+and a copy without the extra registered stage of the edge detectors fails 8.
+The ring pulses in ``ring_reset`` do not catch the missing stage, because
+zero-delay simulation lines the two synchronizers up. The crossing unit test
+does: on a copy without ``update_changed`` and ``ack_changed`` it failed with
+4 errors (``crossing: ERROR at 7333.1 ns: a status was loaded after a core
+reset with skew 1``).
+
+``core_reset`` first failed on commit 911ab4a in four checks (``status core
+reset 2 ring edges after the update: configuration 0000000, expected
+2bb2223``). The core had acknowledged, and a core reset then cleared the
+status snapshot while the acknowledge crossed, so the ring loaded the cleared
+snapshot. Commit 77aba49 took the reset off the held data of both crossings,
+and every run passes since.
+
+The noise and negated-saturation streams, which have no case file, are now
+checked bit-exactly against reports that the testbench computes from the
+specification's arithmetic. The saturation run first compares that
+computation with the case file on the plain stream.
+
 Not checked
 -----------
 
-- The extra saturation and weak-burst streams check properties, not the
-  model's exact values: the model has no case for them yet.
+- The noise bursts and the negated saturation stream are checked against the
+  testbench's own computation, not against a case from the model.
 - Error injection ran at 4 chips per cycle only.
