@@ -13,34 +13,35 @@ and 4 chips per cycle in each correlator.
 
 ## Targets and results
 
-Figures come from the first full pass to GDS at commit f2655bb, with the
-RTL frozen at e8a4ee9 (run record `runs/first_full_pass.rst`, whole sign-off
-run `make signoff`), and from the testbench at commit 9f5664c.
+Every figure below comes from one run: `make signoff SIGNOFF_FLAGS=--record`
+in a clean clone of commit 4944a73 (synthesis to GDS, the whole sign-off run
+and the project's own checks, 07:00 to 08:19 UTC on 2026-12-20, exit 0),
+recorded in `runs/review_fixes.rst` and `runs/signoff.csv`.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| `clk_core`, func, setup at slow (1.08 V, 125 C) | 7.2338 ns with 0.217 ns uncertainty and 5% OCV | +0.649 ns worst slack, TNS 0 | sign-off, first full pass |
-| Hold, func, slow and fast | 0.05 ns uncertainty | +0.093 ns and +0.023 ns | sign-off, first full pass |
-| Scan shift mode at 40 ns, setup and hold | both corners | +18.854 ns, +0.023 ns | sign-off, first full pass |
-| Clock insertion delay | at most 2.7 ns | 1.66 ns largest at slow, skew 0.20 ns | `make check-clock-tree` on the routed layout |
-| SRAM clock branch ahead of its registers | about 0.8 ns | 0.59 to 0.74 ns (store), 1.1 to 1.2 ns (buffers) at slow | `make check-clock-tree` |
-| Static IR drop per rail | 3% | 0.07% VDD, 0.12% VSS | sign-off, first full pass |
-| Starting utilization, aspect | 52%, 1.25:1 | 51.9%, core 1,887.36 x 1,512.00 um (1.248) | `make check-floorplan` |
-| Routing layers | signals Metal2 to Metal5, TopMetal1 at most, nothing on TopMetal2 | met; 0 router violations, 11 tracks of global-route overflow | sign-off, first full pass |
-| DRC, LVS, antennas | no marker | none; LVS and antenna pass | sign-off, first full pass |
-| Cells | about 31,000 (estimate), 62,000 ceiling | 48,156 routed (41,890 placed) | run record |
-| Segment time, four-segment run | the chosen width's (8,192 at 4 chips per cycle); the locked limit says 4,096 | 8,192 cycles | `+test=workload` |
-| Report latency | at most 36,864 cycles | 10,529 cycles | `+test=latency` |
-| Coverage | 90% of lines and branches | 100% and 99.6% | sign-off coverage |
-| Error injection | 85% of 30, 70% of 20 in control | 90% and 95% | sign-off mutants |
-| Power at the workload | not limited | 35.95 mW (typical corner) | sign-off power |
+| Target | Limit | Measured |
+|---|---|---|
+| `clk_core`, func, setup at slow (1.08 V, 125 C) | 7.2338 ns with 0.217 ns uncertainty and 5% OCV | +0.525 ns worst slack, TNS 0 |
+| Hold, func, slow and fast | 0.05 ns uncertainty | +0.047 ns and +0.036 ns |
+| Scan shift mode at 40 ns, setup and hold | both corners | +19.325 ns, +0.036 ns |
+| Clock insertion delay | at most 2.7 ns | 1.72 ns largest at slow, skew 0.23 ns |
+| SRAM clock branch ahead of its registers | about 0.8 ns | 0.61 to 0.76 ns (store), 1.06 to 1.14 ns (buffers) at slow |
+| Static IR drop per rail | 3% | 0.080% VDD, 0.126% VSS |
+| Starting utilization, aspect, outline | 52%, 1.25:1, fixed at RTL freeze | 52.3%, core 1,887.36 x 1,512.00 um (1.248), die 1,907.52 x 1,534.68 um as frozen |
+| Routing layers | signals Metal2 to Metal5, TopMetal1 at most, nothing on TopMetal2 | met; 0 router violations |
+| Global routing | no overflow | 3 tracks over the adjusted capacity on 3 edges |
+| DRC, LVS, antennas | no marker | DRC (main and extra rules) clean, LVS and antenna pass; strict antenna deck: 0 markers |
+| Cells | about 31,000 (estimate) | 43,821 routed (35,386 synthesized) |
+| Segment time, four-segment run | the chosen width's (8,192 at 4 chips per cycle); the locked limit says 4,096 | 8,192 cycles |
+| Report latency | at most 36,864 cycles | 10,529 cycles |
+| Coverage | 90% of lines and branches | 100% and 99.7% |
+| Error injection | 85% of 30, 70% of 20 in control | 90% and 95% |
+| Power at the workload | not limited | 36.10 mW (typical corner) |
 
 ## Status
 
-The block is not signed off. The whole sign-off run on the routed layout
-(`signoff run --record`, 03:08 to 04:08 UTC, on commit f2655bb's layout)
-passes 28 checks. Its figures are now in `runs/signoff.csv`, so the only
-item left is the pending row in `signoff/pending`:
+The block is not signed off. The whole sign-off run above ends SIGNOFF OPEN:
+27 checks pass, and the one open item is the pending row in
+`signoff/pending`:
 
 - `goals:bench_segment_cycles`: the locked limit of 4,096 cycles is the
   segment time at 8 chips per cycle. The requirements accept 4 to 8 chips per
@@ -50,27 +51,32 @@ item left is the pending row in `signoff/pending`:
   cycles. The limit misstates the requirement at this width, so the row stays
   open until the limit is settled.
 
-Closed: the specification, interface and review table; the bit-exact model
-and its generated cases; the full RTL, frozen at e8a4ee9; the ten-run
-testbench with coverage and error injection in CI; constraints for both
-modes; synthesis, floorplan, pins, power grid, scan, placement, clock tree,
-routing, fill and GDS; the scan shift simulation, the four-state reset check
-and the clock-tree check on the routed layout (`runs/scan_and_reset_checks.rst`).
+The lock comparison reads N/A in that run, because the clean clone has no
+locked copy beside it; `make bench` in the working repository compares it.
 
-Open or thin, with their figures in the run records:
+Closed: the specification, interface and review table (rows R1 to R12, S1
+to S5 and C1 to C4); the bit-exact model and its generated cases; the RTL,
+frozen at e8a4ee9 with the three changes after it that the specification
+lists; the eleven-run testbench and the crossing unit test, with coverage and
+error injection in CI; constraints for both modes; synthesis, floorplan,
+pins, power grid, scan, placement, clock tree, routing, fill and GDS; the
+scan shift simulation, the four-state reset check, the clock-tree check and
+the strict antenna check on the routed layout.
 
-- Global routing ends 11 tracks over the adjusted capacity on 11 edges in the
-  energy store's column gap, each with free tracks left. Detailed routing
-  ends clean.
-- Hold into the store SRAMs' data pins at the fast corner is +0.023 ns.
-- The sample-buffer SRAMs lead their registers by 1.1 to 1.2 ns, more than
+Open or thin:
+
+- Global routing still ends 3 tracks over the adjusted capacity on 3 edges,
+  each with free tracks left. The two that the congestion report lists have a
+  capacity of 2 tracks and lie at x = 1,320 um, under a TopMetal1 supply
+  strap. Detailed routing ends clean. Widening the store's column gap and
+  channels took it from 92 and 13 tracks to this (`runs/review_fixes.rst`).
+- Hold into the store SRAMs' data pins at the fast corner is the thinnest
+  margin (+0.036 ns).
+- The sample-buffer SRAMs lead their registers by about 1.14 ns, more than
   the 0.8 ns aimed at; their write paths keep setup slack.
-- The antenna diodes at the SRAM pins are not seen by sign-off, and the
-  stricter antenna deck was not run.
 - Four error-injection survivors change no port in functional operation
   (`runs/verification.rst` gives each one's reason).
-- The cases at 8 chips per cycle are not committed; the bench at 8 was run
-  once on regenerated cases and passed.
+- The cases at 8 chips per cycle are not committed.
 
 ## Using the repository
 
@@ -85,18 +91,20 @@ Which tool runs each step, and their versions, is in `tools/README.rst`.
 The project needs the installed sign-off command `signoff`, which judges the
 design against the limits in `signoff/`; only its SIGNOFF PASS is a sign-off.
 It also needs the team's synthesis, layout, simulation and equivalence tools,
-OpenROAD-flow-scripts, Verilator, Python 3 with NumPy, and the IHP SG13G2
-PDK under `$PDK_ROOT`.
+OpenROAD-flow-scripts, KLayout, Verilator, Python 3 with NumPy, and the IHP
+SG13G2 PDK under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: what CI runs on every landing (`make ci`) |
 | `make bench` | the lock, design and testbench checks on the RTL |
 | `make coverage`, `make mutants` | coverage and error injection of the testbench |
+| `make crossing-test` | the crossing unit test (synchronizer skew) |
 | `make cases-check`, `make model-test` | the cases against their generator, and the model's own tests |
 | `make ci-flow` | synthesis through detailed placement, the placed-design gate, the floorplan and scan check, equivalence with the RTL and the early sign-off run |
 | `make final` | the layout to GDS |
-| `make signoff` | the whole sign-off run on the routed layout, and the project's own checks |
+| `make signoff` | the whole sign-off run on the routed layout, then the project's own checks (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make antenna-strict` | the strict antenna deck on the GDS (about 25 minutes, part of `make signoff`) |
 | `make handoff` | GDS, LEF, netlist, SDC, SPEF and slow and fast Liberty in `build/handoff/` |
 
 `build/` is where every result goes; it can be a link to a larger disk.
