@@ -83,7 +83,8 @@ die with the frozen ones. On the fae4836 layout that check fails::
     check: FAIL core 1887.84 x 1512.00 um, frozen 1887.36 x 1512.00
     check: FAIL die 1908.00 x 1534.68 um, frozen 1907.52 x 1534.68
 
-The starting utilization in the frozen outline is 51.9%.
+The starting utilization in the frozen outline is 51.9% by the floorplan
+step's count and 52.3% by the floorplan check's.
 
 Antenna diodes at the SRAM pins
 -------------------------------
