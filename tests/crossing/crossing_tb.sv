@@ -111,8 +111,8 @@ module crossing_tb;
       fail("the core did not acknowledge a good frame");
   endtask
 
-  // Clear the toggle and the shadow, and the ring reset, on falling edges a given number of core edges apart.
-  // A positive skew clears the toggle first.
+  // Clear the toggle and assert the ring reset on falling edges a given number of core edges apart.
+  // A positive skew clears the toggle first. The shadow is held data, which a reset leaves as it is.
   task automatic control_ring_reset(int skew);
     logic ack_before;
     logic [25:0] config_before;
@@ -124,11 +124,8 @@ module crossing_tb;
     reset_at = skew > 0 ? skew : 0;
     for (int cycle = 0; cycle <= (toggle_at > reset_at ? toggle_at : reset_at); cycle++) begin
       @(negedge clk_core);
-      if (cycle == toggle_at) begin
+      if (cycle == toggle_at)
         update_toggle = 1'b0;
-        shadow_config = '0;
-        shadow_good = 1'b0;
-      end
       if (cycle == reset_at)
         rst_ring_sync_n = 1'b0;
     end
@@ -187,8 +184,8 @@ module crossing_tb;
     end
   endtask
 
-  // Clear the acknowledge toggle and the snapshot, and the ready flag, a given number of ring edges apart.
-  // A positive skew clears the acknowledge first.
+  // Clear the acknowledge toggle and the ready flag a given number of ring edges apart.
+  // A positive skew clears the acknowledge first. The snapshot is held data, which a reset leaves as it is.
   task automatic ring_core_reset(int skew);
     logic last_toggle;
     int flips;
@@ -219,10 +216,8 @@ module crossing_tb;
     toggle_at = skew > 0 ? 0 : -skew;
     ready_at = skew > 0 ? skew : 0;
     for (int edge_count = 0; edge_count <= (toggle_at > ready_at ? toggle_at : ready_at); edge_count++) begin
-      if (edge_count == toggle_at) begin
+      if (edge_count == toggle_at)
         ack_toggle = 1'b0;
-        status_snapshot = '0;
-      end
       if (edge_count == ready_at)
         core_ready = 1'b0;
       ring_watch(1, last_toggle, flips, loads);
