@@ -1220,6 +1220,55 @@ module bearing_prach_tb;
     return {1'b1, 13'(1000 + 997 * number), 4'(number % 16), 8'(8'h21 + 8'(number))};
   endfunction
 
+  // Core reset inside a round trip
+
+  // The core acknowledges on its fifth edge after the update edge at the earliest (two synchronizer
+  // stages, the registered change, the load and the snapshot). A reset whose clear comes after an
+  // earlier edge must leave the frame issued again.
+  localparam int EARLIEST_ACK_EDGE = 5;
+
+  int defaults_outcomes = 0;
+  int reissue_outcomes = 0;
+
+  // Start a search that no beat follows, so it stays busy until a core reset, and have one strobe
+  // ignored. A snapshot taken before the reset then differs from one taken after it.
+  task automatic hold_search(logic [25:0] setup);
+    config_write(config_frame(setup));
+    @(negedge clk_core);
+    send_beat({4'd9, 1'b1, 16'h0000});
+    core_cycles(BEAT_CYCLES - 1);
+    send_beat({4'd9, 1'b1, 16'h0000});
+  endtask
+
+  // Read the configuration in force with a refused frame, and tell which outcome the reset gave
+  task automatic judge_reset(string label, logic [25:0] trial, int reset_edge, inout int bad, output int outcome);
+    logic [63:0] probe;
+    logic [25:0] in_force;
+    ring_raise_update();
+    bad++;
+    status_read(bad_frame(trial), probe);
+    in_force = probe[29:4];
+    outcome = 0;
+    if (in_force == DEFAULT_CONFIG) begin
+      outcome = 1;
+      defaults_outcomes++;
+      $display("core_reset: %s: clear after core edge %0d, defaults in force, so the status loaded must be the snapshot from before the reset",
+               label, reset_edge);
+      if (reset_edge < EARLIEST_ACK_EDGE)
+        fail($sformatf("core_reset: %s: defaults in force after a reset that cleared the core after edge %0d, before it could acknowledge",
+                       label, reset_edge));
+    end else if (in_force == trial) begin
+      outcome = 2;
+      reissue_outcomes++;
+      $display("core_reset: %s: clear after core edge %0d, frame in force, so the status loaded must be a snapshot from after the reset",
+               label, reset_edge);
+    end else begin
+      fail($sformatf("core_reset: %s: configuration in force %07h is neither the defaults nor the frame %07h",
+                     label, in_force, trial));
+    end
+    check_status({label, ", read with a refused frame"}, probe, in_force, 0, 0, 0, 0, 0, bad);
+  endtask
+
   // Core reset alone, in mid-traffic
   task automatic run_core_reset();
     logic [63:0] status;
@@ -1227,6 +1276,12 @@ module bearing_prach_tb;
     logic [63:0] probe;
     logic [25:0] reissued_config;
     logic [25:0] trial;
+    logic [25:0] setup;
+    longint unsigned update_core_edge;
+    int reset_edge;
+    int outcome;
+    int longest_before;
+    int completed_before;
     int release_beat;
     int bad;
     start_run("reset_recovery", READY_HIGH);
@@ -1304,23 +1359,38 @@ module bearing_prach_tb;
     check_all_received("core_reset");
     final_status("after the stream", case_config, 1, 0, 0, 2, status);
     bad = 2;
+    longest_before = sweep_cycles;
+    completed_before = 1;
 
     // Core reset falling one or two ring edges after the update edge, held 200 ns
     for (int lag = 1; lag <= 2; lag++) begin
       string label;
       trial = trial_config(lag);
+      setup = trial;
+      setup[7:0] = ~trial[7:0];
       label = $sformatf("core reset %0d ring edges after the update", lag);
-      $display("core_reset: %s, frame %07h", label, trial);
+      $display("core_reset: %s, frame %07h after %07h with a search held busy", label, trial, setup);
+      hold_search(setup);
       ring_start_update(config_frame(trial));
       @(posedge clk_ring);
+      update_core_edge = core_edge;
       repeat (lag) @(posedge clk_ring);
       #1.0;
       rst_core_n = 1'b0;
+
+      // Note the core edge after which the clear comes, the second after the pin falls
+      reset_edge = int'(core_edge - update_core_edge) + 2;
       #200.0;
       rst_core_n = 1'b1;
       wait_status({"core_reset: ", label}, 40 - lag - 5);
-      status_read(config_frame(trial), status);
-      check_status(label, status, trial, 0, 0, 0, 0, 0, bad);
+      status_read(bad_frame(trial), status);
+      judge_reset(label, trial, reset_edge, bad, outcome);
+      if (outcome == 1)
+        check_status(label, status, trial, 1, longest_before, completed_before, 1, 0, bad - 1);
+      else
+        check_status(label, status, trial, 0, 0, 0, 0, 0, bad - 1);
+      longest_before = 0;
+      completed_before = 0;
     end
 
     // The same with ring_update lowered after 7 edges and a 1 us reset: no status, then the frame in force
@@ -1351,23 +1421,42 @@ module bearing_prach_tb;
     check_status("after the update repeated", status, trial, 0, 0, 0, 0, 0, bad);
 
     // A reset pulse across exactly one core edge at several points of the round trip
-    for (int offset = 0; offset <= 18; offset += 3) begin
+    for (int offset = 0; offset <= 18; offset += (offset < 3 ? 1 : 3)) begin
       string label;
       trial = trial_config(4 + offset);
+      setup = trial;
+      setup[7:0] = ~trial[7:0];
       label = $sformatf("one-edge core reset %0d core edges after the update", offset);
-      $display("core_reset: %s, frame %07h", label, trial);
+      $display("core_reset: %s, frame %07h after %07h with a search held busy", label, trial, setup);
+      hold_search(setup);
       ring_start_update(config_frame(trial));
       @(posedge clk_ring);
+      update_core_edge = core_edge;
       repeat (offset) @(posedge clk_core);
       #(core_half_ns / 2.0);
       rst_core_n = 1'b0;
+
+      // Note the core edge after which the clear comes, the second after the pin falls
+      reset_edge = int'(core_edge - update_core_edge) + 2;
       @(posedge clk_core);
       #(core_half_ns / 2.0);
       rst_core_n = 1'b1;
       wait_status({"core_reset: ", label}, 38);
-      status_read(config_frame(trial), status);
-      check_status(label, status, trial, 0, 0, 0, 0, 0, bad);
+      status_read(bad_frame(trial), status);
+      judge_reset(label, trial, reset_edge, bad, outcome);
+      if (outcome == 1)
+        check_status(label, status, trial, 1, 0, 0, 1, 0, bad - 1);
+      else
+        check_status(label, status, trial, 0, 0, 0, 0, 0, bad - 1);
     end
+
+    // Count the outcomes
+    $display("core_reset: %0d resets inside a round trip left the defaults in force, %0d the frame issued again",
+             defaults_outcomes, reissue_outcomes);
+    if (defaults_outcomes == 0)
+      $display("core_reset: no reset at these points left the defaults in force with the snapshot from before it");
+    if (reissue_outcomes == 0)
+      $display("core_reset: no reset at these points had its request issued again");
 
     // An update made and ended inside a core reset is applied after it
     trial = trial_config(14);
