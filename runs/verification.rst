@@ -143,6 +143,94 @@ checked bit-exactly against reports that the testbench computes from the
 specification's arithmetic. The saturation run first compares that
 computation with the case file on the plain stream.
 
+Core reset inside a round trip
+------------------------------
+
+The two loops of ``core_reset`` that reset the core inside an update's round
+trip wrote the frame again right after the reset, so they passed whichever
+configuration was in force afterwards. Testbench commit 91a4a27 checks which
+of the two outcomes that the Interface document allows (section Where
+requests meet) each trial gave. A trial now:
+
+1. writes a configuration that differs from the trial frame in K, starts a
+   search that no beat follows, so that it stays busy until the reset, and
+   sends one more strobe, which is ignored and counted,
+2. makes the update and the core reset as before, and reads the status that
+   the round trip loaded while shifting in a frame with a wrong check field,
+3. applies that refused frame, which leaves the configuration alone, and
+   reads the configuration in force from the status that it returns.
+
+=======================  =========================================  ===========================
+Configuration in force   Status loaded by the round trip            Allowed when
+=======================  =========================================  ===========================
+defaults                 the frame, busy 1, 1 ignored strobe and    the core clears after its
+                         the other counters from before the reset   fifth edge after the update
+                                                                    edge or a later one
+the trial frame          the frame, busy 0, every core counter 0    always
+anything else                                                       never
+=======================  =========================================  ===========================
+
+The fifth core edge is the earliest on which the core can acknowledge (two
+synchronizer stages, the registered change, the load and the snapshot), and
+the core clears just after the second edge after ``rst_core_n`` falls. The
+one-edge pulses now also fall 1 and 2 core edges after the update edge, so
+three trials (clear after core edges 2, 3 and 4) must give the repeated
+request.
+
+On the RTL of commit 77aba49, through sign-off's bench with 4 jobs, all 11
+runs end BENCH PASS. Of the 11 trials, 3 left the defaults in force (the
+reset 2 ring edges after the update, and the one-edge pulses 15 and 18 core
+edges after it) and 8 had the frame issued again, so both outcomes occur:
+
+.. code-block:: text
+
+   core_reset: one-edge core reset 15 core edges after the update: clear after core edge 17, defaults in force, so the status loaded must be the snapshot from before the reset
+   status one-edge core reset 15 core edges after the update: c01000006de73345 (configuration 2de7334, busy 1, longest sweep 0, searches 0, ignored 1, dropped 0, bad frames 12)
+   core_reset: 3 resets inside a round trip left the defaults in force, 8 the frame issued again
+
+Which outcome a trial gives depends on where the ring edges fall against the
+core edges, so a change to the stimulus ahead of a trial can move it.
+``core_reset`` now ends at 969 us of simulated time instead of 892 us.
+
+Three faulty copies of the RTL, kept outside the repository, were built with
+the bench's own recorded command and run with ``+test=core_reset``:
+
+=========================================  ==========  ============================
+Fault                                      Old cases   New cases
+=========================================  ==========  ============================
+pending request cleared 3 ring edges late  BENCH PASS  6 errors
+configuration cleared by the ring reset    11 errors   17 errors
+lost request never issued again            not run     25 errors (the run's limit)
+=========================================  ==========  ============================
+
+The first fault keeps the request pending for 3 ring edges after the ring
+acted on its acknowledge. A reset in that window loads the snapshot from
+before the reset and then issues the request again as well, so the frame is
+in force after a status that was taken before the reset. Only the new checks
+see it:
+
+.. code-block:: text
+
+   core_reset: core reset 2 ring edges after the update: clear after core edge 14, frame in force, so the status loaded must be a snapshot from after the reset
+   ERROR at 845313.100 ns: status core reset 2 ring edges after the update: busy 1, expected 0
+   ERROR at 845313.100 ns: status core reset 2 ring edges after the update: 1 strobes ignored, expected 0
+   core_reset: 0 resets inside a round trip left the defaults in force, 11 the frame issued again
+
+The same two lines follow for the pulses 15 and 18 core edges after the
+update. The second fault clears the core's configuration with the ring's
+synchronized reset, so it survives a core reset. It adds the same kind of
+line for three trials to the old cases' failures. The third fails the early
+pulses on the outcome rule:
+
+.. code-block:: text
+
+   ERROR at 870033.100 ns: core_reset: one-edge core reset 0 core edges after the update: defaults in force after a reset that cleared the core after edge 2, before it could acknowledge
+
+No trial resets the core after the ring has loaded the status, where only
+the defaults are allowed. Each probe is a refused frame, so the bad-frame
+count reaches its ceiling of 15 at the last check of ``core_reset``, and a
+further refused frame in that run would not show in it.
+
 Not checked
 -----------
 
