@@ -14,7 +14,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -pitch 60.0 -offset 20.0
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Two cuts a layer keep each rail's via stack 0.7 um wide. Stacks as wide as the strap left Metal2 and Metal4 two tracks in a routing cell under every strap, where global routing overflowed.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 
 # SRAM grid
 # Metal5 straps run over the SRAMs only: over the rows they shadow the Metal1 to TopMetal1 via stacks and leave rails unconnected (PDN-0179).
