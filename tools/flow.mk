@@ -130,7 +130,12 @@ cts: place $(FLOW_RESULTS)/clock_tree.stamp
 	  ODB_FILE=$(FLOW_RESULTS)/$$stage.odb DEF_FILE=$(FLOW_RESULTS)/$$stage.def $(LAYPNR_RUN) flow/write_def.tcl || exit 1; \
 	done
 
-route: cts
+# A changed routing hook clears the stages from global routing on.
+$(FLOW_RESULTS)/route.stamp: $(wildcard flow/route_*.tcl tools/route_*.tcl) $(FLOW_RESULTS)/clock_tree.stamp
+	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	touch $@
+
+route: cts $(FLOW_RESULTS)/route.stamp
 	$(ORFS) $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
 	@for stage in 5_1_grt 5_2_route 5_3_fillcell 5_route; do \
 	  ODB_FILE=$(FLOW_RESULTS)/$$stage.odb DEF_FILE=$(FLOW_RESULTS)/$$stage.def $(LAYPNR_RUN) flow/write_def.tcl || exit 1; \
