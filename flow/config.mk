@@ -75,3 +75,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # Detailed route and finish
 # Decap cells break Metal1 spacing (M1.b) in the kit's rules, so only plain fill cells are used.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# Hold is repaired once more on the extracted routed wires. A margin of 0.05 ns covers the SRAM data inputs that routing left short; the flow's 0.1 ns there added 1,167 buffers all over the logic.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/route_repair.tcl
+export ROUTED_HOLD_MARGIN = 0.05
