@@ -690,7 +690,10 @@ Power and clocks
 The power grid stops at TopMetal1, because TopMetal2 belongs to the chip
 grid. It has Metal1 rails on every row, Metal5 straps over the SRAMs that
 cross their Metal4 supply stripes, and vertical TopMetal1 straps (5 um wide,
-60 um pitch) that are the block's supply pins. The chip's TopMetal2 straps
+60 um pitch) that are the block's supply pins. Each rail joins a strap through
+a via stack two cuts wide (0.7 um). A stack as wide as the strap would leave
+Metal2 and Metal4 only two tracks in each routing cell under the straps, and
+global routing overflowed there. The chip's TopMetal2 straps
 are assumed to cross them at the points that the Integration notes give,
 and the static drop is judged from those points against 3% per rail.
 
@@ -701,6 +704,9 @@ eight SRAM clock pins hang on their own branch, about 0.8 ns ahead of the
 registers that drive them, because the SRAM inputs need about 1.0 ns of hold
 at the slow corner and 0.4 ns at the fast one. The lead also gives the read
 data, which appears about 5.25 ns after the SRAM clock, that much more time.
+Hold is repaired to 0.1 ns on the estimated wires before routing, and to
+0.05 ns once more on the extracted routed wires, because the estimates put the
+SRAM data inputs up to 0.13 ns safer than the routed layout.
 Clock gates stop the correlators, the back end and the report queue's
 storage between sweeps.
 
