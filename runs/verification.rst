@@ -178,22 +178,27 @@ three trials (clear after core edges 2, 3 and 4) must give the repeated
 request.
 
 On the RTL of commit 77aba49, through sign-off's bench with 4 jobs, all 11
-runs end BENCH PASS. Of the 11 trials, 3 left the defaults in force (the
-reset 2 ring edges after the update, and the one-edge pulses 15 and 18 core
-edges after it) and 8 had the frame issued again, so both outcomes occur:
+runs end BENCH PASS with segment_cycles 8,192 and report_latency_cycles
+10,529. Of the 11 trials, 4 left the defaults in force (the reset 2 ring
+edges after the update, and the one-edge pulses 12, 15 and 18 core edges
+after it) and 7 had the frame issued again, so both outcomes occur:
 
 .. code-block:: text
 
    core_reset: one-edge core reset 15 core edges after the update: clear after core edge 17, defaults in force, so the status loaded must be the snapshot from before the reset
-   status one-edge core reset 15 core edges after the update: c01000006de73345 (configuration 2de7334, busy 1, longest sweep 0, searches 0, ignored 1, dropped 0, bad frames 12)
-   core_reset: 3 resets inside a round trip left the defaults in force, 8 the frame issued again
+   status one-edge core reset 15 core edges after the update: 801000006de73345 (configuration 2de7334, busy 1, longest sweep 0, searches 0, ignored 1, dropped 0, bad frames 8)
+   core_reset: 4 resets inside a round trip left the defaults in force, 7 the frame issued again
 
 Which outcome a trial gives depends on where the ring edges fall against the
-core edges, so a change to the stimulus ahead of a trial can move it.
-``core_reset`` now ends at 969 us of simulated time instead of 892 us.
+core edges, so a change to the stimulus ahead of a trial can move it. The
+testbench of commit 91a4a27 gave 3 and 8, with the pulse 12 core edges after
+the update issued again. The ring reset that now comes before the pulses
+(below) moved it. ``core_reset`` now ends at 1,017 us of simulated time, after
+969 us with the testbench of commit 91a4a27 and 892 us before it.
 
 Three faulty copies of the RTL, kept outside the repository, were built with
-the bench's own recorded command and run with ``+test=core_reset``:
+the bench's own recorded command and run with ``+test=core_reset`` and the
+testbench of commit 91a4a27:
 
 =========================================  ==========  ============================
 Fault                                      Old cases   New cases
@@ -226,10 +231,123 @@ pulses on the outcome rule:
 
    ERROR at 870033.100 ns: core_reset: one-edge core reset 0 core edges after the update: defaults in force after a reset that cleared the core after edge 2, before it could acknowledge
 
-No trial resets the core after the ring has loaded the status, where only
-the defaults are allowed. Each probe is a refused frame, so the bad-frame
-count reaches its ceiling of 15 at the last check of ``core_reset``, and a
-further refused frame in that run would not show in it.
+Core reset after the status returned
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Once the ring has loaded the status of a round trip, no request is pending.
+A core reset from then on must return the configuration to its defaults and
+issue nothing again (Interface, section Resets and the first transfer).
+Three trials after the one-edge pulses check this. Each holds a search busy
+as above, makes the update, and requires the status by the fifth ring edge
+after the update edge, the latest that the Interface document allows. The
+core reset then comes at one of these points:
+
+=====  ==============================  =========================================
+Trial  Core reset                      ``ring_update``
+=====  ==============================  =========================================
+1      200 ns, 1 ring edge after the   high
+       load
+2      one core edge, 3 ring edges     high
+       after the load
+3      200 ns, 2 ring edges after      low, the status is being shifted out
+       ``ring_update`` fell
+=====  ==============================  =========================================
+
+A request issued again would leave the ring about 0.3 us after the reset ends
+and return its status at most 5 ring edges later, 13 ring edges in all. In
+trials 1 and 2 the testbench holds ``ring_update`` high for 26 ring edges
+after the reset, twice that bound, and then reads the frame. It must still be
+the snapshot from before the reset (busy 1, 1 strobe ignored), because a
+repeated request would have loaded one from after it (busy 0, none ignored).
+In trial 3 the read-out goes on for 57 ring edges after the reset ends, and
+the frame read must also be the earlier snapshot. Every trial then reads the
+configuration in force with a refused frame and expects the defaults:
+
+.. code-block:: text
+
+   status 200 ns core reset 1 ring edges after the status, ring_update high: 1010000075b15365 (configuration 35b1536, busy 1, longest sweep 0, searches 0, ignored 1, dropped 0, bad frames 1)
+   status 200 ns core reset 1 ring edges after the status, ring_update high, read with a refused frame: 2000000000000405 (configuration 0000040, busy 0, longest sweep 0, searches 0, ignored 0, dropped 0, bad frames 2)
+   core_reset: 3 resets after the status returned left the defaults in force
+
+The status was loaded on the fourth ring edge after the update in trial 1 and
+on the fifth in trials 2 and 3.
+
+Bad-frame count
+~~~~~~~~~~~~~~~
+
+Every probe is a refused frame, so with the testbench of commit 91a4a27 the
+bad-frame count (status bits 63:60) reached its ceiling of 15 at the last
+check of ``core_reset``, and a stray refusal there could not show. A ring
+reset clears the count and leaves the core's configuration (Specification,
+section Resets). ``core_reset`` now resets the ring, across two ring edges,
+at two points where no request is pending and no search runs: after the 1 us
+reset and after the one-edge pulses. After each it sends a refused frame and
+expects the configuration from before the ring reset and a count of 1. Every
+later refused frame is checked against the count as before.
+
+==============================  ===============  ===========
+Bad-frame count in core_reset   Commit 91a4a27   Now
+==============================  ===============  ===========
+highest                         15               10
+at the last check               15               5
+ring resets that clear it       0                2
+==============================  ===============  ===========
+
+Faulty copies for the new checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four more faulty copies of ``rtl/``, kept outside the repository, each with
+one fault in the ring, were built with the bench's recorded build command and
+run with ``+test=core_reset``. The run stops at 25 errors.
+
+========================================  ===============  ===========================
+Fault                                     Commit 91a4a27   Now
+========================================  ===============  ===========================
+a core reset marks a request lost when    7 errors         16 errors
+none is pending
+the bad-frame count has no ring reset     BENCH PASS       25 errors (the run's limit)
+one more registered stage on the          BENCH PASS       1 error
+acknowledge change
+``ring_so`` held low while the core is    2 errors         4 errors
+away
+========================================  ===============  ===========================
+
+The first fault issues the last request again after every core reset.
+Trials 1 to 3 fail with 7 of its errors:
+
+.. code-block:: text
+
+   ERROR at 981673.100 ns: status 200 ns core reset 1 ring edges after the status, ring_update high: busy 0, expected 1
+   ERROR at 984593.100 ns: status 200 ns core reset 1 ring edges after the status, ring_update high, read with a refused frame: configuration 35b1536, expected 0000040
+   ERROR at 1008393.100 ns: status 200 ns core reset 2 ring edges after ring_update fell, read with a refused frame: configuration 292aa3b, expected 0000040
+
+The second fault keeps counting across ring resets. It fails first at the new
+check after the first ring reset (``status after a ring reset and a refused
+frame: 6 bad frames, expected 1``). The ``ring_reset`` run also catches it,
+with 11 errors, but the old ``core_reset`` did not.
+
+The third fault makes the round trip 5 or 6 ring edges instead of 4 or 5.
+All 11 runs of the testbench of commit 91a4a27 pass on it, because every
+update there waits longer for its status. The status deadline of the new
+trials catches it in trial 2 (``no status by ring edge 5 after the
+update``).
+
+The fourth fault reads zeros from the ring while the core is away. The
+read-out of trial 3 fails (``configuration 292aa00, expected 292aa3b``), and
+so do the two ring read-backs that the old checks already compared and the
+status of the pulse 18 core edges after the update, whose timing the ring
+resets moved (``marker 4, expected 5``).
+
+Still not checked
+~~~~~~~~~~~~~~~~~
+
+- In trials 1 and 2, a request issued again more than 26 ring edges after
+  the reset would show only in the configuration that the probe reads, and
+  one issued after the probe's update would not show at all.
+- In trial 3 only the configuration can show a repeated request, because a
+  status that returns with ``ring_update`` low is not loaded.
+- Each trial after the status returned places the ring and core edges one
+  way only, and all of them ran at 4 chips per cycle.
 
 Not checked
 -----------

@@ -1269,6 +1269,119 @@ module bearing_prach_tb;
     check_status({label, ", read with a refused frame"}, probe, in_force, 0, 0, 0, 0, 0, bad);
   endtask
 
+  // Core reset after the status returned
+
+  // Latest ring edge after the update edge that loads the status
+  localparam int LATEST_STATUS_EDGE = 5;
+
+  // A repeated request is issued about 0.3 us after the core reset ends and returns its status at
+  // most 5 ring edges later, 13 ring edges in all. Wait twice that before taking the ring and the
+  // configuration as settled, because the 0.3 us is only approximate.
+  localparam int REISSUE_BOUND_EDGES = 26;
+
+  int late_resets = 0;
+
+  // Make the trial's update with a search held busy, and return at the falling edge after the load
+  task automatic update_to_status(string label, logic [25:0] trial);
+    logic [25:0] setup;
+    int edges;
+    setup = trial;
+    setup[7:0] = ~trial[7:0];
+    $display("core_reset: %s, frame %07h after %07h with a search held busy", label, trial, setup);
+    hold_search(setup);
+    ring_start_update(config_frame(trial));
+    @(negedge clk_ring);
+    edges = 0;
+    while (edges < LATEST_STATUS_EDGE && ring_so !== 1'b1) begin
+      @(negedge clk_ring);
+      edges++;
+    end
+    if (ring_so === 1'b1)
+      $display("core_reset: %s: status loaded on ring edge %0d after the update", label, edges);
+    else
+      fail($sformatf("core_reset: %s: no status by ring edge %0d after the update", label, LATEST_STATUS_EDGE));
+  endtask
+
+  // Pull rst_core_n low just after the given ring edge, for 200 ns or across exactly one core edge
+  task automatic core_reset_after(int ring_edges, bit one_edge);
+    repeat (ring_edges) @(posedge clk_ring);
+    if (one_edge) begin
+      @(posedge clk_core);
+      #(core_half_ns / 2.0);
+      rst_core_n = 1'b0;
+      @(posedge clk_core);
+      #(core_half_ns / 2.0);
+    end else begin
+      #1.0;
+      rst_core_n = 1'b0;
+      #200.0;
+    end
+    rst_core_n = 1'b1;
+  endtask
+
+  // Read the configuration in force with a refused frame, which must be the defaults
+  task automatic expect_defaults(string label, logic [25:0] trial, inout int bad);
+    logic [63:0] probe;
+    ring_raise_update();
+    bad++;
+    status_read(bad_frame(trial), probe);
+    check_status({label, ", read with a refused frame"}, probe, DEFAULT_CONFIG, 0, 0, 0, 0, 0, bad);
+    if (probe[29:4] == DEFAULT_CONFIG)
+      late_resets++;
+  endtask
+
+  // Core reset with ring_update still high
+  task automatic reset_with_status_held(int lag, bit one_edge, inout int bad);
+    string label;
+    logic [25:0] trial;
+    logic [63:0] status;
+    trial = trial_config(20 + lag);
+    if (one_edge)
+      label = $sformatf("one-edge core reset %0d ring edges after the status, ring_update high", lag);
+    else
+      label = $sformatf("200 ns core reset %0d ring edges after the status, ring_update high", lag);
+    update_to_status(label, trial);
+    core_reset_after(lag, one_edge);
+    repeat (REISSUE_BOUND_EDGES) @(negedge clk_ring);
+
+    // The ring still holds the snapshot from before the reset
+    status_read(bad_frame(trial), status);
+    check_status(label, status, trial, 1, 0, 0, 1, 0, bad);
+    expect_defaults(label, trial, bad);
+  endtask
+
+  // Core reset while the status is shifted out with ring_update low
+  task automatic reset_after_update_fell(int lag, inout int bad);
+    string label;
+    logic [25:0] trial;
+    logic [63:0] status;
+    trial = trial_config(24 + lag);
+    label = $sformatf("200 ns core reset %0d ring edges after ring_update fell", lag);
+    update_to_status(label, trial);
+
+    // The read-out lasts 64 ring edges, well past the bound, before the probe's update
+    fork
+      core_reset_after(lag, 1'b0);
+    join_none
+    ring_shift({2'b00, bad_frame(trial)}, 64, 1'b1, status);
+    check_status(label, status, trial, 1, 0, 0, 1, 0, bad);
+    expect_defaults(label, trial, bad);
+  endtask
+
+  // Clear the bad-frame count with a ring reset while no request is pending
+  task automatic clear_bad_frames(logic [25:0] in_force, inout int bad);
+    logic [63:0] seen;
+    logic [63:0] status;
+    $display("core_reset: ring reset at %0d bad frames, configuration %07h in force", bad, in_force);
+    ring_reset_short(2);
+    repeat (4) @(negedge clk_ring);
+    ring_shift({2'b00, bad_frame(in_force)}, 64, 1'b0, seen);
+    ring_raise_update();
+    bad = 1;
+    status_read(bad_frame(in_force), status);
+    check_status("after a ring reset and a refused frame", status, in_force, 0, 0, 0, 0, 0, bad);
+  endtask
+
   // Core reset alone, in mid-traffic
   task automatic run_core_reset();
     logic [63:0] status;
@@ -1420,6 +1533,9 @@ module bearing_prach_tb;
     status_read(config_frame(trial), status);
     check_status("after the update repeated", status, trial, 0, 0, 0, 0, 0, bad);
 
+    // Clear the bad-frame count with a ring reset, because every probe below adds a refused frame
+    clear_bad_frames(trial, bad);
+
     // A reset pulse across exactly one core edge at several points of the round trip
     for (int offset = 0; offset <= 18; offset += (offset < 3 ? 1 : 3)) begin
       string label;
@@ -1457,6 +1573,15 @@ module bearing_prach_tb;
       $display("core_reset: no reset at these points left the defaults in force with the snapshot from before it");
     if (reissue_outcomes == 0)
       $display("core_reset: no reset at these points had its request issued again");
+
+    // Clear the count again
+    clear_bad_frames(outcome == 1 ? DEFAULT_CONFIG : trial, bad);
+
+    // Core resets after the status returned, which must leave the defaults and issue nothing again
+    reset_with_status_held(1, 1'b0, bad);
+    reset_with_status_held(3, 1'b1, bad);
+    reset_after_update_fell(2, bad);
+    $display("core_reset: %0d resets after the status returned left the defaults in force", late_resets);
 
     // An update made and ended inside a core reset is applied after it
     trial = trial_config(14);
