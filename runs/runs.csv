@@ -38,3 +38,20 @@ review_fixes_fae4836,4,final,0.56,0.0,not reported,4 tracks,0,1557010,43907,revi
 review_fixes_fae4836,4,sign-off,0.522,0.0,0.038,4 tracks,0,1557010,43907,review_fixes.rst
 review_fixes_4944a73,4,final,0.49,0.0,not reported,3 tracks,0,1557140,43821,review_fixes.rst
 review_fixes_4944a73,4,sign-off,0.525,0.0,0.036,3 tracks,0,1557140,43821,review_fixes.rst
+strap_stacks_4944a73_flow,4,final,0.49,0.0,0.00,3 tracks,0,1557140,43824,routing_closure.rst
+strap_stacks_two_cuts_seed1,4,final,0.76,0.0,-0.03,0,0,1558850,43895,routing_closure.rst
+strap_stacks_two_cuts_seed2,4,final,0.74,0.0,-0.01,0,0,1555800,43707,routing_closure.rst
+strap_stacks_two_cuts_seed3,4,final,0.02,0.0,0.06,3 tracks,0,1565760,44764,routing_closure.rst
+strap_stacks_two_cuts_seed4,4,final,0.62,0.0,0.04,2 tracks,0,1558080,44103,routing_closure.rst
+strap_stacks_two_cuts_seed5,4,final,0.56,0.0,0.08,1 tracks,0,1567210,45280,routing_closure.rst
+strap_offset35_seed1,4,final,0.64,0.0,0.06,1 tracks,0,1557930,43907,routing_closure.rst
+strap_offset35_aligned_seed1,4,final,0.49,0.0,0.06,0,0,1551050,43236,routing_closure.rst
+strap_offset35_aligned_seed2,4,final,0.68,0.0,0.06,0,0,1556350,43940,routing_closure.rst
+strap_offset35_aligned_seed3,4,final,0.63,0.0,0.06,2 tracks,0,1561480,44776,routing_closure.rst
+strap_offset35_aligned_seed4,4,final,0.53,0.0,0.06,1 tracks,0,1566710,44833,routing_closure.rst
+strap_offset35_aligned_seed5,4,final,0.67,0.0,0.01,1 tracks,0,1554560,43621,routing_closure.rst
+aligned_seed1,4,final,0.28,0.0,0.01,7 tracks,0,1565040,44769,routing_closure.rst
+aligned_seed2,4,final,0.70,0.0,0.04,2 tracks,0,1557540,43768,routing_closure.rst
+aligned_seed3,4,final,0.63,0.0,0.05,2 tracks,0,1558840,43663,routing_closure.rst
+routed_hold_repair_005,4,final,0.76,0.0,0.10,0,0,1559510,43970,routing_closure.rst
+routing_closure_4d3f53b,4,sign-off,0.697,0.0,0.097,0,0,1559510,43970,routing_closure.rst
