@@ -14,28 +14,28 @@ and 4 chips per cycle in each correlator.
 ## Targets and results
 
 Every figure below comes from one run: `make signoff SIGNOFF_FLAGS=--record`
-in a clean clone of commit 4944a73 (synthesis to GDS, the whole sign-off run
-and the project's own checks, 07:00 to 08:19 UTC on 2026-12-20, exit 0),
-recorded in `runs/review_fixes.rst` and `runs/signoff.csv`.
+in a clean clone of commit 4d3f53b (synthesis to GDS, the whole sign-off run
+and the project's own checks, 09:35 to 10:24 UTC on 2026-12-20, exit 0),
+recorded in `runs/routing_closure.rst` and `runs/signoff.csv`.
 
 | Target | Limit | Measured |
 |---|---|---|
-| `clk_core`, func, setup at slow (1.08 V, 125 C) | 7.2338 ns with 0.217 ns uncertainty and 5% OCV | +0.525 ns worst slack, TNS 0 |
-| Hold, func, slow and fast | 0.05 ns uncertainty | +0.047 ns and +0.036 ns |
-| Scan shift mode at 40 ns, setup and hold | both corners | +19.325 ns, +0.036 ns |
-| Clock insertion delay | at most 2.7 ns | 1.72 ns largest at slow, skew 0.23 ns |
-| SRAM clock branch ahead of its registers | about 0.8 ns | 0.61 to 0.76 ns (store), 1.06 to 1.14 ns (buffers) at slow |
-| Static IR drop per rail | 3% | 0.080% VDD, 0.126% VSS |
+| `clk_core`, func, setup at slow (1.08 V, 125 C) | 7.2338 ns with 0.217 ns uncertainty and 5% OCV | +0.697 ns worst slack, TNS 0 |
+| Hold, func, slow and fast | 0.05 ns uncertainty | +0.285 ns and +0.097 ns |
+| Scan shift mode at 40 ns, setup and hold | both corners | +19.342 ns, +0.097 ns |
+| Clock insertion delay | at most 2.7 ns | 1.69 ns largest at slow, skew 0.18 ns |
+| SRAM clock branch ahead of its registers | about 0.8 ns | 0.61 to 0.76 ns (store), 1.13 to 1.15 ns (buffers) at slow |
+| Static IR drop per rail | 3% | 0.20% VDD, 0.23% VSS |
 | Starting utilization, aspect, outline | 52%, 1.25:1, fixed at RTL freeze | 52.3%, core 1,887.36 x 1,512.00 um (1.248), die 1,907.52 x 1,534.68 um as frozen |
 | Routing layers | signals Metal2 to Metal5, TopMetal1 at most, nothing on TopMetal2 | met; 0 router violations |
-| Global routing | no overflow | 3 tracks over the adjusted capacity on 3 edges |
+| Global routing | no overflow | no overflow (the flow's placement; see below) |
 | DRC, LVS, antennas | no marker | DRC (main and extra rules) clean, LVS and antenna pass; strict antenna deck: 0 markers |
-| Cells | about 31,000 (estimate) | 43,821 routed (35,386 synthesized) |
+| Cells | about 31,000 (estimate) | 43,970 routed (35,386 synthesized) |
 | Segment time, four-segment run | the chosen width's (8,192 at 4 chips per cycle); the locked limit says 4,096 | 8,192 cycles |
 | Report latency | at most 36,864 cycles | 10,529 cycles |
 | Coverage | 90% of lines and branches | 100% and 99.7% |
 | Error injection | 85% of 30, 70% of 20 in control | 90% and 95% |
-| Power at the workload | not limited | 36.10 mW (typical corner) |
+| Power at the workload | not limited | 35.89 mW (typical corner) |
 
 ## Status
 
@@ -65,14 +65,11 @@ the strict antenna check on the routed layout.
 
 Open or thin:
 
-- Global routing still ends 3 tracks over the adjusted capacity on 3 edges,
-  each with free tracks left. The two that the congestion report lists have a
-  capacity of 2 tracks and lie at x = 1,320 um, under a TopMetal1 supply
-  strap. Detailed routing ends clean. Widening the store's column gap and
-  channels took it from 92 and 13 tracks to this (`runs/review_fixes.rst`).
-- Hold into the store SRAMs' data pins at the fast corner is the thinnest
-  margin (+0.036 ns).
-- The sample-buffer SRAMs lead their registers by about 1.14 ns, more than
+- Global routing ends with no overflow for the flow's placement. Of four
+  other placement draws tried on the same netlist, one also ended with none
+  and three ended 1 to 3 tracks over at the mouths of the store's column gap,
+  so the margin there is small (`runs/routing_closure.rst`).
+- The sample-buffer SRAMs lead their registers by about 1.15 ns, more than
   the 0.8 ns aimed at; their write paths keep setup slack.
 - Four error-injection survivors change no port in functional operation
   (`runs/verification.rst` gives each one's reason).
