@@ -3,21 +3,22 @@ Testbench, coverage and error injection
 
 The eleven runs of the top-level testbench were run on the RTL of commit
 77aba49 (the frozen RTL with the changes that the specification lists after
-its freeze) with the testbench of commit 60ff83b, through sign-off's bench,
+its freeze) with the testbench of commit ae6b1f1, through sign-off's bench,
 coverage and mutants checks, at 4 chips per cycle, in CI's ``make ci`` on a
-clean clone of commit 6446f14.
+clean clone of commit a7db3e0.
 
 ========================  =======================================================
 Check                     Result
 ========================  =======================================================
-bench                     11 of 11 runs end BENCH PASS, 6.0 s of simulation in all
+bench                     11 of 11 runs end BENCH PASS, 4.0 s of simulation in all
 figures                   segment_cycles 8,192, report_latency_cycles 10,529
-coverage                  lines 100% (780 of 780), branches 99.7% (295 of 296)
+coverage                  lines 100% (774 of 774), branches 99.7% (292 of 293)
 mutants, all              27 of 30 caught, 2 proved equivalent (90%, bar 85%)
 mutants, control logic    19 of 20 caught (95%, bar 70%)
 crossing unit test        passes (``make crossing-test``, 0.2 s)
 gatesim                   22 of 22 items pass: every run on the synthesized and
-                          the final netlist (whole sign-off run of commit 4944a73)
+                          the final netlist (whole sign-off run of commit
+                          4d3f53b, with the testbench of commit 91a4a27)
 ========================  =======================================================
 
 The frozen RTL (commit e8a4ee9, testbench of commit 9f5664c) had given 10 of
