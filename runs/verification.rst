@@ -17,8 +17,10 @@ mutants, all              27 of 30 caught, 2 proved equivalent (90%, bar 85%)
 mutants, control logic    19 of 20 caught (95%, bar 70%)
 crossing unit test        passes (``make crossing-test``, 0.2 s)
 gatesim                   22 of 22 items pass: every run on the synthesized and
-                          the final netlist (whole sign-off run of commit
-                          4d3f53b, with the testbench of commit 91a4a27)
+                          the final netlist of commit 4d3f53b, with the
+                          testbench of its whole sign-off run (commit 91a4a27)
+                          and again with that of commit ae6b1f1 (``signoff
+                          run --only gatesim`` on the same build)
 ========================  =======================================================
 
 The frozen RTL (commit e8a4ee9, testbench of commit 9f5664c) had given 10 of
