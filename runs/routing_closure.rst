@@ -56,6 +56,7 @@ Two-cut stacks (ccff4f5)               0       0       3       2       1
 Two-cut stacks, straps 15 um east      1       -       -       -       -
 Same, and SRAM edges on routing cells  0       0       2       1       1
 Two-cut stacks, SRAM edges on cells    7       2       2       -       -
+Two-cut stacks, column gap 260 um      2       2       3       1       5
 =====================================  ======  ======  ======  ======  ======
 
 Every edge left over lies at a mouth of the store's column gap, where an upper
@@ -70,7 +71,9 @@ column's edge. With the straps also moved 15 um east, the draws came out a
 little better than with two-cut stacks alone (0, 0, 2, 1, 1 against 0, 0, 3,
 2, 1), which is within what the draws vary. Neither change was kept: the
 straps are the block's supply pins, and the floorplan keeps the plainer
-placement. The setup slack at the flow's final report ranged from +0.02 to
+placement. A column gap 20 um wider did worse on three draws, the same on one
+and better on one, so the overflow at the mouths does not come from the gap's
+width. The setup slack at the flow's final report ranged from +0.02 to
 +0.76 ns over these layouts (``runs/runs.csv``).
 
 Hold on the routed wires

@@ -55,3 +55,8 @@ aligned_seed2,4,final,0.70,0.0,0.04,2 tracks,0,1557540,43768,routing_closure.rst
 aligned_seed3,4,final,0.63,0.0,0.05,2 tracks,0,1558840,43663,routing_closure.rst
 routed_hold_repair_005,4,final,0.76,0.0,0.10,0,0,1559510,43970,routing_closure.rst
 routing_closure_4d3f53b,4,sign-off,0.697,0.0,0.097,0,0,1559510,43970,routing_closure.rst
+column_gap260_seed1,4,final,0.73,0.0,0.11,2 tracks,0,1560140,43914,routing_closure.rst
+column_gap260_seed2,4,final,0.61,0.0,0.07,2 tracks,0,1565620,44932,routing_closure.rst
+column_gap260_seed3,4,final,0.61,0.0,0.05,3 tracks,0,1558200,43922,routing_closure.rst
+column_gap260_seed4,4,final,0.50,0.0,0.10,1 tracks,0,1564800,44936,routing_closure.rst
+column_gap260_seed5,4,final,0.61,0.0,0.07,5 tracks,0,1554990,43783,routing_closure.rst
