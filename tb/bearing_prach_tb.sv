@@ -1284,21 +1284,14 @@ module bearing_prach_tb;
   // Make the trial's update with a search held busy, and return at the falling edge after the load
   task automatic update_to_status(string label, logic [25:0] trial);
     logic [25:0] setup;
-    int edges;
     setup = trial;
     setup[7:0] = ~trial[7:0];
     $display("core_reset: %s, frame %07h after %07h with a search held busy", label, trial, setup);
     hold_search(setup);
     ring_start_update(config_frame(trial));
     @(negedge clk_ring);
-    edges = 0;
-    while (edges < LATEST_STATUS_EDGE && ring_so !== 1'b1) begin
-      @(negedge clk_ring);
-      edges++;
-    end
-    if (ring_so === 1'b1)
-      $display("core_reset: %s: status loaded on ring edge %0d after the update", label, edges);
-    else
+    wait_status({"core_reset: ", label}, LATEST_STATUS_EDGE);
+    if (ring_so !== 1'b1)
       fail($sformatf("core_reset: %s: no status by ring edge %0d after the update", label, LATEST_STATUS_EDGE));
   endtask
 
