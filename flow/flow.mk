@@ -1,7 +1,7 @@
 # Layout checks, early sign-off and the layout picture
 
 CHIPS_PER_CYCLE ?= 4
-PDK_ROOT ?= /opt/pdk
+export PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
