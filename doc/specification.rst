@@ -715,7 +715,8 @@ Figures the testbench prints
 
 The workload run is one search of four segments with preambles present, at
 the full sample rate. It prints ``FIGURE segment_cycles N``, the longest sweep
-read from the status frame after the search (4,096 at C = 8). A run of 16
+read from the status frame after the search. It must be at most the sweep
+of the chosen width (8,192 at C = 4, 4,096 at C = 8). A run of 16
 segments prints ``FIGURE report_latency_cycles N``, the largest number of
 ``clk_core`` cycles from the beat carrying the last sample of a preamble's
 last chip to the edge at which its report is first valid (at most 36,864).

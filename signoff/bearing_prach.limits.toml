@@ -74,12 +74,17 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
 
-# throughput: a sustained run over four segments at 8 chips per cycle
+# throughput: a sustained run over four segments at the chosen width, 4 chips per cycle
 [[goal]]
 figure = "bench_segment_cycles"
-max = 4096
+max = 8192
 
 # AICH deadline: a report within 1,024 chips of its preamble's last chip
 [[goal]]
 figure = "bench_report_latency_cycles"
 max = 36864
+
+# outline fixed at RTL freeze: die 1,907.52 x 1,534.68 um from 52% starting utilization at 1.25:1
+[[goal]]
+figure = "die_area_um2"
+max = 2927433

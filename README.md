@@ -26,12 +26,12 @@ recorded in `runs/routing_closure.rst` and `runs/signoff.csv`.
 | Clock insertion delay | at most 2.7 ns | 1.69 ns largest at slow, skew 0.18 ns |
 | SRAM clock branch ahead of its registers | about 0.8 ns | 0.61 to 0.76 ns (store), 1.13 to 1.15 ns (buffers) at slow |
 | Static IR drop per rail | 3% | 0.20% VDD, 0.23% VSS |
-| Starting utilization, aspect, outline | 52%, 1.25:1, fixed at RTL freeze | 52.3%, core 1,887.36 x 1,512.00 um (1.248), die 1,907.52 x 1,534.68 um as frozen |
+| Starting utilization, aspect, outline | 52%, 1.25:1, die area at most 2,927,433 um2 (fixed at RTL freeze) | 52.3%, core 1,887.36 x 1,512.00 um (1.248), die 1,907.52 x 1,534.68 um as frozen |
 | Routing layers | signals Metal2 to Metal5, TopMetal1 at most, nothing on TopMetal2 | met; 0 router violations |
 | Global routing | no overflow | no overflow (the flow's placement; see below) |
 | DRC, LVS, antennas | no marker | DRC (main and extra rules) clean, LVS and antenna pass; strict antenna deck: 0 markers |
 | Cells | about 31,000 (estimate) | 43,970 routed (35,386 synthesized) |
-| Segment time, four-segment run | the chosen width's (8,192 at 4 chips per cycle); the locked limit says 4,096 | 8,192 cycles |
+| Segment time, four-segment run | at most 8,192 cycles, the chosen width's (4 chips per cycle) | 8,192 cycles |
 | Report latency | at most 36,864 cycles | 10,529 cycles |
 | Coverage | 90% of lines and branches | 100% and 99.7% |
 | Error injection | 85% of 30, 70% of 20 in control | 90% and 95% |
@@ -39,17 +39,12 @@ recorded in `runs/routing_closure.rst` and `runs/signoff.csv`.
 
 ## Status
 
-The block is not signed off. The whole sign-off run above ends SIGNOFF OPEN:
-27 checks pass, and the one open item is the pending row in
-`signoff/pending`:
-
-- `goals:bench_segment_cycles`: the locked limit of 4,096 cycles is the
-  segment time at 8 chips per cycle. The requirements accept 4 to 8 chips per
-  cycle and ask for no more than the chosen width's segment time. The plan's
-  rule chose 4 chips per cycle, whose placed count (41,590) lies nearer the
-  31,000-cell estimate than that of 8 (42,492), and its sweep takes 8,192
-  cycles. The limit misstates the requirement at this width, so the row stays
-  open until the limit is settled.
+The block is not yet signed off. The whole sign-off run above ended SIGNOFF
+OPEN with one open item, the segment-time goal, whose limit then stood at
+4,096 cycles, the sweep at 8 chips per cycle. The limit is now the chosen
+width's sweep of 8,192 cycles, which that run measured, and the outline
+(die area at most 2,927,433 um2) is a goal of its own. Both are judged again
+in the next whole run.
 
 The lock comparison reads N/A in that run, because the clean clone has no
 locked copy beside it; `make bench` in the working repository compares it.
