@@ -27,7 +27,7 @@ LAYPNR_RUN = $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS)
 # CTS_ARGS replaces the cluster size, so it is given again; -max_skew keeps the tree builder from spending skew on timing.
 CTS_FLAGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.25
 
-.PHONY: synth synth-reference place-global place-stages place place-check place-timing equivalence cts route final handoff
+.PHONY: synth synth-reference place-global place-stages place place-check place-timing equivalence cts route final handoff handoff-check
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -56,7 +56,7 @@ $(REFERENCE): $(RTL_FILES) $(DESIGN_JSON) $(SYNTH_NETLIST)
 # Layout through placement
 # A new netlist, constraint or flow script starts the layout again from the floorplan.
 # The hooks of the later stages restart only their own stage.
-LATE_HOOKS = $(wildcard flow/clock_tree_*.tcl flow/route_*.tcl flow/write_views.tcl)
+LATE_HOOKS = $(wildcard flow/clock_tree_*.tcl flow/route_*.tcl flow/write_views.tcl flow/write_abstract.tcl flow/write_mode_sdc.tcl flow/interface_*.tcl)
 $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) constraints/bearing_prach_func.sdc flow/config.mk $(filter-out $(LATE_HOOKS),$(wildcard flow/*.tcl))
 	@mkdir -p $(FLOW_RESULTS)
 	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[2-6]_*
@@ -146,12 +146,45 @@ final: route
 	@ls -l $(FLOW_RESULTS)/6_final.*
 
 # Hand-off views, each corner's timing view in a session of its own
-HANDOFF_DIR = build/handoff/cpc$(CHIPS_PER_CYCLE)
+HANDOFF_DIR ?= build/handoff/cpc$(CHIPS_PER_CYCLE)
 handoff: final
-	@mkdir -p $(HANDOFF_DIR)
-	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/6_final.sdc $(HANDOFF_DIR)/
-	VIEW_CORNER=slow VIEW_LIB_FILES="$(SLOW_LIB_FILES)" ODB_FILE=$(FLOW_RESULTS)/6_final.odb SPEF_FILE=$(FLOW_RESULTS)/6_final.spef \
-	  VIEW_SDC=constraints/bearing_prach_func.sdc VIEW_DIR=$(HANDOFF_DIR) VIEW_LEF=1 $(LAYPNR_RUN) flow/write_views.tcl
-	VIEW_CORNER=fast VIEW_LIB_FILES="$(FAST_LIB_FILES)" ODB_FILE=$(FLOW_RESULTS)/6_final.odb SPEF_FILE=$(FLOW_RESULTS)/6_final.spef \
-	  VIEW_SDC=constraints/bearing_prach_func.sdc VIEW_DIR=$(HANDOFF_DIR) VIEW_LEF=0 $(LAYPNR_RUN) flow/write_views.tcl
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/bearing_prach.gds
+	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/bearing_prach.spef
+	ODB_FILE=$(FLOW_RESULTS)/6_final.odb VIEW_DIR=$(HANDOFF_DIR) $(LAYPNR_RUN) flow/write_abstract.tcl
+	VIEW_CORNER=slow VIEW_LIB_FILES="$(SLOW_LIB_FILES)" ODB_FILE=$(FLOW_RESULTS)/6_final.odb SPEF_FILE=$(HANDOFF_DIR)/bearing_prach.spef \
+	  VIEW_SDC=constraints/bearing_prach_func.sdc VIEW_DIR=$(HANDOFF_DIR) $(LAYPNR_RUN) flow/write_views.tcl
+	VIEW_CORNER=fast VIEW_LIB_FILES="$(FAST_LIB_FILES)" ODB_FILE=$(FLOW_RESULTS)/6_final.odb SPEF_FILE=$(HANDOFF_DIR)/bearing_prach.spef \
+	  VIEW_SDC=constraints/bearing_prach_func.sdc VIEW_DIR=$(HANDOFF_DIR) $(LAYPNR_RUN) flow/write_views.tcl
+	@for mode in func shift; do \
+	  VIEW_LIB_FILES="$(SLOW_LIB_FILES)" ODB_FILE=$(FLOW_RESULTS)/6_final.odb SPEF_FILE=$(HANDOFF_DIR)/bearing_prach.spef \
+	    MODE_SDC=constraints/bearing_prach_$$mode.sdc MODE_SDC_OUT=$(HANDOFF_DIR)/bearing_prach_$$mode.sdc \
+	    $(LAYPNR_RUN) flow/write_mode_sdc.tcl || exit 1; \
+	done
 	@ls -l $(HANDOFF_DIR)
+
+# Read the views back as the parent would
+# The model is timed in a wrapper with the port budgets and compared with flat timing of the routed block, one corner a session.
+HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)/check
+PYTHON_EXE ?= python3
+HANDOFF_LEF ?= $(HANDOFF_DIR)/bearing_prach.lef
+HANDOFF_GDS ?= $(HANDOFF_DIR)/bearing_prach.gds
+HANDOFF_SLOW_LIB ?= $(HANDOFF_DIR)/bearing_prach_slow.lib
+HANDOFF_FAST_LIB ?= $(HANDOFF_DIR)/bearing_prach_fast.lib
+handoff-check:
+	@rm -rf $(HANDOFF_CHECK_DIR) && mkdir -p $(HANDOFF_CHECK_DIR)
+	@for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(SLOW_LIB_FILES)"; model=$(HANDOFF_SLOW_LIB); else libs="$(FAST_LIB_FILES)"; model=$(HANDOFF_FAST_LIB); fi; \
+	  echo "handoff-check: flat block at the $$corner corner"; \
+	  CORNER=$$corner CORNER_LIB_FILES="$$libs" ODB_FILE=$(FLOW_RESULTS)/6_final.odb SPEF_FILE=$(HANDOFF_DIR)/bearing_prach.spef \
+	    TIMING_SDC=constraints/bearing_prach_func.sdc INTERFACE_REPORT=$(HANDOFF_CHECK_DIR)/flat_$$corner.txt \
+	    $(LAYPNR_RUN) flow/interface_timing.tcl > $(HANDOFF_CHECK_DIR)/flat_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_CHECK_DIR)/flat_$$corner.log; exit 1; }; \
+	  echo "handoff-check: model in the wrapper at the $$corner corner"; \
+	  CORNER=$$corner CORNER_LIB_FILES="$$libs" BLOCK_LIB=$$model LEF_FILES="$(LEF_FILES)" BLOCK_LEF=$(HANDOFF_LEF) \
+	    INTERFACE_REPORT=$(HANDOFF_CHECK_DIR)/model_$$corner.txt \
+	    $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) scripts/handoff_timing.tcl > $(HANDOFF_CHECK_DIR)/model_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_CHECK_DIR)/model_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/handoff_compare.py $(HANDOFF_CHECK_DIR)
+	$(PYTHON_EXE) scripts/handoff_layout.py --lef $(HANDOFF_LEF) --gds $(HANDOFF_GDS) --map $(PLATFORM_DIR)/sg13g2.map
