@@ -106,8 +106,111 @@ beside the layout.
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff/``: GDS, LEF, the
-netlist, the SDC of each mode, SPEF, and Liberty timing views for the slow
-and the fast corner. Each Liberty view is written in a session that loads
-only its own corner, from constraints without the input driver cells, so
-that the fast view carries fast delays.
+``make handoff`` builds the layout if it is missing or stale and writes the
+views from the routed database into ``build/handoff/cpc4/`` (set
+``HANDOFF_DIR`` for another folder):
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``bearing_prach.gds``
+     - the layout, with the SRAMs merged in
+   * - ``bearing_prach.lef``
+     - the abstract: signal pins on Metal2 and Metal3 at their edges,
+       ``VDD`` and ``VSS`` as the TopMetal1 straps, obstructions on Metal1 to
+       TopMetal1 over the whole outline and nothing on TopMetal2
+   * - ``bearing_prach.v``
+     - the netlist without supplies and without fill, tap and antenna cells
+   * - ``bearing_prach.pg.v``
+     - the netlist with supply connections and every instance
+   * - ``bearing_prach_func.sdc``, ``bearing_prach_shift.sdc``
+     - each mode's constraints as the block was timed, with the port budgets
+       written against the reference register that was chosen at the slow
+       corner
+   * - ``bearing_prach.spef``
+     - the routed wires, one extraction for both corners
+   * - ``bearing_prach_slow.lib``, ``bearing_prach_fast.lib``
+     - timing models at 1.08 V and 125 C, and at 1.32 V and -40 C
+
+The flow extracts with one set of rules, the PDK's nominal OpenRCX rules,
+which the PDK's own LibreLane set-up also names as its only rule set. The
+PDK ships minimum and maximum rule files as well, made with open tools and
+left out of that set-up, and the sign-off run's extraction reads the nominal
+rules too. The one SPEF therefore serves both corners. In a trial by hand on
+the same layout, the maximum rules moved the mean ``clk_core`` arrival at the
+slow corner from 1.53 to 2.07 ns, so views built from them would not match
+the block that was signed off.
+
+Each model is written in a session that loads only its own corner, so the
+fast view carries fast delays. Both time the functional mode. They are
+written from the functional constraints without the input driver cells,
+because your top brings its own drivers. A model holds setup and hold of
+every input against its own clock and the clock-to-output of every output.
+The specification's 5% on-chip variation is already in the input checks but
+not in the clock-to-output arcs, so your top must derate the instance's cell
+delays by its own 5%, as a derate set for the whole design does. There is no
+model of the shift mode. Time shift with the netlist, the SPEF and
+``bearing_prach_shift.sdc``.
+
+Scan and test pins appear in the functional models as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - In the model
+   * - ``scan_en``, ``test_mode``
+     - capacitance only, because both are held at 0
+   * - ``scan_in[0]`` to ``scan_in[6]``, ``scan_in[7]``
+     - setup and hold against ``clk_core`` and ``clk_ring`` respectively.
+       These checks stay in although ``scan_en`` is 0, and they bind nothing
+       in functional operation.
+   * - ``scan_out[0]`` to ``scan_out[7]``
+     - clock-to-output from the chain's clock
+   * - ``rst_core_n``, ``rst_ring_n``
+     - setup only, against the domain's clock, from the bound of one core
+       period. They carry no hold check.
+
+The clock insertion delay is in the models as clock tree paths on
+``clk_core`` and ``clk_ring``. The timer reads them as internal clock latency
+(``report_clock_latency -include_internal_latency``) and adds nothing to the
+paths, because every setup, hold and clock-to-output arc already counts from
+the clock pin. The port budgets, however, count from the mean arrival at the
+block's registers, which a model cannot hold. Balance your tree to the east
+neighbour against the reference register's arrival below, not against the
+largest insertion in the model. These figures come from ``make
+handoff-check`` at commit ee99ef7, on the layout built at 718b71a, which that
+commit leaves unchanged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock
+     - Largest insertion in the model (ns)
+     - Reference register, early and late (ns)
+   * - slow
+     - ``clk_core``
+     - 1.566
+     - 1.452 and 1.604
+   * - slow
+     - ``clk_ring``
+     - 0.546
+     - 0.537 and 0.593
+   * - fast
+     - ``clk_core``
+     - 0.670
+     - 0.629 and 0.696
+   * - fast
+     - ``clk_ring``
+     - 0.244
+     - 0.240 and 0.265
+
+``make handoff-check`` reads the views back as your top would. It times each
+model with its LEF as an instance of a small wrapper
+(``tests/handoff/bearing_prach_chip.v``) under the port budgets above, and
+compares the slack at each interface with flat timing of the routed block.
+It also holds the LEF to this section and to the pin shapes and outline of
+the GDS. Its results are in the run record Hand-off views read back.
