@@ -7,7 +7,7 @@ read_db $::env(ODB_FILE)
 read_spef $::env(SPEF_FILE)
 
 # Resolve the port budgets against the routed clock tree
-# The reference pins are chosen on the extracted wires, so the file needs no helper to be read again.
+# The reference pins are chosen on the extracted wires, so the file reads without the sign-off SDC procedures.
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]

@@ -43,7 +43,7 @@ one Liberty view in OpenROAD, under the specification's port budgets, its
 drivers and loads, its uncertainty and its 5% derates. Because the budgets
 count from the block's registers, the wrapper moves each budget by the
 model's largest clock insertion delay. The flat timing counts them from the
-reference register that the sign-off helper picks (late arrival for setup,
+reference register that ``at_mean_arrival`` picks (late arrival for setup,
 early for hold). The column "insert" gives the part of the difference that
 this alone explains, and "resid" what is left. The check fails on a change of
 sign or a residual above 50 ps.
