@@ -164,3 +164,19 @@ foreach inst [$block getInsts] {
   create_blockage -soft -region [list $left [expr {min($band_edge, $halo_edge)}] $right [expr {max($band_edge, $halo_edge)}]]
   puts "macro place: $count capture cells in $capture_slices slices at the read pins of [$inst getName]"
 }
+
+# Keep cells off the gap side of each store SRAM
+# The routing cells that an SRAM's side cuts part-way keep 8 to 14 tracks, and with cells packed against the side the wires at the gap's mouths overflowed there.
+set side_keepout 10.0
+foreach ram {0 1 2 3 4 5} {
+  set box [[find_sram "*store*ram${ram}*u_macro"] getBBox]
+  set bottom [expr {[$box yMin] / double($dbu)}]
+  set top [expr {[$box yMax] / double($dbu) + $pin_halo}]
+  if {$ram % 2 == 0} {
+    set gap_side [expr {[$box xMax] / double($dbu)}]
+    create_blockage -region [list $gap_side $bottom [expr {$gap_side + $side_keepout}] $top]
+  } else {
+    set gap_side [expr {[$box xMin] / double($dbu)}]
+    create_blockage -region [list [expr {$gap_side - $side_keepout}] $bottom $gap_side $top]
+  }
+}

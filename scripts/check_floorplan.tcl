@@ -124,6 +124,29 @@ foreach bin {0 1 2} {
   lappend row_bottoms $bottom
 }
 lassign $row_bottoms top_row middle_row bottom_row
+
+# Keep-out on the gap side of each store SRAM
+set hard {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    lappend hard [$blockage getBBox]
+  }
+}
+foreach ram {0 1 2 3 4 5} {
+  set inst [sram "*ram${ram}*u_macro"]
+  lassign [box $inst] left bottom right top
+  set width 0.0
+  foreach blockage $hard {
+    set spans [expr {[um [$blockage yMin]] <= $bottom + 0.01 && [um [$blockage yMax]] >= $top - 0.01}]
+    if {$ram % 2 == 0 && $spans && abs([um [$blockage xMin]] - $right) < 0.01} {
+      set width [expr {max($width, [um [$blockage getDX]])}]
+    }
+    if {$ram % 2 == 1 && $spans && abs([um [$blockage xMax]] - $left) < 0.01} {
+      set width [expr {max($width, [um [$blockage getDX]])}]
+    }
+  }
+  check [expr {$width >= 10.0 - 0.01}] [format "[$inst getName] keeps %.1f um free of cells on its gap side" $width]
+}
 set sram_height [lindex [box $buffer0] 3]
 set sram_height [expr {$sram_height - [lindex [box $buffer0] 1]}]
 check [expr {$bottom_row - [um $core_bottom] < $row_height}] "bin 2 at the south edge"
