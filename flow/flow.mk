@@ -19,7 +19,7 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/bearing_prach/cpc$(CHIPS_PER_CYCL
 FLOORPLAN_DEF = $(FLOW_RESULTS)/2_1_floorplan.def
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 
-.PHONY: check-floorplan check-clock-tree signoff-early signoff own-checks antenna-strict layout-image layout-image-routed ci-flow
+.PHONY: check-floorplan check-clock-tree check-sram-reads signoff-early signoff own-checks antenna-strict layout-image layout-image-routed ci-flow
 
 # Floorplan and scan targets on the placed design
 check-floorplan:
@@ -43,6 +43,12 @@ check-clock-tree:
 	    $(OPENROAD) -exit -no_init -threads 8 scripts/check_clock_tree.tcl || exit 1; \
 	done
 
+# Load on every SRAM read pin and the slew at its capture registers, routed layout at the slow corner
+check-sram-reads:
+	SCAN_FLOP=sg13g2_sdfrbp_1 SRAM=$(SRAM) LEF_FILES="$(LEF_FILES)" CORNER_LIB_FILES="$(SLOW_LIB_FILES)" \
+	  LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def SPEF_FILE=$(FLOW_RESULTS)/6_final.spef TIMING_SDC=constraints/bearing_prach_func.sdc \
+	  $(OPENROAD) -exit -no_init -threads 8 scripts/check_sram_reads.tcl
+
 # Every sign-off check on the routed layout, built first if it is missing or stale, then the project's own checks
 # After a change that moves the main figures, give SIGNOFF_FLAGS=--record and commit runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -50,9 +56,10 @@ signoff: final
 	$(SIGNOFF) run signoff/bearing_prach.toml -D cpc=$(CHIPS_PER_CYCLE) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full/cpc$(CHIPS_PER_CYCLE)
 	$(MAKE) --no-print-directory own-checks
 
-# Floorplan and scan targets, scan shift, reset check, the routed clock trees and the strict antenna rules
+# Floorplan and scan targets, scan shift, reset check, the routed clock trees, the SRAM read loads and the strict antenna rules
 own-checks: check-floorplan verify
 	$(MAKE) --no-print-directory check-clock-tree CLOCK_TREE_DEF=$(FLOW_RESULTS)/6_final.def CLOCK_TREE_SPEF=$(FLOW_RESULTS)/6_final.spef
+	$(MAKE) --no-print-directory check-sram-reads
 	$(MAKE) --no-print-directory antenna-strict
 
 # Antenna rules on the GDS, with a diode counted only where it sits on the net
