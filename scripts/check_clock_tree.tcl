@@ -31,7 +31,7 @@ puts "clock tree: $::env(LAYOUT_DEF) at the $corner corner"
 
 # Early and late arrival of the rising clock edge at a pin
 proc arrival {pin clock} {
-  with_output_to_variable text [list report_arrival $pin]
+  with_output_to_variable text [list report_arrival -digits 3 $pin]
   if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
     fail "no rising $clock edge at [get_full_name $pin]: [string trim $text]"
     return {}
@@ -73,6 +73,68 @@ foreach clock {clk_core clk_ring} {
   if {$max_late > $insertion_limit} {
     fail [format "%s insertion %.3f ns over %.1f ns" $clock $max_late $insertion_limit]
   }
+}
+
+# Arrival at the port registers, from which the port budgets count
+# A port register is reached from an input, or reaches an output, through at most 12 levels of gates.
+proc port_registers {ports direction} {
+  set found {}
+  array set seen {}
+  set front {}
+  foreach port $ports {
+    set net [get_nets -quiet [get_full_name $port]]
+    if {[llength $net]} {
+      lappend front {*}[get_pins -quiet -of_objects $net -filter "direction == [expr {$direction eq {forward} ? {input} : {output}}]"]
+    }
+  }
+  for {set depth 0} {$depth < 12 && [llength $front]} {incr depth} {
+    set next {}
+    foreach pin $front {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {![llength $cell]} {
+        continue
+      }
+      set name [get_full_name $cell]
+      if {[info exists seen($name)] || [get_property $cell ref_name] eq $::env(SRAM) || [string match *lgcp* [get_property $cell ref_name]]} {
+        continue
+      }
+      set seen($name) 1
+      set clock_pins [get_pins -quiet -of_objects $cell -filter "is_register_clock"]
+      if {[llength $clock_pins]} {
+        lappend found {*}$clock_pins
+        continue
+      }
+      if {$direction eq "forward"} {
+        foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+          lappend next {*}[get_pins -quiet -of_objects [get_nets -quiet -of_objects $output] -filter "direction == input"]
+        }
+      } else {
+        foreach input [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+          lappend next {*}[get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction == output"]
+        }
+      }
+    }
+    set front $next
+  }
+  return $found
+}
+foreach clock {clk_core clk_ring} inputs {{s_axis_* report_ready} {ring_si ring_update}} outputs {{report_data* report_valid} ring_so} {
+  set late {}
+  set seen_pins {}
+  foreach pin [concat [port_registers [get_ports $inputs] forward] [port_registers [get_ports $outputs] backward]] {
+    set full [get_full_name $pin]
+    if {[lsearch -exact $seen_pins $full] >= 0 || ![info exists register_arrival($full)]} {
+      continue
+    }
+    lappend seen_pins $full
+    lappend late $register_arrival($full)
+  }
+  if {![llength $late]} {
+    fail "no port register of $clock"
+    continue
+  }
+  puts [format "clock tree: %s %s port registers %d arrival mean %.3f least %.3f largest %.3f ns" \
+    $corner $clock [llength $late] [mean $late] [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late]]
 }
 
 # Lead of each SRAM's clock over the registers that feed it
