@@ -647,7 +647,11 @@ Data flows from north and west to south and east:
   apart. The SRAMs block Metal2 to Metal4, so the store's wiring between rows
   runs up the gap between the columns and along the channels. The plan's
   120 um left global routing 15% to 20% short of tracks there (run record of
-  the first full pass). The full halo is kept only on the pin edge.
+  the first full pass). The full halo is kept only on the pin edge. On the
+  gap side each SRAM keeps a 10 um strip free of cells, from its foot to the
+  end of its pin halo. The routing cells that the SRAM's side cuts part-way
+  keep only 8 to 14 of their tracks, and with cells packed against the side
+  the wires at the gap's mouths overflowed there.
 * The registers that take an SRAM's read data are placed in a 20 um band at
   its pin edge, so that no read pin drives a long wire.
 * East edge: the report queue and the output register. West edge: the sample

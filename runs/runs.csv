@@ -60,3 +60,14 @@ column_gap260_seed2,4,final,0.61,0.0,0.07,2 tracks,0,1565620,44932,routing_closu
 column_gap260_seed3,4,final,0.61,0.0,0.05,3 tracks,0,1558200,43922,routing_closure.rst
 column_gap260_seed4,4,final,0.50,0.0,0.10,1 tracks,0,1564800,44936,routing_closure.rst
 column_gap260_seed5,4,final,0.61,0.0,0.07,5 tracks,0,1554990,43783,routing_closure.rst
+gap_mouths_before_seed1,4,final,0.760,0.000,0.099,0,0,1559515,43978,routing_margin.rst
+gap_mouths_before_seed2,4,final,0.736,0.000,0.094,0,0,1557490,43903,routing_margin.rst
+gap_mouths_before_seed3,4,final,0.016,0.000,0.065,3 tracks,0,1565756,44771,routing_margin.rst
+gap_mouths_before_seed4,4,final,0.616,0.000,0.102,2 tracks,0,1559660,44325,routing_margin.rst
+gap_mouths_before_seed5,4,final,0.560,0.000,0.079,1 tracks,0,1567210,45288,routing_margin.rst
+gap_side_keepout_seed1,4,final,-0.843,-77.112,0.063,0,0,1561917,44167,routing_margin.rst
+gap_side_keepout_seed2,4,final,0.677,0.000,0.105,0,0,1561287,44131,routing_margin.rst
+gap_side_keepout_seed3,4,final,0.647,0.000,0.106,0,0,1559484,43815,routing_margin.rst
+gap_side_keepout_seed4,4,final,0.659,0.000,0.050,0,0,1561409,44565,routing_margin.rst
+gap_side_keepout_seed5,4,final,0.481,0.000,0.066,0,0,1562133,44724,routing_margin.rst
+signoff_release_2d75aa4,4,signoff,0.217,0.0,0.047,0,0,1561917,44159,routing_margin.rst
