@@ -13,41 +13,47 @@ and 4 chips per cycle in each correlator.
 
 ## Targets and results
 
+The block is signed off and released as 1.0, at commit 2d75aa4. The release
+run (`signoff run signoff/bearing_prach.toml --release` on that run's
+database, 12 min 19 s) ended SIGNOFF PASS with nothing open: 30 checks
+passed, the record among them, and frozen, rebuilt, levels and faults had
+nothing to judge. The hand-off views come from the same database with
+`make handoff`, and the Integration notes give what the chip top needs.
+
 Every figure below comes from one run: `make signoff SIGNOFF_FLAGS=--record`
-in a clean clone of commit 4d3f53b (synthesis to GDS, the whole sign-off run
-and the project's own checks, 09:35 to 10:24 UTC on 2026-12-20, exit 0),
-recorded in `runs/routing_closure.rst` and `runs/signoff.csv`.
+in a clean checkout of commit 2d75aa4 placed beside the locked limits
+(synthesis to GDS, the whole sign-off run and the project's own checks,
+started 11:45 UTC on 2026-12-20, 39 min 41 s, exit 0), recorded in
+`runs/routing_margin.rst` and `runs/signoff.csv`. The sign-off command ended
+SIGNOFF PASS (29 checks passed; frozen, rebuilt, levels, faults and record
+had nothing to judge), and every own check passed.
 
 | Target | Limit | Measured |
 |---|---|---|
-| `clk_core`, func, setup at slow (1.08 V, 125 C) | 7.2338 ns with 0.217 ns uncertainty and 5% OCV | +0.697 ns worst slack, TNS 0 |
-| Hold, func, slow and fast | 0.05 ns uncertainty | +0.285 ns and +0.097 ns |
-| Scan shift mode at 40 ns, setup and hold | both corners | +19.342 ns, +0.097 ns |
-| Clock insertion delay | at most 2.7 ns | 1.69 ns largest at slow, skew 0.18 ns |
-| SRAM clock branch ahead of its registers | about 0.8 ns | 0.61 to 0.76 ns (store), 1.13 to 1.15 ns (buffers) at slow |
-| Static IR drop per rail | 3% | 0.20% VDD, 0.23% VSS |
-| Starting utilization, aspect, outline | 52%, 1.25:1, die area at most 2,927,433 um2 (fixed at RTL freeze) | 52.3%, core 1,887.36 x 1,512.00 um (1.248), die 1,907.52 x 1,534.68 um as frozen |
+| `clk_core`, func, setup at slow (1.08 V, 125 C) | 7.2338 ns with 0.217 ns uncertainty and 5% OCV | +0.217 ns worst slack, TNS 0 |
+| Hold, func, slow and fast | 0.05 ns uncertainty | +0.134 ns and +0.047 ns |
+| Scan shift mode at 40 ns, setup and hold | both corners | +19.412 ns, +0.047 ns |
+| Clock insertion delay | at most 2.7 ns | 1.849 ns largest at slow, skew 0.169 ns |
+| Port registers near their clock's mean arrival | within 0.5 ns (`clk_core`) | within 0.045 ns |
+| SRAM clock branch ahead of its registers | about 0.8 ns | 0.77 to 0.90 ns (store), 1.34 to 1.35 ns (buffers), mean at slow |
+| Static IR drop per rail | 3%, of which 1% for the block (Integration notes) | 0.196% VDD, 0.224% VSS |
+| Starting utilization, aspect, outline | 52%, 1.25:1, die area at most 2,927,433 um2 (fixed at RTL freeze) | 52.3%, core 1,887.36 x 1,512.00 um (1.248), die 1,907.52 x 1,534.68 um |
 | Routing layers | signals Metal2 to Metal5, TopMetal1 at most, nothing on TopMetal2 | met; 0 router violations |
-| Global routing | no overflow | no overflow (the flow's placement; see below) |
-| DRC, LVS, antennas | no marker | DRC (main and extra rules) clean, LVS and antenna pass; strict antenna deck: 0 markers |
-| Cells | about 31,000 (estimate) | 43,970 routed (35,386 synthesized) |
-| Segment time, four-segment run | at most 8,192 cycles, the chosen width's (4 chips per cycle) | 8,192 cycles |
+| Global routing | no overflow | none, and none on four other placement draws |
+| DRC, LVS, antennas | no marker | DRC (862 rules) clean, LVS and antenna pass; strict antenna deck: 31 rules, 0 markers |
+| SRAM read pins | within the 64 fF of their delay tables | 6.2 fF largest load |
+| Cells | about 31,000 (estimate) | 44,159 placed (35,386 synthesized) |
+| Segment time, four-segment run | at most 8,192 cycles (4 chips per cycle) | 8,192 cycles |
 | Report latency | at most 36,864 cycles | 10,529 cycles |
-| Coverage | 90% of lines and branches | 100% and 99.7% |
+| Coverage | 90% of lines and branches | 100% (774) and 99.7% (292 of 293) |
 | Error injection | 85% of 30, 70% of 20 in control | 90% and 95% |
-| Power at the workload | not limited | 35.89 mW (typical corner) |
+| Power at the workload | not limited | 36.05 mW (typical corner) |
 
 ## Status
 
-The block is not yet signed off. The whole sign-off run above ended SIGNOFF
-OPEN with one open item, the segment-time goal, whose limit then stood at
-4,096 cycles, the sweep at 8 chips per cycle. The limit is now the chosen
-width's sweep of 8,192 cycles, which that run measured, and the outline
-(die area at most 2,927,433 um2) is a goal of its own. Both are judged again
-in the next whole run.
-
-The lock comparison reads N/A in that run, because the clean clone has no
-locked copy beside it; `make bench` in the working repository compares it.
+Signed off and released as 1.0 (above). Nothing is left in
+`signoff/pending`. The segment-time goal is the chosen width's 8,192 cycles,
+and the outline is held by the die-area goal.
 
 Closed: the specification, interface and review table (rows R1 to R12, S1
 to S5 and C1 to C4); the bit-exact model and its generated cases; the RTL,
@@ -55,19 +61,29 @@ frozen at e8a4ee9 with the three changes after it that the specification
 lists; the eleven-run testbench and the crossing unit test, with coverage and
 error injection in CI; constraints for both modes; synthesis, floorplan,
 pins, power grid, scan, placement, clock tree, routing, fill and GDS; the
-scan shift simulation, the four-state reset check, the clock-tree check and
-the strict antenna check on the routed layout.
+scan shift simulation, the four-state reset check, the clock-tree check, the
+SRAM read-pin check and the strict antenna check on the routed layout; the
+hand-off views, read back in a wrapper, in KLayout and against the GDS
+(`runs/handoff_views.rst`); the integration notes.
 
 Open or thin:
 
-- Global routing ends with no overflow for the flow's placement. Of four
-  other placement draws tried on the same netlist, one also ended with none
-  and three ended 1 to 3 tracks over at the mouths of the store's column gap,
-  so the margin there is small (`runs/routing_closure.rst`).
-- The sample-buffer SRAMs lead their registers by about 1.15 ns, more than
+- Setup slack at the slow corner is +0.217 ns, on the east input
+  `report_ready` into the report queue's head register. The gap-side strip
+  of the store moved the placement, and this path depends on where the queue
+  lands at the east edge (`runs/routing_margin.rst`).
+- Fast-corner hold into the store SRAMs' write data is +0.047 ns at sign-off,
+  where the flow repairs it to 0.05 ns on its own extraction.
+- The sample-buffer SRAMs lead their registers by about 1.35 ns, more than
   the 0.8 ns aimed at; their write paths keep setup slack.
+- The flow's own timing view, which frees `test_mode`, reports -0.84 ns on
+  the reset tree from `test_mode` at a functional input delay. Sign-off holds
+  `test_mode` at 0 in func and gives it 40 ns in shift, where the same tree
+  meets recovery by +2.086 ns and +18.413 ns.
 - Four error-injection survivors change no port in functional operation
   (`runs/verification.rst` gives each one's reason).
+- Sign-off leaves the SRAMs' insides and metal density unchecked; the
+  Integration notes list all it leaves out.
 - The cases at 8 chips per cycle are not committed.
 
 ## Using the repository
@@ -86,17 +102,18 @@ It also needs the team's synthesis, layout, simulation and equivalence tools,
 OpenROAD-flow-scripts, KLayout, Verilator, Python 3 with NumPy, and the IHP
 SG13G2 PDK under `$PDK_ROOT`.
 
-| Command | What it does |
-|---|---|
-| `bash .ci/run` | the test command: what CI runs on every landing (`make ci`) |
-| `make bench` | the lock, design and testbench checks on the RTL |
-| `make coverage`, `make mutants` | coverage and error injection of the testbench |
-| `make crossing-test` | the crossing unit test (synchronizer skew) |
-| `make cases-check`, `make model-test` | the cases against their generator, and the model's own tests |
-| `make ci-flow` | synthesis through detailed placement, the placed-design gate, the floorplan and scan check, equivalence with the RTL and the early sign-off run |
-| `make final` | the layout to GDS |
-| `make signoff` | the whole sign-off run on the routed layout, then the project's own checks (`SIGNOFF_FLAGS=--record` records the figures) |
-| `make antenna-strict` | the strict antenna deck on the GDS (about 25 minutes, part of `make signoff`) |
-| `make handoff` | GDS, LEF, netlist, SDC, SPEF and slow and fast Liberty in `build/handoff/` |
+| Command | What it does | Time on this machine |
+|---|---|---|
+| `bash .ci/run` | the test command: what CI runs on every landing (`make ci`) | 4 min 19 s (clean checkout of 2d75aa4) |
+| `make bench` | the lock, design and testbench checks on the RTL | part of CI |
+| `make coverage`, `make mutants` | coverage and error injection of the testbench | part of CI |
+| `make crossing-test` | the crossing unit test (synchronizer skew) | part of CI |
+| `make cases-check`, `make model-test` | the cases against their generator, and the model's own tests | part of CI |
+| `make ci-flow` | synthesis through detailed placement, the placed-design gate, the floorplan and scan check, equivalence with the RTL and the early sign-off run | part of CI |
+| `make final` | synthesis and the layout to GDS | about 1.5 min |
+| `make signoff` | `make final`, then the whole sign-off run on the routed layout, then the project's own checks: floorplan and scan targets, scan shift and four-state reset simulations, clock trees, SRAM read-pin loads and the strict antenna deck (`SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv`) | 39 min 41 s from a clean checkout |
+| `make antenna-strict` | the strict antenna deck on the GDS, part of `make signoff` | about 25 min |
+| `make handoff` | `make final`, then the views into `build/handoff/cpc4/`: GDS, LEF, the netlist with and without supplies, each mode's SDC, one SPEF, and slow and fast Liberty models | 1 min 33 s from a clean checkout, with `make handoff-check` |
+| `make handoff-check` | reads the views back: the models in a wrapper against flat timing, the LEF against the integration notes and the GDS | 6 s |
 
 `build/` is where every result goes; it can be a link to a larger disk.
