@@ -8,33 +8,68 @@ the top must provide and what it can rely on. The ports and their behaviour
 are in the Interface document, and the floorplan and clocking are derived in
 the Specification.
 
+The measured figures below come from the sign-off run of the delivered
+layout: ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of
+commit 2d75aa4, which built synthesis to GDS and ended SIGNOFF PASS, with the
+project's own checks passing. They are called the sign-off run below.
+
 Outline and pins
 ----------------
 
 The outline is a rectangle of 1,907.52 x 1,534.68 um (Specification,
-Floorplan). Pins are placed by edge:
+Floorplan), with the origin at its lower left corner. The pins sit on three
+edges, 0.72 um deep. The exact shapes are the ``PIN`` entries of
+``bearing_prach.lef``, and the positions below are their centres:
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Pins
-     - Layers
+     - Layer
+     - Position (um)
    * - west
-     - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tuser``
-     - Metal2 to Metal5
+     - ``s_axis_tdata[15:0]``
+     - Metal3
+     - y = 1,346.40 to 1,360.80
+   * - west
+     - ``s_axis_tvalid``
+     - Metal3
+     - y = 1,244.64
+   * - west
+     - ``s_axis_tuser[4:0]``
+     - Metal3
+     - y = 946.08 to 1,064.16
    * - east
-     - ``report_data``, ``report_valid``, ``report_ready``
-     - Metal2 to Metal5
+     - ``report_data[47:0]``
+     - Metal3
+     - y = 775.20 to 1,054.56
+   * - east
+     - ``report_ready``, ``report_valid``
+     - Metal3
+     - y = 954.72, 955.68
    * - north
-     - ``clk_core``, ``clk_ring``, ``rst_core_n``, ``rst_ring_n``,
-       ``ring_si``, ``ring_update``, ``ring_so``, ``scan_in``, ``scan_out``,
-       ``scan_en``, ``test_mode``
-     - Metal2 to Metal5
+     - ``scan_in[7:0]``, ``scan_en``
+     - Metal2
+     - x = 805.14 to 811.02, 847.98
+   * - north
+     - ``clk_core``, ``test_mode``
+     - Metal2
+     - x = 958.02, 1,036.14
+   * - north
+     - ``scan_out[7:0]``
+     - Metal2
+     - x = 1,072.26 to 1,091.58
+   * - north
+     - ``rst_ring_n``, ``rst_core_n``, ``ring_update``, ``ring_so``,
+       ``ring_si``, ``clk_ring``
+     - Metal2
+     - x = 1,098.30 to 1,102.50, in that order, 0.84 um apart
 
-Signals inside the block use Metal2 to Metal5. TopMetal1 carries only the
-block's supply straps, and TopMetal2 is left free for the chip grid over the
-whole block.
+The positions were read from the routed layout of the sign-off run.
+Signals inside the block use Metal2 to Metal5. TopMetal1
+carries only the block's supply straps, and TopMetal2 is left free for the
+chip grid over the whole block.
 
 Power
 -----
@@ -57,10 +92,27 @@ feeding it at these crossings, which the top must provide at least:
      - 300, 700, 1,100
      - 30.08 + 300 k, k = 0 to 5
 
-The block's own share of the drop must stay within 3% of the supply on each
-rail. In the chip the top's grid adds its own drop, so the 3% is shared out
-between the levels and the top must budget for the block's figure given in
-the README.
+The specification allows 3% of the supply on each rail from the chip's
+supply to any cell. The drops of the two levels add, so the 3% is shared out
+as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share of each rail
+     - Measured
+   * - the block, from the crossings above to its cells
+     - 1.0%
+     - 0.196% on ``VDD``, 0.224% on ``VSS``
+   * - the chip, from its supply to the crossings
+     - 2.0%
+     - your grid's own analysis
+
+The block's figure is the static drop at the workload's power (36.05 mW at
+the typical corner), from the sign-off run. Your grid
+must keep the crossings above within 2% of the supply, and must join every
+one of them.
 
 Clocks and resets
 -----------------
@@ -68,9 +120,54 @@ Clocks and resets
 ``clk_core`` (138.24 MHz) and ``clk_ring`` (25 MHz) are asynchronous to each
 other and enter at the north edge. The block's insertion delay is at most
 2.7 ns at the slow corner. The port budgets count from the mean clock arrival
-at the block's registers, so the top must balance its own tree to the east
-neighbour against that insertion delay (the README gives the measured
-figures). ``rst_core_n`` and ``rst_ring_n`` are asynchronous at the pins and
+at the block's port registers (the registers that a port reaches without
+passing another register), so you balance your own tree to the east
+neighbour against that mean. The sign-off run measured,
+in the functional mode with the extracted wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Port registers
+     - Mean arrival (ns)
+     - Largest arrival (ns)
+     - Largest in the whole tree (ns)
+   * - ``clk_core``
+     - slow
+     - 125
+     - 1.784
+     - 1.826
+     - 1.849
+   * - ``clk_core``
+     - fast
+     - 125
+     - 0.774
+     - 0.791
+     - 0.830
+   * - ``clk_ring``
+     - slow
+     - 98
+     - 0.596
+     - 0.598
+     - 0.598
+   * - ``clk_ring``
+     - fast
+     - 98
+     - 0.259
+     - 0.260
+     - 0.260
+
+These figures come from the project's clock-tree check (``make
+check-clock-tree`` at commit 2b02122, which added the port registers) on the
+sign-off run's layout and extracted wires. The sign-off
+command finds its port registers by its own rule (139 on ``clk_core`` and 99
+on ``clk_ring``) and puts their mean at 1.758 and 0.593 ns at the slow
+corner and 0.758 and 0.256 ns at the fast corner, every one within 0.045 ns
+of it. Either mean serves to balance against, since they differ by 26 ps.
+
+``rst_core_n`` and ``rst_ring_n`` are asynchronous at the pins and
 synchronized inside, so the top needs no reset synchronizer of its own.
 
 Port timing
@@ -96,12 +193,103 @@ and the east outputs with 20 fF.
 Scan
 ----
 
-Scan is full, with eight chains stitched by location: chains 0 to 6 on
-``clk_core`` and chain 7 on ``clk_ring``. Chain i runs from ``scan_in[i]`` to
-``scan_out[i]``. In shift, hold ``test_mode`` at 1 (clock gates open, reset
-synchronizers bypassed), raise ``scan_en`` and run both clocks at 40 ns or
-slower. The chain lengths are in the scan chain report that the flow writes
-beside the layout.
+Scan is full, with eight chains stitched by location. Chain i runs from
+``scan_in[i]`` to ``scan_out[i]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops in each
+   * - 0 and 3
+     - ``clk_core``
+     - 971
+   * - 1, 2, 4, 5 and 6
+     - ``clk_core``
+     - 970
+   * - 7
+     - ``clk_ring``
+     - 109
+
+The lengths come from the scan chain report of the sign-off run's layout,
+and its scan shift simulation passed a pattern through every chain of the
+routed netlist with no wrong bit. To shift:
+
+#. Hold ``test_mode`` at 1. This opens every clock gate and hands the
+   flip-flops' resets to ``rst_core_n`` and ``rst_ring_n`` directly, so hold
+   both high.
+#. Raise ``scan_en`` and run both clocks at a period of 40 ns or longer,
+   with the scan ports within 16 ns of the clock each way.
+#. Shift 971 cycles on ``clk_core`` and 109 on ``clk_ring`` to load or
+   unload every chain, then lower ``scan_en`` for the capture cycle.
+
+The shift mode is signed off with ``bearing_prach_shift.sdc``.
+
+What sign-off leaves out, and the exceptions
+--------------------------------------------
+
+The block was signed off with the installed sign-off command and the
+project's own checks. These were not checked inside the block:
+
+- The SRAMs' insides. DRC and LVS take them as black boxes, and the SRAMs'
+  own layout is the PDK's.
+- Metal density. The sign-off DRC does not run the density rules, so your
+  top's fill and density check must cover the block's area.
+- Some ``LEF58_ENCLOSURE`` rules, which the router's own checker skips. The
+  KLayout DRC deck that sign-off runs on the GDS found no marker.
+- Extraction corners. The PDK has one nominal extraction rule set, so the
+  slow and fast corners scale its capacitance by 1.12 and 0.88.
+- Glitch power. The power figure uses activity from a simulation without
+  cell delays.
+- The scan outputs in the equivalence check, which compares the netlists
+  with ``scan_en`` at 0. The scan shift simulation covers the chains. Of the
+  RTL's 23,009 compare points, 92 rest on 20,000 random cycles rather than a
+  proof.
+- Paths along the scan chains in the crossing check, which holds
+  ``scan_en`` and ``scan_in`` at 0, and the ``rst_core_n`` crossing, which
+  it lists with its reason but does not verify.
+- Dynamic IR drop. The drop above is static, with ideal supplies at the
+  crossings.
+
+Every timing exception of the block, with its reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Where
+     - Reason
+   * - ``scan_en`` held at 0, ``test_mode`` held at 0
+     - func
+     - scan shift is off, and the reset synchronizers and clock gates run
+       normally
+   * - ``test_mode`` held at 1
+     - shift
+     - every clock gate is open and the flip-flops' resets come from the
+       pins
+   * - maximum delay of one ``clk_core`` period, without clock latency,
+       between ``clk_ring`` and ``clk_core`` each way, and no hold check
+     - func and shift
+     - the configuration words and the status snapshot are held while a
+       toggle passes a two-stage synchronizer, so only the data's own delay
+       is bounded
+   * - maximum delay of one ``clk_core`` period from ``rst_core_n`` and
+       ``rst_ring_n``, and no hold check
+     - func
+     - both resets are asynchronous and reach only their two-stage
+       synchronizers
+   * - SRAM read pins held to the SDC's capacitance limit instead of their
+       own
+     - func and shift
+     - the SRAM's Liberty gives ``A_DOUT`` a limit of 6.4e-14 with no unit,
+       which reads as 0 pF. Each read pin drives only its capture register
+       in the band at its pin edge. The largest extracted load on a read pin is
+       6.2 fF, against the 64 fF that the pin's delay tables reach (``make
+       check-sram-reads``)
+
+The crossings that the sign-off command's crossing check accepts are named
+in ``signoff/bearing_prach.toml``, each with its synchronizer.
 
 Hand-off views
 --------------
@@ -181,8 +369,8 @@ the clock pin. The port budgets, however, count from the mean arrival at the
 block's registers, which a model cannot hold. Balance your tree to the east
 neighbour against the reference register's arrival below, not against the
 largest insertion in the model. These figures come from ``make
-handoff-check`` at commit ee99ef7, on the layout built at 718b71a, which that
-commit leaves unchanged:
+handoff-check`` on the sign-off run's layout (timer of the layout tool, the
+flow's extraction):
 
 .. list-table::
    :header-rows: 1
@@ -193,20 +381,20 @@ commit leaves unchanged:
      - Reference register, early and late (ns)
    * - slow
      - ``clk_core``
-     - 1.566
-     - 1.452 and 1.604
+     - 1.717
+     - 1.591 and 1.758
    * - slow
      - ``clk_ring``
-     - 0.546
-     - 0.537 and 0.593
+     - 0.557
+     - 0.539 and 0.596
    * - fast
      - ``clk_core``
-     - 0.670
-     - 0.629 and 0.696
+     - 0.769
+     - 0.693 and 0.765
    * - fast
      - ``clk_ring``
-     - 0.244
-     - 0.240 and 0.265
+     - 0.242
+     - 0.234 and 0.259
 
 ``make handoff-check`` reads the views back as your top would. It times each
 model with its LEF as an instance of a small wrapper

@@ -139,6 +139,72 @@ a report pair whose signs differ in one row     sign and residual of that row
 a report missing, a report line unreadable      the comparison stops with FAIL
 ==============================================  ==============================================
 
+On the signed-off layout
+------------------------
+
+The figures above were made on the layout of 718b71a, before the store's
+gap-side strip. In the clean checkout of 2d75aa4 whose ``make signoff``
+ended SIGNOFF PASS, ``make handoff handoff-check`` then ran on the same
+database (20 s, the layout being built) and passed again::
+
+   compare: slow clk_core reference arrival 1.5909 early and 1.7584 late, model insertion 1.7167 ns
+   compare: fast clk_core reference arrival 0.6925 early and 0.7654 late, model insertion 0.7690 ns
+   20 passed, 0 failed
+   layout: pass signal pin names, layers and shapes, GDS against LEF: 97 shapes equal
+   layout: pass supply strap shapes, GDS against LEF: 69 shapes equal, labels VDD, VSS
+   7 passed, 0 failed
+
+The same views were also held against the sign-off command's own flat
+timing of that run. Its timer writes the worst slack of every endpoint with
+its startpoint (``timing/func/<corner>/sta.tsv`` in the run's folder), and
+the interfaces were taken from it by port name: inputs by startpoint,
+outputs by endpoint, setup and hold rows only. All slacks in ns:
+
+======  ============  =====  =========  ========  ========  ========
+Corner  Interface     Check  Sign-off   Flow      Model     Model
+                                        flat                less
+                                                            sign-off
+======  ============  =====  =========  ========  ========  ========
+slow    west inputs   setup     2.6992    2.7479    2.7730    0.074
+slow    west inputs   hold      0.3870    0.3735    0.4975    0.111
+slow    report_ready  setup     0.2167    0.2392    0.2819    0.065
+slow    report_ready  hold      0.5655    0.5059    0.6306    0.065
+slow    east outputs  setup     1.5259    1.3812    1.4680   -0.058
+slow    east outputs  hold      0.5229    0.4053    0.4124   -0.111
+slow    ring inputs   setup    19.4117   19.5106   19.5495    0.138
+slow    ring inputs   hold      0.5378    0.5289    0.5517    0.014
+slow    ring output   setup    22.8052   22.8169   22.8029   -0.002
+slow    ring output   hold      0.7427    0.6896    0.6970   -0.046
+fast    west inputs   setup     3.3149    3.3185    3.3007   -0.014
+fast    west inputs   hold      0.1307    0.1306    0.2063    0.076
+fast    report_ready  setup     1.4537    1.4560    1.4531   -0.001
+fast    report_ready  hold      0.2000    0.1715    0.2473    0.047
+fast    east outputs  setup     2.0166    1.9318    1.9905   -0.026
+fast    east outputs  hold      0.1650    0.1337    0.1144   -0.051
+fast    ring inputs   setup    22.0979   22.0282   22.0452   -0.053
+fast    ring inputs   hold      0.1754    0.1858    0.1974    0.022
+fast    ring output   setup    23.4178   23.3881   23.3818   -0.036
+fast    ring output   hold      0.2461    0.2498    0.2531    0.007
+======  ============  =====  =========  ========  ========  ========
+
+Every sign agrees with sign-off. Ten differences exceed 50 ps. Each splits
+into the model against the flow's flat timing, which the clock insertion
+explains to within 43 ps (table above), and the flow's flat timing against
+sign-off:
+
+- Sign-off times the slow corner with 1.12 times the extracted capacitance
+  and the fast corner with 0.88 times, where the flow and the models use the
+  nominal extraction. This accounts for the ring inputs' setup at slow
+  (99 ps of the 138, on the long wires from the north pins), the west and
+  ``report_ready`` setup and hold at slow (13 to 60 ps of each), and the ring
+  inputs' setup at fast (70 ps the other way).
+- At the east outputs the flow's timer reads 145 ps less setup slack and
+  118 ps less hold slack at slow than sign-off. This part was not traced.
+  Its size is close to the spread between the reference register's early
+  and late arrival (167 ps), which suggests that the two timers take
+  different edges of the reference pin for the output budgets, but that was
+  not confirmed.
+
 Not checked
 -----------
 
@@ -151,7 +217,8 @@ Not checked
   ``bearing_prach.v`` matched the flow's ``6_final.v`` line for line apart
   from its first line.
 - The LEF's antenna figures were not checked.
-- The flat figures come from the router's own timer on the flow's SPEF, not
-  from a sign-off run, which was not made for this record.
+- The comparison with sign-off's flat timing was made once, by reading its
+  per-endpoint slack of the run above. It is not part of ``make
+  handoff-check``.
 - Of the PDK's other rule files only the maximum rules were tried, at the
   slow corner.
