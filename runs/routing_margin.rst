@@ -106,8 +106,8 @@ The -0.843 ns of seed 1 is a recovery path in the flow's view alone: from
 the ``test_mode`` input, timed at the functional input delay of 2.89 ns,
 through the reset bypass multiplexer and about 40 buffers of the reset
 tree to the write-data registers of ``u_ram5``. Sign-off holds ``test_mode``
-at 0 in func, where the same tree starts at the reset synchronizer, and gives
-it 16 ns of a 40 ns period in shift. Sign-off's timing of that layout
+at 0 in func, where the same tree starts at the reset synchronizer, and at 1
+in shift, where it starts at ``rst_core_n``. Sign-off's timing of that layout
 (``signoff run --only timing``, before it was committed) passed every item:
 recovery +2.086 ns at the slow corner, setup +0.217 ns on ``report_ready``
 into the report queue's head register, and hold +0.047 ns at the fast corner

@@ -78,8 +78,9 @@ Open or thin:
   the 0.8 ns aimed at; their write paths keep setup slack.
 - The flow's own timing view, which frees `test_mode`, reports -0.84 ns on
   the reset tree from `test_mode` at a functional input delay. Sign-off holds
-  `test_mode` at 0 in func and gives it 40 ns in shift, where the same tree
-  meets recovery by +2.086 ns and +18.413 ns.
+  `test_mode` at 0 in func and at 1 in shift, where the same tree (from the
+  reset synchronizer, and from `rst_core_n`) meets recovery by +2.086 ns and
+  +18.413 ns at the slow corner.
 - Four error-injection survivors change no port in functional operation
   (`runs/verification.rst` gives each one's reason).
 - Sign-off leaves the SRAMs' insides and metal density unchecked; the
@@ -112,7 +113,7 @@ SG13G2 PDK under `$PDK_ROOT`.
 | `make ci-flow` | synthesis through detailed placement, the placed-design gate, the floorplan and scan check, equivalence with the RTL and the early sign-off run | part of CI |
 | `make final` | synthesis and the layout to GDS | about 1.5 min |
 | `make signoff` | `make final`, then the whole sign-off run on the routed layout, then the project's own checks: floorplan and scan targets, scan shift and four-state reset simulations, clock trees, SRAM read-pin loads and the strict antenna deck (`SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv`) | 39 min 41 s from a clean checkout |
-| `make antenna-strict` | the strict antenna deck on the GDS, part of `make signoff` | about 25 min |
+| `make antenna-strict` | the strict antenna deck on the GDS, part of `make signoff` | 9 min 40 s in the run above |
 | `make handoff` | `make final`, then the views into `build/handoff/cpc4/`: GDS, LEF, the netlist with and without supplies, each mode's SDC, one SPEF, and slow and fast Liberty models | 1 min 33 s from a clean checkout, with `make handoff-check` |
 | `make handoff-check` | reads the views back: the models in a wrapper against flat timing, the LEF against the integration notes and the GDS | 6 s |
 
