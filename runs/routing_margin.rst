@@ -186,8 +186,13 @@ corners, and the read-pin check::
     sram reads: PASS
 
 The largest extracted load on any read pin is 6.2 fF, a tenth of the 64 fF
-that the pin's tables reach, and the slew is at most 0.071 ns at a read pin
-and 0.220 ns at a capture register (behind a buffer or the enable gate).
+that the pin's tables reach. The slew is at most 0.071 ns at any read pin
+and 0.220 ns at any capture register (behind a buffer or the enable gate),
+which bounds the slew at the registers behind ``A_DOUT[62]`` of ``u_ram2``;
+the check reports the largest figures, not that pin's own.
+
+The routed picture of this layout is ``doc/layout_routed.png`` (``make
+layout-image-routed`` on the run's database).
 
 The strict antenna deck on the GDS, the last own check, ended::
 
