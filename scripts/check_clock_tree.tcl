@@ -10,22 +10,7 @@ proc fail {text} {
 set insertion_limit 2.7
 
 # Read the layout and one corner
-foreach lef $::env(LEF_FILES) {
-  read_lef $lef
-}
-foreach lib $::env(CORNER_LIB_FILES) {
-  read_liberty $lib
-}
-read_def $::env(LAYOUT_DEF)
-set ::clock_tree_built 1
-read_sdc $::env(TIMING_SDC)
-set_propagated_clock [all_clocks]
-if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
-  read_spef $::env(SPEF_FILE)
-} else {
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  estimate_parasitics -placement
-}
+source [file join [file dirname [info script]] read_layout.tcl]
 set corner $::env(CORNER)
 puts "clock tree: $::env(LAYOUT_DEF) at the $corner corner"
 
@@ -75,25 +60,17 @@ foreach clock {clk_core clk_ring} {
   }
 }
 
-# Arrival at the port registers, from which the port budgets count
-# A port register is reached from an input, or reaches an output, through at most 12 levels of gates.
-proc port_registers {ports direction} {
+# Registers next to some nets, found forward to their loads or back to their drivers through at most 12 levels of gates
+# SRAMs and clock gates end the search without counting.
+proc nearest_registers {nets direction} {
   set found {}
   array set seen {}
-  set front {}
-  foreach port $ports {
-    set net [get_nets -quiet [get_full_name $port]]
-    if {[llength $net]} {
-      lappend front {*}[get_pins -quiet -of_objects $net -filter "direction == [expr {$direction eq {forward} ? {input} : {output}}]"]
-    }
-  }
-  for {set depth 0} {$depth < 12 && [llength $front]} {incr depth} {
+  set toward [expr {$direction eq "forward" ? "input" : "output"}]
+  set away [expr {$direction eq "forward" ? "output" : "input"}]
+  for {set depth 0} {$depth < 12 && [llength $nets]} {incr depth} {
     set next {}
-    foreach pin $front {
-      set cell [get_cells -quiet -of_objects $pin]
-      if {![llength $cell]} {
-        continue
-      }
+    foreach pin [get_pins -quiet -of_objects $nets -filter "direction == $toward"] {
+      set cell [get_cells -of_objects $pin]
       set name [get_full_name $cell]
       if {[info exists seen($name)] || [get_property $cell ref_name] eq $::env(SRAM) || [string match *lgcp* [get_property $cell ref_name]]} {
         continue
@@ -104,31 +81,31 @@ proc port_registers {ports direction} {
         lappend found {*}$clock_pins
         continue
       }
-      if {$direction eq "forward"} {
-        foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
-          lappend next {*}[get_pins -quiet -of_objects [get_nets -quiet -of_objects $output] -filter "direction == input"]
-        }
-      } else {
-        foreach input [get_pins -quiet -of_objects $cell -filter "direction == input"] {
-          lappend next {*}[get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction == output"]
-        }
+      foreach other [get_pins -quiet -of_objects $cell -filter "direction == $away"] {
+        lappend next {*}[get_nets -quiet -of_objects $other]
       }
     }
-    set front $next
+    set nets $next
   }
   return $found
 }
-foreach clock {clk_core clk_ring} inputs {{s_axis_* report_ready} {ring_si ring_update}} outputs {{report_data* report_valid} ring_so} {
-  set late {}
-  set seen_pins {}
-  foreach pin [concat [port_registers [get_ports $inputs] forward] [port_registers [get_ports $outputs] backward]] {
-    set full [get_full_name $pin]
-    if {[lsearch -exact $seen_pins $full] >= 0 || ![info exists register_arrival($full)]} {
-      continue
+
+# Arrival of the registers among some clock pins, each counted once
+proc register_arrivals {clock_pins} {
+  set arrivals {}
+  foreach pin [lsort -unique [lmap pin $clock_pins {get_full_name $pin}]] {
+    if {[info exists ::register_arrival($pin)]} {
+      lappend arrivals $::register_arrival($pin)
     }
-    lappend seen_pins $full
-    lappend late $register_arrival($full)
   }
+  return $arrivals
+}
+
+# Arrival at the port registers, from which the port budgets count
+foreach clock {clk_core clk_ring} inputs {{s_axis_* report_ready} {ring_si ring_update}} outputs {{report_data* report_valid} ring_so} {
+  set input_nets [get_nets -quiet [lmap port [get_ports $inputs] {get_full_name $port}]]
+  set output_nets [get_nets -quiet [lmap port [get_ports $outputs] {get_full_name $port}]]
+  set late [register_arrivals [concat [nearest_registers $input_nets forward] [nearest_registers $output_nets backward]]]
   if {![llength $late]} {
     fail "no port register of $clock"
     continue
@@ -138,7 +115,6 @@ foreach clock {clk_core clk_ring} inputs {{s_axis_* report_ready} {ring_si ring_
 }
 
 # Lead of each SRAM's clock over the registers that feed it
-# The registers are found back from the SRAM's inputs through at most 12 levels of gates.
 foreach sram_cell $sram_cells {
   set sram [get_full_name $sram_cell]
   set clock_pin [get_pins $sram/A_CLK]
@@ -147,33 +123,11 @@ foreach sram_cell $sram_cells {
     continue
   }
   set sram_late [lindex $times 1]
-  set feeders {}
-  array unset seen
-  set front [get_pins -filter "direction == input" $sram/*]
-  for {set depth 0} {$depth < 12 && [llength $front]} {incr depth} {
-    set next {}
-    foreach pin $front {
-      foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
-        set cell [get_cells -of_objects $driver]
-        set name [get_full_name $cell]
-        if {[info exists seen($name)] || [get_property $cell ref_name] eq $::env(SRAM)} {
-          continue
-        }
-        set seen($name) 1
-        set clock_pins [get_pins -quiet -of_objects $cell -filter "is_register_clock"]
-        if {[llength $clock_pins]} {
-          foreach clock_pin $clock_pins {
-            if {[info exists register_arrival([get_full_name $clock_pin])]} {
-              lappend feeders $register_arrival([get_full_name $clock_pin])
-            }
-          }
-        } else {
-          lappend next {*}[get_pins -quiet -of_objects $cell -filter "direction == input"]
-        }
-      }
-    }
-    set front $next
+  set input_nets {}
+  foreach pin [get_pins -filter "direction == input" $sram/*] {
+    lappend input_nets {*}[get_nets -quiet -of_objects $pin]
   }
+  set feeders [register_arrivals [nearest_registers $input_nets backward]]
   if {![llength $feeders]} {
     fail "no register feeds $sram"
     continue

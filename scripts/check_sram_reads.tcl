@@ -12,17 +12,12 @@ proc fail {text} {
 set load_limit [expr {[info exists ::env(SRAM_READ_LOAD_LIMIT_FF)] ? $::env(SRAM_READ_LOAD_LIMIT_FF) : 64.0}]
 
 # Read the routed layout at the slow corner
-foreach lef $::env(LEF_FILES) {
-  read_lef $lef
+# Loads on estimated wires would not stand for the routed ones.
+if {![info exists ::env(SPEF_FILE)] || $::env(SPEF_FILE) eq "" || ![file exists $::env(SPEF_FILE)]} {
+  puts "sram reads: FAIL, no extracted wires given"
+  exit 1
 }
-foreach lib $::env(CORNER_LIB_FILES) {
-  read_liberty $lib
-}
-read_def $::env(LAYOUT_DEF)
-set ::clock_tree_built 1
-read_sdc $::env(TIMING_SDC)
-set_propagated_clock [all_clocks]
-read_spef $::env(SPEF_FILE)
+source [file join [file dirname [info script]] read_layout.tcl]
 puts "sram reads: $::env(LAYOUT_DEF) with $::env(SPEF_FILE)"
 
 # Total capacitance of a net from the timer's report, in fF
