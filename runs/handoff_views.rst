@@ -217,6 +217,12 @@ Not checked
   ``bearing_prach.v`` matched the flow's ``6_final.v`` line for line apart
   from its first line.
 - The LEF's antenna figures were not checked.
+- ``flow/interface_timing.tcl`` reads the SPEF before the constraints and
+  again after them. With only the second read, on the signed-off layout, the
+  flat slack moved by up to 54 ps at the fast corner and two comparisons
+  failed (``report_ready`` and east output setup at fast). The cause was not
+  traced, so both reads stay and the figures above are from the script as it
+  stands.
 - The comparison with sign-off's flat timing was made once, by reading its
   per-endpoint slack of the run above. It is not part of ``make
   handoff-check``.
