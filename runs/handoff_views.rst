@@ -43,10 +43,12 @@ one Liberty view in OpenROAD, under the specification's port budgets, its
 drivers and loads, its uncertainty and its 5% derates. Because the budgets
 count from the block's registers, the wrapper moves each budget by the
 model's largest clock insertion delay. The flat timing counts them from the
-reference register that ``at_mean_arrival`` picks (late arrival for setup,
-early for hold). The column "insert" gives the part of the difference that
-this alone explains, and "resid" what is left. The check fails on a change of
-sign or a residual above 50 ps.
+reference register that ``at_mean_arrival`` picks. The flow's timer launches
+an input budget at that register's late arrival for setup and its early one
+for hold, and it captures an output budget at the early arrival for setup
+and the late one for hold. The column "insert" gives the part of the
+difference that this alone explains, and "resid" what is left. The check
+fails on a change of sign or a residual above 50 ps.
 
 ======  ============  =====  ========  ========  ========  ========  ========
 Corner  Interface     Check  Flat      Model     Diff      Insert    Resid
@@ -190,20 +192,190 @@ fast    ring output   hold      0.2461    0.2498    0.2531    0.007
 Every sign agrees with sign-off. Ten differences exceed 50 ps. Each splits
 into the model against the flow's flat timing, which the clock insertion
 explains to within 43 ps (table above), and the flow's flat timing against
-sign-off:
+sign-off, which the next section takes apart.
 
-- Sign-off times the slow corner with 1.12 times the extracted capacitance
-  and the fast corner with 0.88 times, where the flow and the models use the
-  nominal extraction. This accounts for the ring inputs' setup at slow
-  (99 ps of the 138, on the long wires from the north pins), the west and
-  ``report_ready`` setup and hold at slow (13 to 60 ps of each), and the ring
-  inputs' setup at fast (70 ps the other way).
-- At the east outputs the flow's timer reads 145 ps less setup slack and
-  118 ps less hold slack at slow than sign-off. This part was not traced.
-  Its size is close to the spread between the reference register's early
-  and late arrival (167 ps), which suggests that the two timers take
-  different edges of the reference pin for the output budgets, but that was
-  not confirmed.
+Flow's flat timing against sign-off
+-----------------------------------
+
+Both flat timings read the same layout and the same functional SDC. The
+effective SDC that sign-off wrote at each corner (``effective.sdc`` in its
+corner folder) and the flow's resolved ``bearing_prach_func.sdc`` were
+compared line by line. They differ only in the reference pin of every port
+budget and in the unit of the loads (20 fF on ``report_*`` and 10 fF on the
+other outputs in both). Both give each budget ``-add_delay`` on the rising
+edge of its clock, with propagated clocks and no clock latency.
+
+Four things are then left between the two figures. They were changed one at
+a time, in the order of the table, in sessions run by hand at commit 3e025d5
+on 2026-12-20 with four threads:
+
+#. Reference register. The flow's timer and sign-off's timer run different
+   versions of the sign-off SDC procedures and see different wires, so
+   ``at_mean_arrival`` picks ``u_back_end.u_energy.square_q[0][14]`` in the
+   flow at slow and ``u_correlator0.half_q[9][3]`` in sign-off. The flow's
+   timer was run with sign-off's registers.
+#. Timer. OpenROAD 26Q2, whose OpenSTA is sign-off's timer, ran the same
+   script on the LEFs and ``6_final.def``, because it cannot read the flow's
+   database.
+#. Extraction. Sign-off's own SPEF at nominal capacitance (its typical-corner
+   file, whose body is the same as the slow and fast files) replaced the
+   flow's.
+#. Capacitance factor. Sign-off writes the factor (1.12 at slow, 0.88 at
+   fast) as the ``*C_UNIT`` of its SPEF.
+
+To hold the reference registers, the two ``at_mean_arrival`` calls in a
+copy of ``bearing_prach_func.sdc`` were replaced by a named
+``-reference_pin``. With sign-off's SPEF and registers, OpenROAD gave all 20
+of sign-off's figures in the table above, to the fourth decimal. Each step
+below is the change in slack in ps, and the four steps add up to the last
+column to within 1 ps:
+
+======  ============  =====  =========  ========  ========  =====  ==========  ======  ========
+Corner  Interface     Check  Sign-off   Flow      Register  Timer  Extraction  Factor  Sign-off
+                                        flat                                           less flow
+======  ============  =====  =========  ========  ========  =====  ==========  ======  ========
+slow    west inputs   setup     2.6992    2.7479         9     -1         -19     -38       -49
+slow    west inputs   hold      0.3870    0.3735        -8      0           8      13        14
+slow    report_ready  setup     0.2167    0.2392         9      0          -2     -30       -22
+slow    report_ready  hold      0.5655    0.5059        -8     39          17      10        60
+slow    east outputs  setup     1.5259    1.3812        10    113          34     -12       145
+slow    east outputs  hold      0.5229    0.4053        26    112         -29       8       118
+slow    ring inputs   setup    19.4117   19.5106         0      1          54    -154       -99
+slow    ring inputs   hold      0.5378    0.5289         0      0          -8      18         9
+slow    ring output   setup    22.8052   22.8169         0     25           9     -46       -12
+slow    ring output   hold      0.7427    0.6896         1     25          -7      34        53
+fast    west inputs   setup     3.3149    3.3185        11      0         -35      20        -4
+fast    west inputs   hold      0.1307    0.1306       -10      0          16      -7         0
+fast    report_ready  setup     1.4537    1.4560        11      0         -30      17        -2
+fast    report_ready  hold      0.2000    0.1715       -10     16          26      -4        28
+fast    east outputs  setup     2.0166    1.9318        -3     48          36       3        85
+fast    east outputs  hold      0.1650    0.1337        18     48         -33      -2        31
+fast    ring inputs   setup    22.0979   22.0282         0      0          11      59        70
+fast    ring inputs   hold      0.1754    0.1858         0      0          -3      -7       -10
+fast    ring output   setup    23.4178   23.3881         0     11           1      18        30
+fast    ring output   hold      0.2461    0.2498         0     11          -1     -14        -4
+======  ============  =====  =========  ========  ========  =====  ==========  ======  ========
+
+At the east outputs the timer step is the cause. It is 113 ps for setup and
+112 ps for hold at slow. The two timers take opposite edges of the reference
+pin for an output budget. The flow's timer treats the pin as the capture
+clock, with its early arrival for setup and its late one for hold, and it
+credits the clock reconvergence pessimism between the pin and the launching
+register. OpenSTA adds the pin's arrival on the data path's own side, late
+for setup and early for hold, with no such credit. On the flow's SPEF,
+``half_q[9][3]`` arrives at 1.5832 ns early and 1.7499 ns late, and the
+worst paths (``report_data[16]`` for setup, ``report_data[14]`` for hold)
+read::
+
+   flow's timer, setup
+     0.0763    0.0003    8.8170 ^ u_correlator0.half_q[9][3]$_DFFE_PP0P_/CLK (sg13g2_sdfrbp_1)
+                         0.0542    8.6542   clock reconvergence pessimism
+                                   1.3911   slack (MET)
+   OpenSTA, setup
+     0.0763    0.0003    8.9835 ^ u_correlator0.half_q[9][3]$_DFFE_PP0P_/CLK (sg13g2_sdfrbp_1)
+                         0.0000    8.7665   clock reconvergence pessimism
+                                   1.5037   slack (MET)
+   flow's timer, hold
+     0.0763    0.0003    1.7499 ^ u_correlator0.half_q[9][3]$_DFFE_PP0P_/CLK (sg13g2_sdfrbp_1)
+                        -0.0542    1.7457   clock reconvergence pessimism
+                                   0.4315   slack (MET)
+   OpenSTA, hold
+     0.0763    0.0003    1.5830 ^ u_correlator0.half_q[9][3]$_DFFE_PP0P_/CLK (sg13g2_sdfrbp_1)
+                         0.0000    1.6330   clock reconvergence pessimism
+                                   0.5438   slack (MET)
+
+The step is therefore the spread of 167 ps less the credit of 54 ps, in both
+checks. The ring outputs take a step of 25 ps at slow and 11 ps at fast,
+which fits the spread less the credit at the flow's ring register (57 less
+32 ps at slow, 25 less 14 ps at fast). On sign-off's own SPEF and registers
+the flow's timer reads 1.4065 and 0.4033 ns at the slow east outputs, 119
+and 120 ps below sign-off. That is the spread there (176 ps) less the credit
+(56 ps).
+
+The flow's timer is the more pessimistic of the two at every output. The
+model is compared with the flow's flat timing under the flow's convention,
+so the 20 comparisons hold as they are. Their output residuals (31 to
+39 ps at slow, 13 to 18 ps at fast) match the credit that the flat timing
+gives on the worst output paths (37 and 32 ps at slow on the east and ring
+outputs, 17 and 14 ps at fast). The model has no reference pin and cannot
+get that credit. Sign-off's figures remain the signed-off ones.
+
+Two more findings came out of the table and were not traced:
+
+- The extraction step is not zero. The flow's SPEF and sign-off's come from
+  the same rule file, but the flow's holds 380.2 pF in all and its resistors
+  add up to 1.86 MOhm, while sign-off's holds 364.9 pF and 7.96 MOhm. Note
+  that sign-off sets the cut resistances before it extracts. The step
+  reaches 54 ps (ring inputs' setup at slow), so the capacitance factor
+  alone does not explain the differences, as this record first said.
+- The timer step of 39 ps on ``report_ready`` hold at slow comes mostly from
+  one cell. On the same path to ``report_data[23]`` the min delay of
+  ``_29428_`` (``sg13g2_a22oi_1``) is 0.0916 ns in the flow's timer and
+  0.1247 ns in OpenSTA, 33 of the 38 ps of data arrival between them.
+
+Reading the wires once
+----------------------
+
+The constraints pick each clock's reference register while they are read,
+because ``at_mean_arrival`` runs inside ``read_sdc``.
+``flow/interface_timing.tcl`` read the SPEF before the constraints and
+again after them, and then called ``at_mean_arrival`` once more to write the
+reference register's arrival for the comparison. The order of the reads was
+varied in the flow's timer at commit 3e025d5 on 2026-12-20:
+
+========================  ======================  ========================  ============
+SPEF read                 Budgets count from      Report writes arrival of  Compare
+                          (fast, ``clk_core``)    (fast, ``clk_core``)
+========================  ======================  ========================  ============
+before and after the SDC  ``captured[0][18]``     ``captured[0][18]``       20 passed
+before the SDC only       ``captured[0][18]``     ``captured[0][18]``       20 passed
+after the SDC only        ``lane_total[17]``      ``captured[0][18]``       18 passed
+========================  ======================  ========================  ============
+
+The first read alone gives all 20 flat figures of both reads, at both
+corners, to the fourth decimal. The second read alone leaves the pick to a
+timer that has no wire annotated yet. It picks
+``u_back_end.u_detector.lane_total[17]`` at fast,
+``u_back_end.u_energy.square_q[3][11]`` at slow and ``u_ring.ack_changed``
+for ``clk_ring``. The later call, on the extracted wires, picks
+``u_back_end.u_store.captured[0][18]`` and writes its arrival, so the report
+names a register that the budgets do not count from. On the extracted wires
+``lane_total[17]`` arrives at 0.7413 ns early and 0.8193 ns late against
+0.6925 and 0.7654 ns, so the west inputs launch 54 ps later and their setup
+falls from 3.3185 to 3.2645 ns. The comparison then read::
+
+   fast   report_ready  setup    1.4021    1.4531   0.0510  -0.0036   0.0546  FAIL residual
+   fast   east_outputs  setup    1.9875    1.9905   0.0030   0.0765  -0.0735  FAIL residual
+   18 passed, 2 failed
+
+The second read was the wrong one: alone it gives the wrong pick, and with
+the first it changes nothing. The annotation is complete after every
+variant. Without the SPEF the timer reports 51,606 unannotated drivers, and
+after either read 6,901, all of them unconnected ``Q_N`` pins of flip-flops.
+The SPEF's divider is ``/``, the timer's default, and each session holds one
+corner, so neither was varied. The SDC sets the loads and drivers before it
+calls ``at_mean_arrival``, and the first read alone, which comes before
+them, gives the same figures, so the order of loads and wires does not
+matter in the flow's timer.
+
+``flow/interface_timing.tcl`` now reads the SPEF once, ahead of the
+constraints. It takes the reference pins from the budgets as the timer holds
+them (through ``write_sdc``), and it stops when they are not the register
+that ``at_mean_arrival`` picks on the extracted wires. With the read moved
+after the constraints it stopped at both corners, at fast with::
+
+   interface: the clk_core budgets count from u_back_end.u_detector.lane_total[17]$_DFF_PP0_/CLK, but the register nearest the mean arrival is u_back_end.u_store.captured[0][18]$_DFF_PP0_/CLK
+
+After the fix, at commit 6f1981c on 2026-12-20, the views were rebuilt and
+read back in this build folder in 11 s::
+
+   make -o final handoff handoff-check FLOW_THREADS=4
+
+``-o final`` keeps make from rebuilding the layout, whose files in the build
+folder are older than the checkout. The run ended with ``20 passed, 0
+failed`` and ``7 passed, 0 failed``, and its four timing reports are the
+same, byte for byte, as those of the run at 3e025d5, so the figures in the
+tables above stand.
 
 Not checked
 -----------
@@ -217,12 +389,9 @@ Not checked
   ``bearing_prach.v`` matched the flow's ``6_final.v`` line for line apart
   from its first line.
 - The LEF's antenna figures were not checked.
-- ``flow/interface_timing.tcl`` reads the SPEF before the constraints and
-  again after them. With only the second read, on the signed-off layout, the
-  flat slack moved by up to 54 ps at the fast corner and two comparisons
-  failed (``report_ready`` and east output setup at fast). The cause was not
-  traced, so both reads stay and the figures above are from the script as it
-  stands.
+- ``flow/write_views.tcl`` still reads the SPEF before and after the
+  constraints. Its first read precedes them, so its reference registers see
+  the wires, but a model written with one read was not compared.
 - The comparison with sign-off's flat timing was made once, by reading its
   per-endpoint slack of the run above. It is not part of ``make
   handoff-check``.
