@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] bearing_prach_func.sdc]
 
-# Free the test inputs
-# Repair then sees the shift paths and buffers scan_en, while sign-off still holds each mode by case analysis.
+# Free scan enable
+# Repair then sees the shift paths and buffers scan_en. test_mode stays at its functional value, because a free test_mode
+# opens a path from the port through the reset bypass that no mode has, and repair buffered the reset tree for it.
 unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]

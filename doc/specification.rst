@@ -43,11 +43,13 @@ setup and 50 ps for hold on both clocks in both modes, with 5% on-chip
 variation on cells and nets. Setup is closed at the slow corner (1.08 V,
 125 C) and hold at the slow and the fast corner.
 
-Scan is full. Every flip-flop is a ``sg13g2_sdfrbp_1`` after the floorplan,
+Scan is full. Every flip-flop is a ``sg13g2_sdfrbpq_1`` after the floorplan,
 stitched by location into eight chains: seven in ``clk_core`` and one in
 ``clk_ring``. No chain crosses a clock domain or ends on a synchronizer's
 first stage. Clock gates (``sg13g2_slgcp_1``) take ``test_mode`` on their test
-enable, so every gated clock runs during shift and capture.
+enable, so every gated clock runs during shift and capture. No register reads
+its inverted output, so the scan flop without ``Q_N`` serves, which is 5.4 um2
+smaller than ``sg13g2_sdfrbp_1``.
 
 Sizing parameter
 ----------------

@@ -24,9 +24,10 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Cells
-# Every flop is sg13g2_sdfrbp_1 once scan is in, so repair may not resize or replace flops.
-export DONT_USE_CELLS = sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1 sg13g2_dfrbp_1 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
-export SCAN_FLOP = sg13g2_sdfrbp_1
+# Every flop is sg13g2_sdfrbpq_1 once scan is in, so repair may not resize or replace flops.
+# No flop reads its inverted output, so the scan flop without Q_N serves and is 5.4 um2 smaller than sg13g2_sdfrbp_1.
+export DONT_USE_CELLS = sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1 sg13g2_dfrbp_1 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
+export SCAN_FLOP = sg13g2_sdfrbpq_1
 
 # Floorplan
 # die_size.tcl derives the die from the netlist (52% utilization of cells, scan flops and macros, aspect 1.25) and reports it, but places the frozen outline.
@@ -36,7 +37,9 @@ export CORE_TARGET_ASPECT = 1.25
 export FROZEN_CORE_UM = 1887.36 1512.00
 export FROZEN_DIE_UM = 1907.52 1534.68
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/die_size.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_finish.tcl
+# tie_cells.tcl groups the tie loads in place of the flow's cell for each load.
+export SKIP_REPAIR_TIE_FANOUT = 1
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 # The macro placer finds the macros fixed and adds no halo of its own; macro_place.tcl sets the pin-edge halos.
 export MACRO_PLACE_HALO = 0 0
@@ -76,6 +79,8 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # Decap cells break Metal1 spacing (M1.b) in the kit's rules, so only plain fill cells are used.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
-# Hold is repaired once more on the extracted routed wires. A margin of 0.05 ns covers the SRAM data inputs that routing left short; the flow's 0.1 ns there added 1,167 buffers all over the logic.
+# Hold is repaired once more on the extracted routed wires, to 0.05 ns plus what sign-off's extraction takes away.
+# On the release 1.0 layout sign-off read fast-corner hold up to 0.039 ns below the flow's extraction (0.88 times the
+# capacitance, and its own via resistance), so the margin is 0.09 ns and sign-off keeps at least 0.05 ns.
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/route_repair.tcl
-export ROUTED_HOLD_MARGIN = 0.05
+export ROUTED_HOLD_MARGIN = 0.09

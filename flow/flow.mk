@@ -45,7 +45,7 @@ check-clock-tree:
 
 # Load on every SRAM read pin and the slew at its capture registers, routed layout at the slow corner
 check-sram-reads:
-	SCAN_FLOP=sg13g2_sdfrbp_1 SRAM=$(SRAM) LEF_FILES="$(LEF_FILES)" CORNER_LIB_FILES="$(SLOW_LIB_FILES)" \
+	SCAN_FLOP=sg13g2_sdfrbpq_1 SRAM=$(SRAM) LEF_FILES="$(LEF_FILES)" CORNER_LIB_FILES="$(SLOW_LIB_FILES)" \
 	  LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def SPEF_FILE=$(FLOW_RESULTS)/6_final.spef TIMING_SDC=constraints/bearing_prach_func.sdc \
 	  $(OPENROAD) -exit -no_init -threads 8 scripts/check_sram_reads.tcl
 

@@ -60,7 +60,8 @@ while {[gets $floorplan line] >= 0} {
 close $floorplan
 set target [dict get $settings CORE_TARGET_UTILIZATION]
 set utilization [expr {100.0 * $cell_area / ($core_width * $core_height)}]
-check [expr {abs($utilization - $target) <= 1.0}] [format "utilization at the start %.1f%%, target %s%%" $utilization $target]
+# The outline is frozen, so a netlist with smaller cells starts below the target, never above it.
+check [expr {$utilization <= $target + 1.0}] [format "utilization at the start %.1f%%, at most %s%%" $utilization $target]
 set aspect [expr {$core_width / $core_height}]
 check [expr {abs($aspect / [dict get $settings CORE_TARGET_ASPECT] - 1) <= 0.01}] [format "core %.1f x %.1f um, aspect %.3f" $core_width $core_height $aspect]
 
@@ -264,6 +265,18 @@ foreach bterm [$block getBTerms] {
   }
 }
 check 1 "pins checked by edge and layer"
+
+# Report queue's output stage beside the east pins
+set stage 0
+set farthest 0.0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_back_end\.u_queue\.(head_data|head_valid|report_data|report_valid|read_pointer)} [$inst getName]]} {
+    continue
+  }
+  incr stage
+  set farthest [expr {max($farthest, [um [expr {$core_right - [[$inst getBBox] xMin]}]])}]
+}
+check [expr {$stage > 0 && $farthest <= 60.0}] [format "%d registers of the report stage, the farthest %.1f um from the east edge" $stage $farthest]
 
 # Routing layers and the grid
 set min_layer [dict get $settings MIN_ROUTING_LAYER]

@@ -43,7 +43,7 @@ def read_chains(path):
 def scan_flops(netlist):
     if not netlist.is_file():
         fail(f"no netlist {netlist}")
-    pattern = re.compile(r"^\s*sg13g2_sdfrbp_1\s+(\\\S+|\S+)\s")
+    pattern = re.compile(r"^\s*sg13g2_sdfrbpq_1\s+(\\\S+|\S+)\s")
     flops = set()
     with netlist.open() as text:
         for line in text:
