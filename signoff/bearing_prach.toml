@@ -92,3 +92,12 @@ reason = "the SRAM's kit model drives its inputs through timing-check delays, wh
 [[mutants.keep]]
 module = "bp_clock_gate"
 reason = "the clock gate is a kit latch cell whose gated clock must keep its edge order"
+
+# Release 1.1: 10% less workload power and 5% less standard-cell area than release 1.0 (36.05 mW, 816,473 um2)
+[[goal]]
+figure = "power_mw"
+max = 32.4
+
+[[goal]]
+figure = "cell_area_um2"
+max = 775650
