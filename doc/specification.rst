@@ -650,14 +650,20 @@ Data flows from north and west to south and east:
   runs up the gap between the columns and along the channels. The plan's
   120 um left global routing 15% to 20% short of tracks there (run record of
   the first full pass). The full halo is kept only on the pin edge. On the
-  gap side each SRAM keeps a 10 um strip free of cells, from its foot to the
+  gap side each SRAM keeps a 14 um strip free of cells, from its foot to the
   end of its pin halo. The routing cells that the SRAM's side cuts part-way
   keep only 8 to 14 of their tracks, and with cells packed against the side
   the wires at the gap's mouths overflowed there.
 * The registers that take an SRAM's read data are placed in a 20 um band at
   its pin edge, so that no read pin drives a long wire.
-* East edge: the report queue and the output register. West edge: the sample
-  staging registers.
+* East edge: the report queue and the output register. The queue's head,
+  the output register and the read pointer, which ``report_ready`` reaches in
+  the same cycle, are held in a band 60 um wide beside the report pins, so
+  every placement keeps that path short. West edge: the sample staging
+  registers.
+* The constant pins of the SRAMs (``A_BM``, ``A_BIST_*``, ``A_DLY``) are tied
+  in groups of at most eight pins within two bit pitches (22 um) of each
+  other, one tie cell a group, so that no tie net runs along the pin row.
 
 RTL freeze
 ~~~~~~~~~~
@@ -696,7 +702,11 @@ Power and clocks
 The power grid stops at TopMetal1, because TopMetal2 belongs to the chip
 grid. It has Metal1 rails on every row, Metal5 straps over the SRAMs that
 cross their Metal4 supply stripes, and vertical TopMetal1 straps (5 um wide,
-60 um pitch) that are the block's supply pins. Each rail joins a strap through
+60 um pitch) that are the block's supply pins. Within 25 um of the gap
+sides of the store's columns, the straps have no rail via stacks in the
+SRAMs' pin halos, because each stack takes a track of Metal2 to Metal5 in
+its routing cell, and at the gap's mouths those cells have none to spare.
+The rails there are fed from the next straps. Each rail joins a strap through
 a via stack two cuts wide (0.7 um). A stack as wide as the strap would leave
 Metal2 and Metal4 only two tracks in each routing cell under the straps, and
 global routing overflowed there. The chip's TopMetal2 straps

@@ -134,6 +134,19 @@ repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
 
+# Repair hold into the SRAM inputs once more, with the estimate's optimism there in hand
+# Estimated wires put the SRAM data inputs up to 0.13 ns safer than the routed ones. Left to the routed repair, the write
+# data of one draw needed 632 hold buffers there, and that round was undone whole because it overloaded six pins.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(SRAM)} {
+    lappend sram_clocks [get_pins [$inst getName]/A_CLK]
+  }
+}
+set_clock_uncertainty -hold [expr {0.05 + 0.13}] $sram_clocks
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+unset_clock_uncertainty -hold $sram_clocks
+
 # Legalize the tree, the branch and the repairs
 detailed_placement
 check_placement -verbose

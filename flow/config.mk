@@ -45,6 +45,7 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export MACRO_PLACE_HALO = 0 0
 export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_finish.tcl
 
 # Pins
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
@@ -54,7 +55,9 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # Placement
-export PLACE_DENSITY = 0.62
+# Clock gates took 14% of the standard-cell area out, so 0.55 spreads the same logic over the room that 0.62 filled in
+# release 1.0; at 0.62 the Hadamard bins that turn round the top store row overflowed a track at its east corners.
+export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl

@@ -167,7 +167,8 @@ foreach inst [$block getInsts] {
 
 # Keep cells off the gap side of each store SRAM
 # The routing cells that an SRAM's side cuts part-way keep 8 to 14 tracks, and with cells packed against the side the wires at the gap's mouths overflowed there.
-set side_keepout 10.0
+# With a clock gate for each SRAM's write data, 10 um still left one or two tracks over at the corners on three of five draws.
+set side_keepout 14.0
 foreach ram {0 1 2 3 4 5} {
   set box [[find_sram "*store*ram${ram}*u_macro"] getBBox]
   set bottom [expr {[$box yMin] / double($dbu)}]

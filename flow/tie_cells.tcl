@@ -5,8 +5,12 @@
 # later replaced them with a tie cell for every load: 1,650 cells, nearly all on SRAM pins (A_BM, A_BIST_*, A_DLY).
 # Here the trees are taken out, and the loads along one SRAM edge share a cell, within the library's fanout limit of 8.
 # The groups are marked dont_touch, since the resizer otherwise splits every tie net again.
+# A group spans at most two bit pitches of the SRAM edge (22 um), because longer tie nets ran along the pin row, where
+# the routing cells that the SRAM cuts part-way have least room, and global routing overflowed at the store's corners.
 set block [ord::get_db_block]
 set group_size 8
+set group_span 22.0
+set dbu [$block getDbUnitsPerMicron]
 set low_master [[ord::get_db] findMaster sg13g2_tielo]
 set high_master [[ord::get_db] findMaster sg13g2_tiehi]
 
@@ -86,7 +90,8 @@ set count 0
 set groups {}
 foreach load $loads {
   lassign $load level key position name iterm
-  if {"$level $key" ne $group || $count == $group_size} {
+  if {"$level $key" ne $group || $count == $group_size || ($key ne "cells" && $position - $group_start > $group_span * $dbu)} {
+    set group_start $position
     set master [expr {$level ? $high_master : $low_master}]
     set cell [odb::dbInst_create $block $master tie_$made]
     set net [odb::dbNet_create $block tie_net_$made]

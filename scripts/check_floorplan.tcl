@@ -146,7 +146,7 @@ foreach ram {0 1 2 3 4 5} {
       set width [expr {max($width, [um [$blockage getDX]])}]
     }
   }
-  check [expr {$width >= 10.0 - 0.01}] [format "[$inst getName] keeps %.1f um free of cells on its gap side" $width]
+  check [expr {$width >= 14.0 - 0.01}] [format "[$inst getName] keeps %.1f um free of cells on its gap side" $width]
 }
 set sram_height [lindex [box $buffer0] 3]
 set sram_height [expr {$sram_height - [lindex [box $buffer0] 1]}]
