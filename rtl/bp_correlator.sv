@@ -28,6 +28,12 @@ module bp_correlator #(
   localparam int BANKS = 16 / C;
 
   logic gated_clk;
+  logic previous_clk;
+  logic first_clk;
+  logic last_clk;
+  logic [BANKS-1:0] bank_clk;
+  logic half_clk;
+  logic sums_clk;
 
   logic [63:0] previous_word;
   logic [63:0] first_boundary;
@@ -46,8 +52,11 @@ module bp_correlator #(
 
   logic signed [8:0] total_i [C];
   logic signed [8:0] total_q [C];
+  // Each bank of positions is written on its own gated clock
+  /* verilator lint_off MULTIDRIVEN */
   logic signed [8:0] sum_i [16];
   logic signed [8:0] sum_q [16];
+  /* verilator lint_on MULTIDRIVEN */
   logic signed [8:0] half_i [16];
   logic signed [8:0] half_q [16];
 
@@ -59,22 +68,76 @@ module bp_correlator #(
     .gated_clk (gated_clk)
   );
 
+  // Clock the holding registers only on their loads
+  // These gates hang on the free clock beside the sweep gate, not behind it.
+  // Every load falls inside the sweep gate's window (the sequencer asserts
+  // this), so each register sees the same edges as before.
+  bp_clock_gate u_previous_gate (
+    .clk       (clk),
+    .enable    (capture_load),
+    .test_mode (test_mode),
+    .gated_clk (previous_clk)
+  );
+
+  bp_clock_gate u_first_gate (
+    .clk       (clk),
+    .enable    (first_boundary_load),
+    .test_mode (test_mode),
+    .gated_clk (first_clk)
+  );
+
+  bp_clock_gate u_last_gate (
+    .clk       (clk),
+    .enable    (last_boundary_load),
+    .test_mode (test_mode),
+    .gated_clk (last_clk)
+  );
+
+  bp_clock_gate u_half_gate (
+    .clk       (clk),
+    .enable    (hold_load),
+    .test_mode (test_mode),
+    .gated_clk (half_clk)
+  );
+
+  bp_clock_gate u_sums_gate (
+    .clk       (clk),
+    .enable    (output_load),
+    .test_mode (test_mode),
+    .gated_clk (sums_clk)
+  );
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_gate
+    bp_clock_gate u_bank_gate (
+      .clk       (clk),
+      .enable    (bank_enable[bank]),
+      .test_mode (test_mode),
+      .gated_clk (bank_clk[bank])
+    );
+  end
+
   // Keep the word before the one just read, and the two boundary words
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  always_ff @(posedge previous_clk or negedge rst_n) begin
     if (!rst_n) begin
       previous_word <= '0;
+    end else begin
+      previous_word <= read_word;
+    end
+  end
+
+  always_ff @(posedge first_clk or negedge rst_n) begin
+    if (!rst_n) begin
       first_boundary <= '0;
+    end else begin
+      first_boundary <= read_word;
+    end
+  end
+
+  always_ff @(posedge last_clk or negedge rst_n) begin
+    if (!rst_n) begin
       last_boundary <= '0;
     end else begin
-      if (capture_load) begin
-        previous_word <= read_word;
-      end
-      if (first_boundary_load) begin
-        first_boundary <= read_word;
-      end
-      if (last_boundary_load) begin
-        last_boundary <= read_word;
-      end
+      last_boundary <= read_word;
     end
   end
 
@@ -170,33 +233,42 @@ module bp_correlator #(
     end
   end
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int position = 0; position < 16; position++) begin
-        sum_i[position] <= '0;
-        sum_q[position] <= '0;
-        half_i[position] <= '0;
-        half_q[position] <= '0;
-      end
-    end else begin
-      for (int position = 0; position < 16; position++) begin
-        if (bank_enable[position / C]) begin
-          sum_i[position] <= total_i[position % C];
-          sum_q[position] <= total_q[position % C];
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    always_ff @(posedge bank_clk[bank] or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int lane = 0; lane < C; lane++) begin
+          sum_i[bank * C + lane] <= '0;
+          sum_q[bank * C + lane] <= '0;
         end
-        if (hold_load) begin
-          half_i[position] <= sum_i[position];
-          half_q[position] <= sum_q[position];
+      end else begin
+        for (int lane = 0; lane < C; lane++) begin
+          sum_i[bank * C + lane] <= total_i[lane];
+          sum_q[bank * C + lane] <= total_q[lane];
         end
       end
     end
   end
 
+  // Keep the first half of each delay
+  always_ff @(posedge half_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int position = 0; position < 16; position++) begin
+        half_i[position] <= '0;
+        half_q[position] <= '0;
+      end
+    end else begin
+      for (int position = 0; position < 16; position++) begin
+        half_i[position] <= sum_i[position];
+        half_q[position] <= sum_q[position];
+      end
+    end
+  end
+
   // Present both halves until the next delay is done
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  always_ff @(posedge sums_clk or negedge rst_n) begin
     if (!rst_n) begin
       sums <= '0;
-    end else if (output_load) begin
+    end else begin
       for (int position = 0; position < 16; position++) begin
         sums[(position * 2) * 9 +: 9] <= half_i[position];
         sums[(position * 2 + 1) * 9 +: 9] <= half_q[position];

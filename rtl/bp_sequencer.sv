@@ -373,12 +373,14 @@ module bp_sequencer #(
     end
   end
 
-  // Sweeps never overlap in the back end, and a finished word never finds
-  // its phase's queue entry still waiting
+  // Sweeps never overlap in the back end, a finished word never finds its
+  // phase's queue entry still waiting, and every correlator load falls in a
+  // cycle that the correlator's own clock gate lets through
   always @(posedge clk) begin
     if (rst_n && reset_seen) begin
       back_end_drained : assert (!(trigger && back_end_active));
       write_queue_free : assert (!(word_done && pending[store_phase]));
+      correlator_loads_gated : assert (correlator_enable || !(capture_load || first_boundary_load || last_boundary_load || (|bank_enable) || hold_load || output_load));
     end
   end
 
