@@ -202,6 +202,7 @@ module bearing_prach #(
   bp_sample_buffer u_buffer0 (
     .clk             (clk_core),
     .rst_n           (rst_core_sync_n),
+    .test_mode       (test_mode),
     .sample          (s_axis_tdata[7:0]),
     .store_valid     (store_valid),
     .store_phase     (store_phase),
@@ -216,6 +217,7 @@ module bearing_prach #(
   bp_sample_buffer u_buffer1 (
     .clk             (clk_core),
     .rst_n           (rst_core_sync_n),
+    .test_mode       (test_mode),
     .sample          (s_axis_tdata[15:8]),
     .store_valid     (store_valid),
     .store_phase     (store_phase),

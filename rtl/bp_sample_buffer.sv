@@ -3,6 +3,7 @@
 module bp_sample_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic [7:0]  sample,
   input  logic        store_valid,
   input  logic        store_phase,
@@ -15,8 +16,11 @@ module bp_sample_buffer (
 );
 
   logic [7:0] sample_reg;
+  // Every lane and queue entry is written on its own gated clock
+  /* verilator lint_off MULTIDRIVEN */
   logic [1:0][55:0] staging;
   logic [1:0][63:0] write_queue;
+  /* verilator lint_on MULTIDRIVEN */
   logic [63:0] read_data;
 
   // Register the stream at the port
@@ -29,19 +33,41 @@ module bp_sample_buffer (
   end
 
   // Collect lanes 0 to 6 of each phase, and move the word out with lane 7
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      staging <= '0;
-      write_queue <= '0;
-    end else if (store_valid) begin
-      if (store_lane == 3'd7) begin
-        write_queue[store_phase] <= {sample_reg, staging[store_phase]};
-      end
+  // Each lane of each phase and each queue entry has its own clock gate, as a
+  // lane loads once in 16 beats.
+  for (genvar phase = 0; phase < 2; phase++) begin : g_phase
+    logic queue_clk;
 
-      // Write each lane by a constant index, as lane 7 has no place here
-      for (int lane = 0; lane < 7; lane++) begin
-        if (store_lane == 3'(lane)) begin
-          staging[store_phase][8 * lane +: 8] <= sample_reg;
+    bp_clock_gate u_queue_gate (
+      .clk       (clk),
+      .enable    (store_valid && store_phase == phase[0] && store_lane == 3'd7),
+      .test_mode (test_mode),
+      .gated_clk (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_queue[phase] <= '0;
+      end else begin
+        write_queue[phase] <= {sample_reg, staging[phase]};
+      end
+    end
+
+    for (genvar lane = 0; lane < 7; lane++) begin : g_lane
+      logic lane_clk;
+
+      bp_clock_gate u_lane_gate (
+        .clk       (clk),
+        .enable    (store_valid && store_phase == phase[0] && store_lane == 3'(lane)),
+        .test_mode (test_mode),
+        .gated_clk (lane_clk)
+      );
+
+      always_ff @(posedge lane_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          staging[phase][8 * lane +: 8] <= '0;
+        end else begin
+          staging[phase][8 * lane +: 8] <= sample_reg;
         end
       end
     end
