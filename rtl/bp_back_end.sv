@@ -108,6 +108,7 @@ module bp_back_end (
     .clk           (update_clk),
     .sram_clk      (clk),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .reset_seen    (reset_seen),
     .issue_valid   (issue_valid),
     .issue_index   (issue_index),

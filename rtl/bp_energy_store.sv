@@ -4,6 +4,7 @@ module bp_energy_store (
   input  logic        clk,
   input  logic        sram_clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        reset_seen,
   input  logic        issue_valid,
   input  logic [4:0]  issue_index,
@@ -33,7 +34,11 @@ module bp_energy_store (
   logic [5:0]  sram_enable;
   logic [5:0]  sram_write;
   logic [7:0]  sram_address [6];
+  // Each SRAM's write data is loaded on its own gated clock
+  /* verilator lint_off MULTIDRIVEN */
   logic [63:0] sram_write_data [6];
+  /* verilator lint_on MULTIDRIVEN */
+  logic [5:0]  write_clk;
   logic [63:0] read_data [6];
   logic [63:0] captured [6];
   logic [63:0] previous;
@@ -93,7 +98,6 @@ module bp_energy_store (
       sram_write <= '0;
       for (int ram = 0; ram < 6; ram++) begin
         sram_address[ram] <= '0;
-        sram_write_data[ram] <= '0;
       end
     end else begin
       sram_enable <= read_due | write_due;
@@ -104,9 +108,26 @@ module bp_energy_store (
         end else if (write_due[ram]) begin
           sram_address[ram] <= {delay, add_index[1]};
         end
-        if (write_due[ram]) begin
-          sram_write_data[ram] <= updated;
-        end
+      end
+    end
+  end
+
+  // Load the write data only on its SRAM's write
+  // The gates take the free clock, not this unit's gated one. A write due
+  // keeps the store busy, so the unit's gate is open on the same edges.
+  for (genvar ram = 0; ram < 6; ram++) begin : g_write_data
+    bp_clock_gate u_write_gate (
+      .clk       (sram_clk),
+      .enable    (write_due[ram]),
+      .test_mode (test_mode),
+      .gated_clk (write_clk[ram])
+    );
+
+    always_ff @(posedge write_clk[ram] or negedge rst_n) begin
+      if (!rst_n) begin
+        sram_write_data[ram] <= '0;
+      end else begin
+        sram_write_data[ram] <= updated;
       end
     end
   end
@@ -214,11 +235,13 @@ module bp_energy_store (
   assign final_sum = running_sum;
   assign busy = (|schedule_valid) || (|sram_enable) || final_valid;
 
-  // A read and a write never meet on one SRAM, and the bin is never 3
+  // A read and a write never meet on one SRAM, the bin is never 3, and a
+  // write due keeps the unit's clock running
   always @(posedge clk) begin
     if (rst_n && reset_seen) begin
       a_one_access : assert ((read_due & write_due) == 6'd0);
       a_bin_range : assert (!add_valid || (add_index[4:3] != 2'd3));
+      a_write_busy : assert (write_due == 6'd0 || busy);
     end
   end
 
