@@ -234,6 +234,7 @@ module bearing_prach #(
   ) u_code (
     .clk         (clk_core),
     .rst_n       (rst_core_sync_n),
+    .test_mode   (test_mode),
     .load        (code_load),
     .code_number (cfg_code),
     .step        (code_step),
