@@ -158,6 +158,7 @@ module bearing_prach #(
   ) u_sequencer (
     .clk                 (clk_core),
     .rst_n               (rst_core_sync_n),
+    .test_mode           (test_mode),
     .s_axis_tvalid       (s_axis_tvalid),
     .s_axis_tuser        (s_axis_tuser),
     .cfg_enable          (cfg_enable),

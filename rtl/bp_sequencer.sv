@@ -6,6 +6,7 @@ module bp_sequencer #(
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          test_mode,
   input  logic                          s_axis_tvalid,
   input  logic [4:0]                    s_axis_tuser,
   input  logic                          cfg_enable,
@@ -108,6 +109,8 @@ module bp_sequencer #(
   logic [6:0] sum_delay;
   logic [6:0] output_delay;
   logic reset_seen;
+  logic start_clk;
+  logic longest_clk;
 
   // Register the stream controls at the port
   always_ff @(posedge clk or negedge rst_n) begin
@@ -150,10 +153,6 @@ module bp_sequencer #(
       busy <= 1'b0;
       waiting <= 1'b0;
       segment <= '0;
-      last_segment <= '0;
-      threshold_k <= '0;
-      slot_number <= '0;
-      longest_sweep <= '0;
       strobe_ignored <= 1'b0;
     end else begin
       strobe_ignored <= strobe && busy;
@@ -161,13 +160,9 @@ module bp_sequencer #(
         busy <= 1'b1;
         waiting <= 1'b1;
         segment <= '0;
-        last_segment <= (cfg_segments == 4'd0) ? 4'd1 : cfg_segments;
-        threshold_k <= cfg_threshold;
-        slot_number <= beat_user[4:1];
       end else begin
         if (search_done) begin
           busy <= 1'b0;
-          longest_sweep <= search_longest;
         end
         if (trigger) begin
           waiting <= 1'b0;
@@ -178,6 +173,42 @@ module bp_sequencer #(
           waiting <= 1'b1;
         end
       end
+    end
+  end
+
+  // Take the search settings at the start
+  bp_clock_gate u_start_gate (
+    .clk       (clk),
+    .enable    (start),
+    .test_mode (test_mode),
+    .gated_clk (start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_segment <= '0;
+      threshold_k <= '0;
+      slot_number <= '0;
+    end else begin
+      last_segment <= (cfg_segments == 4'd0) ? 4'd1 : cfg_segments;
+      threshold_k <= cfg_threshold;
+      slot_number <= beat_user[4:1];
+    end
+  end
+
+  // Keep the longest sweep of the finished search
+  bp_clock_gate u_longest_gate (
+    .clk       (clk),
+    .enable    (search_done && !start),
+    .test_mode (test_mode),
+    .gated_clk (longest_clk)
+  );
+
+  always_ff @(posedge longest_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      longest_sweep <= '0;
+    end else begin
+      longest_sweep <= search_longest;
     end
   end
 
