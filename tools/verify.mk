@@ -76,7 +76,8 @@ CROSSING_DIR ?= $(VERIFY_DIR)/crossing
 crossing-test:
 	@echo "crossing-test: $(CROSSING_RTL_DIR)"
 	@rm -rf $(CROSSING_DIR) && mkdir -p $(CROSSING_DIR)
-	cd $(CROSSING_DIR) && $(POPPY_SIM) --top crossing_tb $(addprefix $(CROSSING_RTL_DIR)/,bp_sync.sv bp_ring.sv bp_control.sv) \
+	cd $(CROSSING_DIR) && $(POPPY_SIM) --top crossing_tb $(CELL_MODELS) \
+	  $(addprefix $(CROSSING_RTL_DIR)/,bp_sync.sv bp_clock_gate.sv bp_ring.sv bp_control.sv) \
 	  $(CURDIR)/tests/crossing/crossing_tb.sv 2>&1 | tee crossing.log; \
 	  test $${PIPESTATUS[0]} -eq 0 && grep -q '^crossing: PASS' crossing.log
 
