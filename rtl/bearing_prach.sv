@@ -135,6 +135,7 @@ module bearing_prach #(
     .clk             (clk_core),
     .rst_n           (rst_core_sync_n),
     .rst_ring_sync_n (rst_ring_sync_n),
+    .test_mode       (test_mode),
     .shadow_config   (shadow_config),
     .shadow_good     (shadow_good),
     .update_toggle   (update_toggle),

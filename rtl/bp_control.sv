@@ -4,6 +4,7 @@ module bp_control (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        rst_ring_sync_n,
+  input  logic        test_mode,
   input  logic [25:0] shadow_config,
   input  logic        shadow_good,
   input  logic        update_toggle,
@@ -37,6 +38,8 @@ module bp_control (
   logic [3:0] strobes_ignored;
   logic [3:0] reports_dropped;
   logic [2:0] ready_count;
+  logic       config_clk;
+  logic       snapshot_clk;
 
   // Synchronize the ring reset and the update toggle
   bp_sync u_sync_ring_reset (
@@ -81,7 +84,17 @@ module bp_control (
   assign request = update_changed & ring_running & (settle_count == SETTLE_CYCLES);
 
   // Load the configuration from a good frame
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate opens on every request and the load keeps its full condition,
+  // because shadow_good comes from clk_ring and must not reach the gate's
+  // enable, and because test_mode opens the gate on every edge.
+  bp_clock_gate u_config_gate (
+    .clk       (clk),
+    .enable    (request),
+    .test_mode (test_mode),
+    .gated_clk (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_threshold <= DEFAULT_THRESHOLD;
       cfg_segments  <= 4'd0;
@@ -109,7 +122,16 @@ module bp_control (
   // Take the status snapshot
   // The snapshot has no reset. The ring may load it after a core reset has
   // begun, so a reset must not change it while it crosses.
-  always_ff @(posedge clk) begin
+  bp_clock_gate u_snapshot_gate (
+    .clk       (clk),
+    .enable    (snapshot_load),
+    .test_mode (test_mode),
+    .gated_clk (snapshot_clk)
+  );
+
+  // The load keeps its condition, because test_mode opens the gate on every
+  // edge and the snapshot must not change while it crosses.
+  always_ff @(posedge snapshot_clk) begin
     if (snapshot_load) begin
       status_snapshot <= {reports_dropped,
                           strobes_ignored,

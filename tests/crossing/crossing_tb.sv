@@ -49,6 +49,7 @@ module crossing_tb;
     .clk             (clk_core),
     .rst_n           (core_rst_n),
     .rst_ring_sync_n (rst_ring_sync_n),
+    .test_mode       (1'b0),
     .shadow_config   (shadow_config),
     .shadow_good     (shadow_good),
     .update_toggle   (update_toggle),
