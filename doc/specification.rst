@@ -665,8 +665,10 @@ outline above is fixed from then on: core 1,887.36 x 1,512.00 um, die
 1,907.52 x 1,534.68 um (die_area_um2 2,927,433). An RTL change after the
 freeze needs a reason from a report, a review finding or a failing test,
 named in its commit. These changes were made after the freeze, from the
-second review of the plan (rows C1 to C4 of the design review) and a test
-that failed on the first of them:
+second review of the plan (rows C1 to C4 of the design review), a test
+that failed on the first of them, and, for release 1.1, lines of the
+sign-off power run of release 1.0 (typical corner, the testbench workload,
+flop power, clock duty and Q toggles a cycle of each register group):
 
 .. list-table::
    :header-rows: 1
@@ -687,6 +689,40 @@ that failed on the first of them:
      - no reset on the shadow configuration and the status snapshot
      - ``+test=core_reset`` failed: a core reset just after the acknowledge
        cleared the snapshot while the ring loaded it
+   * - 2c1df0b
+     - clock gates in place of the load enables of each correlator's sums,
+       half sums, four banks of position sums, previous word and boundary
+       words
+     - ``u_correlator0.sums``: 576 flops, 1.365 mW at clock duty 0.58, Q
+       toggles 0.004 a cycle. ``half_i`` and ``half_q``: 144 flops, 0.34 mW,
+       0.004. ``sum_i`` and ``sum_q``: 144 flops, 0.46 mW, 0.046.
+       ``previous_word``: 64 flops, 0.30 mW, 0.139. ``first_boundary`` and
+       ``last_boundary``: 64 flops, 0.15 mW, 0.001 (each alike in
+       ``u_correlator1``)
+   * - 94a885f
+     - a clock gate for each staging lane and phase and each write queue
+       word of the sample buffers
+     - ``u_buffer0.staging``: 112 flops, 0.426 mW at clock duty 1.00, Q
+       toggles 0.002 a cycle. ``write_queue``: 128 flops, 0.487 mW, 0.002
+       (alike in ``u_buffer1``)
+   * - 318081e
+     - a clock gate for each SRAM's write data in the energy store
+     - ``u_back_end.u_store.sram_write_data``: 384 flops, 0.563 mW at clock
+       duty 0.27, Q toggles 0.003 a cycle
+   * - ce924fe
+     - clock gates on the code generator's segment and running registers
+     - ``u_code.segment_x``: 25 flops, 0.11 mW at clock duty 1.00, Q toggles
+       0.000 a cycle. ``running_x``: 25 flops, 0.21 mW, 0.26 (alike for y)
+   * - 4e7703e
+     - clock gates on the sequencer's search settings and longest sweep
+     - ``u_sequencer.longest_sweep``: 14 flops, 0.08 mW at clock duty 1.00.
+       ``threshold_k``: 8 flops, about 0.05 mW, Q toggles 0
+   * - b9e4d97
+     - clock gates on the core's configuration and status snapshot, with
+       their load conditions kept
+     - ``u_control.status_snapshot``: 56 flops, 0.332 mW at clock duty 1.00,
+       Q toggles 0.000 a cycle. ``cfg_code`` and ``cfg_threshold``: 13 and
+       8 flops, about 0.05 mW each, Q toggles 0
 
 Power and clocks
 ----------------
@@ -711,8 +747,122 @@ data, which appears about 5.25 ns after the SRAM clock, that much more time.
 Hold is repaired to 0.1 ns on the estimated wires before routing, and to
 0.05 ns once more on the extracted routed wires, because the estimates put the
 SRAM data inputs up to 0.13 ns safer than the routed layout.
+Clock gates
+~~~~~~~~~~~
+
 Clock gates stop the correlators, the back end and the report queue's
-storage between sweeps.
+storage between sweeps. Within those, and in the sample buffers and the
+control, every register group that holds for long stretches has a gate of
+its own in place of its load enable, so its flops see a clock edge only
+when they load and lose their hold multiplexers. A gate's enable is a
+register or a short function of registers in ``clk_core``, because the gate
+sits earlier in the clock tree than its flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Flops
+     - Share of flops
+     - Gate enable
+     - Why gated
+   * - ``u_correlator*.sums``
+     - 1,152
+     - 16.7%
+     - ``output_load``
+     - loads once a delay (64 cycles)
+   * - ``u_correlator*.half_i``, ``half_q``
+     - 576
+     - 8.3%
+     - ``hold_load``
+     - loads once a delay
+   * - ``u_correlator*.sum_i``, ``sum_q``, one gate per bank of 72
+     - 576
+     - 8.3%
+     - ``bank_enable``
+     - each bank loads one cycle in four
+   * - ``u_correlator*.previous_word``
+     - 128
+     - 1.9%
+     - ``capture_load``
+     - loads on SRAM reads only
+   * - ``u_correlator*.first_boundary``, ``last_boundary``
+     - 256
+     - 3.7%
+     - ``first_boundary_load``, ``last_boundary_load``
+     - load once in eight delays
+   * - ``u_buffer*.staging``, one gate per lane and phase
+     - 224
+     - 3.2%
+     - beat, phase and lane
+     - each byte loads once in 16 beats
+   * - ``u_buffer*.write_queue``, one gate per phase
+     - 256
+     - 3.7%
+     - beat at lane 7 of the phase
+     - each word loads once in 16 beats
+   * - ``u_back_end.u_store.sram_write_data``, one gate per SRAM
+     - 384
+     - 5.6%
+     - ``write_due``
+     - loads on its SRAM's writes only
+   * - ``u_code.segment_x``, ``segment_y``
+     - 50
+     - 0.7%
+     - search start, or a step at the sweep's end
+     - loads once a segment
+   * - ``u_code.running_x``, ``running_y``, ``code``
+     - 54
+     - 0.8%
+     - ``code_step``
+     - stands still between sweeps
+   * - ``u_control.cfg_*``
+     - 26
+     - 0.4%
+     - the configuration request
+     - loads on an update only
+   * - ``u_control.status_snapshot``
+     - 56
+     - 0.8%
+     - ``snapshot_load``
+     - loads on a status read only
+   * - ``u_sequencer.last_segment``, ``threshold_k``, ``slot_number``
+     - 16
+     - 0.2%
+     - search start
+     - loads once a search
+   * - ``u_sequencer.longest_sweep``
+     - 14
+     - 0.2%
+     - search end
+     - loads once a search
+
+Together these are 3,768 of the 6,901 flops (54.6%), behind 62 gates. With
+the five gates that were there before, 6,309 flops (91.4%) sit behind one
+of 67 gates. The counts are from the synthesized netlist of commit b9e4d97
+(``make synth``, 2026-12-20).
+
+The new gates hang on the free clock, beside the correlator and back-end
+gates rather than behind them. Every correlator load falls in a cycle that
+the correlator's gate lets through, and a write due keeps the store busy
+and so the update gate open. Assertions in the sequencer and the store
+check both in every testbench run.
+
+Because ``test_mode`` opens every gate, a register whose gate replaced its
+load enable loads on every edge while ``test_mode`` is high. The status
+snapshot must hold while it crosses, and the configuration must come only
+from a good frame, so both keep their load conditions behind their gates.
+The report queue's entries keep their enable behind the storage gate,
+because the queue's head must stay a copy of its entry through a reset in
+test mode. The testbench's reset in test mode passes unchanged.
+
+Some groups are left as they were. The read-data capture registers, the
+Hadamard row sums and the correlator windows load on every edge of their
+clock and have no enable to take. The queue's head and output registers
+load on ``report_ready``, an input, which must not reach a gate's enable.
+The store's SRAM addresses (8 flops per SRAM) and the sequencer's pending
+words and sweep counters are too small or load too often to pay for a
+gate.
 
 Figures the testbench prints
 ----------------------------
