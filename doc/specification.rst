@@ -856,6 +856,28 @@ The report queue's entries keep their enable behind the storage gate,
 because the queue's head must stay a copy of its entry through a reset in
 test mode. The testbench's reset in test mode passes unchanged.
 
+With the gates in place the block draws a third less at the workload
+(typical corner). The release 1.0 figures are those of its sign-off power
+run. The new ones come from a layout of commit b9e4d97 built with
+``make final`` and judged with ``signoff run signoff/bearing_prach.toml
+--only power`` (2026-12-20), which is not a signed-off layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power at the workload
+     - Release 1.0
+     - Commit b9e4d97
+   * - Total
+     - 36.05 mW
+     - 24.47 mW
+   * - Flops
+     - 18.24 mW
+     - 10.78 mW
+   * - Clock network (buffers and gates)
+     - about 8.2 mW
+     - 5.02 mW, of which 0.18 mW in the 67 gates
+
 Some groups are left as they were. The read-data capture registers, the
 Hadamard row sums and the correlator windows load on every edge of their
 clock and have no enable to take. The queue's head and output registers
