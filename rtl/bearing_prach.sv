@@ -135,6 +135,7 @@ module bearing_prach #(
     .clk             (clk_core),
     .rst_n           (rst_core_sync_n),
     .rst_ring_sync_n (rst_ring_sync_n),
+    .test_mode       (test_mode),
     .shadow_config   (shadow_config),
     .shadow_good     (shadow_good),
     .update_toggle   (update_toggle),
@@ -158,6 +159,7 @@ module bearing_prach #(
   ) u_sequencer (
     .clk                 (clk_core),
     .rst_n               (rst_core_sync_n),
+    .test_mode           (test_mode),
     .s_axis_tvalid       (s_axis_tvalid),
     .s_axis_tuser        (s_axis_tuser),
     .cfg_enable          (cfg_enable),
@@ -202,6 +204,7 @@ module bearing_prach #(
   bp_sample_buffer u_buffer0 (
     .clk             (clk_core),
     .rst_n           (rst_core_sync_n),
+    .test_mode       (test_mode),
     .sample          (s_axis_tdata[7:0]),
     .store_valid     (store_valid),
     .store_phase     (store_phase),
@@ -216,6 +219,7 @@ module bearing_prach #(
   bp_sample_buffer u_buffer1 (
     .clk             (clk_core),
     .rst_n           (rst_core_sync_n),
+    .test_mode       (test_mode),
     .sample          (s_axis_tdata[15:8]),
     .store_valid     (store_valid),
     .store_phase     (store_phase),
@@ -232,6 +236,7 @@ module bearing_prach #(
   ) u_code (
     .clk         (clk_core),
     .rst_n       (rst_core_sync_n),
+    .test_mode   (test_mode),
     .load        (code_load),
     .code_number (cfg_code),
     .step        (code_step),
