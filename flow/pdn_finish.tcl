@@ -8,6 +8,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {round(25.0 * $dbu)}]
 set depth [expr {round(40.0 * $dbu)}]
+set pad [expr {round(2.0 * $dbu)}]
 set zones {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $::env(SRAM) || ![string match *u_store* [$inst getName]]} {
@@ -25,7 +26,8 @@ set removed 0
 foreach name {VDD VSS} {
   foreach swire [[$block findNet $name] getSWires] {
     foreach shape [$swire getWires] {
-      if {![$shape isVia]} {
+      # Take the vias and the small pads between them, never the rails or the straps
+      if {![$shape isVia] && ([$shape getDX] > $pad || [$shape getDY] > $pad)} {
         continue
       }
       set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
@@ -41,4 +43,4 @@ foreach name {VDD VSS} {
     }
   }
 }
-puts "power grid: $removed rail vias taken out at the store's gap mouths"
+puts "power grid: $removed rail via shapes taken out at the store's gap mouths"
