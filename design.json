@@ -66,7 +66,8 @@
       "+test=queue_full",
       "+test=strobe_rules",
       "+test=noise",
-      "+test=set_level"
+      "+test=set_level",
+      "+test=segments +cases=tests/cases/late_strobe"
     ]
   },
   "spec": "doc/specification.rst",
