@@ -13,6 +13,15 @@ layout: ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of
 commit 2d75aa4, which built synthesis to GDS and ended SIGNOFF PASS, with the
 project's own checks passing. They are called the sign-off run below.
 
+The release 1.1 candidate (commit 2b99f42, not released) keeps the outline,
+the pin edges and layers, the strap positions and every port budget. Its
+sign-off run (2026-12-20) measured a static drop of 0.147% on ``VDD`` and
+0.162% on ``VSS``, ``clk_core`` port registers within 0.077 ns of the mean
+arrival (1.596 ns at the slow corner, 0.705 ns at the fast one), the same
+scan chain lengths, and 22.81 mW at the workload. Within 25 um of the gap
+sides of the store's columns its straps have no rail via stacks in the SRAMs'
+pin halos, which changes nothing at the block's edge.
+
 Outline and pins
 ----------------
 

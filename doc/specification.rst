@@ -752,13 +752,18 @@ and the static drop is judged from those points against 3% per rail.
 Both clock trees start at their pins in the north gap. The ``clk_core`` tree
 runs its trunk straight to the centre and keeps the insertion delay at most
 2.7 ns at the slow corner, which the top matches at the east neighbour. The
-eight SRAM clock pins hang on their own branch, about 0.8 ns ahead of the
-registers that drive them, because the SRAM inputs need about 1.0 ns of hold
-at the slow corner and 0.4 ns at the fast one. The lead also gives the read
-data, which appears about 5.25 ns after the SRAM clock, that much more time.
-Hold is repaired to 0.1 ns on the estimated wires before routing, and to
-0.05 ns once more on the extracted routed wires, because the estimates put the
-SRAM data inputs up to 0.13 ns safer than the routed layout.
+eight SRAM clock pins hang on their own branch from the root, ahead of the
+registers that drive them (0.77 to 0.82 ns at the store and 1.25 to 1.28 ns
+at the sample buffers, means at the slow corner), because the SRAM inputs
+need about 0.93 ns of hold at the slow corner and 0.37 ns at the fast one.
+The read data, which appears about 5.25 ns after the SRAM clock, needs no
+lead: it met setup with 0.7 ns to spare at the store and 0.9 ns at the
+sample buffers even without one. Hold is repaired to 0.1 ns on the estimated
+wires before routing, then once more at the SRAM inputs with 0.13 ns more
+uncertainty on their clock pins, because the estimates put those inputs up to
+0.13 ns safer than the routed layout. On the extracted routed wires it is
+repaired to 0.09 ns, because sign-off's extraction at the fast corner reads
+up to 0.039 ns less than the flow's.
 Clock gates
 ~~~~~~~~~~~
 
@@ -870,25 +875,24 @@ test mode. The testbench's reset in test mode passes unchanged.
 
 With the gates in place the block draws a third less at the workload
 (typical corner). The release 1.0 figures are those of its sign-off power
-run. The new ones come from a layout of commit b9e4d97 built with
-``make final`` and judged with ``signoff run signoff/bearing_prach.toml
---only power`` (2026-12-20), which is not a signed-off layout.
+run, the release 1.1 figures those of the sign-off run of commit 2b99f42
+(2026-12-20).
 
 .. list-table::
    :header-rows: 1
 
    * - Power at the workload
      - Release 1.0
-     - Commit b9e4d97
+     - Release 1.1
    * - Total
      - 36.05 mW
-     - 24.47 mW
+     - 22.81 mW
    * - Flops
      - 18.24 mW
-     - 10.78 mW
-   * - Clock network (buffers and gates)
-     - about 8.2 mW
-     - 5.02 mW, of which 0.18 mW in the 67 gates
+     - 9.47 mW
+   * - Clock network (buffers, SRAM branch and gates)
+     - 8.50 mW
+     - 4.61 mW, of which 0.18 mW in the 67 gates
 
 Some groups are left as they were. The read-data capture registers, the
 Hadamard row sums and the correlator windows load on every edge of their

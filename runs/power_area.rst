@@ -656,4 +656,144 @@ Limits of this record
 Changes
 -------
 
-The expected and measured gains of release 1.1 will be entered here.
+Each change below was made at a cause that the tables above show, with its
+gain expected from them. The measured figures come from the sign-off run of
+the release 1.1 candidate: ``make signoff SIGNOFF_FLAGS=--record`` in a clean
+checkout of commit 2b99f42 placed beside the locked limits (2026-12-20,
+started 17:19 UTC), read with the command above on its folder and its
+``6_final.def``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Expected (from this record)
+     - Measured
+   * - 62 clock gates in place of load enables (RTL, 3,768 flops, specification: Clock gates)
+     - 8.0 mW of flop clock power (group by group, the sum of the flops' clock duty saved), and most hold multiplexers
+     - flops 18.24 to 9.47 mW, clock network (buffers, SRAM branch and gates) 8.50 to 4.61 mW, hold multiplexers 6,061 to 2,004 cells (63,501 to 20,873 um2), multi-input logic 199,927 to 157,546 um2
+   * - Q-only scan flop ``sg13g2_sdfrbpq_1``
+     - 37,567 um2 (6,901 x 5.44)
+     - 475,805 to 438,241 um2 (37,563)
+   * - Tie cells by load group
+     - about 8,000 um2 (1,665 cells to about 550)
+     - 1,665 to 548 cells, 12,084 to 3,977 um2
+   * - ``test_mode`` held in the flow's view
+     - up to 19,986 um2 of the reset tree's 1,585 repeaters
+     - reset-tree repeaters 1,585 to 1,279 cells, 19,986 to 10,057 um2; the flow's report and sign-off now agree in sign (no -0.84 ns path)
+   * - Hold margins for sign-off's extraction (routed 0.09 ns, SRAM inputs once more at the tree)
+     - sign-off fast hold at or above the flow's 0.05 ns target
+     - +0.117 ns (func and shift); hold cells 658 to 1,342 (6,160 to 12,757 um2)
+   * - Report stage held at the east pins
+     - ``report_ready`` setup above +0.217 ns on every draw
+     - +0.472 to +0.716 ns over five draws, the worst path on four of them
+   * - Gap mouths: no rail via stacks, 14 um strip, ties within 22 um, density 0.55
+     - no global-route overflow on five draws
+     - 0 on all five draws
+
+Power by unit, 1.0 against 1.1 (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - 1.0
+     - 1.1
+     - Gated groups (expected saving, mW)
+   * - ``u_correlator0`` and ``u_correlator1``
+     - 13.31
+     - 5.35
+     - sums, half sums, banks, boundaries, previous word (5.34)
+   * - ``u_buffer0`` and ``u_buffer1``
+     - 8.15
+     - 5.66
+     - staging lanes and write queue (1.70)
+   * - ``u_back_end.u_store``
+     - 4.09
+     - 3.60
+     - write data of each SRAM (0.34)
+   * - ``u_control``
+     - 0.75
+     - 0.21
+     - configuration and status snapshot (0.31)
+   * - ``u_code``
+     - 0.89
+     - 0.49
+     - segment and running registers (0.28)
+   * - ``u_sequencer``
+     - 1.63
+     - 1.48
+     - search settings and longest sweep (0.11)
+   * - several units
+     - 2.46
+     - 1.58
+     - the clock trunk above the gates
+   * - all
+     - 36.05
+     - 22.81
+     - 
+
+The gates saved more than their flops' share because each gated group has
+its own subtree, whose leaf buffers now switch only when it loads: the
+clock network fell by 3.9 mW where the estimate counted only flop pins.
+Standard-cell area fell from 816,473 to 709,989 um2 and the placed cells
+from 44,159 to 35,078.
+
+Two costs came with it. Hold cells doubled, because the routed repair now
+aims at 0.09 ns and the SRAM inputs are repaired once more before routing
+(6,597 um2 more). The clock gates' own subtrees add 112 clock buffers
+(21,357 to 26,414 um2), though they switch far less.
+
+The five placement draws of the routing-margin record (seed set through
+``GLOBAL_PLACEMENT_ARGS="-random_seed N"``; seed 1 is the flow's own draw,
+the layout of the run above; seeds 2 to 5 were built with ``make final`` in
+scratch copies of the same commit and judged with ``signoff run --only
+slack``). Overflow is read at the last incremental global route:
+
+=====  ==============  ===============  ==========================  =========
+Seed   Global-route    Setup, slow      ``report_ready`` setup      Hold,
+       overflow        (ns)             (ns)                        fast (ns)
+=====  ==============  ===============  ==========================  =========
+1      0               +0.541           +0.541                      +0.117
+2      0               +0.715           +0.716                      +0.088
+3      0               +0.512           +0.512                      +0.051
+4      0               +0.472           +0.472                      +0.101
+5      0               +0.625           +0.625                      +0.102
+=====  ==============  ===============  ==========================  =========
+
+In release 1.0 the same path ranged from +0.02 to +0.76 ns in the flow's own
+report. Seed 3's hold, 0.051 ns at the fast corner on ``s_axis_tuser[0]``
+into the sequencer, is the lowest of the five. Before the reset pins' hold
+was timed in the flow's view, that draw read 0.041 ns on ``rst_core_n`` into
+the core's reset synchronizer in shift.
+
+The attempts at the gap mouths, five draws each with the clock gates in the
+netlist (tracks over at the last global route; detailed routing ended with no
+violation on every draw):
+
+==============================================  ===============
+Change                                          Seeds 1 to 5
+==============================================  ===============
+10 um strip, ties in groups of eight            2 0 1 2 0
+14 um strip, ties within 22 um                  1 1 1 1 0
+energy stage held above the store               10 56 49 78 29
+store lifted onto the routing cells' grid       2 0 1 1 0
+straps 15 um from the gap sides                 1 0 0 0 1
+the same at placement density 0.55              1 0 1 0 0
+no rail vias at the gap mouths                  0 1 0 0 1
+the same at placement density 0.55 (kept)       0 0 1 0 0
+as kept, with pads removed, reset hold timed    0 0 0 0 0
+==============================================  ===============
+
+Not changed, and why:
+
+* The SRAM clock branch. With the gated tree the store's SRAMs lead their
+  registers by 0.77 to 0.82 ns and the sample buffers by 1.25 to 1.28 ns
+  (means at the slow corner, clock-tree check of the run). The lead serves
+  the SRAM inputs' hold (0.93 ns at the slow corner). The read paths need
+  none: in release 1.0 they met setup by 1.53 ns (store) and 2.28 ns (sample
+  buffers) with their leads. A shorter lead would only move hold cells onto
+  the SRAM inputs, so the branch stays as it is.
+* The report queue's head and output registers, the read-data capture
+  registers, the Hadamard row sums and the correlator windows, which have
+  no enable to gate, or load on ``report_ready``.

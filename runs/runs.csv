@@ -71,3 +71,8 @@ gap_side_keepout_seed3,4,final,0.647,0.000,0.106,0,0,1559484,43815,routing_margi
 gap_side_keepout_seed4,4,final,0.659,0.000,0.050,0,0,1561409,44565,routing_margin.rst
 gap_side_keepout_seed5,4,final,0.481,0.000,0.066,0,0,1562133,44724,routing_margin.rst
 signoff_release_2d75aa4,4,signoff,0.217,0.0,0.047,0,0,1561917,44159,routing_margin.rst
+gated_seed2,4,final,0.715,0.000,0.088,0,not run,1448666,not kept,power_area.rst
+gated_seed3,4,final,0.512,0.000,0.051,0,not run,1449136,not kept,power_area.rst
+gated_seed4,4,final,0.472,0.000,0.101,0,not run,1451522,not kept,power_area.rst
+gated_seed5,4,final,0.625,0.000,0.101,0,not run,1454922,not kept,power_area.rst
+signoff_2b99f42,4,signoff,0.541,0.0,0.117,0,0,1455433,35078,power_area.rst

@@ -1,16 +1,16 @@
 name,figure,value
 bearing_prach,bench_report_latency_cycles,10529
 bearing_prach,bench_segment_cycles,8192
-bearing_prach,cell_area_um2,816473
+bearing_prach,cell_area_um2,709989
 bearing_prach,core_area_um2,2.85369e+06
 bearing_prach,die_area_um2,2.92743e+06
 bearing_prach,excepted_endpoints,14158
 bearing_prach,exceptions,13
-bearing_prach,hold_slack_ns,0.047091
+bearing_prach,hold_slack_ns,0.116525
 bearing_prach,max_delays_ns,47.2338
 bearing_prach,period_ns,7.2338
-bearing_prach,power_mw,36.0507
-bearing_prach,setup_slack_ns,0.216715
-bearing_prach,synth_cells,35386
-bearing_prach,timed_endpoints,49458
-bearing_prach,wire_length_um,2.7148e+06
+bearing_prach,power_mw,22.8099
+bearing_prach,setup_slack_ns,0.540692
+bearing_prach,synth_cells,26868
+bearing_prach,timed_endpoints,49582
+bearing_prach,wire_length_um,2.4799e+06

@@ -358,3 +358,37 @@ Not checked
 - The noise bursts and the negated saturation stream are checked against the
   testbench's own computation, not against a case from the model.
 - Error injection ran at 4 chips per cycle only.
+
+Release 1.1: clock gates
+------------------------
+
+The clock gates of release 1.1 (specification, Clock gates) keep every port
+cycle for cycle, and the locked testbench passes on them unchanged. They also
+changed the text of the correlator, the sequencer and the energy store, and
+the draw of 30 mutants, which follows each expression's text, moved there.
+On the testbench as it was, the draw caught 24 of 30 (80%, bar 85%). These
+are the survivors of the new draw:
+
+==========================================================  =================================================
+Survivor                                                    Reason
+==========================================================  =================================================
+``u_sequencer.waiting`` inverted                            starts a sweep before any strobe once the stream
+                                                            passes sample 637 after a reset, which no run did
+``u_correlator1.last_boundary`` never reset                 the register is loaded before every use
+``u_store.sram_enable[2]`` stuck at 1                       adds idle reads of an address that no output uses
+``peak_value`` bit 3 inverted after its clear               as in release 1.0 (above)
+``u_hadamard.row_sum`` never reset                          as in release 1.0
+``lane_total_valid`` stuck at 1 in the detector's busy      as in release 1.0
+==========================================================  =================================================
+
+The first has a better test: a twelfth run of the testbench,
+``+test=segments +cases=tests/cases/late_strobe``, sends the
+``segments_zero`` search with its strobe at beat 700, after the first
+segment's start sample, from cases that the model generates
+(``tests/cases/README.rst``). It passes on the design and catches the mutant
+(``signoff run --only bench,mutants``, 2026-12-20: 16 of 16 bench items, 25
+of 30 mutants). The other five change no port in functional operation, and
+the testbench, which is locked for this release, has no run that reaches
+them, so the check stays at 25 of 30 (83%) and is listed in ``tb/pending``.
+The control-logic draw catches 19 of 20 (95%, bar 70%), its survivor a
+clock-gate enable term of ``correlator_enable`` held at 1.
