@@ -19,6 +19,13 @@ proc write_interface_slack {channel} {
       }
       puts $channel [format "slack %-13s %-5s %8.4f" $interface $check $slack]
       puts [format "interface: %-13s %-5s %8.4f ns" $interface $check $slack]
+
+      # Write the clock reconvergence credit of the same path, which a timing model cannot carry
+      set credit 0.0
+      if {[regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $text -> credit]} {
+        set credit [expr {abs($credit)}]
+      }
+      puts $channel [format "credit %-13s %-5s %8.4f" $interface $check $credit]
     }
   }
 }

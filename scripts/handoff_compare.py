@@ -21,6 +21,7 @@ LIMIT = 0.050
 def read_report(path):
     insertion = {}
     slack = {}
+    credit = {}
     if not path.is_file():
         raise SystemExit(f"compare: FAIL, no report {path}")
     for number, line in enumerate(path.read_text().splitlines(), 1):
@@ -30,11 +31,13 @@ def read_report(path):
                 insertion[fields[1], fields[2]] = float(fields[3])
             elif len(fields) == 4 and fields[0] == "slack":
                 slack[fields[1], fields[2]] = float(fields[3])
+            elif len(fields) == 4 and fields[0] == "credit":
+                credit[fields[1], fields[2]] = float(fields[3])
             elif line.strip():
                 raise ValueError
         except ValueError:
             raise SystemExit(f"compare: FAIL, {path}:{number} can't be read: {line}")
-    return insertion, slack
+    return insertion, slack, credit
 
 
 def insertion_shift(direction, check, model, flat):
@@ -53,8 +56,8 @@ def main():
     passed = failed = 0
     rows = []
     for corner in CORNERS:
-        flat_insertion, flat = read_report(arguments.folder / f"flat_{corner}.txt")
-        model_insertion, model = read_report(arguments.folder / f"model_{corner}.txt")
+        flat_insertion, flat, flat_credit = read_report(arguments.folder / f"flat_{corner}.txt")
+        model_insertion, model, model_credit = read_report(arguments.folder / f"model_{corner}.txt")
         for clock in ("clk_core", "clk_ring"):
             needed = [(flat_insertion, (clock, "early")), (flat_insertion, (clock, "late")), (model_insertion, (clock, "model"))]
             if any(key not in table for table, key in needed):
@@ -66,13 +69,16 @@ def main():
         for interface, (clock, direction) in INTERFACES.items():
             for check in CHECKS:
                 key = (interface, check)
-                if key not in flat or key not in model or (clock, "model") not in model_insertion \
+                if key not in flat or key not in model or key not in flat_credit or key not in model_credit \
+                        or (clock, "model") not in model_insertion \
                         or (clock, "early") not in flat_insertion or (clock, "late") not in flat_insertion:
                     print(f"compare: FAIL, {corner} {interface} {check} is missing from a report")
                     failed += 1
                     continue
                 reference = {side: flat_insertion[clock, side] for side in ("early", "late")}
-                shift = insertion_shift(direction, check, model_insertion[clock, "model"], reference)
+                # The flat path's reconvergence credit is slack that no timing model can carry across its pins.
+                shift = insertion_shift(direction, check, model_insertion[clock, "model"], reference) \
+                    - (flat_credit[key] - model_credit[key])
                 difference = model[key] - flat[key]
                 residual = difference - shift
                 faults = []
@@ -91,7 +97,8 @@ def main():
     for corner, interface, check, flat_slack, model_slack, difference, shift, residual, verdict in rows:
         print(f"{corner:6} {interface:13} {check:5} {flat_slack:9.4f} {model_slack:9.4f} {difference:8.4f} "
               f"{shift:8.4f} {residual:8.4f}  {verdict}")
-    print("compare: diff is the model's slack less the flat one, insert the part of it that the model's insertion delay explains")
+    print("compare: diff is the model's slack less the flat one, insert the part of it that the model's insertion delay"
+          " and the flat path's clock reconvergence credit explain")
     print(f"compare: each check needs the same sign, and {LIMIT * 1000:.0f} ps at most left once the insertion is taken out")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
