@@ -397,3 +397,28 @@ Not checked
   handoff-check``.
 - Of the PDK's other rule files only the maximum rules were tried, at the
   slow corner.
+
+Release 1.1 candidate
+---------------------
+
+``make handoff`` wrote the views of the layout of commit 2b99f42 in its
+sign-off run (2026-12-20). ``make handoff-check`` then failed 2 of 20
+interface comparisons: the east outputs at the slow corner were left 70 and
+66 ps off once the model's insertion delay was taken out, over the 50 ps
+bound. The flat timer credits the common part of the launching register's and
+the reference register's clock paths (clock reconvergence pessimism), which a
+timing model cannot carry across its pins, and the gated tree made that part
+longer. The interface report now writes each path's credit, and the
+comparison takes it out together with the insertion (commit 019ac83). On the
+same views (``make -o final handoff-check``) all 20 comparisons pass with
+residuals of 12 ps at most, and the 7 LEF and GDS checks pass:
+
+.. code-block:: text
+
+   slow   east_outputs  setup    1.4221    1.4695   0.0474   0.0498  -0.0024  pass
+   slow   east_outputs  hold     0.4596    0.4331  -0.0265  -0.0284   0.0019  pass
+   20 passed, 0 failed
+   7 passed, 0 failed
+
+A model report with 0.1 ns added to one slack and a flat report without one
+credit line each fail the comparison.
