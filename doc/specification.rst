@@ -773,7 +773,11 @@ control, every register group that holds for long stretches has a gate of
 its own in place of its load enable, so its flops see a clock edge only
 when they load and lose their hold multiplexers. A gate's enable is a
 register or a short function of registers in ``clk_core``, because the gate
-sits earlier in the clock tree than its flops.
+sits earlier in the clock tree than its flops. Every gate takes ``test_mode``
+on its test enable. The scan shift simulation and the four-state reset check
+run on the routed netlist, so they take in all 67 gates, and both passed in
+the sign-off run of commit 2b99f42 (8 chains shifted with no wrong bit, 1,644
+output checks with none unknown).
 
 .. list-table::
    :header-rows: 1
