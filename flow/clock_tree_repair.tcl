@@ -137,12 +137,7 @@ repair_timing_helper -hold
 # Repair hold into the SRAM inputs once more, with the estimate's optimism there in hand
 # Estimated wires put the SRAM data inputs up to 0.13 ns safer than the routed ones. Left to the routed repair, the write
 # data of one draw needed 632 hold buffers there, and that round was undone whole because it overloaded six pins.
-set sram_clocks {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $::env(SRAM)} {
-    lappend sram_clocks [get_pins [$inst getName]/A_CLK]
-  }
-}
+set sram_clocks [lmap entry $::sram_clock_pins {get_pins [lindex $entry 0]/A_CLK}]
 set_clock_uncertainty -hold [expr {0.05 + 0.13}] $sram_clocks
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 unset_clock_uncertainty -hold $sram_clocks
