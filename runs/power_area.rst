@@ -663,6 +663,29 @@ checkout of commit 2b99f42 placed beside the locked limits (2026-12-20,
 started 17:19 UTC), read with the command above on its folder and its
 ``6_final.def``.
 
+The run's verdict, its goals and the release run on the same database::
+
+   PASS  slack        42 of 42 items passed, 188 s
+   PASS  power        4 of 4 items passed, 279 s
+   OPEN  mutants      3 of 4 items passed, 558 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+   PASS  drc          3 of 3 items passed, 1434 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF OPEN bearing_prach (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+   (signoff run signoff/bearing_prach.toml --release)
+   FAIL  mutants      3 of 4 items passed, 500 s
+   SIGNOFF FAIL bearing_prach (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+The own checks of the same run::
+
+   check: 0 failures
+   scan: PASS, 8 chains
+   xcheck: PASS, 1644 output checks, none unknown
+   clock tree: slow clk_core registers 6792 insertion mean 1.645 max 1.732 ns skew 0.175 ns
+   sram reads: 512 read pins, largest load 6.4 fF at u_back_end.u_store.u_ram3.u_macro/A_DOUT[8] (limit 64.0 fF)
+   antenna: 31 rules checked, 0 markers
+
 .. list-table::
    :header-rows: 1
 

@@ -34,7 +34,9 @@ injection failed, because a release counts no pending row. `make handoff`
 wrote the views of this layout, and `make handoff-check` passes on them (20 of
 20 interface comparisons, 7 of 7 LEF and GDS checks) since commit 019ac83,
 which counts the flat paths' clock reconvergence credit
-(`runs/handoff_views.rst`).
+(`runs/handoff_views.rst`). Later commits change records, documents, the
+hand-off check and one clock-tree script, whose layout `make final` showed to
+be byte for byte that of the run (same `6_final.def`).
 
 | Target | Limit | Measured (1.1 candidate) |
 |---|---|---|
@@ -122,6 +124,9 @@ Open or thin:
   the testbench shows; an equivalence proof between the two releases ran out
   of time. With `test_mode` high, a gated register loads on every edge where
   it used to hold.
+- The floorplan check now accepts a starting utilization below its 52%
+  target (48.2% here), where it used to ask for 52% within 1%: the outline is
+  frozen and the scan flop is smaller. It still fails above the target.
 - The integration notes still give release 1.0's measured figures; the 1.1
   candidate's pins, straps and budgets are those of the same constraints.
 - Four error-injection survivors of release 1.0 change no port in functional
