@@ -47,6 +47,7 @@
   "bench": {
     "top": "bearing_prach_tb",
     "files": [
+      "tb/bearing_prach_power.sv",
       "tb/bearing_prach_tb.sv"
     ],
     "inc": [],

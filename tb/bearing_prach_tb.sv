@@ -328,6 +328,167 @@ module bearing_prach_tb;
   int negate_from = -1;
   logic [31:0] idle_noise = 32'h1234_5678;
 
+  // Power states
+  // A search runs from the edge after the one that accepts its starting strobe to the end of its busy
+  // window. Outside every search, only the stream and the register ring may clock gated registers or
+  // enable an SRAM.
+  localparam int STORE_ACCESSES_PER_SEGMENT = 256;
+  localparam int BUFFER_READS_PER_SEGMENT = 4000;
+  localparam int WRITE_SETTLE_CYCLES = 120;
+  localparam int POWER_MONITORS = 75;
+
+  bit power_judging = 1'b0;
+  bit stream_judged = 1'b1;
+  logic [25:0] stream_config = DEFAULT_CONFIG;
+  int window_count = 0;
+  int window_next = 0;
+  int window_beat [0:MAX_SEARCHES-1];
+  int window_segments [0:MAX_SEARCHES-1];
+  longint unsigned window_first [0:MAX_SEARCHES-1];
+  longint unsigned window_last [0:MAX_SEARCHES-1];
+  longint unsigned store_reads_before [6];
+  longint unsigned store_writes_before [6];
+  longint unsigned buffer_reads_before [2];
+  longint unsigned buffer_writes_at_reset [2];
+  longint unsigned words_finished = 0;
+  longint unsigned last_beat_edge = 0;
+  int model_position = 0;
+  bit beat_starts = 1'b0;
+
+  // Judge only where every gate and SRAM has its monitor. The sign-off build binds none, so it
+  // leaves these rules to the power check.
+  task automatic start_power_checks();
+    model_position = 0;
+    words_finished = 0;
+    window_count = 0;
+    window_next = 0;
+    for (int b = 0; b < 2; b++)
+      buffer_writes_at_reset[b] = bearing_prach_power::buffer_writes[b];
+    if (bearing_prach_power::monitors == 0) begin
+      $display("power: no activity monitors in this build, so the idle and schedule rules are not judged");
+      return;
+    end
+    if (bearing_prach_power::monitors != POWER_MONITORS)
+      fail($sformatf("power: %0d activity monitors, expected %0d (67 clock gates and 8 SRAMs)",
+                     bearing_prach_power::monitors, POWER_MONITORS));
+    power_judging = 1'b1;
+    $display("power: %0d activity monitors, judging from edge %0d", bearing_prach_power::monitors, core_edge + 1);
+  endtask
+
+  // Find the stream's searches as the searcher takes its strobes under the configuration in force
+  function automatic void plan_windows();
+    int busy_until;
+    window_count = 0;
+    window_next = 0;
+    if (!stream_judged) begin
+      power_judging = 1'b0;
+      $display("power: not judged from this stream on");
+      return;
+    end
+    busy_until = -1;
+    for (int i = 0; i < case_beats && window_count < MAX_SEARCHES; i++)
+      if (stream_beat(i)[16] && i > busy_until && stream_config[25]) begin
+        window_beat[window_count] = i;
+        window_segments[window_count] = segments_of(stream_config);
+        busy_until = i + 512 * (window_segments[window_count] - 1) + 637
+                     + (sweep_cycles + BEAT_CYCLES - 1) / BEAT_CYCLES + 12;
+        window_first[window_count] = beat_edge(i) + 1;
+        window_last[window_count] = beat_edge(busy_until);
+        window_count++;
+      end
+    $display("power: %0d searches in the stream, idle outside them", window_count);
+  endfunction
+
+  function automatic bit starts_search(int beat);
+    for (int k = 0; k < window_count; k++)
+      if (window_beat[k] == beat)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Follow the buffers' write position: a starting strobe's sample is lane 0 of phase 0, and the
+  // samples at positions 14 and 15 of every 16 finish a word of each phase.
+  function automatic void note_beat();
+    if (beat_starts)
+      model_position = 0;
+    if (model_position % 16 >= 14)
+      words_finished++;
+    model_position = (model_position + 1) % 2048;
+    beat_starts = 1'b0;
+    last_beat_edge = core_edge + 1;
+  endfunction
+
+  // Judge each search's SRAM accesses against the schedule
+  function automatic void close_window(int k);
+    int segments;
+    segments = window_segments[k];
+    for (int ram = 0; ram < 6; ram++) begin
+      longint unsigned reads;
+      longint unsigned writes;
+      reads = bearing_prach_power::store_reads[ram] - store_reads_before[ram];
+      writes = bearing_prach_power::store_writes[ram] - store_writes_before[ram];
+      if (reads != STORE_ACCESSES_PER_SEGMENT * (segments - 1) || writes != STORE_ACCESSES_PER_SEGMENT * segments)
+        fail($sformatf("power: search at beat %0d read store SRAM %0d %0d times and wrote it %0d times, expected %0d and %0d",
+                       window_beat[k], ram, reads, writes, STORE_ACCESSES_PER_SEGMENT * (segments - 1),
+                       STORE_ACCESSES_PER_SEGMENT * segments));
+    end
+    for (int b = 0; b < 2; b++) begin
+      longint unsigned reads;
+      reads = bearing_prach_power::buffer_reads[b] - buffer_reads_before[b];
+      if (reads != BUFFER_READS_PER_SEGMENT * segments)
+        fail($sformatf("power: search at beat %0d read sample buffer SRAM %0d %0d times, expected %0d",
+                       window_beat[k], b, reads, BUFFER_READS_PER_SEGMENT * segments));
+    end
+    $display("power: search at beat %0d of %0d segments ended at edge %0d with its SRAM accesses as scheduled",
+             window_beat[k], segments, window_last[k]);
+  endfunction
+
+  function automatic void open_window();
+    for (int ram = 0; ram < 6; ram++) begin
+      store_reads_before[ram] = bearing_prach_power::store_reads[ram];
+      store_writes_before[ram] = bearing_prach_power::store_writes[ram];
+    end
+    for (int b = 0; b < 2; b++)
+      buffer_reads_before[b] = bearing_prach_power::buffer_reads[b];
+  endfunction
+
+  // Every finished word is written once, so the count matches once the last one has left the queue
+  task automatic check_buffer_writes();
+    if (!power_judging)
+      return;
+    while (core_edge < last_beat_edge + WRITE_SETTLE_CYCLES)
+      @(negedge clk_core);
+    if (window_next < window_count)
+      fail($sformatf("power: the run ends inside the search at beat %0d, whose accesses are not judged",
+                     window_beat[window_next]));
+    for (int b = 0; b < 2; b++) begin
+      longint unsigned writes;
+      writes = bearing_prach_power::buffer_writes[b] - buffer_writes_at_reset[b];
+      if (writes != words_finished)
+        fail($sformatf("power: sample buffer SRAM %0d took %0d writes since the reset, %0d words were finished",
+                       b, writes, words_finished));
+      else
+        $display("power: sample buffer SRAM %0d took one write for each of %0d finished words", b, words_finished);
+    end
+  endtask
+
+  // Set the state of the coming edge, and report what the monitors saw at the last one
+  always @(negedge clk_core) begin
+    longint unsigned coming;
+    coming = core_edge + 1;
+    while (window_next < window_count && window_last[window_next] < coming) begin
+      if (power_judging)
+        close_window(window_next);
+      window_next++;
+    end
+    if (window_next < window_count && window_first[window_next] == coming)
+      open_window();
+    bearing_prach_power::judging = power_judging;
+    bearing_prach_power::idle = !test_mode && !(window_next < window_count && window_first[window_next] <= coming);
+    while (bearing_prach_power::violations.size() > 0)
+      fail(bearing_prach_power::violations.pop_front());
+  end
+
   function automatic longint unsigned beat_edge(int beat);
     return stream_edge0 + longint'(BEAT_CYCLES) * longint'(beat);
   endfunction
@@ -350,6 +511,7 @@ module bearing_prach_tb;
     s_axis_tvalid = 1'b1;
     s_axis_tdata = beat[15:0];
     s_axis_tuser = beat[20:16];
+    note_beat();
     @(negedge clk_core);
     idle_inputs();
   endtask
@@ -369,6 +531,7 @@ module bearing_prach_tb;
     core_negedge_after(stream_edge0 - 1);
     $display("stream %s: beat 0 at edge %0d", case_name, stream_edge0);
     for (int i = 0; i < case_beats; i++) begin
+      beat_starts = starts_search(i);
       send_beat(stream_beat(i));
       beats_sent = i + 1;
       if (beats_sent % 2048 == 0)
@@ -383,6 +546,7 @@ module bearing_prach_tb;
   task automatic start_stream();
     stream_done = 1'b0;
     stream_edge0 = core_edge + 24;
+    plan_windows();
     fork
       send_stream();
     join_none
@@ -776,6 +940,7 @@ module bearing_prach_tb;
                            int ignored, int dropped, int bad);
     logic [63:0] status;
     config_write(config_frame(configuration));
+    stream_config = configuration;
     status_read(config_frame(configuration), status);
     check_status(label, status, configuration, busy, longest, completed, ignored, dropped, bad);
   endtask
@@ -783,6 +948,7 @@ module bearing_prach_tb;
   // Resets
   task automatic power_on_reset();
     acknowledged = 0;
+    power_judging = 1'b0;
     rst_core_n = 1'b0;
     rst_ring_n = 1'b0;
     repeat (4) @(negedge clk_ring);
@@ -794,6 +960,7 @@ module bearing_prach_tb;
     if (!core_sync2 || !ring_sync2)
       fail("the reset did not end");
     $display("reset: both domains out of reset at core edge %0d, ring edge %0d", core_edge, ring_edge);
+    start_power_checks();
   endtask
 
   task automatic start_run(string name, int policy);
@@ -824,6 +991,7 @@ module bearing_prach_tb;
   task automatic final_status(string label, logic [25:0] configuration, int completed, int ignored, int dropped,
                               int bad, output logic [63:0] status);
     config_write(config_frame(configuration));
+    stream_config = configuration;
     status_read(config_frame(configuration), status);
     check_status(label, status, configuration, 0, sweep_cycles, completed, ignored, dropped, bad);
   endtask
@@ -1390,6 +1558,7 @@ module bearing_prach_tb;
     int completed_before;
     int release_beat;
     int bad;
+    stream_judged = 1'b0;
     start_run("reset_recovery", READY_HIGH);
     if (search_count != 3 || stream_ignored != 0 || search_report_count[1] == 0)
       fail("core_reset: the case must start three searches, ignore no strobe and report in the second");
@@ -1656,6 +1825,7 @@ module bearing_prach_tb;
     logic [63:0] seen;
     logic [25:0] changed;
     logic [25:0] cut;
+    stream_judged = 1'b0;
     start_run("reset_recovery", READY_HIGH);
     if (search_count != 3 || stream_ignored != 0)
       fail("ring_reset: the case must start three searches and ignore no strobe");
@@ -1786,6 +1956,7 @@ module bearing_prach_tb;
       "set_level": run_set_level();
       default: fail($sformatf("unknown run '%s'", test_name));
     endcase
+    check_buffer_writes();
     core_cycles(10);
     finish_run();
   end
