@@ -26,9 +26,9 @@ VERIFY_STAGE ?= $(firstword $(foreach stage,$(VERIFY_STAGES),$(if $(wildcard $(V
 SCAN_NETLIST ?= $(VERIFY_DIR)/netlist/$(VERIFY_STAGE).v
 SCAN_CHAINS ?= $(VERIFY_RESULTS)/scan_chains.tsv
 
-.PHONY: verify verify-netlist scan-shift reset-xcheck reset-xcheck-netlist FORCE crossing-test
+.PHONY: verify verify-netlist scan-shift reset-xcheck reset-xcheck-netlist FORCE crossing-test power-check power-check-netlist
 
-verify: scan-shift reset-xcheck reset-xcheck-netlist
+verify: scan-shift reset-xcheck reset-xcheck-netlist power-check power-check-netlist
 
 # Netlist of the layout stage, chains stitched
 verify-netlist: $(SCAN_NETLIST)
@@ -68,6 +68,17 @@ reset-xcheck-netlist: $(SCAN_NETLIST)
 	cd $(VERIFY_DIR)/xcheck_netlist && $(POPPY_SIM) --top reset_xcheck_tb -G CHIPS_PER_CYCLE=0 \
 	  $(CELL_MODELS) $(SCAN_NETLIST) $(CURDIR)/tests/xcheck/reset_xcheck_tb.sv 2>&1 | tee reset_xcheck.log; \
 	  test $${PIPESTATUS[0]} -eq 0 && grep -q '^xcheck: PASS' reset_xcheck.log
+
+# Idle and search activity of the SRAMs and clock gates, in every testbench run
+# The monitors bind to the kit's clock gate cell and SRAM macro by module name, so the same runs serve the RTL and both netlists.
+POWER_DIR = $(VERIFY_DIR)/power
+
+power-check:
+	tools/power_check.sh $(POWER_DIR)/rtl $(XCHECK_RTL_FILES)
+
+power-check-netlist: $(SCAN_NETLIST)
+	tools/power_check.sh $(POWER_DIR)/synth $(CURDIR)/$(SYNTH_NETLIST)
+	tools/power_check.sh $(POWER_DIR)/final $(SCAN_NETLIST)
 
 # Crossing skew of the ring and the core control, on their own
 CROSSING_RTL_DIR ?= $(CURDIR)/rtl
