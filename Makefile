@@ -33,7 +33,7 @@ coverage:
 	signoff run $(CONFIG) --only coverage -j $(JOBS) --out build/signoff/coverage
 
 # What runs on every landing
-ci: cases-check model-test bench crossing-test coverage mutants ci-flow
+ci: cases-check model-test bench power-check crossing-test coverage mutants ci-flow
 
 clean:
 	rm -rf build/signoff build/flow build/synth
