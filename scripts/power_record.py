@@ -9,8 +9,8 @@ import os
 import re
 import sys
 
-STDCELL_LIBERTY = "/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
-SRAM_LIBERTY_DIR = "/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib"
+STDCELL_LIBERTY = "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+SRAM_LIBERTY_DIR = "ihp-sg13g2/libs.ref/sg13g2_sram/lib"
 CORE_CLOCK = "clk_core"
 CORE_HZ = 138.24e6
 
@@ -436,15 +436,24 @@ def main():
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--liberty", default=STDCELL_LIBERTY)
-    parser.add_argument("--sram-liberty-dir", default=SRAM_LIBERTY_DIR)
+    parser.add_argument("--liberty", help=f"default $PDK_ROOT/{STDCELL_LIBERTY}")
+    parser.add_argument("--sram-liberty-dir", help=f"default $PDK_ROOT/{SRAM_LIBERTY_DIR}")
     options = parser.parse_args()
     try:
+        options.liberty = options.liberty or kit_path(STDCELL_LIBERTY, "--liberty")
+        options.sram_liberty_dir = options.sram_liberty_dir or kit_path(SRAM_LIBERTY_DIR, "--sram-liberty-dir")
         record(options)
     except RecordError as error:
         print(f"power_record: error: {error}", file=sys.stderr)
         return 1
     return 0
+
+
+def kit_path(relative, option):
+    root = os.environ.get("PDK_ROOT")
+    if not root:
+        fail(f"PDK_ROOT is not set, so give {option} or set PDK_ROOT to the folder that holds ihp-sg13g2")
+    return os.path.join(root, relative)
 
 
 def record(options):
