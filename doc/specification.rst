@@ -51,6 +51,154 @@ enable, so every gated clock runs during shift and capture. No register reads
 its inverted output, so the scan flop without ``Q_N`` serves, which is 5.4 um2
 smaller than ``sg13g2_sdfrbp_1``.
 
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+The constraints of the two modes hold 13 exceptions. They set the test pins
+to constants, and they bound the paths between the clocks and from the reset
+pins by a delay, with hold checks removed. No path is multicycle, and no clock
+group or disabled arc is set. The table gives the endpoints that each
+exception covers, counted as distinct register and clock-gate inputs, output
+ports and SRAM pins. A path exception covers the endpoints of the paths that
+it matches. A constant covers the endpoints that its pin reaches when it is
+left free, because each of them loses those paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Exception
+     - Covers
+     - Reason
+     - Endpoints
+   * - func
+     - ``set_case_analysis 0`` on ``scan_en``
+     - the scan enable (``SCE``) of every flop
+     - scan shift is off in functional mode
+     - 6,901
+   * - func
+     - ``set_case_analysis 0`` on ``test_mode``
+     - the reset (``RESET_B``) of 6,812 flops through the bypass
+       multiplexers, the test enables of the 67 clock gates, and the ring
+       reset synchronizer into ``clk_core``
+     - the reset synchronizers and clock gates run normally
+     - 6,880
+   * - func
+     - ``set_max_delay`` of one ``clk_core`` period from ``clk_ring`` to
+       ``clk_core``
+     - the 26 configuration bits and the first stages of the update and ring
+       reset synchronizers
+     - the configuration words are held while the update toggle passes a
+       two-stage synchronizer
+     - 28
+   * - func
+     - ``set_false_path -hold`` from ``clk_ring`` to ``clk_core``
+     - the same 28 inputs
+     - hold is not checked between unrelated clocks
+     - 28
+   * - func
+     - ``set_max_delay`` of one ``clk_core`` period from ``clk_core`` to
+       ``clk_ring``
+     - 56 bits of the ring's shift register and the first stages of the
+       acknowledge and core ready synchronizers
+     - the status snapshot is held until the acknowledge toggle passes a
+       two-stage synchronizer
+     - 58
+   * - func
+     - ``set_false_path -hold`` from ``clk_core`` to ``clk_ring``
+     - the same 58 inputs
+     - hold is not checked between unrelated clocks
+     - 58
+   * - func
+     - ``set_max_delay`` of one ``clk_core`` period from ``rst_core_n`` and
+       ``rst_ring_n``
+     - the first stages of the three reset synchronizers, and the pin inputs
+       of the three bypass multiplexers, where ``test_mode`` at 0 ends the
+       path
+     - both resets are asynchronous and reach only their synchronizers
+     - 6
+   * - func
+     - ``set_false_path -hold`` from ``rst_core_n`` and ``rst_ring_n``
+     - the first stages of the three reset synchronizers
+     - an asynchronous pin has no hold relation to either clock
+     - 3
+   * - func
+     - all eight
+     - 92 endpoints under the path exceptions
+     -
+     - 13,872 of 21,342 timed
+   * - shift
+     - ``set_case_analysis 1`` on ``test_mode``
+     - the same 6,880 endpoints as in func
+     - ``test_mode`` opens every clock gate and hands the flops' resets to
+       the pins
+     - 6,880
+   * - shift
+     - ``set_max_delay 40`` from ``clk_ring`` to ``clk_core``
+     - the 28 inputs of func, and the scan enable of the 6,792 flops in
+       ``clk_core``
+     - as in func
+     - 6,820
+   * - shift
+     - ``set_false_path -hold`` from ``clk_ring`` to ``clk_core``
+     - the same 6,820 endpoints
+     - as in func
+     - 6,820
+   * - shift
+     - ``set_max_delay 40`` from ``clk_core`` to ``clk_ring``
+     - the 58 inputs of func, and the scan enable of the 109 flops in
+       ``clk_ring``
+     - as in func
+     - 167
+   * - shift
+     - ``set_false_path -hold`` from ``clk_core`` to ``clk_ring``
+     - the same 167 endpoints
+     - as in func
+     - 167
+   * - shift
+     - all five
+     - 6,987 endpoints under the path exceptions
+     -
+     - 13,866 of 28,240 timed
+
+Of the endpoints that ``test_mode`` reaches, only the 67 clock-gate test
+enables leave timing. The others keep their paths from the synchronizers in
+func and from the reset pins in shift. In func the scan enables leave timing
+altogether. In shift ``scan_en`` has an input delay on each clock, so the
+crossing bounds also take in the scan enable of every flop for the delay on
+the other clock. The delay on the flop's own clock is timed for setup and
+hold as usual.
+
+Sign-off's ``excepted_endpoints`` figure (14,158 in the sign-off run of
+commit 2b99f42) is a different sum. It takes the ten path exceptions alone,
+counts an endpoint once for every exception that matches it, so that each
+crossing counts twice, and adds the two modes. On that basis this count
+gives 181 for func and 13,974 for shift, 14,155 in all. The other 3 are in
+the hold exception on the reset pins. Sign-off's audit file lists 6 endpoints
+for it, because sign-off takes its setup paths as well, and the bound ends
+those at the three multiplexer inputs. This count takes the hold paths alone
+and finds 3. Sign-off's ``timed_endpoints`` figure (49,582) is likewise the
+sum of the two modes' 21,342 and 28,240.
+
+The layout flow's constraints after the clock tree are those of func with two
+exceptions lifted. ``scan_en`` is left free so that repair buffers its tree,
+and hold is timed from the reset pins. They are not a sign-off mode, and the
+count stops on them.
+
+The counts come from ``scripts/count_exceptions.tcl`` (commit 72d8aee) in
+OpenROAD 26Q2, run on 2026-12-20 on the routed layout of commit 2b99f42 from
+its sign-off run, with the kit's LEFs and the slow-corner Liberty and no
+parasitics. You can run it again for both modes with::
+
+   P=$FLOW_HOME/platforms/ihp-sg13g2
+   for mode in func shift; do
+     LEF_FILES="$P/lef/sg13g2_tech.lef $P/lef/sg13g2_stdcell.lef $P/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef" \
+     CORNER_LIB_FILES="$P/lib/sg13g2_stdcell_slow_1p08V_125C.lib $P/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib" \
+     LAYOUT_DEF=build/flow/results/ihp-sg13g2/bearing_prach/cpc4/6_final.def \
+     TIMING_SDC=constraints/bearing_prach_$mode.sdc \
+       openroad -exit -no_init -threads 4 scripts/count_exceptions.tcl
+   done
+
 Sizing parameter
 ----------------
 
