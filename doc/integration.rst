@@ -8,19 +8,18 @@ the top must provide and what it can rely on. The ports and their behaviour
 are in the Interface document, and the floorplan and clocking are derived in
 the Specification.
 
-The measured figures below come from the sign-off run of the delivered
+The measured figures below come from the sign-off run of release 1.1's
 layout: ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of
-commit 2d75aa4, which built synthesis to GDS and ended SIGNOFF PASS, with the
-project's own checks passing. They are called the sign-off run below.
+commit 2b99f42 on 2026-12-20. It built synthesis to GDS and ended SIGNOFF
+OPEN with 28 checks passed. Error injection was the only open item at that
+time (25 of 30 mutants caught where 26 are needed), and the project's own
+checks passed. This is called the sign-off run below. ``make final`` at
+commit 6366e97, whose design, constraints and layout scripts are those of
+43b5d33, rebuilt the same ``6_final.def`` (the same MD5) on 2026-12-20.
+Figures given for release 1.0 come from its sign-off run (commit 2d75aa4,
+SIGNOFF PASS).
 
-The release 1.1 candidate (commit 2b99f42, not released) keeps the outline,
-the pin edges and layers, the strap positions and every port budget. Its
-sign-off run (2026-12-20) measured a static drop of 0.147% on ``VDD`` and
-0.162% on ``VSS``, ``clk_core`` port registers within 0.077 ns of the mean
-arrival (1.596 ns at the slow corner, 0.705 ns at the fast one), the same
-scan chain lengths, and 22.81 mW at the workload. Within 25 um of the gap
-sides of the store's columns its straps have no rail via stacks in the SRAMs'
-pin halos, which changes nothing at the block's edge.
+RELEASE-RUN-PLACEHOLDER
 
 Outline and pins
 ----------------
@@ -37,48 +36,70 @@ edges, 0.72 um deep. The exact shapes are the ``PIN`` entries of
      - Pins
      - Layer
      - Position (um)
+     - Release 1.0 (um)
    * - west
      - ``s_axis_tdata[15:0]``
      - Metal3
+     - y = 1,296.48 to 1,355.04
      - y = 1,346.40 to 1,360.80
    * - west
      - ``s_axis_tvalid``
      - Metal3
+     - y = 1,236.96
      - y = 1,244.64
    * - west
      - ``s_axis_tuser[4:0]``
      - Metal3
+     - y = 986.40 to 1,152.48
      - y = 946.08 to 1,064.16
    * - east
      - ``report_data[47:0]``
      - Metal3
+     - y = 847.20 to 1,040.16
      - y = 775.20 to 1,054.56
    * - east
      - ``report_ready``, ``report_valid``
      - Metal3
+     - y = 933.60, 931.68
      - y = 954.72, 955.68
    * - north
      - ``scan_in[7:0]``, ``scan_en``
      - Metal2
      - x = 805.14 to 811.02, 847.98
-   * - north
-     - ``clk_core``, ``test_mode``
-     - Metal2
-     - x = 958.02, 1,036.14
+     - the same
    * - north
      - ``scan_out[7:0]``
      - Metal2
+     - x = 949.62 to 960.54
      - x = 1,072.26 to 1,091.58
+   * - north
+     - ``clk_core``
+     - Metal2
+     - x = 958.02, between ``scan_out[5]`` and ``scan_out[1]``
+     - x = 958.02
+   * - north
+     - ``test_mode``
+     - Metal2
+     - x = 1,097.46
+     - x = 1,036.14
    * - north
      - ``rst_ring_n``, ``rst_core_n``, ``ring_update``, ``ring_so``,
        ``ring_si``, ``clk_ring``
      - Metal2
      - x = 1,098.30 to 1,102.50, in that order, 0.84 um apart
+     - the same
 
-The positions were read from the routed layout of the sign-off run.
-Signals inside the block use Metal2 to Metal5. TopMetal1
-carries only the block's supply straps, and TopMetal2 is left free for the
-chip grid over the whole block.
+The positions were read from the routed layout of the sign-off run, and the
+hand-off LEF gives the same 97 signal pins. The router's pin placer chooses
+the positions within fixed stretches of each edge, and in release 1.1 it
+placed every west and east pin, the scan outputs and ``test_mode`` anew. The
+outline, the edges and layers, the scan inputs, ``scan_en``, ``clk_core``
+and the ring and reset pins are where release 1.0 had them. If your top was
+routed to release 1.0, reroute the pins that moved.
+
+Signals inside the block use Metal2 to Metal5. TopMetal1 carries only the
+block's supply straps, and TopMetal2 is left free for the chip grid over the
+whole block.
 
 Power
 -----
@@ -101,6 +122,12 @@ feeding it at these crossings, which the top must provide at least:
      - 300, 700, 1,100
      - 30.08 + 300 k, k = 0 to 5
 
+The straps, their shapes in the LEF and the crossings are those of release
+1.0. Inside the block, release 1.1 has no rail via stacks within 25 um of the
+gap sides of the store's columns (Specification, Power and clocks), where
+release 1.0's layout had 63 of them. The rails there are fed from the next
+straps, and nothing changes at the block's edge.
+
 The specification allows 3% of the supply on each rail from the chip's
 supply to any cell. The drops of the two levels add, so the 3% is shared out
 as follows:
@@ -113,15 +140,16 @@ as follows:
      - Measured
    * - the block, from the crossings above to its cells
      - 1.0%
-     - 0.196% on ``VDD``, 0.224% on ``VSS``
+     - 0.147% on ``VDD``, 0.162% on ``VSS`` (0.196% and 0.224% in
+       release 1.0)
    * - the chip, from its supply to the crossings
      - 2.0%
      - your grid's own analysis
 
-The block's figure is the static drop at the workload's power (36.05 mW at
-the typical corner), from the sign-off run. Your grid
-must keep the crossings above within 2% of the supply, and must join every
-one of them.
+The block's figure is the static drop at the workload's power (22.81 mW at
+the typical corner, against 36.05 mW in release 1.0), from the sign-off run.
+Your grid must keep the crossings above within 2% of the supply, and must
+join every one of them.
 
 Clocks and resets
 -----------------
@@ -131,8 +159,8 @@ other and enter at the north edge. The block's insertion delay is at most
 2.7 ns at the slow corner. The port budgets count from the mean clock arrival
 at the block's port registers (the registers that a port reaches without
 passing another register), so you balance your own tree to the east
-neighbour against that mean. The sign-off run measured,
-in the functional mode with the extracted wires:
+neighbour against that mean. The sign-off run measured, in the functional
+mode with the extracted wires:
 
 .. list-table::
    :header-rows: 1
@@ -143,38 +171,52 @@ in the functional mode with the extracted wires:
      - Mean arrival (ns)
      - Largest arrival (ns)
      - Largest in the whole tree (ns)
+     - Mean arrival in release 1.0 (ns)
    * - ``clk_core``
      - slow
      - 125
+     - 1.596
+     - 1.673
+     - 1.732
      - 1.784
-     - 1.826
-     - 1.849
    * - ``clk_core``
      - fast
      - 125
+     - 0.705
+     - 0.726
+     - 0.748
      - 0.774
-     - 0.791
-     - 0.830
    * - ``clk_ring``
      - slow
      - 98
+     - 0.663
+     - 0.666
+     - 0.666
      - 0.596
-     - 0.598
-     - 0.598
    * - ``clk_ring``
      - fast
      - 98
+     - 0.282
+     - 0.284
+     - 0.284
      - 0.259
-     - 0.260
-     - 0.260
 
-These figures come from the project's clock-tree check (``make
-check-clock-tree`` at commit 2b02122, which added the port registers) on the
-sign-off run's layout and extracted wires. The sign-off
-command finds its port registers by its own rule (139 on ``clk_core`` and 99
-on ``clk_ring``) and puts their mean at 1.758 and 0.593 ns at the slow
-corner and 0.758 and 0.256 ns at the fast corner, every one within 0.045 ns
-of it. Either mean serves to balance against, since they differ by 26 ps.
+These figures come from the project's clock-tree check, which ``make
+signoff`` runs on the run's layout and extracted wires after the sign-off
+command (``make check-clock-tree``). The same check measured a skew of
+0.175 ns over the 6,792 ``clk_core`` registers and 0.008 ns over the 109
+``clk_ring`` registers at the slow corner (0.068 and 0.004 ns at the fast
+corner). Against release 1.0 the mean arrival is 188 ps earlier on
+``clk_core`` at the slow corner and 69 ps earlier at the fast one, and 67 ps
+and 23 ps later on ``clk_ring``. A tree that was balanced against release 1.0
+must therefore be balanced again.
+
+The sign-off command finds its port registers by its own rule (139 on
+``clk_core`` and 98 on ``clk_ring``) and puts their mean at 1.653 and
+0.654 ns at the slow corner and 0.721 and 0.267 ns at the fast corner, every
+one within 0.069 ns of it. Either mean serves to balance against, because
+they differ by 57 ps at most (``clk_core`` at the slow corner), well inside
+the port slack below.
 
 ``rst_core_n`` and ``rst_ring_n`` are asynchronous at the pins and
 synchronized inside, so the top needs no reset synchronizer of its own.
@@ -197,7 +239,76 @@ Port timing
      - 16 ns of the 40 ns period each way (40%)
 
 Inputs are timed with a ``sg13g2_buf_4`` driver, outputs with a 10 fF load,
-and the east outputs with 20 fF.
+and the east outputs with 20 fF. The budgets are those of release 1.0.
+
+The table gives the worst slack inside the block at each interface in the
+functional mode, under these budgets. It was read from the slack of every
+endpoint in the sign-off run, inputs by startpoint and outputs by endpoint,
+and release 1.0's figures from its run in the same way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Corner
+     - Setup (ns)
+     - Hold (ns)
+     - Release 1.0 setup and hold (ns)
+   * - west inputs
+     - slow
+     - 2.526
+     - 0.435
+     - 2.699 and 0.387
+   * - west inputs
+     - fast
+     - 3.248
+     - 0.136
+     - 3.315 and 0.131
+   * - ``report_ready``
+     - slow
+     - 0.541
+     - 0.620
+     - 0.217 and 0.565
+   * - ``report_ready``
+     - fast
+     - 1.606
+     - 0.190
+     - 1.454 and 0.200
+   * - east outputs
+     - slow
+     - 1.485
+     - 0.564
+     - 1.526 and 0.523
+   * - east outputs
+     - fast
+     - 1.977
+     - 0.211
+     - 2.017 and 0.165
+   * - ring inputs
+     - slow
+     - 18.956
+     - 0.629
+     - 19.412 and 0.538
+   * - ring inputs
+     - fast
+     - 21.889
+     - 0.204
+     - 22.098 and 0.175
+   * - ring output
+     - slow
+     - 22.791
+     - 0.790
+     - 22.805 and 0.743
+   * - ring output
+     - fast
+     - 23.412
+     - 0.265
+     - 23.418 and 0.246
+
+Release 1.1 holds the report queue's head, output register and read pointer,
+which ``report_ready`` reaches in the same cycle, in a band 60 um wide beside
+the report pins (Specification, Floorplan), so that path stays short in every
+placement. Release 1.0 placed them freely.
 
 Scan
 ----
@@ -221,9 +332,9 @@ Scan is full, with eight chains stitched by location. Chain i runs from
      - ``clk_ring``
      - 109
 
-The lengths come from the scan chain report of the sign-off run's layout,
-and its scan shift simulation passed a pattern through every chain of the
-routed netlist with no wrong bit. To shift:
+The lengths, the same as in release 1.0, come from the scan chain report of
+the sign-off run's layout, and its scan shift simulation passed a pattern
+through every chain of the routed netlist with no wrong bit. To shift:
 
 #. Hold ``test_mode`` at 1. This opens every clock gate and hands the
    flip-flops' resets to ``rst_core_n`` and ``rst_ring_n`` directly, so hold
@@ -233,13 +344,13 @@ routed netlist with no wrong bit. To shift:
 #. Shift 971 cycles on ``clk_core`` and 109 on ``clk_ring`` to load or
    unload every chain, then lower ``scan_en`` for the capture cycle.
 
-The shift mode is signed off with ``bearing_prach_shift.sdc``.
+Sign-off times the shift mode with ``bearing_prach_shift.sdc``.
 
 What sign-off leaves out, and the exceptions
 --------------------------------------------
 
-The block was signed off with the installed sign-off command and the
-project's own checks. These were not checked inside the block:
+The sign-off run checked the block with the installed sign-off command and
+the project's own checks. These were not checked inside the block:
 
 - The SRAMs' insides. DRC and LVS take them as black boxes, and the SRAMs'
   own layout is the PDK's.
@@ -253,7 +364,7 @@ project's own checks. These were not checked inside the block:
   cell delays.
 - The scan outputs in the equivalence check, which compares the netlists
   with ``scan_en`` at 0. The scan shift simulation covers the chains. Of the
-  RTL's 23,009 compare points, 92 rest on 20,000 random cycles rather than a
+  RTL's 23,009 compare points, 96 rest on 20,000 random cycles rather than a
   proof.
 - Paths along the scan chains in the crossing check, which holds
   ``scan_en`` and ``scan_in`` at 0, and the ``rst_core_n`` crossing, which
@@ -293,9 +404,9 @@ Every timing exception of the block, with its reason:
      - func and shift
      - the SRAM's Liberty gives ``A_DOUT`` a limit of 6.4e-14 with no unit,
        which reads as 0 pF. Each read pin drives only its capture register
-       in the band at its pin edge. The largest extracted load on a read pin is
-       6.2 fF, against the 64 fF that the pin's delay tables reach (``make
-       check-sram-reads``)
+       in the band at its pin edge. The largest extracted load on a read
+       pin is 6.4 fF, against the 64 fF that the pin's delay tables reach
+       (``make check-sram-reads``)
 
 The crossings that the sign-off command's crossing check accepts are named
 in ``signoff/bearing_prach.toml``, each with its synchronizer.
@@ -336,9 +447,10 @@ which the PDK's own LibreLane set-up also names as its only rule set. The
 PDK ships minimum and maximum rule files as well, made with open tools and
 left out of that set-up, and the sign-off run's extraction reads the nominal
 rules too. The one SPEF therefore serves both corners. In a trial by hand on
-the same layout, the maximum rules moved the mean ``clk_core`` arrival at the
-slow corner from 1.53 to 2.07 ns, so views built from them would not match
-the block that was signed off.
+the layout of the sign-off run (OpenROAD's extraction and timer, 2026-12-20),
+the maximum rules moved the mean ``clk_core`` register arrival at the slow
+corner from 1.69 ns with the nominal rules to 2.19 ns, so views built from
+them would not match the block that sign-off timed.
 
 Each model is written in a session that loads only its own corner, so the
 fast view carries fast delays. Both time the functional mode. They are
@@ -378,8 +490,8 @@ the clock pin. The port budgets, however, count from the mean arrival at the
 block's registers, which a model cannot hold. Balance your tree to the east
 neighbour against the reference register's arrival below, not against the
 largest insertion in the model. These figures come from ``make
-handoff-check`` on the sign-off run's layout (timer of the layout tool, the
-flow's extraction):
+handoff-check`` on the views that ``make handoff`` wrote from the sign-off
+run's layout (timer of the layout tool, the flow's extraction):
 
 .. list-table::
    :header-rows: 1
@@ -388,21 +500,26 @@ flow's extraction):
      - Clock
      - Largest insertion in the model (ns)
      - Reference register, early and late (ns)
+     - Reference register in release 1.0 (ns)
    * - slow
      - ``clk_core``
-     - 1.717
+     - 1.605
+     - 1.488 and 1.644
      - 1.591 and 1.758
    * - slow
      - ``clk_ring``
-     - 0.557
+     - 0.566
+     - 0.600 and 0.663
      - 0.539 and 0.596
    * - fast
      - ``clk_core``
-     - 0.769
+     - 0.691
+     - 0.650 and 0.719
      - 0.693 and 0.765
    * - fast
      - ``clk_ring``
-     - 0.242
+     - 0.243
+     - 0.255 and 0.282
      - 0.234 and 0.259
 
 ``make handoff-check`` reads the views back as your top would. It times each
@@ -410,4 +527,10 @@ model with its LEF as an instance of a small wrapper
 (``tests/handoff/bearing_prach_chip.v``) under the port budgets above, and
 compares the slack at each interface with flat timing of the routed block.
 It also holds the LEF to this section and to the pin shapes and outline of
-the GDS. Its results are in the run record Hand-off views read back.
+the GDS. On the views of the sign-off run it passes all 20 interface
+comparisons, with 12 ps at most left over, and the 7 LEF and GDS checks
+(``make -o final handoff-check`` at commit 019ac83). At commit 2b99f42
+itself it failed the east outputs at the slow corner, with 70 and 66 ps left
+over against the 50 ps allowed, because it did not yet take out the flat
+path's clock reconvergence credit, which a model cannot carry. Its results
+are in the run record Hand-off views read back.
