@@ -1054,6 +1054,56 @@ The store's SRAM addresses (8 flops per SRAM) and the sequencer's pending
 words and sweep counters are too small or load too often to pay for a
 gate.
 
+Idle and search activity
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A search runs from the ``clk_core`` edge after the one that accepts its
+starting strobe until its last report has been queued or dropped. Outside
+every search (after a reset and between searches) and with ``test_mode`` low,
+the block must draw only what the stream and the register ring need:
+
+* none of the six store SRAMs is enabled,
+* a sample buffer SRAM is enabled only to write a finished word,
+* no clock gate passes an edge, except the sample buffers' 28 lane gates and 4
+  queue gates, which follow the stream's beats, and the control's
+  configuration and snapshot gates, which follow ring updates and status
+  reads.
+
+During a search of S segments each SRAM is enabled in exactly these cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Reads
+     - Writes
+   * - Each store SRAM
+     - 256 (S - 1)
+     - 256 S
+   * - Each sample buffer SRAM
+     - 4,000 S
+     - one for each finished word
+
+A store SRAM holds two words of each delay, which are written once in every
+segment and read once in every segment after the first (Energy store). A
+sample buffer SRAM is read 250 times for each eight delays at either width,
+32 times for each of the delays with r = 0 and r = 1 and 31 times for each of
+the other six (Sample buffer). It is written once for each finished word,
+whether or not a search runs: a word is finished by each beat whose sample
+falls at position 14 or 15 of its group of 16, counted from the last starting
+strobe or from the reset.
+
+The testbench judges these rules wherever an activity monitor is bound to
+every clock gate cell (``sg13g2_slgcp_1``) and every SRAM macro, by module
+name, so the same runs serve the RTL and both netlists. It takes the end of
+each search as the end of the busy window against which it already checks the
+reports, 12 beats after the last sweep's nominal end. ``make power-check``
+binds the monitors for the RTL, and ``make power-check-netlist`` for the
+synthesized and the routed netlists. The sign-off bench is built without them,
+because its rules keep the testbench outside the design, so it does not judge
+these rules. The two reset runs are judged only until their stream starts,
+because a reset ends a search early.
+
 Figures the testbench prints
 ----------------------------
 
