@@ -387,8 +387,130 @@ The first has a better test: a twelfth run of the testbench,
 segment's start sample, from cases that the model generates
 (``tests/cases/README.rst``). It passes on the design and catches the mutant
 (``signoff run --only bench,mutants``, 2026-12-20: 16 of 16 bench items, 25
-of 30 mutants). The other five change no port in functional operation, and
-the testbench, which is locked for this release, has no run that reaches
-them, so the check stays at 25 of 30 (83%) and is listed in ``tb/pending``.
-The control-logic draw catches 19 of 20 (95%, bar 70%), its survivor a
-clock-gate enable term of ``correlator_enable`` held at 1.
+of 30 mutants). The other five change no port in functional operation, so
+the check stays at 25 of 30 (83%). The control-logic draw catches 19 of 20
+(95%, bar 70%), its survivor a clock-gate enable term of
+``correlator_enable`` held at 1. Two of the five, and the control survivor,
+change only what the block draws, which the next section tests.
+
+Release 1.1: tests of the power function
+----------------------------------------
+
+Two survivors of the draw, ``u_store.sram_enable[2]`` stuck at 1 and
+``lane_total_valid`` stuck at 1 in the detector's busy term, and the control
+survivor, a term of ``correlator_enable`` stuck at 1, leave an SRAM enabled or
+a clock gate open while the block has nothing to do. No run checked that
+function. The specification now states it (Idle and search activity): while
+no search runs, no store SRAM is enabled, a sample buffer SRAM only takes
+writes of finished words, and only the sample buffers' and the control's
+gates pass edges; during a search each SRAM is enabled in the scheduled
+number of cycles.
+
+The testbench judges that rule where an activity monitor is bound to every
+clock gate cell and SRAM macro (``tests/power/monitors.sv``). Each monitor
+counts its gate's pulses or its SRAM's reads and writes, and reports an
+access or a pulse that falls outside every search while ``test_mode`` is low.
+The testbench follows each search's window from the strobe that starts it to
+the end of the busy window that it already checks reports against, checks the
+store and sample buffer SRAM accesses of each search against the schedule
+when the window closes, checks at the end of each run that each sample buffer
+SRAM took exactly one write for each finished word, and fails a run that ends
+inside a window or finds other than 75 monitors. The two reset runs are
+judged only until their stream starts.
+
+Sign-off's bench may not reach inside the design, and its design check
+refuses the ``bind`` (``fail bench/inside: 2 places where the bench reaches
+inside the design``, ``signoff run --only design,bench``, 2026-12-20). The
+sign-off bench is therefore built without monitors and prints ``power: no
+activity monitors in this build, so the idle and schedule rules are not
+judged``. The power check runs all twelve runs in the team's simulator with
+the monitors bound: ``make power-check`` on the RTL, and ``make
+power-check-netlist`` on the synthesized and the routed netlists, from
+unknown values with the kit's cell and SRAM models. On the netlists of the
+candidate's sign-off run (commit 2b99f42) every run passed, in 20 s on the
+RTL, 32 s on the synthesized netlist and 43 s on the routed one, and judged
+30 searches in the ten runs that are not reset runs (16 of them in
+``beat_positions``).
+
+Each check was seen to fail on a bad input. The mutants were run from
+sign-off's mutated netlist of the candidate's run, selected with
+``+signoff_mutant=N`` (with no mutant selected every run passed), and the
+other inputs were copies of the RTL or the testbench with one line changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Report (workload run unless named)
+   * - no store SRAM access while idle, and the store schedule
+     - mutant 30, ``sram_enable[2]`` stuck at 1
+     - ``SRAM bearing_prach_tb.dut.u_back_end.u_store.u_ram2.u_macro.u_power_monitor
+       is enabled for a read while no search runs``, ``power: search at beat
+       40 read store SRAM 2 46514 times and wrote it 1024 times, expected 768
+       and 1024``
+   * - no gate pulse while idle
+     - mutant 22, ``lane_total_valid`` stuck at 1 in ``busy``
+     - ``clock gate bearing_prach_tb.dut.u_back_end.u_detector_gate.u_gate.u_power_monitor
+       passed an edge while no search runs``
+   * - no gate pulse while idle
+     - control mutant 97, a term of ``correlator_enable`` stuck at 1
+     - ``clock gate bearing_prach_tb.dut.u_correlator0.u_clock_gate.u_gate.u_power_monitor
+       passed an edge while no search runs``
+   * - no sample buffer read while idle, and the buffer read schedule
+     - the sequencer's ``ram_enable`` also set whenever no sweep runs
+     - ``SRAM bearing_prach_tb.dut.u_buffer0.u_ram.u_macro.u_power_monitor is
+       enabled for a read while no search runs``, ``power: search at beat 40
+       read sample buffer SRAM 0 30672 times, expected 16000``
+   * - one buffer write for each finished word
+     - the sequencer also writes on every beat outside a read slot
+     - ``power: sample buffer SRAM 0 took 3452 writes since the reset, 382
+       words were finished``
+   * - every gate and SRAM monitored
+     - the synthesized netlist of release 1.0, with 5 gates
+     - ``power: 13 activity monitors, expected 75 (67 clock gates and 8
+       SRAMs)``
+   * - no run ends inside a search
+     - the noise run stopped when its second stream ends
+     - ``power: the run ends inside the search at beat 0, whose accesses are
+       not judged`` (noise run)
+
+The power check catches all three power-only survivors on the RTL in every
+run. Sign-off's error injection still counts 25 of 30, because its bench is
+the one without monitors. These were the attempts on the bar of 26:
+
+#. A run with a late strobe (previous section) catches ``u_sequencer.waiting``
+   inverted. It is part of the sign-off bench and counts.
+#. The power rules above catch the three power-only survivors, but only with
+   monitors that sign-off's bench rules refuse, so they do not count there.
+   Moving the monitors into a model of the SRAM and the clock gate cell would
+   bring the same observation into the bench by another route, so it was not
+   done.
+#. Sign-off sets a mutant aside by proof when all it changes is an SRAM's
+   pins while idle or a gate enable whose extra loads nothing uses. Its
+   proofs of the three stop at 20 s of CPU (``prlimit --cpu=20`` in each
+   proof's command) and leave them undecided. With ``patience = 4`` in a
+   scratch copy of the configuration, the mutant run (196 s, 2026-12-20)
+   still gave every proof ``--cpu=20`` and ended at 25 of 30.
+
+The row in ``tb/pending`` therefore gives a reason of the sign-off command.
+The survivors that remain, with their reasons:
+
+==========================================================  =================================================
+Survivor                                                    Reason
+==========================================================  =================================================
+``u_store.sram_enable[2]`` stuck at 1                       power only; caught by the power check
+``lane_total_valid`` stuck at 1 in the detector's busy      power only; caught by the power check
+``correlator_enable`` term stuck at 1 (control draw)        power only; caught by the power check
+``u_correlator1.last_boundary`` never reset                 loaded before every use
+``u_hadamard.row_sum`` never reset                          loaded before every use
+``peak_value`` bit 3 inverted after its clear               shows only with ``test_mode`` high
+==========================================================  =================================================
+
+Not judged by the power check: the activity of the registers that are not
+behind a gate, the gates' pulse counts during a search (only SRAM accesses
+are counted there), the runs with ``test_mode`` high, the reset runs after
+their stream starts, and the netlists from any start but unknown values (the
+check runs one start a netlist, where sign-off's gate-level runs take three
+random starts and all ones without monitors).
+
