@@ -19,7 +19,13 @@ commit 6366e97, whose design, constraints and layout scripts are those of
 Figures given for release 1.0 come from its sign-off run (commit 2d75aa4,
 SIGNOFF PASS).
 
-RELEASE-RUN-PLACEHOLDER
+Release 1.1 is commit 4a44ff2. Its own sign-off run, ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean checkout of 4a44ff2 on 2026-12-20,
+rebuilt the same layout (the same ``6_final.def``), gave the same figures
+and ended SIGNOFF OPEN with the same open item, and ``make handoff
+handoff-check`` passed on its views (20 of 20 interface comparisons, 7 of 7
+layout checks). Release 1.1 is not signed off, because error injection stays
+open (see the README).
 
 Outline and pins
 ----------------

@@ -76,3 +76,4 @@ gated_seed3,4,final,0.512,0.000,0.051,0,not run,1449136,not kept,power_area.rst
 gated_seed4,4,final,0.472,0.000,0.101,0,not run,1451522,not kept,power_area.rst
 gated_seed5,4,final,0.625,0.000,0.101,0,not run,1454922,not kept,power_area.rst
 signoff_2b99f42,4,signoff,0.541,0.0,0.117,0,0,1455433,35078,power_area.rst
+signoff_4a44ff2,4,signoff,0.541,0.0,0.117,0,0,1455433,35078,release_1_1.rst
