@@ -74,11 +74,11 @@ reset-xcheck-netlist: $(SCAN_NETLIST)
 POWER_DIR = $(VERIFY_DIR)/power
 
 power-check:
-	tools/power_check.sh $(POWER_DIR)/rtl $(XCHECK_RTL_FILES)
+	PDK_ROOT=$(PDK_ROOT) tools/power_check.sh $(POWER_DIR)/rtl $(XCHECK_RTL_FILES)
 
 power-check-netlist: $(SCAN_NETLIST)
-	tools/power_check.sh $(POWER_DIR)/synth $(CURDIR)/$(SYNTH_NETLIST)
-	tools/power_check.sh $(POWER_DIR)/final $(SCAN_NETLIST)
+	PDK_ROOT=$(PDK_ROOT) tools/power_check.sh $(POWER_DIR)/synth $(CURDIR)/$(SYNTH_NETLIST)
+	PDK_ROOT=$(PDK_ROOT) tools/power_check.sh $(POWER_DIR)/final $(SCAN_NETLIST)
 
 # Crossing skew of the ring and the core control, on their own
 CROSSING_RTL_DIR ?= $(CURDIR)/rtl
