@@ -168,7 +168,7 @@ SG13G2 PDK under `$PDK_ROOT`.
 
 | Command | What it does | Time on this machine |
 |---|---|---|
-| `bash .ci/run` | the test command: what CI runs on every landing (`make ci`) | 4 min 2 s (clean checkout of eae0378) |
+| `bash .ci/run` | the test command: what CI runs on every landing (`make ci`) | 4 min 52 s (clean checkout of e31c7db, `env -i PATH=... bash .ci/run`) |
 | `make bench` | the lock, design and testbench checks on the RTL | part of CI |
 | `make coverage`, `make mutants` | coverage and error injection of the testbench | part of CI |
 | `make crossing-test` | the crossing unit test (synchronizer skew) | part of CI |
