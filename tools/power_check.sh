@@ -1,33 +1,24 @@
 #!/usr/bin/env bash
-# Power check: the testbench with activity monitors, in the team's simulator
-#
-# Usage: tools/power_check.sh OUT_DIR DESIGN_FILE...
-# Runs every testbench run of design.json on the given design files with the
-# clock gate and SRAM monitors bound, and passes when each run ends with
-# BENCH PASS and judged the power rules.
+# Power check in the team's simulator
+# Usage: POWER_SIM="poppy sim OPTIONS" POWER_MODELS="FILES" tools/power_check.sh OUT_DIR DESIGN_FILE...
 set -uo pipefail
 
 out_dir=$1
 shift
 root=$(cd "$(dirname "$0")/.." && pwd)
-kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 jobs=${POWER_JOBS:-6}
-threads=${POWER_THREADS:-2}
+: "${POWER_SIM:?POWER_SIM is not set}" "${POWER_MODELS:?POWER_MODELS is not set}"
 
-for model in "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
-             "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-             "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v" "$@"; do
-  [ -f "$model" ] || { echo "power-check: missing $model"; exit 1; }
+# Check the inputs
+for file in $POWER_MODELS "$@"; do
+  [ -f "$file" ] || { echo "power-check: missing $file"; exit 1; }
 done
 
+# Write the source list
 rm -rf "$out_dir" && mkdir -p "$out_dir"
 {
-  echo -DFUNCTIONAL -nospecify --timescale 1ns/1ps --threads "$threads" --build-threads "$threads" --seed 1
   echo --top bearing_prach_tb
-  echo "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
-  echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-  echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
-  printf '%s\n' "$@"
+  printf '%s\n' $POWER_MODELS "$@"
   echo "$root/tb/bearing_prach_power.sv" "$root/tests/power/monitors.sv" "$root/tb/bearing_prach_tb.sv"
 } > "$out_dir/sources.f"
 
@@ -45,7 +36,7 @@ PY
 run_one() {
   local name=$1 plusargs=$2
   local log="$out_dir/$name.log"
-  (cd "$root" && poppy sim -f "$out_dir/sources.f" $plusargs ${POWER_PLUSARGS:-}) > "$log" 2>&1
+  (cd "$root" && $POWER_SIM -f "$out_dir/sources.f" $plusargs ${POWER_PLUSARGS:-}) > "$log" 2>&1
   local status=$?
   local last
   last=$(grep -v '^\s*$' "$log" | tail -1)
@@ -59,7 +50,7 @@ run_one() {
   fi
 }
 export -f run_one
-export out_dir root
+export out_dir root POWER_SIM
 
 echo "power-check: $(wc -l < "$out_dir/runs.txt") runs on $* in $out_dir"
 failed=0

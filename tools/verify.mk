@@ -72,13 +72,14 @@ reset-xcheck-netlist: $(SCAN_NETLIST)
 # Idle and search activity of the SRAMs and clock gates, in every testbench run
 # The monitors bind to the kit's clock gate cell and SRAM macro by module name, so the same runs serve the RTL and both netlists.
 POWER_DIR = $(VERIFY_DIR)/power
+POWER_CHECK = POWER_SIM="$(POPPY_SIM)" POWER_MODELS="$(CELL_MODELS)" tools/power_check.sh
 
 power-check:
-	PDK_ROOT=$(PDK_ROOT) tools/power_check.sh $(POWER_DIR)/rtl $(XCHECK_RTL_FILES)
+	$(POWER_CHECK) $(POWER_DIR)/rtl $(XCHECK_RTL_FILES)
 
 power-check-netlist: $(SCAN_NETLIST)
-	PDK_ROOT=$(PDK_ROOT) tools/power_check.sh $(POWER_DIR)/synth $(CURDIR)/$(SYNTH_NETLIST)
-	PDK_ROOT=$(PDK_ROOT) tools/power_check.sh $(POWER_DIR)/final $(SCAN_NETLIST)
+	$(POWER_CHECK) $(POWER_DIR)/synth $(CURDIR)/$(SYNTH_NETLIST)
+	$(POWER_CHECK) $(POWER_DIR)/final $(SCAN_NETLIST)
 
 # Crossing skew of the ring and the core control, on their own
 CROSSING_RTL_DIR ?= $(CURDIR)/rtl
