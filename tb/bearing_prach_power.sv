@@ -12,11 +12,6 @@ package bearing_prach_power;
   longint unsigned buffer_reads [2];
   longint unsigned buffer_writes [2];
 
-  // Gate pulses since time 0, by gate, and the gates' names
-  longint unsigned gate_pulses [int];
-  string gate_names [int];
-  int gate_count = 0;
-
   string violations [$];
 
   // Monitors bound in this build; the testbench's own build binds none

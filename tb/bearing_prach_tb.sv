@@ -195,6 +195,12 @@ module bearing_prach_tb;
     return (field < 1 ? 1 : field) + 1;
   endfunction
 
+  // Last beat of a search's busy window: its last sweep starts at sample 512 (S - 1) + 637 and the
+  // reports leave within 12 beats of its end.
+  function automatic int busy_end_beat(int strobe, int segments);
+    return strobe + 512 * (segments - 1) + 637 + (sweep_cycles + BEAT_CYCLES - 1) / BEAT_CYCLES + 12;
+  endfunction
+
   function automatic logic [63:0] config_frame(logic [25:0] configuration);
     return {30'd0, configuration, CHECK_FIELD};
   endfunction
@@ -272,8 +278,7 @@ module bearing_prach_tb;
           end
           search_beat[search_count] = i;
           search_segments[search_count] = segments_of(case_config);
-          busy_until = i + 512 * (search_segments[search_count] - 1) + 637
-                       + (sweep_cycles + BEAT_CYCLES - 1) / BEAT_CYCLES + 12;
+          busy_until = busy_end_beat(i, search_segments[search_count]);
           search_busy_end[search_count] = busy_until;
           search_first_report[search_count] = -1;
           search_report_count[search_count] = 0;
@@ -390,8 +395,7 @@ module bearing_prach_tb;
       if (stream_beat(i)[16] && i > busy_until && stream_config[25]) begin
         window_beat[window_count] = i;
         window_segments[window_count] = segments_of(stream_config);
-        busy_until = i + 512 * (window_segments[window_count] - 1) + 637
-                     + (sweep_cycles + BEAT_CYCLES - 1) / BEAT_CYCLES + 12;
+        busy_until = busy_end_beat(i, window_segments[window_count]);
         window_first[window_count] = beat_edge(i) + 1;
         window_last[window_count] = beat_edge(busy_until);
         window_count++;

@@ -1,6 +1,6 @@
 // Clock gate and SRAM activity monitors
 
-// Count the pulses of one clock gate, and flag a pulse while no search runs. The sample buffers'
+// Flag a pulse of one clock gate while no search runs. The sample buffers'
 // gates follow the stream and the control's gates follow the register ring, so they may pulse then.
 module bearing_prach_gate_monitor (
   input logic CLK,
@@ -12,22 +12,16 @@ module bearing_prach_gate_monitor (
   import bearing_prach_power::*;
 
   string name;
-  int number;
   bit may_pulse_idle;
   bit reported = 1'b0;
 
   initial begin
     name = $sformatf("%m");
-    number = gate_count;
-    gate_count++;
-    gate_names[number] = name;
-    gate_pulses[number] = 0;
     monitors++;
     may_pulse_idle = contains(name, "u_buffer") || contains(name, "u_control");
   end
 
   always @(posedge GCLK) begin
-    gate_pulses[number]++;
     if (judging && idle && !SCE && !may_pulse_idle && !reported) begin
       reported = 1'b1;
       violations.push_back($sformatf("clock gate %s passed an edge while no search runs", name));
