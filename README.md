@@ -39,7 +39,10 @@ failed, because a release counts no pending row. `make handoff
 handoff-check` on that layout passed (20 of 20 interface
 comparisons, 7 of 7 LEF and GDS checks). The layout is byte for byte
 that of the 1.1 candidate 2b99f42 (same `6_final.def`), whose figures it
-repeats; later commits change only records and documents. Excerpts of the
+repeats. Later commits change records and documents, and rework the power
+check's script and testbench text (one busy-window function, the simulator
+settings taken from the verify make file) without changing what they judge;
+the bench, coverage and power checks passed again on them. Excerpts of the
 run's reports are in `runs/release_1_1.rst`.
 
 | Target | Limit | Measured (release 1.1) |
