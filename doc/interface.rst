@@ -158,7 +158,10 @@ without a transfer, except at a core reset.
 
 A search sends at most 16 reports, in increasing signature order, after its
 last segment's sweep. A report whose peak is not strictly greater than the
-threshold is not sent. Reports of one search all carry the same slot number
+threshold is not sent. From release 1.2, a report of a signature that the
+search excludes (configuration frame bits 49:34) is not sent either, and
+never counts as dropped; the reports of the other signatures leave in the
+same cycles as they would with no exclusion. Reports of one search all carry the same slot number
 and noise.
 
 Register ring (north)
@@ -190,6 +193,17 @@ To write a configuration and read the status, you:
 3. take the frame read out as a status only if its bits 3:0 are 0x5.
 
 Frame layouts are in the Specification, section Register ring and crossings.
+
+From release 1.2, frame bits 49:34 exclude signatures: set bit 34 + s for
+each signature s that the cell does not offer (the PRACH available
+signatures), and leave bits 63:50 at 0. A frame with bits 63:34 at 0 behaves
+exactly as in release 1.1. The status frame does not carry the exclusions.
+To confirm them, check that the status returned for your update has marker
+0x5 and bits 29:4 equal to the frame's bits 33:8 (with the enable bit set):
+a good frame loads every field, exclusions included, in the same cycle, and
+a core reset clears them all together (the status then shows the searcher
+disabled, and you write the frame again). After a core reset no signature is
+excluded.
 The configuration takes effect in the core about 4 ``clk_core`` cycles after
 the core first sees the update toggle's change, and at the latest before the
 third ``clk_ring`` edge after the update edge. The status frame is loaded on
@@ -218,7 +232,7 @@ Where requests meet
        The update takes effect for the next search.
    * - Update while a search runs
      - The configuration in force changes at once, and the running search
-       keeps the configuration that its strobe sampled.
+       keeps the configuration that its strobe sampled, exclusions included.
    * - Queue full with ``report_ready`` low
      - The queue holds 16 reports and the output register one more. Each
        further report is dropped and counted in status bits 59:56

@@ -451,7 +451,8 @@ When the last segment's sweep has drained:
 * threshold = floor(K x noise / 16), where K is the 8-bit unsigned threshold
   setting in Q4.4,
 * for each signature from 0 to 15, a report is queued if its peak is strictly
-  greater than the threshold.
+  greater than the threshold and the search does not exclude the signature
+  (release 1.2, see Signature exclusions).
 
 The division by 6,144 is done as a shift by 11 followed by a sequential
 division by 3, which is exact for integers.
@@ -484,6 +485,34 @@ full is dropped and counted. ``report_valid`` and ``report_data`` come
 straight from the output register's flops, and ``report_ready`` drives only
 that register's enable and the queue's pop.
 
+Signature exclusions
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds this rule. A cell offers its UEs only some of the 16
+signatures (the available signatures of the PRACH system information). A
+detection on any other signature is a false alarm that the AICH must not
+answer, and it would take a queue entry. Configuration frame bits 49:34 are
+therefore the signature exclusions: with bit 34 + s set, signature s is never
+reported.
+
+* The exclusions are 0 after a core reset, so every signature is reported. A
+  frame whose bits 63:34 are all 0 gives exactly the behaviour of release 1.1,
+  cycle for cycle at the ports. Bits 63:50 are ignored.
+* A search samples the exclusions at its starting strobe, with the code
+  number, segment count, threshold and slot number. An update during a search
+  changes the exclusions in force at once, but never those of the running
+  search.
+* The detector still tracks the peak of every signature, and the total, noise
+  and threshold do not depend on the exclusions.
+* The report step keeps one cycle for each signature, 0 to 15, as in release
+  1.1. In the cycle of an excluded signature nothing is queued: no report is
+  written and, at a full queue, no drop is counted. The slot is kept empty,
+  not skipped, so every report of a signature that is not excluded enters the
+  queue in the same cycle as in release 1.1, and the search ends in the same
+  cycle.
+* The status frame does not change, so the exclusions are not read back (see
+  the Interface document, section Register ring).
+
 Sequencing
 ----------
 
@@ -492,8 +521,8 @@ Searches
 
 A search starts at a strobe (a beat with ``s_axis_tvalid`` and
 ``s_axis_tuser[0]`` high) while the searcher is enabled and idle. That strobe
-samples the configuration in force (code number, segment count, threshold K)
-and the slot number, and re-anchors the sample buffers' write position so
+samples the configuration in force (code number, segment count, threshold K,
+and from release 1.2 the signature exclusions) and the slot number, and re-anchors the sample buffers' write position so
 that the strobe's sample is sample 0, lane 0 of a fresh word. A strobe during
 a search is ignored and counted, even if the searcher has been disabled
 since the search started. A strobe while disabled and idle is ignored and not
@@ -659,7 +688,11 @@ Configuration frame:
    * - 33
      - enable
      - 0
-   * - 63:34
+   * - 49:34
+     - signature exclusions: bit 34 + s set excludes signature s (release
+       1.2; release 1.1 ignores these bits)
+     - 0
+   * - 63:50
      - not used, ignored
      -
 
@@ -696,8 +729,15 @@ Status frame:
    * - 63:60
      - frames ignored for a wrong check field, saturating at 15
 
+The status frame has no room for the signature exclusions (frame bits 49:34),
+so they are not read back. A good frame loads all of its fields in one cycle,
+and a core reset returns all of them to their defaults together, so a status
+whose bits 29:4 equal the frame's bits 33:8 shows that the frame, and with it
+its exclusions, is in force. The Interface document says how to use that.
+
 Both directions cross as held data qualified by a toggle through a two-stage
-synchronizer: the shadow configuration with the update toggle, and the
+synchronizer: the shadow configuration (42 bits from release 1.2, 26 before)
+with the update toggle, and the
 status snapshot with the acknowledge toggle. The held data changes only at
 the next update or snapshot, and the host starts an update only after the
 previous round trip has ended, so the receiver always reads it stable. The
@@ -739,7 +779,8 @@ transfer.
      - the search, the write position and staging registers, the code
        generator, correlators, back end and energy-store control, the
        detector, the report queue and output register, the status counters,
-       and the core's configuration (back to its defaults, searcher disabled)
+       and the core's configuration (back to its defaults, searcher disabled,
+       no signature excluded), with the search's own copy of the settings
      - the SRAM contents (never read before being written or re-anchored),
        the last status snapshot, and the whole ring side, which issues a
        pending request again
@@ -1114,3 +1155,80 @@ of the chosen width (8,192 at C = 4, 4,096 at C = 8). A run of 16
 segments prints ``FIGURE report_latency_cycles N``, the largest number of
 ``clk_core`` cycles from the beat carrying the last sample of a preamble's
 last chip to the edge at which its report is first valid (at most 36,864).
+
+Release 1.2: the change and its ECO
+-----------------------------------
+
+Release 1.2 adds the signature exclusions (Data path, section Signature
+exclusions) to the routed layout of release 1.1 by a functional ECO. The RTL,
+testbench, constraints and flow of release 1.1 stay as they are, and the
+layout flow still rebuilds release 1.1's routed database. The change is kept
+as patches in ``eco/`` that the build applies to a copy of the sources.
+
+RTL change
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+     - New registers
+   * - ``bp_ring``
+     - the shadow configuration takes frame bits 49:8 (42 bits) under the
+       same load condition as before (an update edge with a good check field)
+     - 16 in ``clk_ring``, no reset, like the other shadow bits
+   * - ``bp_control``
+     - ``cfg_exclusions`` is loaded with the other fields on a request with a
+       good frame, under the existing configuration clock gate, and cleared
+       to 0 by the core reset
+     - 16 in ``clk_core``
+   * - ``bp_sequencer``
+     - ``exclusions`` is taken at the starting strobe with the threshold and
+       slot number, under the existing search-settings clock gate, and
+       cleared by the core reset
+     - 16 in ``clk_core``
+   * - ``bp_back_end``, ``bp_detector``
+     - the exclusions pass to the detector. In the report step a
+       candidate is valid only if its peak exceeds the threshold and its
+       signature is not excluded; nothing else in the step changes
+     - none; the next state of ``candidate_valid`` changes
+
+No port, clock, clock gate, SRAM connection or status bit changes. The new
+configuration bits cross from ``clk_ring`` to ``clk_core`` as held data
+qualified by the update toggle, exactly like the old ones, so the crossing
+rules, the constraints (which name clocks, not registers) and the sign-off
+crossing list (``u_ring.shadow_config*``) cover them unchanged. The timing
+exceptions' endpoint counts grow by the new configuration registers (section
+Timing exceptions gives the counts of each release).
+
+The ECO
+~~~~~~~
+
+The ECO stage starts from release 1.1's routed database and changes it as a
+block owner would by hand, with no step of the full flow run again:
+
+1. Synthesize the patched RTL with the synthesis settings of release 1.1.
+2. Compare the two synthesized netlists and list the registers that the
+   patch adds or whose next state it changes. Copy each such register's
+   fan-in cone, up to register outputs, SRAM outputs and ports, into the
+   database. Where a gate of the cone computes the same function of the same
+   database nets as a gate that is already there (through buffers and
+   sizing), the existing gate is used instead of a copy.
+3. Move each changed register's data pin to its new cone, and remove the
+   gates that then drive nothing (the dead part of the old cone).
+4. Swap every new flop for the scan flop, join it to its clock (the net of
+   the clock-tree leaf buffer or clock gate output nearest to it, in the
+   right gated branch) and its reset, and insert it into the scan chain of
+   its clock domain next to its nearest chained flop.
+5. Place the new cells legally near their connections with every start cell
+   fixed, so no start cell moves. Fill is taken out around them and put
+   back.
+6. Route the changed nets incrementally, repair antennas, fill, and write
+   the database, DEF, netlist and GDS. Thread counts are pinned, so a second
+   run from the same inputs gives the same database.
+
+The ECO's sign-off configuration freezes the start's pins, pin order,
+outline and placement, and names each cell that it removes. Its own targets
+are given below, derived from the synthesized difference before the first
+ECO run.
