@@ -39,4 +39,4 @@ clean:
 	rm -rf build/signoff build/flow build/synth
 
 # Synthesis, layout and the project's own checks
-include flow/flow.mk $(wildcard tools/*.mk)
+include flow/flow.mk eco/eco.mk $(wildcard tools/*.mk)
