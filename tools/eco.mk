@@ -1,0 +1,48 @@
+# Release 1.2 ECO with the team's tools: synthesis of the patched RTL and the edit of the release 1.1 routed database
+
+ECO_SYNTH_DIR = build/eco/synth
+ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/bearing_prach.v
+ECO_RTL_FILES = $(shell test -f $(ECO_DESIGN) && python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN))
+ECO_VARIANT = cpc$(CHIPS_PER_CYCLE)_eco
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/bearing_prach/$(ECO_VARIANT)
+ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/bearing_prach/$(ECO_VARIANT)
+ECO_THREADS ?= 8
+
+.PHONY: eco-synth eco-patch eco-layout eco
+
+# Synthesis of the patched RTL, with release 1.1's script and settings
+eco-synth: eco-sources
+	@$(MAKE) --no-print-directory $(ECO_SYNTH_NETLIST)
+
+$(ECO_SYNTH_NETLIST): $(ECO_DESIGN) $(ECO_RTL_FILES) constraints/bearing_prach_func.sdc tools/synth.tcl
+	@echo "eco synthesis: $(ECO_RTL_FILES)"
+	@rm -rf $(ECO_SYNTH_DIR) && mkdir -p $(ECO_SYNTH_DIR)
+	DESIGN_TOP=bearing_prach SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) CHIPS_PER_CYCLE=$(CHIPS_PER_CYCLE) \
+	  RTL_FILES="$(ECO_RTL_FILES)" SYNTH_SDC=constraints/bearing_prach_func.sdc \
+	  $(GATESYN) --run-record $(ECO_SYNTH_DIR)/run.json tools/synth.tcl > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(ECO_SYNTH_DIR)/counts.txt
+
+# The patch: the changed registers' cones, found by simulating both netlists
+ECO_PATCH_DIR = $(ECO_DIR)/patch
+ECO_START = $(FLOW_RESULTS)
+eco-patch: eco-synth
+	@mkdir -p $(ECO_PATCH_DIR)
+	python3 scripts/eco_patch.py --new $(ECO_SYNTH_NETLIST) --layout $(ECO_START)/6_final.v \
+	  --liberty $(SLOW_LIB_FILES) --patch $(ECO_PATCH_DIR)/patch.txt --report $(ECO_PATCH_DIR)/summary.txt
+
+# The edit of the routed database, then the flow's final report and GDS on it
+eco-layout: eco-patch
+	@rm -rf $(ECO_RESULTS) $(ECO_REPORTS) && mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	ECO_START_ODB=$(ECO_START)/6_final.odb ECO_GUIDES=$(ECO_START)/route.guide ECO_PATCH=$(ECO_PATCH_DIR)/patch.txt \
+	  ECO_CHAINS_IN=$(ECO_START)/scan_chains.tsv ECO_CHAINS_OUT=$(ECO_RESULTS)/scan_chains.tsv \
+	  ECO_REPORT=$(ECO_REPORTS)/eco.txt ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb FLOW_DIR=$(CURDIR)/flow \
+	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" ECO_TIMING_TCL=tools/eco_timing.tcl RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  SLOW_LIB_FILES="$(SLOW_LIB_FILES)" ECO_SDC=$(ECO_START)/6_final.sdc ECO_SPEF=$(ECO_START)/6_final.spef PLATFORM_DIR=$(PLATFORM_DIR) ECO_SETUP_MARGIN=0.3 \
+	  $(LAYPNR) -exit -no_init -threads $(ECO_THREADS) flow/eco_apply.tcl > $(ECO_REPORTS)/eco.log 2>&1 \
+	  || { tail -30 $(ECO_REPORTS)/eco.log; exit 1; }
+	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds > $(ECO_REPORTS)/final.log 2>&1 || { tail -30 $(ECO_REPORTS)/final.log; exit 1; }
+	@grep -E '^(patch|cells|nets|fill|largest|chain|buffer|tie)' $(ECO_REPORTS)/eco.txt
+	@ls -l $(ECO_RESULTS)/6_final.*
