@@ -4,8 +4,13 @@ design = "build/eco/src/design.json"
 
 [files]
 synth = "build/eco/synth/bearing_prach.v"
-def = "build/eco/layout/bearing_prach_eco.def"
-gds = "build/eco/layout/bearing_prach_eco.gds"
+def = "build/flow/results/ihp-sg13g2/bearing_prach/cpc4_eco/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/bearing_prach/cpc4_eco/6_final.gds"
+
+# The release 1.1 routed layout is the start: its pins, their order, the outline and every placed cell stay
+[frozen]
+start = "build/flow/results/ihp-sg13g2/bearing_prach/cpc4/6_final.def"
+keep = ["pins", "pin_order", "outline", "placement"]
 
 # Modes, macros, crossings, scan and supply as in the release 1.1 configuration
 [[mode]]
@@ -88,6 +93,15 @@ reason = "the SRAM's kit model drives its inputs through timing-check delays, wh
 [[mutants.keep]]
 module = "bp_clock_gate"
 reason = "the clock gate is a kit latch cell whose gated clock must keep its edge order"
+
+# The ECO's own targets, derived in the specification from the synthesized difference
+[[goal]]
+figure = "cells_added"
+max = 200
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 # Release 1.1's goals, carried
 [[goal]]
