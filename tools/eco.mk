@@ -46,3 +46,17 @@ eco-layout: eco-patch
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds > $(ECO_REPORTS)/final.log 2>&1 || { tail -30 $(ECO_REPORTS)/final.log; exit 1; }
 	@grep -E '^(patch|cells|nets|fill|largest|chain|buffer|tie)' $(ECO_REPORTS)/eco.txt
 	@ls -l $(ECO_RESULTS)/6_final.*
+
+# The project's own checks on the ECO layout
+# Scan shift through the ECO's chains, reset from X and the power check with the patched testbench, on the
+# resynthesized and the ECO netlists; then the clock trees, SRAM read loads and strict antenna rules of the ECO layout.
+ECO_VERIFY = VERIFY_RESULTS=$(ECO_RESULTS) VERIFY_DIR=$(CURDIR)/build/verify/$(ECO_VARIANT) VERIFY_STAGE=6_final
+ECO_POWER = POWER_TB_DIR=$(ECO_SRC)/tb POWER_DESIGN_JSON=$(ECO_DESIGN)
+eco-own-checks: eco-sources
+	$(MAKE) --no-print-directory scan-shift reset-xcheck-netlist $(ECO_VERIFY)
+	$(MAKE) --no-print-directory reset-xcheck XCHECK_RTL_FILES="$(addprefix $(CURDIR)/,$(ECO_RTL_FILES))" VERIFY_DIR=$(CURDIR)/build/verify/$(ECO_VARIANT)
+	$(ECO_POWER) $(MAKE) --no-print-directory power-check XCHECK_RTL_FILES="$(addprefix $(CURDIR)/,$(ECO_RTL_FILES))" VERIFY_DIR=$(CURDIR)/build/verify/$(ECO_VARIANT)
+	$(ECO_POWER) $(MAKE) --no-print-directory power-check-netlist SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) $(ECO_VERIFY)
+	$(MAKE) --no-print-directory check-clock-tree CLOCK_TREE_DEF=$(ECO_RESULTS)/6_final.def CLOCK_TREE_SPEF=$(ECO_RESULTS)/6_final.spef
+	$(MAKE) --no-print-directory check-sram-reads FLOW_RESULTS=$(ECO_RESULTS)
+	$(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(ECO_RESULTS)/6_final.gds ANTENNA_DIR=$(CURDIR)/build/antenna/$(ECO_VARIANT)

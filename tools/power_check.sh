@@ -1,16 +1,19 @@
 #!/usr/bin/env bash
 # Power check in the team's simulator
 # Usage: POWER_SIM="poppy sim OPTIONS" POWER_MODELS="FILES" tools/power_check.sh OUT_DIR DESIGN_FILE...
+# POWER_TB_DIR and POWER_DESIGN_JSON name another testbench and its runs (default: tb/ and design.json).
 set -uo pipefail
 
 out_dir=$1
 shift
 root=$(cd "$(dirname "$0")/.." && pwd)
 jobs=${POWER_JOBS:-6}
+tb_dir=$(cd "${POWER_TB_DIR:-$root/tb}" && pwd)
+design_json=${POWER_DESIGN_JSON:-$root/design.json}
 : "${POWER_SIM:?POWER_SIM is not set}" "${POWER_MODELS:?POWER_MODELS is not set}"
 
 # Check the inputs
-for file in $POWER_MODELS "$@"; do
+for file in $POWER_MODELS "$@" "$design_json" "$tb_dir/bearing_prach_power.sv" "$tb_dir/bearing_prach_tb.sv"; do
   [ -f "$file" ] || { echo "power-check: missing $file"; exit 1; }
 done
 
@@ -19,11 +22,11 @@ rm -rf "$out_dir" && mkdir -p "$out_dir"
 {
   echo --top bearing_prach_tb
   printf '%s\n' $POWER_MODELS "$@"
-  echo "$root/tb/bearing_prach_power.sv" "$root/tests/power/monitors.sv" "$root/tb/bearing_prach_tb.sv"
+  echo "$tb_dir/bearing_prach_power.sv" "$root/tests/power/monitors.sv" "$tb_dir/bearing_prach_tb.sv"
 } > "$out_dir/sources.f"
 
 # List the runs as design.json gives them
-python3 - "$root/design.json" > "$out_dir/runs.txt" <<'PY' || exit 1
+python3 - "$design_json" > "$out_dir/runs.txt" <<'PY' || exit 1
 import json, sys
 design = json.load(open(sys.argv[1]))
 period = design["clocks"][0]["period_ns"]
