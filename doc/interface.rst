@@ -160,8 +160,10 @@ A search sends at most 16 reports, in increasing signature order, after its
 last segment's sweep. A report whose peak is not strictly greater than the
 threshold is not sent. From release 1.2, a report of a signature that the
 search excludes (configuration frame bits 49:34) is not sent either, and
-never counts as dropped; the reports of the other signatures leave in the
-same cycles as they would with no exclusion. Reports of one search all carry the same slot number
+never counts as dropped. The reports of the other signatures enter the queue
+in the same cycles as they would with no exclusion. While ``report_ready``
+holds reports back, those after an excluded one can leave earlier, and fewer
+are dropped at a full queue. Reports of one search all carry the same slot number
 and noise.
 
 Register ring (north)
@@ -196,14 +198,27 @@ Frame layouts are in the Specification, section Register ring and crossings.
 
 From release 1.2, frame bits 49:34 exclude signatures: set bit 34 + s for
 each signature s that the cell does not offer (the PRACH available
-signatures), and leave bits 63:50 at 0. A frame with bits 63:34 at 0 behaves
-exactly as in release 1.1. The status frame does not carry the exclusions.
-To confirm them, check that the status returned for your update has marker
-0x5 and bits 29:4 equal to the frame's bits 33:8 (with the enable bit set):
-a good frame loads every field, exclusions included, in the same cycle, and
-a core reset clears them all together (the status then shows the searcher
-disabled, and you write the frame again). After a core reset no signature is
-excluded.
+signatures), and write bits 63:50 as 0. A frame with bits 63:34 at 0 behaves
+exactly as in release 1.1. A host written for release 1.1 must write 0 in
+bits 63:34, because 1s there now exclude signatures. After a core reset no
+signature is excluded.
+
+The status frame does not carry the exclusions, so a status that matches
+your frame does not show that its exclusions were taken: a refused frame that
+differs from the one in force only in bits 49:34 returns the same status. To
+change the exclusions, you:
+
+1. write a frame with the new exclusions and the enable bit at 0, and check
+   that its status has marker 0x5 and shows the searcher disabled (bit 29 at
+   0), then
+2. write the same frame with the enable bit at 1, and check that its status
+   shows the searcher enabled.
+
+Both frames carry the new exclusions, and a good frame loads every field in
+the same cycle, so the second status shows that they are in force. A refused
+frame at either step leaves the enable bit where the status shows it, and you
+repeat that step. The searcher is disabled for one round trip (about 72
+``clk_ring`` edges, 2.9 us), and a strobe in that time starts no search.
 The configuration takes effect in the core about 4 ``clk_core`` cycles after
 the core first sees the update toggle's change, and at the latest before the
 third ``clk_ring`` edge after the update edge. The status frame is loaded on

@@ -180,6 +180,55 @@ those at the three multiplexer inputs. This count takes the hold paths alone
 and finds 3. Sign-off's ``timed_endpoints`` figure (49,582) is likewise the
 sum of the two modes' 21,342 and 28,240.
 
+Release 1.2 adds 32 flops with a reset in ``clk_core`` and 16 without one in
+``clk_ring`` (section Release 1.2: the change and its ECO). The constraints do
+not change, and the exceptions that name clocks take in the new flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Exception
+     - Release 1.1
+     - Release 1.2
+   * - func
+     - ``set_case_analysis 0`` on ``scan_en``
+     - 6,901
+     - 6,949
+   * - func
+     - ``set_case_analysis 0`` on ``test_mode`` (6,844 resets, 67 gates, 1
+       synchronizer in 1.2)
+     - 6,880
+     - 6,912
+   * - func
+     - bound and hold exception from ``clk_ring`` to ``clk_core`` (42
+       configuration bits and two synchronizer stages in 1.2)
+     - 28
+     - 44
+   * - func
+     - all eight: endpoints under the path exceptions, of all timed
+     - 92 of 21,342
+     - 108 of 21,470
+   * - shift
+     - bound and hold exception from ``clk_ring`` to ``clk_core`` (the func
+       endpoints and the scan enable of every ``clk_core`` flop)
+     - 6,820
+     - 6,868
+   * - shift
+     - bound and hold exception from ``clk_core`` to ``clk_ring`` (the func
+       endpoints and the scan enable of every ``clk_ring`` flop)
+     - 167
+     - 183
+   * - shift
+     - all five: endpoints under the path exceptions, of all timed
+     - 6,987 of 28,240
+     - 7,051 of 28,416
+
+The release 1.2 counts come from the same script on the ECO layout
+(``build/flow/results/ihp-sg13g2/bearing_prach/cpc4_eco/6_final.def``, built
+by ``make eco-layout`` from commit 1fdb868 on 2026-12-20). The other rows are
+unchanged.
+
 The layout flow's constraints after the clock tree are those of func with two
 exceptions lifted. ``scan_en`` is left free so that repair buffers its tree,
 and hold is timed from the reset pins. They are not a sign-off mode, and the
@@ -495,9 +544,11 @@ answer, and it would take a queue entry. Configuration frame bits 49:34 are
 therefore the signature exclusions: with bit 34 + s set, signature s is never
 reported.
 
-* The exclusions are 0 after a core reset, so every signature is reported. A
-  frame whose bits 63:34 are all 0 gives exactly the behaviour of release 1.1,
-  cycle for cycle at the ports. Bits 63:50 are ignored.
+* The exclusions are 0 after a core reset, so every signature is reported. In
+  functional mode a frame whose bits 63:34 are all 0 gives exactly the
+  behaviour of release 1.1, cycle for cycle at the ports. Bits 63:50 are
+  ignored. In scan shift the chains are longer (Release 1.2: the change and
+  its ECO), so scan patterns of release 1.1 do not apply.
 * A search samples the exclusions at its starting strobe, with the code
   number, segment count, threshold and slot number. An update during a search
   changes the exclusions in force at once, but never those of the running
@@ -730,10 +781,14 @@ Status frame:
      - frames ignored for a wrong check field, saturating at 15
 
 The status frame has no room for the signature exclusions (frame bits 49:34),
-so they are not read back. A good frame loads all of its fields in one cycle,
-and a core reset returns all of them to their defaults together, so a status
-whose bits 29:4 equal the frame's bits 33:8 shows that the frame, and with it
-its exclusions, is in force. The Interface document says how to use that.
+so they are not read back, and a status cannot show them. A good frame loads
+all of its fields in one cycle, and a core reset returns all of them to their
+defaults together. A change of exclusions is therefore confirmed only by a
+change of the enable bit that the status shows: two frames carry the new
+exclusions, the first with the enable bit at 0 and the second with it at 1,
+and each status must show its frame's enable bit. A refused frame leaves the
+enable bit where the status shows it. The Interface document gives the
+procedure.
 
 Both directions cross as held data qualified by a toggle through a two-stage
 synchronizer: the shadow configuration (42 bits from release 1.2, 26 before)
@@ -1194,7 +1249,13 @@ RTL change
        signature is not excluded; nothing else in the step changes
      - none; the next state of ``candidate_valid`` changes
 
-No port, clock, clock gate, SRAM connection or status bit changes. The new
+The reference model and the case generator take the exclusions as well, so
+that exclusion cases have generated expected files. With no exclusion every
+committed case stays the same byte for byte (``make cases-check``).
+
+No port, clock, clock gate, SRAM connection or status bit changes. The
+detector keeps its exclusion term (``signature_allowed``) as a net of its own,
+so that the ECO can join it to the comparison's existing logic by one gate. The new
 configuration bits cross from ``clk_ring`` to ``clk_core`` as held data
 qualified by the update toggle, exactly like the old ones, so the crossing
 rules, the constraints (which name clocks, not registers) and the sign-off
@@ -1228,7 +1289,53 @@ block owner would by hand, with no step of the full flow run again:
    the database, DEF, netlist and GDS. Thread counts are pinned, so a second
    run from the same inputs gives the same database.
 
+New cells take their instance names from the patched synthesized netlist (new
+registers keep the names that synthesis gives them, such as
+``u_ring.shadow_config[26]``), and the other new cells and nets start with
+``eco_``. The crossing list, the equivalence checks, the scan check and the
+activity monitors all find the new registers by those names.
+
 The ECO's sign-off configuration freezes the start's pins, pin order,
-outline and placement, and names each cell that it removes. Its own targets
-are given below, derived from the synthesized difference before the first
-ECO run.
+outline and placement, and names each cell that it removes.
+
+ECO targets
+~~~~~~~~~~~
+
+Synthesis of the patched RTL with release 1.1's settings gives 48 flops more
+(6,949) and 154 cells more without buffers (25,640 against 25,486; 48 flops
+and 106 gates, part of it the synthesis choosing other gates away from the
+change). An ECO copies only the changed cones, but the new flops need branches
+of the clock, reset and scan-enable trees, because the leaves next to them are
+at the fanout limit of 8. The targets are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Derivation
+   * - ``cells_added``
+     - at most 202
+     - the synthesized difference without buffers (154 cells), and one
+       branch buffer for every new flop (48)
+   * - ``cells_moved``
+     - 0
+     - no start cell moves
+   * - setup slack
+     - at least +0.217 ns
+     - release 1.1's bar
+   * - fast-corner hold slack
+     - at least +0.047 ns
+     - release 1.1's bar
+   * - power
+     - at most 32.4 mW
+     - release 1.1's goal
+   * - standard-cell area
+     - at most 775,650 um\ :sup:`2`
+     - release 1.1's goal
+
+The cell ceiling was written into the ECO's sign-off configuration before its
+first sign-off run. It was derived after the first trial placements of the
+edit (commit 1fdb868 and before), not before every ECO run. The patch
+computation itself, a count of the cones to copy, gave 137 cells before any
+placement.

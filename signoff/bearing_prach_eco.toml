@@ -97,7 +97,7 @@ reason = "the clock gate is a kit latch cell whose gated clock must keep its edg
 # The ECO's own targets, derived in the specification from the synthesized difference
 [[goal]]
 figure = "cells_added"
-max = 200
+max = 202
 
 [[goal]]
 figure = "cells_moved"
