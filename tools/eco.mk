@@ -8,7 +8,7 @@ ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/bearing_prach/$(ECO_VARIANT)
 ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/bearing_prach/$(ECO_VARIANT)
 ECO_THREADS ?= 8
 
-.PHONY: eco-synth eco-patch eco-layout eco
+.PHONY: eco-synth eco-patch eco-layout eco-own-checks eco-handoff
 
 # Synthesis of the patched RTL, with release 1.1's script and settings
 eco-synth: eco-sources
@@ -60,3 +60,16 @@ eco-own-checks: eco-sources
 	$(MAKE) --no-print-directory check-clock-tree CLOCK_TREE_DEF=$(ECO_RESULTS)/6_final.def CLOCK_TREE_SPEF=$(ECO_RESULTS)/6_final.spef
 	$(MAKE) --no-print-directory check-sram-reads FLOW_RESULTS=$(ECO_RESULTS)
 	$(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(ECO_RESULTS)/6_final.gds ANTENNA_DIR=$(CURDIR)/build/antenna/$(ECO_VARIANT)
+
+# Hand-off views of the ECO layout, and their read-back
+ECO_HANDOFF = FLOW_RESULTS=$(ECO_RESULTS) HANDOFF_DIR=build/handoff/$(ECO_VARIANT)
+eco-handoff:
+	$(MAKE) --no-print-directory handoff-views $(ECO_HANDOFF)
+	$(MAKE) --no-print-directory handoff-check $(ECO_HANDOFF)
+	@for view in bearing_prach.lef; do \
+	  if cmp -s build/handoff/cpc$(CHIPS_PER_CYCLE)/$$view build/handoff/$(ECO_VARIANT)/$$view; then \
+	    echo "eco-handoff: $$view equals release 1.1's"; \
+	  else \
+	    echo "eco-handoff: $$view differs from release 1.1's"; diff build/handoff/cpc$(CHIPS_PER_CYCLE)/$$view build/handoff/$(ECO_VARIANT)/$$view | head -20; \
+	  fi; \
+	done

@@ -27,7 +27,7 @@ LAYPNR_RUN = $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS)
 # CTS_ARGS replaces the cluster size, so it is given again; -max_skew keeps the tree builder from spending skew on timing.
 CTS_FLAGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.25
 
-.PHONY: synth synth-reference place-global place-stages place place-check place-timing equivalence cts route final handoff handoff-check
+.PHONY: synth synth-reference place-global place-stages place place-check place-timing equivalence cts route final handoff handoff-views handoff-check
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -148,6 +148,10 @@ final: route
 # Hand-off views, each corner's timing view in a session of its own
 HANDOFF_DIR ?= build/handoff/cpc$(CHIPS_PER_CYCLE)
 handoff: final
+	@$(MAKE) --no-print-directory handoff-views
+
+# The views of the routed database in FLOW_RESULTS, as it stands
+handoff-views:
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/bearing_prach.gds
 	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/bearing_prach.spef
