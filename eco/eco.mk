@@ -5,7 +5,7 @@ ECO_SRC = $(ECO_DIR)/src
 ECO_PATCHES = eco/rtl.patch eco/tb.patch
 ECO_DESIGN = $(ECO_SRC)/design.json
 
-.PHONY: eco-sources eco-bench eco-mutants eco-ci FORCE
+.PHONY: eco-sources eco-bench eco-mutants eco-image FORCE
 
 # Patch a copy of the sources
 # rsync by checksum keeps the file times of unchanged files, so later stages rebuild only on a change of content.
@@ -32,3 +32,12 @@ eco-bench: eco-sources
 # Error-injection runs on the patched sources
 eco-mutants: eco-sources
 	signoff run signoff/bearing_prach_eco.toml --only mutants -j $(JOBS) --out build/signoff/eco_mutants
+
+# Picture of the ECO layout with the new cells marked
+ECO_LAYOUT = build/flow/results/ihp-sg13g2/bearing_prach/cpc$(CHIPS_PER_CYCLE)_eco
+PYTHON_EXE ?= python3
+eco-image:
+	$(PYTHON_EXE) scripts/eco_image.py --gds $(ECO_LAYOUT)/6_final.gds --def $(ECO_LAYOUT)/6_final.def \
+	  --start build/flow/results/ihp-sg13g2/bearing_prach/cpc$(CHIPS_PER_CYCLE)/6_final.def \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SRAM).lef --layers $(PLATFORM_DIR)/sg13g2.lyp \
+	  --output doc/layout_eco.png
