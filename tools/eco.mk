@@ -67,6 +67,7 @@ eco-handoff:
 	$(MAKE) --no-print-directory handoff-views $(ECO_HANDOFF)
 	$(MAKE) --no-print-directory handoff-check $(ECO_HANDOFF)
 	@for view in bearing_prach.lef; do \
+	  test -f build/handoff/cpc$(CHIPS_PER_CYCLE)/$$view || { echo "eco-handoff: no release 1.1 $$view to compare with (make handoff)"; exit 1; }; \
 	  if cmp -s build/handoff/cpc$(CHIPS_PER_CYCLE)/$$view build/handoff/$(ECO_VARIANT)/$$view; then \
 	    echo "eco-handoff: $$view equals release 1.1's"; \
 	  else \
