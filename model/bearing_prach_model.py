@@ -44,23 +44,37 @@ def busy_end_beat(start_beat, segments, chips_per_cycle):
 
 # configuration frame
 
+# Frame bits 49:34 sit at bit 26 of the frame's bits 63:8. Frame bits 63:50
+# follow them and are ignored.
+EXCLUSIONS_SHIFT = 26
+
+
 @dataclass
 class Config:
     threshold: int = 0x40
     segments_field: int = 0
     code: int = 0
     enable: bool = False
+    exclusions: int = 0
 
     def frame(self):
+        """Frame bits 49:8."""
         return (self.threshold & 0xFF) | (self.segments_field & 0xF) << 8 \
-            | (self.code & 0x1FFF) << 12 | int(self.enable) << 25
+            | (self.code & 0x1FFF) << 12 | int(self.enable) << 25 \
+            | (self.exclusions & 0xFFFF) << EXCLUSIONS_SHIFT
 
     @classmethod
     def from_frame(cls, bits):
+        """Decode frame bits 63:8."""
         return cls(threshold=bits & 0xFF,
                    segments_field=(bits >> 8) & 0xF,
                    code=(bits >> 12) & 0x1FFF,
-                   enable=bool((bits >> 25) & 1))
+                   enable=bool((bits >> 25) & 1),
+                   exclusions=(bits >> EXCLUSIONS_SHIFT) & 0xFFFF)
+
+
+def excluded(exclusions, signature):
+    return bool((exclusions >> signature) & 1)
 
 
 # scrambling code
@@ -220,7 +234,7 @@ class Report:
                    peak=(data >> 15) & 0xFFFF, noise=data & 0x7FFF)
 
 
-def detect(cells, threshold_setting, slot=0):
+def detect(cells, threshold_setting, slot=0, exclusions=0):
     """Peaks, noise and reports of a search's final cells (delays, 16, 3)."""
     peak = [0] * SIGNATURES
     peak_delay = [0] * SIGNATURES
@@ -238,12 +252,12 @@ def detect(cells, threshold_setting, slot=0):
                     peak_delay[signature] = delay
                     peak_bin[signature] = bin_index
 
-    # compare with the threshold
+    # compare with the threshold and skip the excluded signatures
     noise = min(NOISE_MAX, total // CELLS)
     threshold = threshold_setting * noise // 16
     reports = []
     for signature in range(SIGNATURES):
-        if peak[signature] > threshold:
+        if peak[signature] > threshold and not excluded(exclusions, signature):
             reports.append(Report(slot, signature, peak_bin[signature],
                                   peak_delay[signature], peak[signature], noise))
     return noise, threshold, reports
@@ -263,6 +277,7 @@ class Search:
     noise: int = 0
     threshold: int = 0
     reports: list = field(default_factory=list)
+    cells: np.ndarray = None
 
 
 @dataclass
@@ -272,8 +287,24 @@ class StreamResult:
     ignored_strobe_beats: list
 
 
-def run_stream(tdata, tuser, config, chips_per_cycle):
-    """Run the searches that the strobes of a beat stream start."""
+def config_at(beat, config, updates):
+    """Configuration in force at a strobe on this beat.
+
+    An update at beat b takes effect for strobes after beat b, so one that
+    meets a strobe is left to the next search.
+    """
+    for update_beat, update_config in sorted(updates, key=lambda update: update[0]):
+        if update_beat < beat:
+            config = update_config
+    return config
+
+
+def run_stream(tdata, tuser, config, chips_per_cycle, updates=()):
+    """Run the searches that the strobes of a beat stream start.
+
+    config is in force from the first beat, and updates lists the later
+    configuration updates as (beat, config) pairs.
+    """
     tdata = np.asarray(tdata, dtype=np.int64)
     tuser = np.asarray(tuser, dtype=np.int64)
     i, q = unpack_samples(tdata)
@@ -287,11 +318,12 @@ def run_stream(tdata, tuser, config, chips_per_cycle):
         if beat <= busy_until:
             ignored.append(beat)
             continue
-        if not config.enable:
+        config_in_force = config_at(beat, config, updates)
+        if not config_in_force.enable:
             continue
-        segments = segment_count(config.segments_field)
+        segments = segment_count(config_in_force.segments_field)
         search = Search(index=len(searches), start_beat=beat, slot=int(tuser[beat] >> 1) & 0xF,
-                        config=config, segments=segments,
+                        config=config_in_force, segments=segments,
                         busy_end=busy_end_beat(beat, segments, chips_per_cycle))
         searches.append(search)
         busy_until = search.busy_end
@@ -303,9 +335,9 @@ def run_stream(tdata, tuser, config, chips_per_cycle):
             code_cache[search.config.code] = code_bits(search.config.code)
         code = code_cache[search.config.code]
         start = search.start_beat
-        cells = search_cells(i[:, start:], q[:, start:], code, search.segments)
-        search.total = int(cells.sum())
+        search.cells = search_cells(i[:, start:], q[:, start:], code, search.segments)
+        search.total = int(search.cells.sum())
         search.noise, search.threshold, search.reports = detect(
-            cells, search.config.threshold, search.slot)
+            search.cells, search.config.threshold, search.slot, search.config.exclusions)
 
     return StreamResult(searches, len(ignored), ignored)

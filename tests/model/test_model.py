@@ -203,6 +203,65 @@ class Detector(unittest.TestCase):
         self.assertEqual(model.detect(cells, 0), (0, 0, []))
 
 
+class Exclusions(unittest.TestCase):
+
+    def cells(self):
+        rng = np.random.RandomState(8)
+        cells = rng.randint(0, 40, size=(model.DELAYS, model.SIGNATURES, model.BINS))
+        for signature in range(model.SIGNATURES):
+            cells[(7 * signature) % model.DELAYS, signature, signature % 3] = 500 + signature
+        return cells
+
+    def test_excluded_signature_is_not_reported(self):
+        cells = self.cells()
+        noise, threshold, everything = model.detect(cells, 0x40, 3)
+        self.assertEqual([r.signature for r in everything], list(range(16)))
+        for signature in (0, 7, 15):
+            with self.subTest(signature=signature):
+                result = model.detect(cells, 0x40, 3, 1 << signature)
+                self.assertEqual(result[:2], (noise, threshold))
+                self.assertEqual(result[2], [r for r in everything if r.signature != signature])
+
+    def test_all_excluded(self):
+        cells = self.cells()
+        noise, threshold, _ = model.detect(cells, 0x40)
+        self.assertEqual(model.detect(cells, 0x40, 0, 0xFFFF), (noise, threshold, []))
+
+    def test_frame_bits(self):
+        config = model.Config(threshold=0x40, segments_field=1, code=2468, enable=True,
+                              exclusions=0x8001)
+        self.assertEqual(config.frame(), 0x8001 << 26 | 0x29A4140)
+        self.assertEqual(model.Config.from_frame(config.frame()), config)
+
+        # frame bits 63:50 are ignored
+        self.assertEqual(model.Config.from_frame(0x3FFF << 42 | config.frame()), config)
+        self.assertEqual(model.Config.from_frame(0x3FFF << 42 | 0x29A4140).exclusions, 0)
+
+    def test_search_keeps_its_own_exclusions(self):
+        config = model.Config(threshold=0x00, segments_field=1, code=5, enable=True, exclusions=0x0001)
+        changed = model.Config(threshold=0x00, segments_field=1, code=5, enable=True, exclusions=0x0002)
+        rng = np.random.RandomState(4)
+        beats = 4200
+        tdata = model.pack_sample(*(rng.randint(-3, 4, size=(4, beats))))
+        tuser = np.zeros(beats, dtype=np.int64)
+        tuser[[10, 1000, 2100]] = 1
+
+        # an update in the first search, and one on the beat of the third strobe
+        result = model.run_stream(tdata, tuser, config, 8, [(300, changed), (2100, config)])
+        self.assertEqual([s.start_beat for s in result.searches], [10, 2100])
+        self.assertEqual([s.config.exclusions for s in result.searches], [0x0001, 0x0002])
+        self.assertEqual([r.signature for r in result.searches[0].reports], list(range(1, 16)))
+        self.assertEqual([r.signature for r in result.searches[1].reports],
+                         [0] + list(range(2, 16)))
+        self.assertEqual(result.ignored_strobe_beats, [1000])
+
+    def test_no_exclusion_keeps_the_cases(self):
+        for case in cases.all_cases():
+            if not cases.has_exclusions(case):
+                with self.subTest(case=case.name):
+                    self.assertEqual(cases.search_configs(case), (case.config, []))
+
+
 class Stream(unittest.TestCase):
 
     def test_strobe_rules(self):
