@@ -36,6 +36,11 @@ TAIL_BEATS = 400
 STROBE_MARGIN = 60
 NO_PREAMBLE = 0xFFFF
 
+# In a case with exclusions the testbench writes the frame of search n + 1
+# this many beats after search n's strobe, while search n runs.
+UPDATE_AFTER_STROBE = 300
+LOW_FRAME_MASK = (1 << model.EXCLUSIONS_SHIFT) - 1
+
 
 @dataclass
 class Preamble:
@@ -51,6 +56,7 @@ class SearchPlan:
     strobe: int
     slot: int
     preambles: list = field(default_factory=list)
+    frame_high: int = None
 
 
 @dataclass
@@ -148,6 +154,47 @@ def build_stream(case):
     return tdata, tuser
 
 
+def has_exclusions(case):
+    return any(plan.frame_high is not None for plan in case.searches)
+
+
+def search_configs(case):
+    """Return the configuration before the stream and the updates made during it.
+
+    A case with exclusions gives frame bits 63:34 for each search. The frame
+    of search 0 is written before the stream and that of search n + 1 during
+    search n.
+    """
+    if not has_exclusions(case):
+        return case.config, []
+    configs = [model.Config.from_frame((case.config.frame() & LOW_FRAME_MASK)
+                                       | (plan.frame_high or 0) << model.EXCLUSIONS_SHIFT)
+               for plan in case.searches]
+    updates = [(plan.strobe + UPDATE_AFTER_STROBE, config)
+               for plan, config in zip(case.searches, configs[1:])]
+    return configs[0], updates
+
+
+def check_exclusions(case, result, updates):
+    """Return the rule breaks of a case with exclusions."""
+    problems = []
+    if case.config.exclusions:
+        problems.append("the case's own configuration must exclude nothing")
+    for search, (update_beat, _) in zip(result.searches, updates):
+        sweep_start = search.start_beat + model.SWEEP_START_SAMPLE
+        if not search.start_beat < update_beat < sweep_start:
+            problems.append(f"the update at beat {update_beat} is not inside search {search.index} "
+                            f"before its first sweep")
+
+    # every excluded report must be one that the search finds without the exclusion
+    for search in result.searches:
+        _, _, found = model.detect(search.cells, search.config.threshold, search.slot)
+        kept = [r for r in found if not model.excluded(search.config.exclusions, r.signature)]
+        if kept != search.reports:
+            problems.append(f"search {search.index}: the reports are not those found less the excluded")
+    return problems
+
+
 def check_plan(case, result):
     """Return the rule breaks between a case's plan and the model's result."""
     problems = []
@@ -167,15 +214,18 @@ def check_plan(case, result):
             if abs(strobe - search.busy_end) <= STROBE_MARGIN:
                 problems.append(f"strobe at {strobe} is near the busy end {search.busy_end}")
 
-    # find every planted preamble where it was planted
+    # find every planted preamble where it was planted, excluded or not
     for index, plan in enumerate(case.searches):
-        reports = {r.signature: r for r in result.searches[index].reports} \
-            if index < len(result.searches) else {}
+        found = {}
+        if index < len(result.searches):
+            search = result.searches[index]
+            _, _, reports = model.detect(search.cells, search.config.threshold, search.slot)
+            found = {r.signature: r for r in reports}
         for preamble in plan.preambles:
             expected_delay = preamble.delay if preamble.expected_delay is None \
                 else preamble.expected_delay
             expected_bin = {0: 0, 1: 1, -1: 2}[preamble.offset]
-            report = reports.get(preamble.signature)
+            report = found.get(preamble.signature)
             if report is None or (report.delay, report.bin) != (expected_delay, expected_bin):
                 problems.append(f"search {index} signature {preamble.signature}: expected delay "
                                 f"{expected_delay} bin {expected_bin}, got {report}")
@@ -188,8 +238,11 @@ def check_plan(case, result):
 
 def case_files(case):
     tdata, tuser = build_stream(case)
-    result = model.run_stream(tdata, tuser, case.config, CHIPS_PER_CYCLE)
+    first_config, updates = search_configs(case)
+    result = model.run_stream(tdata, tuser, first_config, CHIPS_PER_CYCLE, updates)
     problems = check_plan(case, result)
+    if has_exclusions(case):
+        problems += check_exclusions(case, result, updates)
     segments = model.segment_count(case.config.segments_field)
 
     stim = "".join(f"{(int(u) << 16) | int(d):06x}\n" for d, u in zip(tdata, tuser))
@@ -205,6 +258,8 @@ def case_files(case):
 
     config_lines = [case.config.frame(), len(tdata), len(expected), len(result.searches),
                     result.ignored_strobes, CHIPS_PER_CYCLE]
+    if has_exclusions(case):
+        config_lines += [plan.frame_high or 0 for plan in case.searches]
     cfg = "".join(f"{value:08x}\n" for value in config_lines)
 
     stem = f"{case.directory}/{case.name}" if case.directory else case.name
@@ -261,6 +316,35 @@ def beat_position_searches():
     return searches
 
 
+def exclusion_searches():
+    # Search 0 excludes nothing. Search n from 1 to 16 excludes signature
+    # n - 1 alone, whose preamble it holds with two others, and the odd ones
+    # also set frame bits 63:50. Search 17 excludes all 16 and search 18
+    # none, both with bits 63:50 set.
+    unused_bits = 0x3FFF << 16
+    offsets = [0, 1, -1]
+    searches = []
+    strobe = 20
+    for index in range(19):
+        if index:
+            strobe = earliest_next_strobe(strobe, 1)
+        if index == 0:
+            signatures, frame_high = [0, 6, 12], 0
+        elif index <= 16:
+            excluded = index - 1
+            signatures = [excluded, (excluded + 5) % 16, (excluded + 11) % 16]
+            frame_high = 1 << excluded | (unused_bits if index % 2 else 0)
+        elif index == 17:
+            signatures, frame_high = [3, 8, 13], 0xFFFF | unused_bits
+        else:
+            signatures, frame_high = [2, 7, 15], unused_bits
+        preambles = [Preamble(signature, (11 + 29 * index + 41 * n) % model.DELAYS,
+                              offsets[(index + n) % 3], 1.0)
+                     for n, signature in enumerate(signatures)]
+        searches.append(SearchPlan(strobe, index % 16, preambles, frame_high))
+    return searches
+
+
 def all_cases():
     two_segments_next = earliest_next_strobe(20, 1)
     return [
@@ -298,6 +382,7 @@ def all_cases():
             SearchPlan(strobe, 10 + n, [preamble]) for n, (strobe, preamble) in enumerate(zip(
                 spaced_strobes(20, 3, 2100),
                 [Preamble(8, 5, 0, 1.0), Preamble(10, 71, 1, 1.0), Preamble(15, 120, -1, 1.0)]))]),
+        Case("exclusions", 112, config(0x40, 1, 2468), exclusion_searches()),
     ]
 
 
