@@ -514,3 +514,180 @@ their stream starts, and the netlists from any start but unknown values (the
 check runs one start a netlist, where sign-off's gate-level runs take three
 random starts and all ones without monitors).
 
+
+Release 1.2: tests of the signature exclusions
+----------------------------------------------
+
+Release 1.2 adds the signature exclusions (specification, Signature
+exclusions) as a patch of the RTL, and its tests as a patch of the
+testbench, both applied by ``make eco-sources`` to a copy under
+``build/eco/src``. The bench keeps its twelve runs. Three of them end with
+an added phase after their own checks, which stay as they were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Added phase
+     - What it checks
+   * - ``strobe_rules``
+     - the ``exclusions`` case, 19 searches with three preambles each, from
+       the model (Test cases document)
+     - each signature excluded alone with its preamble present, all 16
+       excluded, none, and frame bits 63:50 set in ten frames. The frame of
+       each search is written while the search before it runs, so every
+       search must keep the exclusions that its strobe sampled. Every report
+       must equal the model's, and must be first valid a fixed number of
+       edges after its strobe plus one edge for each signature before its
+       own, the number taken from the run's first report, which comes from
+       a search with nothing excluded. The status after each update must
+       count the searches before it, the one with all 16 excluded included
+   * - ``queue_full``
+     - the ``queue_full`` stream again, signatures 3, 12 and 14 excluded in
+       both searches, three reports let out between them
+     - the first search drops nothing, and the second meets a full queue
+       from signature 8 on, so 6 reports are dropped and the excluded 12 and
+       14 count nothing. The 20 reports kept leave in order
+   * - ``core_reset``
+     - the ``reset_recovery`` stream again with signatures 6, 7, 8, 12, 13
+       and 15 excluded, and a core reset alone in search 0 with an update
+       of a frame excluding signature 10 made inside it
+     - no report of search 0, the configuration of the reissued frame in
+       force after the reset, search 1 reported without signature 10 but with
+       6, 7, 12 and 15, and search 2, whose frame (nothing excluded) is the
+       first update made after the reset, reported in full
+
+The expected reports of the added ``queue_full`` and ``core_reset`` phases are
+those of their case files less the excluded signatures.
+
+Both benches passed on the merge of the RTL patch (commit 8a542e2, run on
+2026-12-20):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+     - Simulation time of the 12 runs
+   * - ``make eco-bench``
+     - lock 1 of 1, design 14 of 14, bench 16 of 16 items, every run BENCH
+       PASS
+     - 11.1 s (``strobe_rules`` 2.9 s, ``core_reset`` 1.2 s, ``queue_full``
+       0.8 s)
+   * - ``make bench`` (release 1.1 RTL and testbench)
+     - lock 2 of 2, design 14 of 14, bench 16 of 16 items
+     - 7.1 s
+
+``make cases-check`` and ``make model-test`` (23 tests) passed on the same
+commit, and every case file other than the three of ``exclusions`` is
+unchanged.
+
+Faulty copies
+~~~~~~~~~~~~~
+
+Six copies of the patched RTL under ``build/``, each with one fault, were
+built with the sign-off bench's recorded build command and run with all 12
+runs of the patched testbench (2026-12-20). A run stops at 25 errors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Runs that fail (errors)
+     - First error
+   * - the detector ignores the exclusions
+     - ``strobe_rules`` (25), ``queue_full`` (19), ``core_reset`` (11)
+     - ``report 5 of 58 (search 1) is 105400de0012: slot 1 signature 0 bin
+       1 delay 40 peak 444 noise 18``
+   * - the detector reads the exclusions in force, not the search's own
+     - ``strobe_rules`` (25), ``core_reset`` (11)
+     - ``report 1 of 58 (search 0) is 034700248012: slot 0 signature 3 bin
+       1 delay 14 peak 73 noise 18``
+   * - an excluded signature that meets a full queue is counted as dropped
+     - ``queue_full`` (1)
+     - ``status exclusions with the queue full: 8 reports dropped, expected
+       6``
+   * - an excluded signature's report slot is skipped when it follows
+       another's
+     - ``strobe_rules`` (23)
+     - ``exclusions: report 8 (search 2, signature 6) is first valid 28948
+       edges after its strobe, expected 28949``
+   * - frame bits 63:50 are ORed into exclusions 13:0
+     - ``strobe_rules`` (25)
+     - ``report 5 of 58 (search 1) is 1e6580270012: slot 1 signature 14 bin
+       1 delay 75 peak 78 noise 18``
+   * - neither exclusion register is cleared by the core reset
+     - none
+     -
+
+The first fault's ``queue_full`` phase also shows ``12 reports dropped,
+expected 6``, and its ``core_reset`` phase reports signature 10 in search 1.
+With the second fault, search 0 loses signature 0, which the frame written
+during it excludes. Its ``queue_full`` phase passes, because both of its
+searches use one frame. The fourth fault leaves every report's value right
+and moves only its cycle, so the report timing is its one check. The fifth
+fails from search 1 on, the first with bits 63:50 set, and the run stops at
+its limit in search 8, because every later report then meets the wrong
+expected one.
+
+The sixth fault is not caught, and no port-level test can catch it. A core
+reset disables the searcher, and only a good frame enables it again, which
+loads the exclusions in the same cycle, and a search copies them at its
+strobe. Whatever a reset leaves in either register is therefore overwritten
+before any search can use it. The ``core_reset`` phase checks what the reset
+rules let you see: a search of the reset's frame is lost, and the frame
+issued again after the reset brings its own exclusions.
+
+Error injection
+~~~~~~~~~~~~~~~
+
+``make eco-mutants`` on commit 8a542e2 (2026-12-20, 169 s at 8 jobs) caught
+25 of 30, with 2 proved equivalent (83.3%, bar 85%), and 19 of 20 in control
+logic (95%, bar 70%). The survivors are the five of release 1.1 and its
+control survivor, with the same reasons (section Release 1.1: tests of the
+power function). None lies in the change's code. The draw took one mutant
+there, control mutant 102 (the load condition of ``u_control.cfg_exclusions``
+inverted), and the ``queue_full`` run caught it.
+
+Two other draws for a review (``signoff run signoff/bearing_prach_eco.toml
+--only mutants -j 8 --seed 2``, then ``--seed 3``, same commit and date) took
+one mutant each in the change's code, both in control logic (the check field
+stuck at 0 in the shadow's load, and the configuration's load condition
+stuck at 1), and both were caught. Each caught 23 of 30. Their survivors lie
+in release 1.1's code, which this change leaves as it was, and are not
+answered here:
+
+- seed 2: ``u_sequencer.last_boundary`` condition term stuck at 1,
+  ``u_correlator0.sum_i``, ``u_back_end.last_segment`` and
+  ``u_store.final_group`` never reset, a store write gate's test pin stuck
+  at 0, the store's ``read_due`` term stuck at 1, bit 7 of the queue's next
+  head entry stuck at 0, and in control ``window_valid`` stuck at 1 and the
+  sequencer's ``pending`` phase compare inverted,
+- seed 3: ``u_sequencer.write_position``, ``u_correlator1.sum_i``,
+  ``u_correlator1.sums`` never reset, a lane gate's clock inverted, the
+  energy saturation test stuck at 0, ``strobes_ignored[2]`` stuck at 0 (no
+  run ignores more than 3 strobes), a correlator gate's test pin stuck at 0,
+  and in control ``lane_total_valid`` stuck at 1 in the detector's busy,
+  ``u_back_end.last_segment`` never reset and ``window_valid`` stuck at 1.
+
+Power check
+~~~~~~~~~~~
+
+The power check's script was run once on the patched copy (2026-12-20),
+from a scratch folder under ``build/`` that holds the patched testbench
+beside links to the repository's script, cases and design description,
+because ``make power-check`` reads the release 1.1 testbench. All 12 runs
+passed and judged 51 searches, 21 of them in the added phases (19 in
+``strobe_rules``, 2 in ``queue_full``), in 37 s at 4 jobs.
+
+Not tested
+~~~~~~~~~~
+
+- Exclusions left by a core reset, for the reason above.
+- An update that reaches the core in the same cycle as a starting strobe is
+  tested for the enable only (``strobe_rules``), not with a change of
+  exclusions.
+- Report cycles are judged only in the ``exclusions`` phase, with
+  ``report_ready`` high. At a full queue only the order and the drop count
+  are judged.
+- The runs were made at 4 chips per cycle only.
