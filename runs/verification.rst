@@ -645,19 +645,19 @@ Error injection
 25 of 30, with 2 proved equivalent (83.3%, bar 85%), and 19 of 20 in control
 logic (95%, bar 70%). The survivors are the five of release 1.1 and its
 control survivor, with the same reasons (section Release 1.1: tests of the
-power function). None lies in the change's code. The draw took one mutant
+power function). None lies in the logic that the change touches. The draw took one mutant
 there, control mutant 102 (the load condition of ``u_control.cfg_exclusions``
 inverted), and the ``queue_full`` run caught it.
 
 Two other draws for a review (``signoff run signoff/bearing_prach_eco.toml
 --only mutants -j 8 --seed 2``, then ``--seed 3``, same commit and date) took
-one mutant each in the change's code, both in control logic (the check field
-stuck at 0 in the shadow's load, and the configuration's load condition
-stuck at 1), and both were caught. Each caught 23 of 30. Their survivors lie
+one mutant each in the logic that the change touches, both in control logic
+(``frame_good`` stuck at 0 in the shadow's load, and the configuration's load
+condition stuck at 1), and both were caught. Each caught 23 of 30. Their survivors lie
 in release 1.1's code, which this change leaves as it was, and are not
 answered here:
 
-- seed 2: ``u_sequencer.last_boundary`` condition term stuck at 1,
+- seed 2: a term of ``u_sequencer.last_boundary_load`` stuck at 1,
   ``u_correlator0.sum_i``, ``u_back_end.last_segment`` and
   ``u_store.final_group`` never reset, a store write gate's test pin stuck
   at 0, the store's ``read_due`` term stuck at 1, bit 7 of the queue's next
