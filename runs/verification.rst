@@ -638,6 +638,16 @@ before any search can use it. The ``core_reset`` phase checks what the reset
 rules let you see: a search of the reset's frame is lost, and the frame
 issued again after the reset brings its own exclusions.
 
+The testbench's checks on its own inputs were seen to fail as well, on the
+patched RTL with the ``strobe_rules`` run. An ``exclusions.cfg`` without its
+last frame word gives ``exclusions.cfg: frame word of search 18 is missing or
+has bits above 29``, and one with a word too many gives ``exclusions.cfg:
+more frame words than the 19 searches`` (each from a copy of the case folder
+under ``build/``, run with ``+cases=``). A copy of the patched testbench that
+writes each frame 620 beats after the strobe, not 300, gives 18 errors of the
+form ``exclusions: the frame for search 1 came after search 0's first sweep
+started``, and its reports still pass, because the report step comes later.
+
 Error injection
 ~~~~~~~~~~~~~~~
 
@@ -684,6 +694,9 @@ Not tested
 ~~~~~~~~~~
 
 - Exclusions left by a core reset, for the reason above.
+- The noise of the search with all 16 signatures excluded, which no port
+  shows. The noise field of every other search is checked against the
+  model's, which ignores the exclusions.
 - An update that reaches the core in the same cycle as a starting strobe is
   tested for the enable only (``strobe_rules``), not with a change of
   exclusions.
