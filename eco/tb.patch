@@ -1,5 +1,5 @@
 diff --git a/tb/bearing_prach_tb.sv b/tb/bearing_prach_tb.sv
-index 9e6076c..3e75587 100644
+index 9e6076c..961c05b 100644
 --- a/tb/bearing_prach_tb.sv
 +++ b/tb/bearing_prach_tb.sv
 @@ -12,6 +12,7 @@ module bearing_prach_tb;
@@ -102,7 +102,7 @@ index 9e6076c..3e75587 100644
      ready_policy = policy;
      power_on_reset();
    endtask
-@@ -1939,6 +1960,229 @@ module bearing_prach_tb;
+@@ -1939,6 +1960,234 @@ module bearing_prach_tb;
      check_status("after a reset with ring_update high", status, case_config, 0, sweep_cycles, 3, 0, 0, 0);
    endtask
  
@@ -198,9 +198,10 @@ index 9e6076c..3e75587 100644
 +    final_status("exclusions after the stream", case_config, search_count, 0, 0, 0, status);
 +  endtask
 +
-+  // The queue_full stream again with signatures 3, 12 and 14 excluded in both searches and three reports
-+  // let out between them. The second search meets a full queue from signature 8 on, where the excluded
-+  // 12 and 14 must count no drop.
++  // The queue_full stream again with signatures 3, 12 and 14 excluded and three reports let out between
++  // the searches. A frame that excludes all 16 reaches the core in the cycle in which it acts on the
++  // second search's strobe, so that search keeps the three. It meets a full queue from signature 8 on,
++  // where the excluded 12 and 14 must count no drop.
 +  localparam logic [15:0] QUEUE_EXCLUSIONS = 16'h5008;
 +  localparam int QUEUE_DRAINED = 3;
 +
@@ -210,7 +211,7 @@ index 9e6076c..3e75587 100644
 +    int first_count;
 +    int kept;
 +    int dropped;
-+    int busy;
++    realtime update_time;
 +    clear_case();
 +    start_run("queue_full", READY_LOW);
 +    check_report_deadline = 1'b0;
@@ -242,11 +243,15 @@ index 9e6076c..3e75587 100644
 +    if (!report_valid || report_data != expected[kept_index[0]][47:0])
 +      fail($sformatf("queue_full exclusions: the output shows valid %0d, %012h, expected the first kept report",
 +                     report_valid, report_data));
-+    config_write(excluding_frame(case_config, {14'd0, QUEUE_EXCLUSIONS}));
-+    busy = core_edge >= beat_edge(search_beat[1]) ? -1 : 0;
-+    status_read(excluding_frame(case_config, {14'd0, QUEUE_EXCLUSIONS}), status);
-+    check_status("exclusions at a full queue after the first search", status, case_config, busy, sweep_cycles, 1, 0, 0,
-+                 0);
++
++    // Exclude every signature from the second search's strobe on
++    update_time = core_edge_time(beat_edge(search_beat[1])) - COINCIDENCE_ADVANCE_CYCLES * 2.0 * core_half_ns;
++    config_write_at(excluding_frame(case_config, {14'd0, 16'hFFFF}), update_time);
++    $display("queue_full exclusions: update edge %0.3f ns, strobe edge %0.3f ns", update_time,
++             core_edge_time(beat_edge(search_beat[1])));
++    status_read(excluding_frame(case_config, {14'd0, 16'hFFFF}), status);
++    check_status("exclusions at a full queue, all excluded at the second strobe", status, case_config, 1, sweep_cycles,
++                 1, 0, 0, 0);
 +
 +    // Let three reports leave, then the second search fills the queue
 +    ready_allowed = QUEUE_DRAINED;
@@ -332,7 +337,7 @@ index 9e6076c..3e75587 100644
    // Run selection
    initial begin
      string test_name;
-@@ -1950,12 +2194,21 @@ module bearing_prach_tb;
+@@ -1950,12 +2199,21 @@ module bearing_prach_tb;
        "workload": run_case("workload", READY_RANDOM, 1'b1, 1'b0);
        "latency": run_case("latency", READY_HIGH, 1'b0, 1'b1);
        "beat_positions": run_beat_positions();
