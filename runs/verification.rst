@@ -543,25 +543,28 @@ an added phase after their own checks, which stay as they were:
        a search with nothing excluded. The status after each update must
        count the searches before it, the one with all 16 excluded included
    * - ``queue_full``
-     - the ``queue_full`` stream again, signatures 3, 12 and 14 excluded in
-       both searches, three reports let out between them
-     - the first search drops nothing, and the second meets a full queue
-       from signature 8 on, so 6 reports are dropped and the excluded 12 and
-       14 count nothing. The 20 reports kept leave in order
+     - the ``queue_full`` stream again with signatures 3, 12 and 14
+       excluded, three reports let out between the searches, and a frame
+       that excludes all 16 reaching the core in the cycle in which it acts
+       on the second search's strobe
+     - the second search keeps the three exclusions from before that
+       update. The first search drops nothing, and the second meets a full
+       queue from signature 8 on, so 6 reports are dropped and the excluded
+       12 and 14 count nothing. The 20 reports kept leave in order
    * - ``core_reset``
      - the ``reset_recovery`` stream again with signatures 6, 7, 8, 12, 13
        and 15 excluded, and a core reset alone in search 0 with an update
        of a frame excluding signature 10 made inside it
      - no report of search 0, the configuration of the reissued frame in
-       force after the reset, search 1 reported without signature 10 but with
-       6, 7, 12 and 15, and search 2, whose frame (nothing excluded) is the
+       force after the reset, search 1 reported without signature 10 but
+       with 6, 7, 12 and 15, and search 2, whose frame (nothing excluded) is the
        first update made after the reset, reported in full
 
 The expected reports of the added ``queue_full`` and ``core_reset`` phases are
 those of their case files less the excluded signatures.
 
-Both benches passed on the merge of the RTL patch (commit 8a542e2, run on
-2026-12-20):
+Both benches passed on commit f224bbd, which holds the RTL patch and the
+final testbench patch (run on 2026-12-20):
 
 .. list-table::
    :header-rows: 1
@@ -572,11 +575,11 @@ Both benches passed on the merge of the RTL patch (commit 8a542e2, run on
    * - ``make eco-bench``
      - lock 1 of 1, design 14 of 14, bench 16 of 16 items, every run BENCH
        PASS
-     - 11.1 s (``strobe_rules`` 2.9 s, ``core_reset`` 1.2 s, ``queue_full``
-       0.8 s)
+     - 9.4 s (``strobe_rules`` 2.5 s, ``core_reset`` 1.1 s, ``queue_full``
+       0.6 s)
    * - ``make bench`` (release 1.1 RTL and testbench)
      - lock 2 of 2, design 14 of 14, bench 16 of 16 items
-     - 7.1 s
+     - 6.1 s
 
 ``make cases-check`` and ``make model-test`` (23 tests) passed on the same
 commit, and every case file other than the three of ``exclusions`` is
@@ -585,9 +588,12 @@ unchanged.
 Faulty copies
 ~~~~~~~~~~~~~
 
-Six copies of the patched RTL under ``build/``, each with one fault, were
+Seven copies of the patched RTL under ``build/``, each with one fault, were
 built with the sign-off bench's recorded build command and run with all 12
-runs of the patched testbench (2026-12-20). A run stops at 25 errors.
+runs of the patched testbench (2026-12-20): the first six with the testbench
+patch of commit bdf1399, the last with that of f224bbd, which added the
+update at the second strobe of the ``queue_full`` phase. A run stops at 25
+errors.
 
 .. list-table::
    :header-rows: 1
@@ -619,6 +625,10 @@ runs of the patched testbench (2026-12-20). A run stops at 25 errors.
    * - neither exclusion register is cleared by the core reset
      - none
      -
+   * - the search's copy takes the exclusions one cycle after the strobe
+     - ``queue_full`` (2)
+     - ``status exclusions with the queue full: 0 reports dropped, expected
+       6``
 
 The first fault's ``queue_full`` phase also shows ``12 reports dropped,
 expected 6``, and its ``core_reset`` phase reports signature 10 in search 1.
@@ -635,8 +645,13 @@ reset disables the searcher, and only a good frame enables it again, which
 loads the exclusions in the same cycle, and a search copies them at its
 strobe. Whatever a reset leaves in either register is therefore overwritten
 before any search can use it. The ``core_reset`` phase checks what the reset
-rules let you see: a search of the reset's frame is lost, and the frame
-issued again after the reset brings its own exclusions.
+rules let you see: the search that the reset ends sends no report, and the
+frame issued again after the reset brings its own exclusions.
+
+The seventh fault lets the second search of the ``queue_full`` phase take
+the frame that arrives with its strobe, so it reports nothing and 13 of the
+20 reports are missing. The good copy with the same testbench passes, so the
+update lands in the strobe's own cycle.
 
 The testbench's checks on its own inputs were seen to fail as well, on the
 patched RTL with the ``strobe_rules`` run. An ``exclusions.cfg`` without its
@@ -651,21 +666,22 @@ started``, and its reports still pass, because the report step comes later.
 Error injection
 ~~~~~~~~~~~~~~~
 
-``make eco-mutants`` on commit 8a542e2 (2026-12-20, 169 s at 8 jobs) caught
+``make eco-mutants`` on commit f224bbd (2026-12-20, 141 s at 8 jobs) caught
 25 of 30, with 2 proved equivalent (83.3%, bar 85%), and 19 of 20 in control
 logic (95%, bar 70%). The survivors are the five of release 1.1 and its
 control survivor, with the same reasons (section Release 1.1: tests of the
-power function). None lies in the logic that the change touches. The draw took one mutant
-there, control mutant 102 (the load condition of ``u_control.cfg_exclusions``
-inverted), and the ``queue_full`` run caught it.
+power function). None lies in the logic that the change touches. The draw
+took one mutant there, control mutant 102 (the load condition of
+``u_control.cfg_exclusions`` inverted), and the ``queue_full`` run caught
+it.
 
 Two other draws for a review (``signoff run signoff/bearing_prach_eco.toml
---only mutants -j 8 --seed 2``, then ``--seed 3``, same commit and date) took
-one mutant each in the logic that the change touches, both in control logic
-(``frame_good`` stuck at 0 in the shadow's load, and the configuration's load
-condition stuck at 1), and both were caught. Each caught 23 of 30. Their survivors lie
-in release 1.1's code, which this change leaves as it was, and are not
-answered here:
+--only mutants -j 8 --seed 2``, then ``--seed 3``, on the testbench of
+commit bdf1399, same date) took one mutant each in the logic that the change
+touches, both in control logic (``frame_good`` stuck at 0 in the shadow's
+load, and the configuration's load condition stuck at 1), and both were
+caught. Each draw caught 23 of 30. Their survivors lie in release 1.1's
+code, which this change leaves as it was, and are not answered here:
 
 - seed 2: a term of ``u_sequencer.last_boundary_load`` stuck at 1,
   ``u_correlator0.sum_i``, ``u_back_end.last_segment`` and
@@ -683,12 +699,12 @@ answered here:
 Power check
 ~~~~~~~~~~~
 
-The power check's script was run once on the patched copy (2026-12-20),
-from a scratch folder under ``build/`` that holds the patched testbench
-beside links to the repository's script, cases and design description,
-because ``make power-check`` reads the release 1.1 testbench. All 12 runs
+The power check's script was run on the patched copy of commit f224bbd
+(2026-12-20) from a scratch folder under ``build/``, which holds the patched
+testbench beside links to the repository's script, cases and design
+description, because ``make power-check`` reads the release 1.1 testbench. All 12 runs
 passed and judged 51 searches, 21 of them in the added phases (19 in
-``strobe_rules``, 2 in ``queue_full``), in 37 s at 4 jobs.
+``strobe_rules``, 2 in ``queue_full``), in 35 s at 4 jobs.
 
 Not tested
 ~~~~~~~~~~
@@ -697,9 +713,6 @@ Not tested
 - The noise of the search with all 16 signatures excluded, which no port
   shows. The noise field of every other search is checked against the
   model's, which ignores the exclusions.
-- An update that reaches the core in the same cycle as a starting strobe is
-  tested for the enable only (``strobe_rules``), not with a change of
-  exclusions.
 - Report cycles are judged only in the ``exclusions`` phase, with
   ``report_ready`` high. At a full queue only the order and the drop count
   are judged.
