@@ -563,8 +563,9 @@ an added phase after their own checks, which stay as they were:
 The expected reports of the added ``queue_full`` and ``core_reset`` phases are
 those of their case files less the excluded signatures.
 
-Both benches passed on commit f224bbd, which holds the RTL patch and the
-final testbench patch (run on 2026-12-20):
+Both benches passed on commit 65e8ce8, which holds the final RTL patch (with
+the detector's exclusion term as a net of its own) and the final testbench
+patch (run on 2026-12-20):
 
 .. list-table::
    :header-rows: 1
@@ -575,11 +576,11 @@ final testbench patch (run on 2026-12-20):
    * - ``make eco-bench``
      - lock 1 of 1, design 14 of 14, bench 16 of 16 items, every run BENCH
        PASS
-     - 9.4 s (``strobe_rules`` 2.5 s, ``core_reset`` 1.1 s, ``queue_full``
+     - 9.3 s (``strobe_rules`` 2.5 s, ``core_reset`` 1.1 s, ``queue_full``
        0.6 s)
    * - ``make bench`` (release 1.1 RTL and testbench)
      - lock 2 of 2, design 14 of 14, bench 16 of 16 items
-     - 6.1 s
+     - 5.7 s
 
 ``make cases-check`` and ``make model-test`` (23 tests) passed on the same
 commit, and every case file other than the three of ``exclusions`` is
@@ -588,11 +589,9 @@ unchanged.
 Faulty copies
 ~~~~~~~~~~~~~
 
-Seven copies of the patched RTL under ``build/``, each with one fault, were
-built with the sign-off bench's recorded build command and run with all 12
-runs of the patched testbench (2026-12-20): the first six with the testbench
-patch of commit bdf1399, the last with that of f224bbd, which added the
-update at the second strobe of the ``queue_full`` phase. A run stops at 25
+Seven copies of the patched RTL of commit 65e8ce8 under ``build/``, each with
+one fault, were built with the sign-off bench's recorded build command and
+run with all 12 runs of the patched testbench (2026-12-20). A run stops at 25
 errors.
 
 .. list-table::
@@ -606,7 +605,7 @@ errors.
      - ``report 5 of 58 (search 1) is 105400de0012: slot 1 signature 0 bin
        1 delay 40 peak 444 noise 18``
    * - the detector reads the exclusions in force, not the search's own
-     - ``strobe_rules`` (25), ``core_reset`` (11)
+     - ``strobe_rules`` (25), ``core_reset`` (11), ``queue_full`` (2)
      - ``report 1 of 58 (search 0) is 034700248012: slot 0 signature 3 bin
        1 delay 14 peak 73 noise 18``
    * - an excluded signature that meets a full queue is counted as dropped
@@ -633,8 +632,8 @@ errors.
 The first fault's ``queue_full`` phase also shows ``12 reports dropped,
 expected 6``, and its ``core_reset`` phase reports signature 10 in search 1.
 With the second fault, search 0 loses signature 0, which the frame written
-during it excludes. Its ``queue_full`` phase passes, because both of its
-searches use one frame. The fourth fault leaves every report's value right
+during it excludes, and the second search of the ``queue_full`` phase takes
+the frame that excludes all 16 (``0 reports dropped, expected 6``). The fourth fault leaves every report's value right
 and moves only its cycle, so the report timing is its one check. The fifth
 fails from search 1 on, the first with bits 63:50 set, and the run stops at
 its limit in search 8, because every later report then meets the wrong
@@ -666,7 +665,7 @@ started``, and its reports still pass, because the report step comes later.
 Error injection
 ~~~~~~~~~~~~~~~
 
-``make eco-mutants`` on commit f224bbd (2026-12-20, 141 s at 8 jobs) caught
+``make eco-mutants`` on commit 65e8ce8 (2026-12-20, 155 s at 8 jobs) caught
 25 of 30, with 2 proved equivalent (83.3%, bar 85%), and 19 of 20 in control
 logic (95%, bar 70%). The survivors are the five of release 1.1 and its
 control survivor, with the same reasons (section Release 1.1: tests of the
@@ -676,8 +675,8 @@ took one mutant there, control mutant 102 (the load condition of
 it.
 
 Two other draws for a review (``signoff run signoff/bearing_prach_eco.toml
---only mutants -j 8 --seed 2``, then ``--seed 3``, on the testbench of
-commit bdf1399, same date) took one mutant each in the logic that the change
+--only mutants -j 8 --seed 2``, then ``--seed 3``, on the RTL and testbench
+patches of commit 8a542e2, same date) took one mutant each in the logic that the change
 touches, both in control logic (``frame_good`` stuck at 0 in the shadow's
 load, and the configuration's load condition stuck at 1), and both were
 caught. Each draw caught 23 of 30. Their survivors lie in release 1.1's
@@ -699,12 +698,11 @@ code, which this change leaves as it was, and are not answered here:
 Power check
 ~~~~~~~~~~~
 
-The power check's script was run on the patched copy of commit f224bbd
-(2026-12-20) from a scratch folder under ``build/``, which holds the patched
-testbench beside links to the repository's script, cases and design
-description, because ``make power-check`` reads the release 1.1 testbench. All 12 runs
-passed and judged 51 searches, 21 of them in the added phases (19 in
-``strobe_rules``, 2 in ``queue_full``), in 35 s at 4 jobs.
+The power check ran on the patched RTL and testbench of commit 65e8ce8
+(2026-12-20), as the ECO's own checks run it, with ``POWER_TB_DIR`` and
+``POWER_DESIGN_JSON`` naming the patched copy, ``XCHECK_RTL_FILES`` its RTL and
+``POWER_JOBS=4``. All 12 runs passed and judged 51 searches, 21 of them in the
+added phases (19 in ``strobe_rules``, 2 in ``queue_full``), in 39 s.
 
 Not tested
 ~~~~~~~~~~
