@@ -648,9 +648,9 @@ rules let you see: the search that the reset ends sends no report, and the
 frame issued again after the reset brings its own exclusions.
 
 The seventh fault lets the second search of the ``queue_full`` phase take
-the frame that arrives with its strobe, so it reports nothing and 13 of the
-20 reports are missing. The good copy with the same testbench passes, so the
-update lands in the strobe's own cycle.
+the frame that arrives with its strobe, so it reports nothing, drops
+nothing, and only 13 of the 20 expected reports arrive. The patched RTL
+passes the same run, so the update lands in the strobe's own cycle.
 
 The testbench's checks on its own inputs were seen to fail as well, on the
 patched RTL with the ``strobe_rules`` run. An ``exclusions.cfg`` without its
