@@ -244,3 +244,138 @@ lists what is still open.
        one and two ring edges after the update edge, one-edge reset pulses
        0 to 18 core edges after it, and ``ring_update`` lowered before the
        status, and the crossing unit test
+
+Release 1.2 review
+------------------
+
+The plan of release 1.2 (signature exclusions as an ECO on the release 1.1
+layout, Specification section Release 1.2: the change and its ECO, at commit
+d12d5e6) was read against the requirements, the Specification and the
+Interface document before the RTL patch was written, and the faults below
+were shown with failing cases. The review read the release 1.1 RTL of the
+ring, control, sequencer, detector and report queue, the constraints, the
+sign-off configuration and the routed release 1.1 layout (its DEF and scan
+chain report), and quoted timing from the release 1.1 sign-off reports. It
+ran no timing analysis, simulation or ECO. It found no fault in an update on
+a strobe's edge, a core reset in mid-search and the first update after it,
+the request issued again after a core reset, a ring reset while a frame is
+applied, queue order and drop counting, the constraints' coverage of the new
+crossing paths, the slew of the new long nets, or the power rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - X1
+     - A frame that changes only the exclusions is refused after a ring
+       reset in mid-shift. The status still has marker 0x5 and bits 29:4
+       equal to the frame's bits 33:8, so the planned confirmation passes
+       while the old exclusions stay in force. The bad-frame count can read
+       the same value again after the ring reset, and saturates at 15.
+     - serious
+     - The status cannot show the exclusions. A change is confirmed by two
+       frames with the new exclusions, the enable bit at 0 and then at 1,
+       each status showing its enable bit (Specification, Register ring
+       and crossings; Interface, Register ring).
+     - Interface procedure; TESTX1
+   * - X2
+     - With ``report_ready`` low, a report after an excluded one leaves one
+       cycle earlier than in release 1.1, and a report that 1.1 drops at a
+       full queue can be kept. The plan's Interface text said the other
+       reports leave in the same cycles.
+     - moderate
+     - The Interface now says the reports enter the queue in the same
+       cycles, and can leave earlier and be dropped less under
+       back-pressure. The Specification was right.
+     - TESTX2
+   * - X3
+     - Both leaves under the search-settings clock gate already drive 8
+       flops, the Liberty fanout limit, and the ``clk_ring`` leaves near the
+       new shadow bits have one spare pin each, so joining each new flop to
+       the nearest leaf breaks the limit.
+     - serious
+     - The ECO takes a leaf with room within 60 um of the nearest one, or
+       adds a leaf buffer of the same cell under the same parent net. The
+       run added two leaves under the search-settings gate, one under the
+       configuration gate and two under a ``clk_ring`` trunk net.
+     - sign-off electrical and clocks checks on the ECO layout;
+       ``make eco-own-checks`` (clock trees at both corners)
+   * - X4
+     - The configuration muxes' select nets, the detector's ``step`` nets,
+       the tie cells of the no-reset flops and many reset and scan-enable
+       nets are at fanout 8, and the plan had no buffering step, so reusing
+       them breaks the limit.
+     - serious
+     - The ECO keeps every net within 8 loads: a new pin takes a net with
+       room (keeping the last load of a start net for a buffer), an
+       isolation buffer at the carrier, a branch buffer beside a full
+       buffer, or a new tie cell. Far pins on nets with less than 3 ns of
+       slack in the start's timing take an isolation buffer.
+     - sign-off electrical check (max fanout, slew, capacitance) on the
+       ECO layout
+   * - X5
+     - Inserting a new flop after its nearest chained flop can put it
+       between a synchronizer's two stages, four pairs of which lie in chain
+       5 beside the new configuration flops.
+     - moderate
+     - A new flop is inserted only after a flop whose output does not feed
+       the next flop's data pin, and never after a chain's last flop, so no
+       synchronizer pair is split and no chain end moves.
+     - sign-off crossings check; ``make eco-own-checks`` (scan shift)
+   * - X6
+     - The plan wrote no new chain report, so the scan shift check would stop
+       on 48 scan flops in no chain.
+     - moderate
+     - The ECO writes ``scan_chains.tsv`` beside its database. Chain 5 grows
+       from 970 to 1,002 flops and chain 7 from 109 to 125.
+     - ``make eco-own-checks`` (scan shift, 8 chains, 6,949 flops)
+   * - X7
+     - The reference model and the case generator were not in the change,
+       so an exclusion case could have no generated expected file.
+     - moderate
+     - Both take the exclusions, and every committed case stays the same
+       byte for byte with none.
+     - ``make cases-check``, ``make model-test``
+   * - X8
+     - The plan promised the release 1.2 exception counts and the ECO's own
+       targets but gave neither.
+     - minor
+     - Both are in the Specification (Timing exceptions; ECO targets). The
+       counts equal the ones the review derived by arithmetic.
+     - ``scripts/count_exceptions.tcl`` on the ECO layout
+   * - X9
+     - The crossing list ``u_ring.shadow_config*`` covers the new shadow
+       bits only if the ECO keeps their synthesized names.
+     - minor
+     - New registers take their names from the patched synthesis, and the
+       Specification says so.
+     - sign-off crossings check on the ECO layout
+   * - X10
+     - A host written for release 1.1 that pads bits 63:34 with 1s now
+       excludes every signature.
+     - minor
+     - The Interface, the integration notes and the README say bits 63:34
+       must be 0.
+     - documents only
+   * - X11
+     - "Cycle for cycle at the ports" is false in scan shift, because two
+       chains grow.
+     - minor
+     - The Specification says functional mode, and the integration notes
+       give the new chain lengths.
+     - documents; ``make eco-own-checks`` (scan shift)
+   * - X12
+     - The plan had no step that measures or repairs hold and skew on the
+       changed clock leaves. The new hop ``cfg_exclusions`` to
+       ``exclusions`` has a release 1.1 twin with 0.181 ns of fast hold.
+     - minor
+     - The ECO times every path through its new cells on the extracted
+       routed wires and prints setup and hold. Sign-off times both modes at
+       every corner. No hold repair was needed (ECO layout: fast hold
+       +0.110 ns).
+     - sign-off slack check on the ECO layout

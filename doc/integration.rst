@@ -27,6 +27,58 @@ handoff-check`` passed on its views (20 of 20 interface comparisons, 7 of 7
 layout checks). Release 1.1 is not signed off, because error injection stays
 open (see the README).
 
+Release 1.2
+-----------
+
+Release 1.2 adds the signature exclusions (configuration frame bits 49:34,
+Specification section Signature exclusions) by a functional ECO on release
+1.1's routed layout, with every start cell in place. The figures in the
+sections below are release 1.1's unless they say otherwise. For the top, the
+difference is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+     - What the top does
+   * - Outline, pins and supply straps
+     - as below
+     - the same: the LEF written from the ECO layout equals release 1.1's
+       byte for byte
+     - nothing
+   * - Configuration frame bits 63:34
+     - ignored
+     - bits 49:34 exclude signatures, bits 63:50 are ignored
+     - the host writes 0 in bits 63:34 unless it excludes signatures, and
+       confirms a change of exclusions with the two frames of the Interface
+       document (Register ring)
+   * - Scan chains 5 and 7
+     - 970 and 109 flip-flops
+     - 1,002 and 125 (32 new ``clk_core`` flops in chain 5, 16 new
+       ``clk_ring`` flops in chain 7)
+     - shift 1,002 cycles on ``clk_core`` and 125 on ``clk_ring``, and
+       generate the scan patterns again
+   * - Timing models
+     - release 1.1's views
+     - views written from the ECO layout (``make eco-handoff``), read back
+       with 20 of 20 interface comparisons passed
+     - take the new views
+   * - Power at the workload, typical corner
+     - 22.81 mW
+     - 22.84 mW
+     - nothing
+   * - Static drop, worst rail
+     - 0.162%
+     - 0.162%
+     - nothing
+
+The release 1.2 figures come from the ECO's sign-off run
+(``signoff/bearing_prach_eco.toml``) on the layout that ``make eco-layout``
+builds from release 1.1's routed database. The run record of release 1.2
+gives the commit and the run.
+
 Outline and pins
 ----------------
 
