@@ -100,6 +100,7 @@ proc connect {inst pin net} {
 }
 
 # Time the start on its extracted wires, for the slack of each net that the edit may load
+# A net's slack is read when a new pin first asks for it, so the edit's earlier loads count without wire.
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
 }
@@ -111,12 +112,14 @@ proc start_slack {net} {
     set driver [driver_of $net]
     set slack 1e9
     if {$driver ne ""} {
-      set pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
-      if {$pin ne ""} {
-        set slack [get_property $pin slack_max]
-        if {$slack eq "" || $slack eq "INF"} {
-          set slack 1e9
-        }
+      set name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        utl::error FLW 949 "no timing pin $name"
+      }
+      set slack [get_property $pin slack_max]
+      if {$slack eq "INF"} {
+        set slack 1e9
       }
     }
     dict set ::start_slacks [$net getName] $slack
@@ -257,15 +260,6 @@ foreach inst $new_cells {
   set master [$inst getMaster]
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
-}
-
-# Add a cell beside another, driven from the same net
-proc sibling {template name location} {
-  set inst [odb::dbInst_create $::block [$template getMaster] $name]
-  $inst setLocation [lindex $location 0] [lindex $location 1]
-  $inst setPlacementStatus PLACED
-  lappend ::new_cells $inst
-  return $inst
 }
 
 # Pick the carrier of a value for a pin
