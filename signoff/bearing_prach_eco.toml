@@ -10,7 +10,13 @@ gds = "build/flow/results/ihp-sg13g2/bearing_prach/cpc4_eco/6_final.gds"
 # The release 1.1 routed layout is the start: its pins, their order, the outline and every placed cell stay
 [frozen]
 start = "build/flow/results/ihp-sg13g2/bearing_prach/cpc4/6_final.def"
-keep = ["pins", "pin_order", "outline", "placement"]
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["eco_clock_buffer_*", "u_control.cfg_exclusions*", "u_sequencer.exclusions*",
+          "u_ring.shadow_config[26]$_DFFE_PP_", "u_ring.shadow_config[27]$_DFFE_PP_", "u_ring.shadow_config[28]$_DFFE_PP_", "u_ring.shadow_config[29]$_DFFE_PP_",
+          "u_ring.shadow_config[30]$_DFFE_PP_", "u_ring.shadow_config[31]$_DFFE_PP_", "u_ring.shadow_config[32]$_DFFE_PP_", "u_ring.shadow_config[33]$_DFFE_PP_",
+          "u_ring.shadow_config[34]$_DFFE_PP_", "u_ring.shadow_config[35]$_DFFE_PP_", "u_ring.shadow_config[36]$_DFFE_PP_", "u_ring.shadow_config[37]$_DFFE_PP_",
+          "u_ring.shadow_config[38]$_DFFE_PP_", "u_ring.shadow_config[39]$_DFFE_PP_", "u_ring.shadow_config[40]$_DFFE_PP_", "u_ring.shadow_config[41]$_DFFE_PP_"]
+reason = "the clock tree gains the 48 new flops as sinks (configuration exclusions, the search's copy, the new shadow bits) and the leaf buffers added beside full leaves to clock them; no start cell is removed"
 
 # Modes, macros, crossings, scan and supply as in the release 1.1 configuration
 [[mode]]
