@@ -1,5 +1,5 @@
 diff --git a/tb/bearing_prach_tb.sv b/tb/bearing_prach_tb.sv
-index 9e6076c..961c05b 100644
+index 9e6076c..c7c856f 100644
 --- a/tb/bearing_prach_tb.sv
 +++ b/tb/bearing_prach_tb.sv
 @@ -12,6 +12,7 @@ module bearing_prach_tb;
@@ -77,23 +77,25 @@ index 9e6076c..961c05b 100644
      fail("watchdog expired");
      finish_run();
    end
-@@ -743,6 +762,7 @@ module bearing_prach_tb;
+@@ -743,6 +762,8 @@ module bearing_prach_tb;
    bit collect_reports = 1'b0;
    logic [47:0] collected [$];
    logic [47:0] arrived [$];
 +  longint unsigned arrived_edge [$];
++  longint unsigned taken_edge [$];
  
    function automatic void take_report(logic [47:0] data, longint unsigned first_edge);
      int index;
-@@ -756,6 +776,7 @@ module bearing_prach_tb;
+@@ -756,6 +777,8 @@ module bearing_prach_tb;
        return;
      end
      arrived.push_back(data);
 +    arrived_edge.push_back(first_edge);
++    taken_edge.push_back(core_edge + 1);
      if (received >= wanted.size()) begin
        fail($sformatf("unexpected report: %s", report_text(data)));
        received++;
-@@ -969,7 +990,7 @@ module bearing_prach_tb;
+@@ -969,7 +992,7 @@ module bearing_prach_tb;
  
    task automatic start_run(string name, int policy);
      load_case(name);
@@ -102,7 +104,7 @@ index 9e6076c..961c05b 100644
      ready_policy = policy;
      power_on_reset();
    endtask
-@@ -1939,6 +1960,234 @@ module bearing_prach_tb;
+@@ -1939,6 +1962,422 @@ module bearing_prach_tb;
      check_status("after a reset with ring_update high", status, case_config, 0, sweep_cycles, 3, 0, 0, 0);
    endtask
  
@@ -116,6 +118,7 @@ index 9e6076c..961c05b 100644
 +    received = 0;
 +    arrived.delete();
 +    arrived_edge.delete();
++    taken_edge.delete();
 +    collected.delete();
 +    collect_reports = 1'b0;
 +    check_report_deadline = 1'b1;
@@ -334,26 +337,222 @@ index 9e6076c..961c05b 100644
 +    final_status("exclusions after the stream", case_config, 2, 0, 0, 1, status);
 +  endtask
 +
++  // A search on an all-zero stream right after the negated stream's search, with no reset between. Every
++  // cell, the noise and so the threshold are 0, and a peak starts each search at 0, so no report may come.
++  localparam logic [3:0] ZERO_SLOT = 4'd9;
++
++  task automatic run_zero_search();
++    logic [63:0] status;
++    negate_from = -1;
++    case_beats = 1300;
++    for (int i = 0; i < case_beats; i++)
++      stim[i] = '0;
++    stim[0][20:16] = {ZERO_SLOT, 1'b1};
++    compute_search(0, case_config);
++    if (computed_total != 0 || computed.size() != 0)
++      fail($sformatf("zero stream: a total of %0d and %0d reports computed, expected 0 and none", computed_total,
++                     computed.size()));
++
++    configure("before the zero stream", case_config, 0, sweep_cycles, 2, 0, 0, 0);
++    collected.delete();
++    collect_reports = 1'b1;
++    $display("zero stream: search %0d of the run, with no reset since the last", 3);
++    start_stream();
++    wait (stream_done);
++    core_cycles(9000);
++    foreach (collected[i])
++      fail($sformatf("zero stream: report %0d after a search on zeros: %s", i + 1, report_text(collected[i])));
++    check_computed("zero stream");
++    final_status("after the zero stream", case_config, 3, 0, 0, 0, status);
++  endtask
++
++  // The reset_recovery stream again with signatures 6 and 7 excluded. During search 0 a frame that
++  // excludes 6, 12 and 13 instead is cut by a ring reset, so search 1 keeps the old exclusions though the
++  // status matches the frame. During search 1 the two-frame change brings the new ones for search 2.
++  localparam logic [15:0] RING_EXCLUSIONS_OLD = 16'h00C0;
++  localparam logic [15:0] RING_EXCLUSIONS_NEW = 16'h3040;
++
++  // Write a frame whose first two bits meet a ring reset, or the whole frame, and read its status
++  task automatic write_cut_or_whole(logic [63:0] frame, bit cut, output logic [63:0] status);
++    if (cut) begin
++      ring_reset_cut(2, frame);
++      ring_raise_update();
++    end else
++      config_write(frame);
++    status_read(bad_frame(frame[33:8]), status);
++  endtask
++
++  // Change the exclusions with the enable bit at 0, then at 1, and repeat a step whose status shows the
++  // enable bit unchanged. The first try of each step is cut, so each step must see one refusal.
++  task automatic change_exclusions(string label, logic [25:0] configuration, logic [15:0] exclusions, int longest,
++                                   int completed);
++    logic [63:0] status;
++    logic [25:0] in_force;
++    in_force = configuration;
++    for (int step = 0; step < 2; step++) begin
++      logic [25:0] stepped;
++      stepped = configuration;
++      stepped[25] = step[0];
++      for (int attempt = 0; attempt < 2; attempt++) begin
++        bit taken;
++        write_cut_or_whole(excluding_frame(stepped, {14'd0, exclusions}), attempt == 0, status);
++        taken = status[3:0] == 4'h5 && status[29] == stepped[25];
++        if (taken)
++          in_force = stepped;
++        check_status($sformatf("%s, step %0d try %0d", label, step + 1, attempt + 1), status, in_force, 1, longest,
++                     completed, 0, 0, 1);
++        if (attempt == 0 && taken)
++          fail($sformatf("%s: step %0d took a frame cut by a ring reset as written", label, step + 1));
++        if (attempt > 0 && !taken)
++          fail($sformatf("%s: step %0d was refused again when repeated", label, step + 1));
++        if (taken)
++          break;
++        $display("%s: step %0d refused, enable bit still %0d, repeated", label, step + 1, status[29]);
++      end
++    end
++  endtask
++
++  task automatic run_ring_exclusions();
++    logic [63:0] status;
++    logic [63:0] refused;
++    clear_case();
++    stream_judged = 1'b0;
++    start_run("reset_recovery", READY_HIGH);
++    if (search_count != 3 || stream_ignored != 0)
++      fail("ring_reset exclusions: the case must start three searches and ignore no strobe");
++    if (errors > 0)
++      abort_run();
++    want_search(0);
++    for (int k = 1; k < 3; k++) begin
++      logic [15:0] excluded;
++      excluded = k == 1 ? RING_EXCLUSIONS_OLD : RING_EXCLUSIONS_NEW;
++      for (int i = 0; i < search_report_count[k]; i++)
++        if (!excluded[expected[search_first_report[k] + i][43:40]])
++          wanted.push_back(search_first_report[k] + i);
++    end
++    configure_excluding("old exclusions before the stream", case_config, {14'd0, RING_EXCLUSIONS_OLD}, 0, 0, 0, 0,
++                        0, 0);
++    start_stream();
++
++    // Only the exclusions change, in a frame that loses its first two bits
++    wait_beat(search_beat[0] + UPDATE_AFTER_STROBE);
++    refused = excluding_frame(case_config, {14'd0, RING_EXCLUSIONS_NEW});
++    $display("ring_reset exclusions: frame %016h cut by a ring reset during search 0", refused);
++    write_cut_or_whole(refused, 1'b1, status);
++    check_status("after a cut frame that changes only the exclusions", status, refused[33:8], 1, 0, 0, 0, 0, 1);
++
++    // Two-frame change during search 1, each step first cut
++    wait_beat(search_beat[1] + UPDATE_AFTER_STROBE);
++    change_exclusions("ring_reset exclusions", case_config, RING_EXCLUSIONS_NEW, sweep_cycles, 1);
++    if (core_edge >= beat_edge(search_beat[2]))
++      fail("ring_reset exclusions: the change ended after search 2's strobe");
++
++    wait (stream_done);
++    wait_reports(2000);
++    check_all_received("ring_reset exclusions");
++    final_status("exclusions after the stream", case_config, 3, 0, 0, 1, status);
++  endtask
++
++  // The queue_full stream again with report_ready low through each search's report step, signature 5
++  // excluded in the second search only. Once report_ready rises one report must leave on every edge, so
++  // the report after the excluded signature leaves one edge earlier than in the first search.
++  localparam int HELD_EXCLUDED = 5;
++
++  task automatic run_held_exclusion();
++    logic [63:0] status;
++    int follower [0:1];
++    clear_case();
++    start_run("queue_full", READY_LOW);
++    check_report_deadline = 1'b0;
++    if (search_count != 2 || search_report_count[0] != 16 || search_report_count[1] != 16)
++      fail("held reports: the case must start two searches of 16 reports each");
++    if (errors > 0)
++      abort_run();
++    want_search(0);
++    for (int i = 0; i < 16; i++)
++      if (expected[search_first_report[1] + i][43:40] != HELD_EXCLUDED)
++        wanted.push_back(search_first_report[1] + i);
++    configure_excluding("held reports, nothing excluded before the stream", case_config, 30'd0, 0, 0, 0, 0, 0, 0);
++    start_stream();
++    wait_beat(search_beat[0] + UPDATE_AFTER_STROBE);
++    configure_excluding($sformatf("held reports, signature %0d excluded during search 0", HELD_EXCLUDED), case_config,
++                        30'(1) << HELD_EXCLUDED, 1, 0, 0, 0, 0, 0);
++
++    // Hold each search's reports past its busy window, then let them all out
++    for (int k = 0; k < 2; k++) begin
++      int first;
++      int slipped;
++      longint unsigned rise_edge;
++      first = received;
++      slipped = 0;
++      follower[k] = -1;
++      wait_beat(search_busy_end[k] + 4);
++      if (!report_valid || report_data != expected[wanted[first]][47:0])
++        fail($sformatf("held reports: after search %0d the output shows valid %0d, %012h, expected %012h", k,
++                       report_valid, report_data, expected[wanted[first]][47:0]));
++      ready_allowed = k == 0 ? 16 : wanted.size();
++      @(posedge clk_core iff report_ready);
++      rise_edge = core_edge + 1;
++      wait_reports_count(ready_allowed, 100);
++      if (received != ready_allowed)
++        fail($sformatf("held reports: %0d of %0d reports left after report_ready rose", received, ready_allowed));
++      for (int i = first; i < received; i++) begin
++        if (taken_edge[i] != rise_edge + longint'(i - first)) begin
++          slipped++;
++          fail($sformatf("held reports: search %0d's report %0d (signature %0d) left at edge %0d, expected %0d", k,
++                         i - first + 1, arrived[i][43:40], taken_edge[i], rise_edge + longint'(i - first)));
++        end
++        if (arrived[i][43:40] == HELD_EXCLUDED + 1)
++          follower[k] = int'(taken_edge[i] - rise_edge);
++      end
++      if (slipped == 0)
++        $display("held reports: search %0d's %0d reports left on consecutive edges from edge %0d, when report_ready rose",
++                 k, received - first, rise_edge);
++    end
++
++    // The follower of the excluded signature
++    if (follower[0] < 0 || follower[1] < 0)
++      fail($sformatf("held reports: signature %0d is missing from a search", HELD_EXCLUDED + 1));
++    else if (follower[1] != follower[0] - 1)
++      fail($sformatf("held reports: signature %0d left %0d edges after report_ready rose with signature %0d excluded, %0d with none, expected one edge earlier",
++                     HELD_EXCLUDED + 1, follower[1], HELD_EXCLUDED, follower[0]));
++    else
++      $display("held reports: signature %0d left %0d edges after report_ready rose with signature %0d excluded, %0d with none",
++               HELD_EXCLUDED + 1, follower[1], HELD_EXCLUDED, follower[0]);
++    check_all_received("held reports");
++    final_status("held reports after the stream", case_config, 2, 0, 0, 0, status);
++    ready_policy = READY_HIGH;
++  endtask
++
    // Run selection
    initial begin
      string test_name;
-@@ -1950,12 +2199,21 @@ module bearing_prach_tb;
+@@ -1950,12 +2389,28 @@ module bearing_prach_tb;
        "workload": run_case("workload", READY_RANDOM, 1'b1, 1'b0);
        "latency": run_case("latency", READY_HIGH, 1'b0, 1'b1);
        "beat_positions": run_beat_positions();
 -      "core_reset": run_core_reset();
+-      "ring_reset": run_ring_reset();
 +      "core_reset": begin
 +        run_core_reset();
 +        run_reset_exclusions();
 +      end
-       "ring_reset": run_ring_reset();
++      "ring_reset": begin
++        run_ring_reset();
++        run_ring_exclusions();
++      end
        "segments": run_case("segments_zero", READY_HIGH, 1'b0, 1'b0);
-       "saturation": run_saturation();
+-      "saturation": run_saturation();
 -      "queue_full": run_queue_full();
 -      "strobe_rules": run_strobe_rules();
++      "saturation": begin
++        run_saturation();
++        run_zero_search();
++      end
 +      "queue_full": begin
 +        run_queue_full();
 +        run_queue_full_exclusions();
++        run_held_exclusion();
 +      end
 +      "strobe_rules": begin
 +        run_strobe_rules();
