@@ -521,8 +521,8 @@ Release 1.2: tests of the signature exclusions
 Release 1.2 adds the signature exclusions (specification, Signature
 exclusions) as a patch of the RTL, and its tests as a patch of the
 testbench, both applied by ``make eco-sources`` to a copy under
-``build/eco/src``. The bench keeps its twelve runs. Three of them end with
-an added phase after their own checks, which stay as they were:
+``build/eco/src``. The bench keeps its twelve runs. Five of them end with
+added phases after their own checks, which stay as they were:
 
 .. list-table::
    :header-rows: 1
@@ -559,13 +559,43 @@ an added phase after their own checks, which stay as they were:
        force after the reset, search 1 reported without signature 10 but
        with 6, 7, 12 and 15, and search 2, whose frame (nothing excluded) is the
        first update made after the reset, reported in full
+   * - ``queue_full``
+     - the ``queue_full`` stream a third time, nothing excluded in search 0
+       and signature 5 in search 1, with ``report_ready`` held low until 4
+       beats after each search's busy window
+     - once ``report_ready`` rises, the output shows the search's first
+       report, and report i of the search leaves on the i-th edge after the
+       first edge with ``report_ready`` high. Signature 6 therefore leaves 5
+       edges after that edge in search 1 and 6 in search 0, and the bench
+       checks that it leaves exactly one edge earlier
+   * - ``ring_reset``
+     - the ``reset_recovery`` stream again with signatures 6 and 7 excluded.
+       During search 0 a frame that excludes 6, 12 and 13 instead, and
+       changes nothing else, loses its first two bits to a ring reset. During
+       search 1 the exclusions are changed to 6, 12 and 13 with the
+       Interface's two-frame procedure, the first try of each step cut the
+       same way
+     - the cut frame returns a status with marker 0x5 whose bits 29:4 equal
+       the frame's bits 33:8, and search 1 is reported with the old
+       exclusions. Each step of the procedure must see its cut try refused
+       (the enable bit where it was) and its repeat taken, and search 2 is
+       reported with the new exclusions
+   * - ``saturation``
+     - a search on an all-zero stream (slot 9, K 0x40) right after the
+       negated stream's search, with no reset between
+     - the bench's own search arithmetic gives a total of 0 and no report,
+       no report arrives in the 500 beats after the stream, and the status
+       counts 3 searches
 
-The expected reports of the added ``queue_full`` and ``core_reset`` phases are
-those of their case files less the excluded signatures.
+The expected reports of the added ``queue_full``, ``core_reset`` and
+``ring_reset`` phases are those of their case files less the excluded
+signatures.
 
-Both benches passed on commit 65e8ce8, which holds the final RTL patch (with
-the detector's exclusion term as a net of its own) and the final testbench
-patch (run on 2026-12-20):
+Both benches passed on commit 8302eda, which holds the final RTL patch of
+commit 65e8ce8 (with the detector's exclusion term as a net of its own) and
+the testbench patch with the added ``queue_full``, ``ring_reset`` and
+``saturation`` phases (run on 2026-12-20 with ``JOBS=4``). The times are the
+simulator's wall times in the runs' logs under ``build/signoff``:
 
 .. list-table::
    :header-rows: 1
@@ -576,14 +606,18 @@ patch (run on 2026-12-20):
    * - ``make eco-bench``
      - lock 1 of 1, design 14 of 14, bench 16 of 16 items, every run BENCH
        PASS
-     - 9.3 s (``strobe_rules`` 2.5 s, ``core_reset`` 1.1 s, ``queue_full``
-       0.6 s)
+     - 10.3 s (``strobe_rules`` 2.5 s, ``beat_positions`` 1.9 s,
+       ``core_reset`` 1.0 s, ``ring_reset`` 0.9 s, ``queue_full`` 0.8 s,
+       ``saturation`` 0.7 s)
    * - ``make bench`` (release 1.1 RTL and testbench)
      - lock 2 of 2, design 14 of 14, bench 16 of 16 items
-     - 5.7 s
+     - 6.7 s
 
-``make cases-check`` and ``make model-test`` (23 tests) passed on the same
-commit, and every case file other than the three of ``exclusions`` is
+On commit 65e8ce8, before the added phases of commit 8302eda, the same
+commands gave 9.3 s and 5.7 s.
+
+``make cases-check`` and ``make model-test`` (23 tests) passed on commit
+65e8ce8, and every case file other than the three of ``exclusions`` is
 unchanged.
 
 Faulty copies
@@ -662,6 +696,59 @@ writes each frame 620 beats after the strobe, not 300, gives 18 errors of the
 form ``exclusions: the frame for search 1 came after search 0's first sweep
 started``, and its reports still pass, because the report step comes later.
 
+The checks of the phases added in commit 8302eda were seen to fail on
+these copies under ``build/``, each built from that commit's patched sources
+with one change and run with the simulator (2026-12-20). A run that has
+already failed stops before its next phase, so where an earlier phase fails
+first, a copy of the bench whose run holds only the added phase was used as
+well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Run (errors)
+     - First error of the added phase
+   * - RTL: the search end's clear leaves 8 in every peak value, not 0
+     - ``saturation`` (17)
+     - ``zero stream: report 1 after a search on zeros: slot 9 signature 0
+       bin 0 delay 0 peak 8 noise 0``
+   * - RTL: the exclusions of a refused frame are loaded (the ring copies
+       bits 49:34 on every update, and the core loads them on every
+       request)
+     - ``ring_reset`` (2), ``core_reset`` (11)
+     - ``report 2 of 9 (search 1) is b7598020800f: slot 11 signature 7 bin
+       1 delay 51 peak 65 noise 15``
+   * - testbench: the exclusions are changed with one frame, enable bit at
+       1, and a status that shows the frame's bits 33:8 is taken as
+       accepted
+     - ``ring_reset`` (4)
+     - ``report 8 of 9 (search 2) is cd7200218010: slot 12 signature 13 bin
+       1 delay 100 peak 67 noise 16``
+   * - RTL: the check field is not checked, with a bench whose
+       ``ring_reset`` run holds only the added phase
+     - ``ring_reset`` (8)
+     - ``status after a cut frame that changes only the exclusions: 0 bad
+       frames, expected 1``, then ``ring_reset exclusions: step 1 took a
+       frame cut by a ring reset as written``
+   * - RTL: an excluded signature is queued as an all-zero entry that the
+       output register loads with ``report_valid`` low, with a bench whose
+       ``queue_full`` run holds only the added phase
+     - ``queue_full`` (11)
+     - ``held reports: search 1's report 6 (signature 6) left at edge
+       60579, expected 60578``, and at the end ``held reports: signature 6
+       left 6 edges after report_ready rose with signature 5 excluded, 6
+       with none, expected one edge earlier``
+
+The last copy fails the full bench too, in the earlier ``queue_full`` phase
+(``status exclusions with the queue full: 11 reports dropped, expected 6``),
+and passes the ``noise``, ``ring_reset``, ``core_reset`` and
+``strobe_rules`` runs (the others were not run on it), because with
+``report_ready`` high the empty entry leaves the queue before the next report
+arrives. Only the held phase sees the cycle it costs. The first copy fails
+the ``noise`` run's own burst check as well (``noise: 16 reports arrived, 12
+computed``).
+
 Error injection
 ~~~~~~~~~~~~~~~
 
@@ -673,6 +760,21 @@ power function). None lies in the logic that the change touches. The draw
 took one mutant there, control mutant 102 (the load condition of
 ``u_control.cfg_exclusions`` inverted), and the ``queue_full`` run caught
 it.
+
+``make eco-mutants JOBS=4`` on commit 8302eda (2026-12-20, 268 s) gives the
+same result, 25 of 30 with 2 proved equivalent (83.3%, bar 85%), so the
+draw's check still fails. Survivor 4, bit 3 of a peak value inverted at the
+output of the clear's multiplexer (``u_back_end.u_detector.peak_value``),
+is not caught by the added zero-stream search. The mutant lies in signature
+7's peak only, and it inverts the bit on every edge of the detector's gated
+clock without a win, not at the clear alone. A copy of the patched RTL with
+the same change, traced with the simulator in the ``noise`` and
+``saturation`` runs, showed the clear writing 8 and the edge of the
+search-done cycle, in which the gate is still open, turning it back to 0.
+Every comparison of signature 7 and its report step then saw the true peak,
+as the release 1.0 analysis above says, and both runs passed. The clear that
+leaves 8 in every peak (first copy of the table above) is caught by the
+zero-stream search.
 
 Two other draws for a review (``signoff run signoff/bearing_prach_eco.toml
 --only mutants -j 8 --seed 2``, then ``--seed 3``, on the RTL and testbench
@@ -711,7 +813,14 @@ Not tested
 - The noise of the search with all 16 signatures excluded, which no port
   shows. The noise field of every other search is checked against the
   model's, which ignores the exclusions.
-- Report cycles are judged only in the ``exclusions`` phase, with
-  ``report_ready`` high. At a full queue only the order and the drop count
-  are judged.
+- Report cycles are judged in the ``exclusions`` phase with ``report_ready``
+  high, and as transfer edges in the held ``queue_full`` phase with the
+  queue holding at most 16 reports. At a full queue only the order and the
+  drop count are judged.
+- The two-frame procedure is judged with a refused try only, cut by a ring
+  reset. A frame lost to ``ring_update`` falling early (marker 0x0) is not
+  part of that phase.
+- The zero-stream search uses one K (0x40). Bit 3 of signature 7's peak
+  inverted after its clear (error-injection survivor 4) stays uncaught, see
+  Error injection.
 - The runs were made at 4 chips per cycle only.
