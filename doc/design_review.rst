@@ -282,7 +282,9 @@ crossing paths, the slew of the new long nets, or the power rules.
        frames with the new exclusions, the enable bit at 0 and then at 1,
        each status showing its enable bit (Specification, Register ring
        and crossings; Interface, Register ring).
-     - Interface procedure; TESTX1
+     - Interface procedure; ``+test=ring_reset`` (a frame that changes
+       only the exclusions cut by a ring reset, then the two frames with
+       each first try cut)
    * - X2
      - With ``report_ready`` low, a report after an excluded one leaves one
        cycle earlier than in release 1.1, and a report that 1.1 drops at a
@@ -292,7 +294,8 @@ crossing paths, the slew of the new long nets, or the power rules.
      - The Interface now says the reports enter the queue in the same
        cycles, and can leave earlier and be dropped less under
        back-pressure. The Specification was right.
-     - TESTX2
+     - ``+test=queue_full`` (reports held behind an excluded signature,
+       and the drops at a full queue)
    * - X3
      - Both leaves under the search-settings clock gate already drive 8
        flops, the Liberty fanout limit, and the ``clk_ring`` leaves near the
