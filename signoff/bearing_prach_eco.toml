@@ -109,6 +109,15 @@ max = 202
 figure = "cells_moved"
 max = 0
 
+# Release 1.1's bars, carried: setup and hold keep the slack that release 1.0 signed off with
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.217
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.047
+
 # Release 1.1's goals, carried
 [[goal]]
 figure = "power_mw"
