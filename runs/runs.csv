@@ -77,3 +77,4 @@ gated_seed4,4,final,0.472,0.000,0.101,0,not run,1451522,not kept,power_area.rst
 gated_seed5,4,final,0.625,0.000,0.101,0,not run,1454922,not kept,power_area.rst
 signoff_2b99f42,4,signoff,0.541,0.0,0.117,0,0,1455433,35078,power_area.rst
 signoff_4a44ff2,4,signoff,0.541,0.0,0.117,0,0,1455433,35078,release_1_1.rst
+signoff_eco_6f89974,4,signoff,0.516,0.0,0.110,0,0,1459450,35234,release_1_2.rst

@@ -7,66 +7,88 @@ signatures with a Hadamard transform, accumulates energy in six SRAMs over 2
 to 16 segments, and reports every signature whose peak stands above a
 programmable multiple of the mean cell energy. It runs at 138.24 MHz
 (`clk_core`) with a 25 MHz register ring (`clk_ring`), eight 256x64 SRAMs
-and 4 chips per cycle in each correlator. Release 1.1 takes a third of the
-power and an eighth of the standard-cell area out of release 1.0, at the same
-function and targets, mostly with clock gates on the registers that hold.
+and 4 chips per cycle in each correlator. Release 1.2 lets the host exclude
+the signatures that its cell does not offer (configuration frame bits
+49:34), added as a functional ECO on release 1.1's routed layout with no
+start cell moved. Release 1.1 took a third of the power and an eighth of the
+standard-cell area out of release 1.0.
 
-<img src="doc/layout_routed.png" alt="Routed layout" width="320">
+<img src="doc/layout_eco.png" alt="Release 1.2 layout, the ECO's 156 new cells in red" width="320">
 
 ## Targets and results
 
 | Release | Commit | Sign-off run of a clean checkout | Release run |
 |---|---|---|---|
-| 1.0 | 2d75aa4 (tag `1.0` where the clone has it) | SIGNOFF PASS | nothing open |
-| 1.1 | 4a44ff2 (tag `1.1` where the clone has it) | SIGNOFF OPEN: error injection, a `tool:` row | SIGNOFF FAIL: error injection |
+| 1.0 | 2d75aa4 | SIGNOFF PASS | nothing open |
+| 1.1 | 4a44ff2 | SIGNOFF OPEN: error injection, a `tool:` row | SIGNOFF FAIL: error injection |
+| 1.2 | 6f89974 | SIGNOFF OPEN: error injection, a `tool:` row | SIGNOFF FAIL: error injection |
 
-Release 1.1 is released at commit 4a44ff2 but is **not signed off**: error
-injection counts 25 of 30 mutants against the 26 needed (see Status). Its
-figures below come from one run: `make signoff SIGNOFF_FLAGS=--record` in a
-clean checkout of 4a44ff2 placed beside the locked limits (synthesis to GDS,
-the whole sign-off run and the project's own checks, started 18:51 UTC on
-2026-12-20, 44 min 47 s). The sign-off command ended SIGNOFF OPEN: 28 checks
-passed, and the one open item is error injection, listed in `tb/pending`.
-Frozen, rebuilt, levels and faults had nothing to judge, and record wrote
-`runs/signoff.csv`. Both release 1.1 goals in `signoff/bearing_prach.toml`
-passed. Every own check passed: the floorplan and scan targets, scan shift
-through all 8 chains, the four-state reset check on the RTL and the routed
-netlist, the power check on the RTL and both netlists, the clock trees at both
-corners, the SRAM read pins and the strict antenna deck. The release run on
-the same database (`signoff run signoff/bearing_prach.toml --release`)
-ended SIGNOFF FAIL with 29 passed, the record among them, and error injection
-failed, because a release counts no pending row. `make handoff
-handoff-check` on that layout passed (20 of 20 interface
-comparisons, 7 of 7 LEF and GDS checks). The layout is byte for byte
-that of the 1.1 candidate 2b99f42 (same `6_final.def`), whose figures it
-repeats. Later commits change records and documents, and rework the power
-check's script and testbench text (one busy-window function, the simulator
-settings taken from the verify make file) without changing what they judge;
-the bench, coverage and power checks passed again on them. Excerpts of the
-run's reports are in `runs/release_1_1.rst`.
+Release 1.2 is released at commit 6f89974 but, like release 1.1, is **not
+signed off**: error injection counts 25 of 30 mutants against the 26 needed
+(see Status). Its figures come from one run: `make signoff
+SIGNOFF_FLAGS=--record` in a clean checkout of 6f89974 placed beside the
+locked limits, started 23:24 UTC on 2026-12-20 (62 min 4 s). It rebuilt
+release 1.1's routed layout (the same `6_final.def` as release 1.1) and its
+sign-off run again ended SIGNOFF OPEN with 28 passed. It then built the ECO
+(`make eco-layout`), and sign-off on the ECO layout
+(`signoff/bearing_prach_eco.toml`) ended SIGNOFF OPEN: 29 checks passed,
+the equivalence checks, the frozen start and all goals among them, and the
+one open item is error injection, whose `tb/pending` row gives a `tool:`
+reason. Every own check on the ECO layout passed: scan shift through all 8
+chains with the 48 new flops, the four-state reset check on the patched RTL
+and the ECO netlist, the power check on the patched RTL and both netlists,
+the clock trees, the SRAM read pins and the strict antenna deck. The release
+run on the same layout (`signoff run signoff/bearing_prach_eco.toml
+--release`, 9 min 7 s) ended SIGNOFF FAIL with 30 passed, the record among
+them, and error injection failed, because a release counts no pending row.
+`make handoff-views` and `make eco-handoff` wrote the ECO layout's views and
+read them back (20 of 20 interface comparisons, 7 of 7 LEF and GDS checks),
+and its LEF equals release 1.1's byte for byte. The run record is
+`runs/release_1_2.rst`. Later commits change records and documents only.
+Release 1.1's figures below come from its own sign-off run, a clean checkout
+of 4a44ff2 on 2026-12-20 (`runs/release_1_1.rst`), which the rebuilt release
+1.1 layout of this run repeats.
 
-| Target | Limit | Measured (release 1.1) |
+| Target | Limit | Release 1.1 | Release 1.2 |
+|---|---|---|---|
+| `clk_core`, func, setup at slow (1.08 V, 125 C) | 7.2338 ns with 0.217 ns uncertainty and 5% OCV; kept at least +0.217 ns | +0.541 ns | +0.516 ns, TNS 0 |
+| Hold, func, slow and fast | 0.05 ns uncertainty; kept at least +0.047 ns | +0.374 / +0.117 ns | +0.329 / +0.110 ns |
+| Scan shift mode at 40 ns, setup and hold | both corners | +17.820 / +0.117 ns | +17.819 / +0.110 ns |
+| Clock insertion delay, skew (slow) | at most 2.7 ns | 1.732 ns, 0.175 ns | 1.740 ns, 0.183 ns |
+| SRAM clock branch ahead of its registers | serves the SRAM inputs' hold | 0.77 to 0.82 ns (store), 1.25 to 1.28 ns (buffers) | 0.77 to 0.82 ns, 1.25 to 1.28 ns |
+| Static IR drop, worst rail | 3%, of which 1% for the block (Integration notes) | 0.162% | 0.162% |
+| Outline, pins, supply straps | fixed at RTL freeze | core 1,887.36 x 1,512.00 um, die 1,907.52 x 1,534.68 um | unchanged, LEF equal to 1.1's byte for byte |
+| Routing layers | signals Metal2 to Metal5, nothing on TopMetal2 | met, 0 router violations | met, 0 router violations |
+| DRC, LVS, antennas | no marker | clean; strict antenna deck 31 rules, 0 markers | clean; strict antenna deck 31 rules, 0 markers |
+| SRAM read pins | within the 64 fF of their delay tables | 6.4 fF | 6.4 fF |
+| Segment time, four-segment run | at most 8,192 cycles | 8,192 | 8,192 |
+| Report latency | at most 36,864 cycles | 10,529 | 10,529 |
+| Coverage | 90% of lines and branches | 100% and 99.7% | 100% (798) and 99.7% (286 of 287) |
+| Error injection | 85% of 30, 70% of 20 in control | 83% (25 of 30), `tool:` row; 95% | 83% (25 of 30), `tool:` row; 95% |
+| Idle and search activity | no SRAM access or gate pulse while idle beyond the stream's and the ring's | power check passed, RTL and both netlists | power check passed, RTL and both netlists, 51 searches judged in each |
+| Power at the workload (typical corner) | at most 32.4 mW | 22.81 mW | 22.84 mW |
+| Standard-cell area | at most 775,650 um2 | 709,989 um2 | 714,006 um2 |
+| ECO: cells added, moved | at most 202 added, none moved (Specification, ECO targets) | | 156 added, 0 moved |
+
+### Release 1.1 against release 1.2
+
+Release 1.2's layout is release 1.1's routed database with the ECO's edit
+(`runs/release_1_2.rst`). Sign-off's `[frozen]` check compares it with
+release 1.1's routed DEF.
+
+| | Release 1.1 | Release 1.2 |
 |---|---|---|
-| `clk_core`, func, setup at slow (1.08 V, 125 C) | 7.2338 ns with 0.217 ns uncertainty and 5% OCV; 1.1 keeps at least +0.217 ns | +0.541 ns worst slack (`report_ready` into the queue head), TNS 0 |
-| Hold, func, slow and fast | 0.05 ns uncertainty; 1.1 keeps at least +0.047 ns | +0.374 ns and +0.117 ns |
-| Scan shift mode at 40 ns, setup and hold | both corners | +17.820 ns, +0.117 ns |
-| Clock insertion delay | at most 2.7 ns | 1.732 ns largest at slow, skew 0.175 ns |
-| Port registers near their clock's mean arrival | within 0.5 ns (`clk_core`) | within 0.077 ns |
-| SRAM clock branch ahead of its registers | serves the SRAM inputs' hold | 0.77 to 0.82 ns (store), 1.25 to 1.28 ns (buffers), mean at slow |
-| Static IR drop per rail | 3%, of which 1% for the block (Integration notes) | 0.147% VDD, 0.162% VSS |
-| Outline, aspect | the outline fixed at RTL freeze for 52% starting utilization, within a placement grid step; 1.25:1; die area at most 2,927,433 um2 | core 1,887.36 x 1,512.00 um (1.248), die 1,907.52 x 1,534.68 um; starting utilization 48.2% (reported) |
-| Routing layers | signals Metal2 to Metal5, TopMetal1 at most, nothing on TopMetal2 | met; 0 router violations |
-| Global routing | no overflow, on five placement draws | none on any of the five |
-| DRC, LVS, antennas | no marker | DRC (862 rules) clean, LVS and antenna pass; strict antenna deck: 31 rules, 0 markers |
-| SRAM read pins | within the 64 fF of their delay tables | 6.4 fF largest load |
-| Cells | about 31,000 (estimate) | 35,078 placed (26,868 synthesized) |
-| Segment time, four-segment run | at most 8,192 cycles (4 chips per cycle) | 8,192 cycles |
-| Report latency | at most 36,864 cycles | 10,529 cycles |
-| Coverage | 90% of lines and branches | 100% (794) and 99.7% (286 of 287) |
-| Error injection | 85% of 30, 70% of 20 in control | 83% (25 of 30), open with a `tool:` reason; 95% |
-| Idle and search activity (specification, Idle and search activity) | no SRAM access or gate pulse while idle beyond the stream's and the ring's; scheduled SRAM accesses in a search | power check passed on the RTL, the synthesized and the routed netlists, 30 searches judged in each |
-| Power at the workload (typical corner) | release 1.1 goal: at most 32.4 mW | 22.81 mW |
-| Standard-cell area | release 1.1 goal: at most 775,650 um2 | 709,989 um2 |
+| Registers | 6,901 | 6,949 (48 new: 16 shadow bits, 16 configuration, 16 the search's copy) |
+| Cells added | | 156: 89 gates and 48 flops from the patch, one join gate, 5 clock leaf buffers, 6 reset and scan-enable branch buffers, 6 data isolation and branch buffers, 2 tie cells |
+| Cells moved, removed, resized | | 0, 0, 0 |
+| Nets rerouted | | 253 |
+| `[frozen]` items kept | | ports, pins, pin order, outline, placement, clock tree (its only changes the 48 new sinks and 5 new leaves) |
+| Scan chains 5 and 7 | 970, 109 flops | 1,002, 125 flops |
+| Setup, slow | +0.541 ns | +0.516 ns |
+| Hold, slow / fast | +0.374 / +0.117 ns | +0.329 / +0.110 ns |
+| Power at the workload | 22.81 mW | 22.84 mW |
+| Standard-cell area | 709,989 um2 | 714,006 um2 |
+| Wire length | 2.480 m | 2.508 m |
 
 ### Release 1.0 against release 1.1
 
@@ -100,58 +122,67 @@ sign-off's slack check (`runs/runs.csv`).
 
 ## Status
 
-Release 1.0 stays buildable from its commit: clone the repository beside the
-locked limits, check out 2d75aa4 (or the tag `1.0` where the clone has it) and
-run `make signoff` and `make handoff`, as its own README says. The locked
-limits of today equal those it was signed off with.
+Release 1.2 is not signed off, for the same reason as release 1.1: error
+injection counts 25 of 30 mutants against the 26 needed, and its `tb/pending`
+row gives a reason of the sign-off command (`tool:`). The patched design
+draws the same five survivors as release 1.1, and the one mutant drawn in
+the exclusion logic is caught. Two survivors change only power (an SRAM
+enabled while idle, the detector's gate held open); the power check catches
+them with activity monitors that sign-off's bench may not use, and sign-off's
+own proofs that would set them aside stop at 20 s of CPU. One inverted bit
+shows only with `test_mode` high (traced in simulation), and two registers
+are loaded before every use (`runs/verification.rst`). The `tool:` rows were
+tried again with sign-off 1.6d: `make mutants` on release 1.1's RTL and
+testbench still ends at 25 of 30 with the same survivors, and no mutant is
+set aside.
 
-Release 1.1 is not signed off. Every check of the table passes but error
-injection, which counts 25 of 30 mutants against 26 (`tb/pending`,
-`runs/verification.rst`). The clock gates changed the text that the draw
-follows. Of the five survivors, two change only what the block draws (an
-SRAM enabled while idle, the detector's gate held open), as does the control
-draw's one survivor. The specification now states the power function
-(Idle and search activity), and the power check (`make power-check`, `make
-power-check-netlist`) runs the testbench with monitors on every clock gate
-and SRAM and catches all three. Sign-off's bench may not look inside the
-design, so it does not count them, and sign-off's own proofs that would set
-such mutants aside stop at 20 s of CPU, which `patience` does not lengthen.
-The row therefore gives a reason of the sign-off command (`tool:`). The other
-two survivors are registers loaded before every use, and one inverted bit that
-shows only with `test_mode` high.
+Closed in 1.2: the signature exclusions in the specification, the interface
+and the model, with a generated case of 19 searches; the review of the plan
+before the patch (design review, rows X1 to X12) and its fixes; the
+testbench patch, whose added phases were each seen failing on a faulty copy;
+the ECO flow (`make eco-layout`), which computes the patch by simulating both
+netlists, keeps every start cell in place, holds the fanout limit with new
+leaf, branch and isolation buffers, stitches the new flops into their
+domain's chain, and routes only the changed nets, repeating exactly at 8
+threads; the ECO's own sign-off configuration with its `[frozen]` start and
+targets; the release 1.2 exception counts; the own checks and hand-off views
+on the ECO layout.
 
-Closed in 1.1: the power and area record of release 1.0 and its comparison
-(`runs/power_area.rst`); 62 clock gates on register groups that hold
-(specification, Clock gates) and the rule of idle and search activity that
-tests them; the Q-only scan flop; tie cells shared by load group; the flow's
-timing view with `test_mode` held (the flow's report and sign-off now agree
-in sign) and the reset pins' hold timed; hold repaired to sign-off's
-extraction; the report stage held at the east pins; the gap mouths cleared of
-rail via stacks, with no overflow on five draws; the two hand-off read-back
-differences traced (`runs/handoff_views.rst`); the timing exceptions of each
-mode with the endpoints each covers (specification, Timing exceptions); the
-floorplan check holding the frozen outline; the integration notes on the
-released layout.
-
-Open or thin:
+Open or thin in 1.2:
 
 - Error injection, above.
+- A core reset that failed to clear the exclusions would not be seen at the
+  ports, because only a good frame enables the searcher again and it loads
+  the exclusions with the other fields (`runs/verification.rst`).
+- The ECO adds isolation buffers by a rule of distance and start slack, not
+  by timing repair, and left the design's worst setup 25 ps below release
+  1.1's. The new shadow flops sit up to 76 um from where the patch aimed
+  them, because the ring around them is full.
+- The cell ceiling of 202 was derived after the first trial edits, not
+  before every ECO run (Specification, ECO targets).
+- The release 1.1 layout's own open items stand (below).
+
+Open from release 1.1:
+
 - Hold cells doubled (658 to 1,342), the price of the routed margin of
   0.09 ns and of the second repair at the SRAM inputs.
-- The five draws were judged by sign-off's slack check alone; only the
-  flow's draw had the whole sign-off run.
-- The design is cycle-identical to release 1.0 in functional operation, as
-  the testbench shows; an equivalence proof between the two releases ran out
-  of time. With `test_mode` high, a gated register loads on every edge where
-  it used to hold.
-- The pins of the west and east edges, the scan outputs and `test_mode` sit
-  at new positions (Integration notes), so a top placed against 1.0 must move
-  its routes to them.
+- The five placement draws of release 1.1 were judged by sign-off's slack
+  check alone.
+- Release 1.1 is cycle-identical to release 1.0 in functional operation, as
+  the testbench shows; an equivalence proof between the two ran out of time.
+- The pins of the west and east edges, the scan outputs and `test_mode` moved
+  in release 1.1 (Integration notes); release 1.2 keeps them where 1.1 has
+  them.
 - The power check runs the netlists from unknown values only, and counts no
-  gate pulses inside a search (`runs/verification.rst`).
+  gate pulses inside a search.
 - Sign-off leaves the SRAMs' insides and metal density unchecked; the
   Integration notes list all it leaves out.
 - The cases at 8 chips per cycle are not committed.
+
+Release 1.0 stays buildable from its commit: clone the repository beside the
+locked limits, check out 2d75aa4 and run `make signoff` and `make handoff`,
+as its own README says. Release 1.1 likewise from 4a44ff2. The locked limits
+of today equal those both were judged with.
 
 ## Using the repository
 
@@ -175,13 +206,19 @@ SG13G2 PDK under `$PDK_ROOT`.
 | `make bench` | the lock, design and testbench checks on the RTL | part of CI |
 | `make coverage`, `make mutants` | coverage and error injection of the testbench | part of CI |
 | `make crossing-test` | the crossing unit test (synchronizer skew) | part of CI |
-| `make power-check`, `make power-check-netlist` | the testbench with activity monitors on every clock gate and SRAM, on the RTL (part of CI), and on the synthesized and routed netlists (part of `make signoff`) | 20 s on the RTL, about 45 s a netlist |
+| `make power-check`, `make power-check-netlist` | the testbench with activity monitors on every clock gate and SRAM, on the RTL (part of CI), and on release 1.1's synthesized and routed netlists (part of `make own-checks`) | 20 s on the RTL, about 45 s a netlist |
 | `make cases-check`, `make model-test` | the cases against their generator, and the model's own tests | part of CI |
 | `make ci-flow` | synthesis through detailed placement, the placed-design gate, the floorplan and scan check, equivalence with the RTL and the early sign-off run | part of CI |
 | `make final` | synthesis and the layout to GDS | about 1.5 min |
-| `make signoff` | `make final`, then the whole sign-off run on the routed layout, then the project's own checks: floorplan and scan targets, scan shift and four-state reset simulations, the power check, clock trees, SRAM read-pin loads and the strict antenna deck (`SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv`) | 44 min 47 s from a clean checkout of 4a44ff2 |
+| `make signoff` | `make final`, the whole sign-off run on release 1.1's routed layout, `make eco-layout`, the whole sign-off run on the ECO layout (`signoff/bearing_prach_eco.toml`), then `make eco-own-checks` (`SIGNOFF_FLAGS=--record` records both runs' figures in `runs/signoff.csv`) | 62 min 4 s from a clean checkout of 6f89974 |
+| `make own-checks` | the own checks on release 1.1's layout: floorplan and scan targets, scan shift, reset from X, the power check on the netlists, clock trees, SRAM read loads and the strict antenna deck | about 15 min |
 | `make antenna-strict` | the strict antenna deck on the GDS, part of `make signoff` | 9 min 40 s in the release 1.0 run |
 | `make handoff` | `make final`, then the views into `build/handoff/cpc4/`: GDS, LEF, the netlist with and without supplies, each mode's SDC, one SPEF, and slow and fast Liberty models | 1 min 33 s from a clean checkout, with `make handoff-check` |
 | `make handoff-check` | reads the views back: the models in a wrapper against flat timing, the LEF against the integration notes and the GDS | 6 s |
+| `make eco-bench`, `make eco-mutants` | release 1.2's patched RTL and testbench (`eco/`, applied to `build/eco/src`): lock, design, bench, and error injection | part of CI |
+| `make eco-layout` | synthesis of the patched RTL, the patch, its edit of release 1.1's routed database (`build/flow/results/.../cpc4`), then the final report and GDS in `.../cpc4_eco` | about 40 s after `make final` |
+| `make eco-own-checks` | scan shift, reset from X, the power check (patched testbench, RTL and both netlists), clock trees, SRAM read loads and the strict antenna deck on the ECO layout | 13 min 27 s |
+| `make eco-handoff` | the ECO layout's views into `build/handoff/cpc4_eco/`, read back, and its LEF compared with release 1.1's (`make handoff` first) | about 15 s |
+| `make eco-image` | `doc/layout_eco.png`, the ECO layout with its new cells marked | 5 s |
 
 `build/` is where every result goes; it can be a link to a larger disk.
