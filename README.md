@@ -202,7 +202,7 @@ SG13G2 PDK under `$PDK_ROOT`.
 
 | Command | What it does | Time on this machine |
 |---|---|---|
-| `bash .ci/run` | the test command: what CI runs on every landing (`make ci`) | 4 min 52 s (clean checkout of e31c7db, `env -i PATH=... bash .ci/run`) |
+| `bash .ci/run` | the test command: what CI runs on every landing (`make ci`), release 1.2's patched sources included | 7 min 20 s (clean checkout of 7fbb09e, `env -i PATH=... bash .ci/run`) |
 | `make bench` | the lock, design and testbench checks on the RTL | part of CI |
 | `make coverage`, `make mutants` | coverage and error injection of the testbench | part of CI |
 | `make crossing-test` | the crossing unit test (synchronizer skew) | part of CI |
