@@ -4,6 +4,8 @@ ECO_DIR = build/eco
 ECO_SRC = $(ECO_DIR)/src
 ECO_PATCHES = eco/rtl.patch eco/tb.patch
 ECO_DESIGN = $(ECO_SRC)/design.json
+ECO_VARIANT = cpc$(CHIPS_PER_CYCLE)_eco
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/bearing_prach/$(ECO_VARIANT)
 
 .PHONY: eco-sources eco-bench eco-mutants eco-image FORCE
 
@@ -34,10 +36,9 @@ eco-mutants: eco-sources
 	signoff run signoff/bearing_prach_eco.toml --only mutants -j $(JOBS) --out build/signoff/eco_mutants
 
 # Picture of the ECO layout with the new cells marked
-ECO_LAYOUT = build/flow/results/ihp-sg13g2/bearing_prach/cpc$(CHIPS_PER_CYCLE)_eco
 PYTHON_EXE ?= python3
 eco-image:
-	$(PYTHON_EXE) scripts/eco_image.py --gds $(ECO_LAYOUT)/6_final.gds --def $(ECO_LAYOUT)/6_final.def \
-	  --start build/flow/results/ihp-sg13g2/bearing_prach/cpc$(CHIPS_PER_CYCLE)/6_final.def \
+	$(PYTHON_EXE) scripts/eco_image.py --gds $(ECO_RESULTS)/6_final.gds --def $(ECO_RESULTS)/6_final.def \
+	  --start $(FLOW_RESULTS)/6_final.def \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SRAM).lef --layers $(PLATFORM_DIR)/sg13g2.lyp \
 	  --output doc/layout_eco.png

@@ -32,6 +32,15 @@ proc find_net {name} {
     set net [$::block findNet $name]
   }
   if {$net eq "NULL"} {
+    utl::error FLW 944 "no net $name in the layout"
+  }
+  return $net
+}
+
+# A new net of the patch is made by its first pin
+proc new_net {name} {
+  set net [$::block findNet [layout_name $name]]
+  if {$net eq "NULL"} {
     set net [odb::dbNet_create $::block [layout_name $name]]
   }
   return $net
@@ -178,7 +187,7 @@ foreach edit $edits {
     if {$kind eq "rewire"} {
       lappend old_nets [[$inst findITerm $pin] getNet]
     }
-    connect $inst $pin [find_net $value]
+    connect $inst $pin [new_net $value]
   }
 }
 
@@ -282,6 +291,22 @@ proc add_buffer {master input location mode value} {
   return $net
 }
 
+# The first of the choices whose net a buffer drives from a net with room: that buffer, its input net and the
+# choice's nearest pin
+proc branch_point {choices} {
+  foreach choice $choices {
+    set driver [driver_of [lindex $choice 3]]
+    if {$driver eq "" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set parent [[[$driver getInst] findITerm A] getNet]
+    if {[loads_of $parent] < $::max_fanout} {
+      return [list [$driver getInst] $parent [lindex $choice 4]]
+    }
+  }
+  return {}
+}
+
 proc carrier_for {inst names mode} {
   set here [center $inst]
   set value [lindex $names 0]
@@ -342,15 +367,10 @@ proc carrier_for {inst names mode} {
         return [lindex $choice 3]
       }
     }
-    foreach choice $by_distance {
-      set driver [driver_of [lindex $choice 3]]
-      if {$driver eq "" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
-        continue
-      }
-      set parent [[[$driver getInst] findITerm A] getNet]
-      if {[loads_of $parent] < $::max_fanout} {
-        return [add_buffer [[[$driver getInst] getMaster] getName] $parent $here $mode $value]
-      }
+    set branch [branch_point $by_distance]
+    if {[llength $branch] > 0} {
+      lassign $branch buffer parent point
+      return [add_buffer [[$buffer getMaster] getName] $parent $here $mode $value]
     }
     utl::error FLW 947 "no leaf of $value has room for [$inst getName]"
   }
@@ -376,15 +396,10 @@ proc carrier_for {inst names mode} {
       return [add_buffer sg13g2_buf_2 $net $point attach $value]
     }
   }
-  foreach choice $by_distance {
-    set driver [driver_of [lindex $choice 3]]
-    if {$driver eq "" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    set parent [[[$driver getInst] findITerm A] getNet]
-    if {[loads_of $parent] < $::max_fanout} {
-      return [add_buffer sg13g2_buf_2 $parent [lindex $choice 4] attach $value]
-    }
+  set branch [branch_point $by_distance]
+  if {[llength $branch] > 0} {
+    lassign $branch buffer parent point
+    return [add_buffer sg13g2_buf_2 $parent $point attach $value]
   }
   utl::error FLW 947 "every carrier of $value is at the fanout limit, for [$inst getName]"
 }
