@@ -3,8 +3,6 @@
 ECO_SYNTH_DIR = build/eco/synth
 ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/bearing_prach.v
 ECO_RTL_FILES = $(shell test -f $(ECO_DESIGN) && python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN))
-ECO_VARIANT = cpc$(CHIPS_PER_CYCLE)_eco
-ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/bearing_prach/$(ECO_VARIANT)
 ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/bearing_prach/$(ECO_VARIANT)
 ECO_THREADS ?= 8
 
