@@ -178,6 +178,14 @@ The table compares the sign-off runs of release 1.1 (clean checkout of
      - 25 of 30, 19 of 20
      - 25 of 30, 19 of 20
 
+After the release commit, a review of the ECO script found that a carrier
+net missing from the layout would have been created empty and joined, not
+reported. Commit 02fcb35 stops the edit there (FLW-0944, seen on a patch that
+names ``no_such_net``) and puts the two copies of the branch-point search
+into one procedure. ``make eco-layout`` at that commit rebuilt the same
+``6_final.def`` (MD5 6c849407...), and ``make eco-image`` the same picture.
+The sign-off runs above were not repeated on it.
+
 What went unchecked
 -------------------
 

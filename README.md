@@ -44,7 +44,11 @@ them, and error injection failed, because a release counts no pending row.
 `make handoff-views` and `make eco-handoff` wrote the ECO layout's views and
 read them back (20 of 20 interface comparisons, 7 of 7 LEF and GDS checks),
 and its LEF equals release 1.1's byte for byte. The run record is
-`runs/release_1_2.rst`. Later commits change records and documents only.
+`runs/release_1_2.rst`. Later commits change records and documents, and
+mend the ECO script after a last review (a carrier net that the layout lacks
+now stops the edit, where it was created empty, and one procedure finds
+branch points); `make eco-layout` at 02fcb35 rebuilt the same `6_final.def`
+(MD5 6c849407) and the same picture.
 Release 1.1's figures below come from its own sign-off run, a clean checkout
 of 4a44ff2 on 2026-12-20 (`runs/release_1_1.rst`), which the rebuilt release
 1.1 layout of this run repeats.
