@@ -32,8 +32,8 @@ mutants:
 coverage:
 	signoff run $(CONFIG) --only coverage -j $(JOBS) --out build/signoff/coverage
 
-# What runs on every landing, release 1.2's patched sources included
-ci: cases-check model-test bench power-check crossing-test coverage mutants eco-bench eco-mutants ci-flow
+# What runs on every landing
+ci: cases-check model-test bench power-check crossing-test coverage mutants ci-flow
 
 clean:
 	rm -rf build/signoff build/flow build/synth

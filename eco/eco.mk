@@ -1,19 +1,28 @@
-# Release 1.2 sources: the release 1.1 RTL and testbench with the ECO's patches
+# ECO stage: a change to the RTL and testbench, given as patches in eco/, made on a routed database
+#
+# Put the change's patches (made with diff -u from the project's root, so that patch -p1 applies them) in eco/ as
+# *.patch, and give the routed start in ECO_START (a folder with 6_final.odb, .v, .def, .sdc, .spef, route.guide and
+# scan_chains.tsv; the main line's own layout by default). make eco-layout then synthesizes the patched RTL, finds the
+# changed registers' cones and edits the start. With no patch in eco/ the stage stops and says so.
+# A sign-off configuration for the edited layout names build/eco/src/design.json and the ECO results; give it in ECO_CONFIG.
 
 ECO_DIR = build/eco
 ECO_SRC = $(ECO_DIR)/src
-ECO_PATCHES = eco/rtl.patch eco/tb.patch
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_DESIGN = $(ECO_SRC)/design.json
 ECO_VARIANT = cpc$(CHIPS_PER_CYCLE)_eco
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/bearing_prach/$(ECO_VARIANT)
+ECO_START ?= $(FLOW_RESULTS)
+ECO_CONFIG ?= signoff/bearing_prach_eco.toml
 
-.PHONY: eco-sources eco-bench eco-mutants eco-image FORCE
+.PHONY: eco-sources eco-config eco-bench eco-mutants eco-image FORCE
 
 # Patch a copy of the sources
 # rsync by checksum keeps the file times of unchanged files, so later stages rebuild only on a change of content.
 eco-sources: $(ECO_DESIGN)
 
 $(ECO_DESIGN): FORCE
+	@test -n "$(ECO_PATCHES)" || { echo "eco-sources: no patch in eco/, so there is no change to make (see eco/eco.mk)"; exit 1; }
 	@rm -rf $(ECO_DIR)/src.new && mkdir -p $(ECO_DIR)/src.new
 	@cp -r rtl tb design.json $(ECO_DIR)/src.new/
 	@for patch in $(ECO_PATCHES); do \
@@ -27,18 +36,22 @@ $(ECO_DESIGN): FORCE
 	@mkdir -p $(ECO_SRC) && rsync -rc --delete $(ECO_DIR)/src.new/ $(ECO_SRC)/ && rm -rf $(ECO_DIR)/src.new
 	@echo "eco-sources: $(ECO_SRC) from $(ECO_PATCHES)"
 
+# The edited layout's sign-off configuration must exist
+eco-config:
+	@test -f $(ECO_CONFIG) || { echo "eco: no sign-off configuration $(ECO_CONFIG) for the edited layout (give ECO_CONFIG)"; exit 1; }
+
 # Lock, design and every testbench run on the patched sources
-eco-bench: eco-sources
-	signoff run signoff/bearing_prach_eco.toml --only lock,design,bench -j $(JOBS) --out build/signoff/eco_bench
+eco-bench: eco-sources eco-config
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/eco_bench
 
 # Error-injection runs on the patched sources
-eco-mutants: eco-sources
-	signoff run signoff/bearing_prach_eco.toml --only mutants -j $(JOBS) --out build/signoff/eco_mutants
+eco-mutants: eco-sources eco-config
+	signoff run $(ECO_CONFIG) --only mutants -j $(JOBS) --out build/signoff/eco_mutants
 
-# Picture of the ECO layout with the new cells marked
+# Picture of the edited layout with the new cells marked
 PYTHON_EXE ?= python3
 eco-image:
 	$(PYTHON_EXE) scripts/eco_image.py --gds $(ECO_RESULTS)/6_final.gds --def $(ECO_RESULTS)/6_final.def \
-	  --start $(FLOW_RESULTS)/6_final.def \
+	  --start $(ECO_START)/6_final.def \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SRAM).lef --layers $(PLATFORM_DIR)/sg13g2.lyp \
 	  --output doc/layout_eco.png

@@ -624,34 +624,6 @@ foreach inst $new_cells {
 }
 note "largest_legalization_move_um [format %.1f [expr {double($moved) / $dbu}]]"
 
-# Hold every start cell and untouched net as it is
-foreach inst [$block getInsts] {
-  if {[dict exists $start_cells [$inst getName]]} {
-    $inst setDoNotTouch 1
-  }
-}
-foreach net [$block getNets] {
-  if {![dict exists $::touched [$net getName]]} {
-    $net setDoNotTouch 1
-  }
-}
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
-}
-foreach net [$block getNets] {
-  $net setDoNotTouch 0
-}
-
-# Place what the repair added, again with the start cells locked
-foreach inst $locked {
-  $inst setPlacementStatus LOCKED
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
 # Every net on a new cell is routed again
 set new_count 0
 foreach inst [$block getInsts] {

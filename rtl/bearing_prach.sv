@@ -36,7 +36,7 @@ module bearing_prach #(
   logic rst_core_sync_n;
   logic rst_east_n;
 
-  logic [25:0] shadow_config;
+  logic [41:0] shadow_config;
   logic shadow_good;
   logic update_toggle;
   logic [55:0] status_snapshot;
@@ -47,6 +47,8 @@ module bearing_prach #(
   logic [12:0] cfg_code;
   logic [3:0] cfg_segments;
   logic [7:0] cfg_threshold;
+  logic [15:0] cfg_exclusions;
+  logic [15:0] exclusions;
   logic busy;
   logic [13:0] longest_sweep;
   logic strobe_ignored;
@@ -146,6 +148,7 @@ module bearing_prach #(
     .cfg_code        (cfg_code),
     .cfg_segments    (cfg_segments),
     .cfg_threshold   (cfg_threshold),
+    .cfg_exclusions  (cfg_exclusions),
     .busy            (busy),
     .longest_sweep   (longest_sweep),
     .search_done     (search_done),
@@ -165,12 +168,14 @@ module bearing_prach #(
     .cfg_enable          (cfg_enable),
     .cfg_segments        (cfg_segments),
     .cfg_threshold       (cfg_threshold),
+    .cfg_exclusions      (cfg_exclusions),
     .search_done         (search_done),
     .back_end_active     (back_end_active),
     .busy                (busy),
     .longest_sweep       (longest_sweep),
     .strobe_ignored      (strobe_ignored),
     .threshold_k         (threshold_k),
+    .exclusions          (exclusions),
     .slot_number         (slot_number),
     .store_valid         (store_valid),
     .store_phase         (store_phase),
@@ -304,6 +309,7 @@ module bearing_prach #(
     .sums               (sums),
     .threshold_k        (threshold_k),
     .slot_number        (slot_number),
+    .exclusions         (exclusions),
     .report_data        (report_data),
     .report_valid       (report_valid),
     .report_ready       (report_ready),

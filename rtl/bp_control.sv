@@ -5,7 +5,7 @@ module bp_control (
   input  logic        rst_n,
   input  logic        rst_ring_sync_n,
   input  logic        test_mode,
-  input  logic [25:0] shadow_config,
+  input  logic [41:0] shadow_config,
   input  logic        shadow_good,
   input  logic        update_toggle,
   output logic [55:0] status_snapshot,
@@ -15,6 +15,7 @@ module bp_control (
   output logic [12:0] cfg_code,
   output logic [3:0]  cfg_segments,
   output logic [7:0]  cfg_threshold,
+  output logic [15:0] cfg_exclusions,
   input  logic        busy,
   input  logic [13:0] longest_sweep,
   input  logic        search_done,
@@ -100,11 +101,13 @@ module bp_control (
       cfg_segments  <= 4'd0;
       cfg_code      <= 13'd0;
       cfg_enable    <= 1'b0;
+      cfg_exclusions <= 16'd0;
     end else if (request && shadow_good) begin
       cfg_threshold <= shadow_config[7:0];
       cfg_segments  <= shadow_config[11:8];
       cfg_code      <= shadow_config[24:12];
       cfg_enable    <= shadow_config[25];
+      cfg_exclusions <= shadow_config[41:26];
     end
   end
 

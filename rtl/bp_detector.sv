@@ -12,6 +12,7 @@ module bp_detector (
   input  logic        last_segment,
   input  logic [7:0]  threshold_k,
   input  logic [3:0]  slot_number,
+  input  logic [15:0] exclusions,
   output logic        report_push,
   output logic [47:0] report_entry,
   output logic        search_done,
@@ -51,6 +52,7 @@ module bp_detector (
   logic [18:0] threshold;
   logic [3:0]  signature;
   logic        candidate_valid;
+  (* keep *) logic signature_allowed;
   logic [28:0] candidate;
 
   // Final cells of the last segment, in sweep order
@@ -157,7 +159,9 @@ module bp_detector (
   assign threshold = product[22:4];
 
   // Report candidate for the signature in turn
+  // The exclusion term is kept as a net of its own, so that a change can join it to the comparison's old logic.
   assign signature = step[3:0];
+  assign signature_allowed = !exclusions[signature];
 
   // End of search: noise, threshold, then one signature a cycle
   always_ff @(posedge clk or negedge rst_n) begin
@@ -195,7 +199,7 @@ module bp_detector (
           end
         end
         REPORT: begin
-          candidate_valid <= {3'd0, peak_value[signature]} > threshold;
+          candidate_valid <= ({3'd0, peak_value[signature]} > threshold) && signature_allowed;
           candidate <= {signature, peak_bin[signature], peak_delay[signature], peak_value[signature]};
           if (step == 5'd15) begin
             state <= FLUSH;

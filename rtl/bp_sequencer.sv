@@ -12,12 +12,14 @@ module bp_sequencer #(
   input  logic                          cfg_enable,
   input  logic [3:0]                    cfg_segments,
   input  logic [7:0]                    cfg_threshold,
+  input  logic [15:0]                   cfg_exclusions,
   input  logic                          search_done,
   input  logic                          back_end_active,
   output logic                          busy,
   output logic [13:0]                   longest_sweep,
   output logic                          strobe_ignored,
   output logic [7:0]                    threshold_k,
+  output logic [15:0]                   exclusions,
   output logic [3:0]                    slot_number,
   output logic                          store_valid,
   output logic                          store_phase,
@@ -189,10 +191,12 @@ module bp_sequencer #(
       last_segment <= '0;
       threshold_k <= '0;
       slot_number <= '0;
+      exclusions <= '0;
     end else begin
       last_segment <= (cfg_segments == 4'd0) ? 4'd1 : cfg_segments;
       threshold_k <= cfg_threshold;
       slot_number <= beat_user[4:1];
+      exclusions <= cfg_exclusions;
     end
   end
 

@@ -1,128 +1,0 @@
-# bearing-prach release 1.2 sign-off configuration: the signature exclusions as an ECO on the release 1.1 layout
-include = "signoff/bearing_prach.limits.toml"
-design = "build/eco/src/design.json"
-
-[files]
-synth = "build/eco/synth/bearing_prach.v"
-def = "build/flow/results/ihp-sg13g2/bearing_prach/cpc4_eco/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/bearing_prach/cpc4_eco/6_final.gds"
-
-# The release 1.1 routed layout is the start: its pins, their order, the outline and every placed cell stay
-[frozen]
-start = "build/flow/results/ihp-sg13g2/bearing_prach/cpc4/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco_clock_buffer_*", "u_control.cfg_exclusions*", "u_sequencer.exclusions*",
-          "u_ring.shadow_config[26]$_DFFE_PP_", "u_ring.shadow_config[27]$_DFFE_PP_", "u_ring.shadow_config[28]$_DFFE_PP_", "u_ring.shadow_config[29]$_DFFE_PP_",
-          "u_ring.shadow_config[30]$_DFFE_PP_", "u_ring.shadow_config[31]$_DFFE_PP_", "u_ring.shadow_config[32]$_DFFE_PP_", "u_ring.shadow_config[33]$_DFFE_PP_",
-          "u_ring.shadow_config[34]$_DFFE_PP_", "u_ring.shadow_config[35]$_DFFE_PP_", "u_ring.shadow_config[36]$_DFFE_PP_", "u_ring.shadow_config[37]$_DFFE_PP_",
-          "u_ring.shadow_config[38]$_DFFE_PP_", "u_ring.shadow_config[39]$_DFFE_PP_", "u_ring.shadow_config[40]$_DFFE_PP_", "u_ring.shadow_config[41]$_DFFE_PP_"]
-reason = "the clock tree gains the 48 new flops as sinks (configuration exclusions, the search's copy, the new shadow bits) and the leaf buffers added beside full leaves to clock them; no start cell is removed"
-
-# Modes, macros, crossings, scan and supply as in the release 1.1 configuration
-[[mode]]
-name = "func"
-sdc = ["constraints/bearing_prach_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/bearing_prach_shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-# Raw reset pins
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "rst_ring_n"]
-modes = ["func"]
-reason = "each pin passes a two-stage bp_reset_sync in its own domain, on both edges"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_ring_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so the pins drive the flops' clears directly and are timed as inputs"
-
-# Toggles and synchronized resets between the domains
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring.update_toggle*", "u_control.ack_toggle*"]
-reason = "the configuration update toggle enters clk_core through u_control.u_sync_update, the status acknowledge toggle enters clk_ring through u_ring.u_sync_ack"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_reset_ring.stage2*", "u_control.core_ready*"]
-reason = "the ring's synchronized reset enters clk_core through u_control.u_sync_ring_reset, and the core's ready flag (low through a core reset and eight cycles after) enters clk_ring through u_ring.u_sync_core_ready, so a reset of one side masks the toggles"
-
-# Held data qualified by the toggles
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.shadow_config*", "u_ring.shadow_good*"]
-reason = "the shadow configuration is held from the update toggle until clk_core loads it on the synchronized toggle"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_control.status_snapshot*"]
-reason = "the status snapshot is held from the request until clk_ring loads it on the synchronized acknowledge toggle"
-
-# Scan, added after synthesis
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops replace every flop after the floorplan and are stitched into eight chains after global placement, and the RTL ties scan_out low and leaves scan_in unread"
-
-# SRAM read pins
-[[timing.macro_pin]]
-name = ["*u_macro/A_DOUT*"]
-reason = "the SRAM's Liberty gives A_DOUT a max_capacitance of 6.4e-14 with no unit, which reads as 0 pF, so no load meets it; each read pin drives only its capture register in the band at the pin edge, within the 64 fF that the pin's delay tables reach"
-
-# Supply at the assumed chip TopMetal2 straps, over the block's TopMetal1 straps
-[power]
-sources.VDD = [
-  ["TopMetal1", 60.08, 100.0], ["TopMetal1", 360.08, 100.0], ["TopMetal1", 660.08, 100.0], ["TopMetal1", 960.08, 100.0], ["TopMetal1", 1260.08, 100.0], ["TopMetal1", 1560.08, 100.0],
-  ["TopMetal1", 60.08, 500.0], ["TopMetal1", 360.08, 500.0], ["TopMetal1", 660.08, 500.0], ["TopMetal1", 960.08, 500.0], ["TopMetal1", 1260.08, 500.0], ["TopMetal1", 1560.08, 500.0],
-  ["TopMetal1", 60.08, 900.0], ["TopMetal1", 360.08, 900.0], ["TopMetal1", 660.08, 900.0], ["TopMetal1", 960.08, 900.0], ["TopMetal1", 1260.08, 900.0], ["TopMetal1", 1560.08, 900.0],
-  ["TopMetal1", 60.08, 1300.0], ["TopMetal1", 360.08, 1300.0], ["TopMetal1", 660.08, 1300.0], ["TopMetal1", 960.08, 1300.0], ["TopMetal1", 1260.08, 1300.0], ["TopMetal1", 1560.08, 1300.0],
-]
-sources.VSS = [
-  ["TopMetal1", 30.08, 300.0], ["TopMetal1", 330.08, 300.0], ["TopMetal1", 630.08, 300.0], ["TopMetal1", 930.08, 300.0], ["TopMetal1", 1230.08, 300.0], ["TopMetal1", 1530.08, 300.0],
-  ["TopMetal1", 30.08, 700.0], ["TopMetal1", 330.08, 700.0], ["TopMetal1", 630.08, 700.0], ["TopMetal1", 930.08, 700.0], ["TopMetal1", 1230.08, 700.0], ["TopMetal1", 1530.08, 700.0],
-  ["TopMetal1", 30.08, 1100.0], ["TopMetal1", 330.08, 1100.0], ["TopMetal1", 630.08, 1100.0], ["TopMetal1", 930.08, 1100.0], ["TopMetal1", 1230.08, 1100.0], ["TopMetal1", 1530.08, 1100.0],
-]
-
-# Wrappers simulated as written in the error-injection runs
-[[mutants.keep]]
-module = "bp_sram"
-reason = "the SRAM's kit model drives its inputs through timing-check delays, which are lost when the RTL is read for mutation"
-
-[[mutants.keep]]
-module = "bp_clock_gate"
-reason = "the clock gate is a kit latch cell whose gated clock must keep its edge order"
-
-# The ECO's own targets, derived in the specification from the synthesized difference
-[[goal]]
-figure = "cells_added"
-max = 202
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# Release 1.1's bars, carried: setup and hold keep the slack that release 1.0 signed off with
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.217
-
-[[goal]]
-figure = "hold_slack_ns"
-min = 0.047
-
-# Release 1.1's goals, carried
-[[goal]]
-figure = "power_mw"
-max = 32.4
-
-[[goal]]
-figure = "cell_area_um2"
-max = 775650
