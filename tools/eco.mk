@@ -1,4 +1,4 @@
-# Release 1.2 ECO with the team's tools: synthesis of the patched RTL and the edit of the release 1.1 routed database
+# ECO stage with the team's tools: synthesis of the patched RTL and the edit of the routed start database (eco/eco.mk)
 
 ECO_SYNTH_DIR = build/eco/synth
 ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/bearing_prach.v
@@ -8,7 +8,7 @@ ECO_THREADS ?= 8
 
 .PHONY: eco-synth eco-patch eco-layout eco-own-checks eco-handoff
 
-# Synthesis of the patched RTL, with release 1.1's script and settings
+# Synthesis of the patched RTL, with the main line's script and settings
 eco-synth: eco-sources
 	@$(MAKE) --no-print-directory $(ECO_SYNTH_NETLIST)
 
@@ -23,7 +23,6 @@ $(ECO_SYNTH_NETLIST): $(ECO_DESIGN) $(ECO_RTL_FILES) constraints/bearing_prach_f
 
 # The patch: the changed registers' cones, found by simulating both netlists
 ECO_PATCH_DIR = $(ECO_DIR)/patch
-ECO_START = $(FLOW_RESULTS)
 eco-patch: eco-synth
 	@mkdir -p $(ECO_PATCH_DIR)
 	python3 scripts/eco_patch.py --new $(ECO_SYNTH_NETLIST) --layout $(ECO_START)/6_final.v \
@@ -59,16 +58,17 @@ eco-own-checks: eco-sources
 	$(MAKE) --no-print-directory check-sram-reads FLOW_RESULTS=$(ECO_RESULTS)
 	$(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(ECO_RESULTS)/6_final.gds ANTENNA_DIR=$(CURDIR)/build/antenna/$(ECO_VARIANT)
 
-# Hand-off views of the ECO layout, and their read-back
+# Hand-off views of the ECO layout, and their read-back; the LEF is compared with the start's
 ECO_HANDOFF = FLOW_RESULTS=$(ECO_RESULTS) HANDOFF_DIR=build/handoff/$(ECO_VARIANT)
+ECO_START_HANDOFF ?= build/handoff/cpc$(CHIPS_PER_CYCLE)
 eco-handoff:
 	$(MAKE) --no-print-directory handoff-views $(ECO_HANDOFF)
 	$(MAKE) --no-print-directory handoff-check $(ECO_HANDOFF)
 	@for view in bearing_prach.lef; do \
-	  test -f build/handoff/cpc$(CHIPS_PER_CYCLE)/$$view || { echo "eco-handoff: no release 1.1 $$view to compare with (make handoff)"; exit 1; }; \
-	  if cmp -s build/handoff/cpc$(CHIPS_PER_CYCLE)/$$view build/handoff/$(ECO_VARIANT)/$$view; then \
-	    echo "eco-handoff: $$view equals release 1.1's"; \
+	  test -f $(ECO_START_HANDOFF)/$$view || { echo "eco-handoff: no $$view of the start in $(ECO_START_HANDOFF) to compare with (make handoff)"; exit 1; }; \
+	  if cmp -s $(ECO_START_HANDOFF)/$$view build/handoff/$(ECO_VARIANT)/$$view; then \
+	    echo "eco-handoff: $$view equals the start's"; \
 	  else \
-	    echo "eco-handoff: $$view differs from release 1.1's"; diff build/handoff/cpc$(CHIPS_PER_CYCLE)/$$view build/handoff/$(ECO_VARIANT)/$$view | head -20; \
+	    echo "eco-handoff: $$view differs from the start's"; diff $(ECO_START_HANDOFF)/$$view build/handoff/$(ECO_VARIANT)/$$view | head -20; \
 	  fi; \
 	done
