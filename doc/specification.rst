@@ -271,11 +271,22 @@ and so the cycles that one delay takes.
      - 8,192
      - 89%
 
-The plan was to take the value whose placed cell count lies nearest the
-31,000-cell estimate. The first placements of the full design gave 41,590
-placed cells at C = 4 and 42,492 at C = 8 (both with the 8 SRAMs, before the
-clock tree), so C = 4 is the top's default and the chosen width. Its sweep
-takes 8,192 of the segment's 9,216 cycles.
+For releases 1.0 to 1.2 the rule was to take the value whose placed cell
+count lies nearest the 31,000-cell estimate. The first placements of the full
+design gave 41,590 placed cells at C = 4 and 42,492 at C = 8 (both with the 8
+SRAMs, before the clock tree), so those releases were built at C = 4, whose
+sweep takes 8,192 of the segment's 9,216 cycles.
+
+Release 2.0 takes C = 8, which is the requirements' planned width, and the
+top's default is now 8. At C = 8 the sweep ends after 44% of the segment, so a
+report comes about 4,100 cycles sooner and the correlators idle for more than
+half of each segment, where at C = 4 the sweep leaves only 1,024 cycles. The
+cell counts of the two widths differ by about 2%, so the first-synthesis rule
+no longer separates them. Release 2.0 keeps release 1.2's outline and pins, so
+that the top can take either grade without a change of floorplan, and its
+area and power goals are set from the first C = 8 synthesis and placement
+(see the run record for C = 8). The RTL, the model and the case generator
+keep both widths, and the testbench reads the width from the case files.
 
 Data path
 ---------

@@ -2,7 +2,7 @@
 
 FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
-CHIPS_PER_CYCLE ?= 4
+CHIPS_PER_CYCLE ?= 8
 
 export DESIGN_NAME = bearing_prach
 export DESIGN_NICKNAME = bearing_prach

@@ -1,6 +1,6 @@
 # Layout checks, early sign-off and the layout picture
 
-CHIPS_PER_CYCLE ?= 4
+CHIPS_PER_CYCLE ?= 8
 export PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad

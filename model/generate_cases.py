@@ -28,10 +28,17 @@ NOISE_RMS = 2.0
 # at that level with little noise is the strongest input that it passes.
 SET_LEVEL_NOISE_RMS = 0.6
 SET_LEVEL_AMPLITUDE = math.sqrt(2 * NOISE_RMS ** 2 - 2 * SET_LEVEL_NOISE_RMS ** 2)
-CHIPS_PER_CYCLE = 4
 
-# A sweep takes 128 delays of 256 / CHIPS_PER_CYCLE cycles, in beats of 18 cycles.
-SWEEP_BEATS = math.ceil(128 * 256 / CHIPS_PER_CYCLE / 18)
+# The top's default width; --chips-per-cycle 4 writes release 1.x's width into another folder.
+CHIPS_PER_CYCLE = 8
+
+
+def sweep_beats(chips_per_cycle):
+    """A sweep takes 128 delays of 256 / C cycles, in beats of 18 cycles."""
+    return math.ceil(128 * 256 / chips_per_cycle / 18)
+
+
+SWEEP_BEATS = sweep_beats(CHIPS_PER_CYCLE)
 TAIL_BEATS = 400
 STROBE_MARGIN = 60
 NO_PREAMBLE = 0xFFFF
@@ -386,13 +393,26 @@ def all_cases():
     ]
 
 
+def set_width(chips_per_cycle):
+    global CHIPS_PER_CYCLE, SWEEP_BEATS
+    CHIPS_PER_CYCLE = chips_per_cycle
+    SWEEP_BEATS = sweep_beats(chips_per_cycle)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the PRACH test cases from the reference model.")
     parser.add_argument("--check", action="store_true",
                         help="compare the case files with what the model generates, exit 1 on a difference")
     parser.add_argument("--directory", type=Path, default=CASE_DIRECTORY,
                         help="case directory (default tests/cases)")
+    parser.add_argument("--chips-per-cycle", type=int, choices=(4, 8), default=CHIPS_PER_CYCLE,
+                        help=f"the top's CHIPS_PER_CYCLE (default {CHIPS_PER_CYCLE}); the committed cases are at the default")
     args = parser.parse_args()
+    if args.chips_per_cycle != CHIPS_PER_CYCLE and args.directory.resolve() == CASE_DIRECTORY.resolve():
+        print(f"cases at {args.chips_per_cycle} chips a cycle go into a folder of their own (--directory), "
+              f"since tests/cases holds the default width's")
+        return 2
+    set_width(args.chips_per_cycle)
 
     failed = False
     generated = set()

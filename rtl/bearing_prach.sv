@@ -1,7 +1,7 @@
 // PRACH preamble searcher
 
 module bearing_prach #(
-  parameter int CHIPS_PER_CYCLE = 4
+  parameter int CHIPS_PER_CYCLE = 8
 ) (
   input  logic        clk_core,
   input  logic        clk_ring,

@@ -4,7 +4,7 @@ design = "design.json"
 
 # cpc selects the correlator width (CHIPS_PER_CYCLE), stage the layout that is judged
 [vars]
-cpc = "4"
+cpc = "8"
 stage = "6_final"
 
 [files]
