@@ -19,7 +19,7 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/bearing_prach/cpc$(CHIPS_PER_CYCL
 FLOORPLAN_DEF = $(FLOW_RESULTS)/2_1_floorplan.def
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 
-.PHONY: check-floorplan check-clock-tree check-sram-reads signoff-early signoff own-checks antenna-strict layout-image layout-image-routed ci-flow
+.PHONY: size-figures check-floorplan check-clock-tree check-sram-reads signoff-early signoff own-checks antenna-strict layout-image layout-image-routed ci-flow
 
 # Floorplan and scan targets on the placed design
 check-floorplan:
@@ -79,6 +79,14 @@ antenna-strict:
 	klayout -b -r $(ANTENNA_DIR)/antenna_strict.drc -rd input=$(ANTENNA_GDS) -rd topcell=bearing_prach \
 	  -rd report=$(ANTENNA_DIR)/antenna_strict.lyrdb > $(ANTENNA_DIR)/antenna_strict.log 2>&1
 	python3 scripts/antenna_report.py $(ANTENNA_DIR)/antenna_strict.lyrdb
+
+# Cells by kind and area in the synthesized netlist and the placed layout, and the utilization of the core
+SIZE_REPORT = $(FLOW_REPORTS)/3_place_sizes.txt
+size-figures:
+	@mkdir -p $(FLOW_REPORTS)
+	LEF_FILES="$(LEF_FILES)" SYNTH_NETLIST=$(SYNTH_DIR)/bearing_prach.v PLACED_DEF=$(PLACED_DEF) SIZE_REPORT=$(SIZE_REPORT) \
+	  $(OPENROAD) -exit -no_init scripts/size_figures.tcl > $(FLOW_REPORTS)/3_place_sizes.log 2>&1 || { tail -20 $(FLOW_REPORTS)/3_place_sizes.log; exit 1; }
+	@cat $(SIZE_REPORT)
 
 # Picture of the placed layout
 layout-image:
