@@ -78,3 +78,5 @@ gated_seed5,4,final,0.625,0.000,0.101,0,not run,1454922,not kept,power_area.rst
 signoff_2b99f42,4,signoff,0.541,0.0,0.117,0,0,1455433,35078,power_area.rst
 signoff_4a44ff2,4,signoff,0.541,0.0,0.117,0,0,1455433,35078,release_1_1.rst
 signoff_eco_6f89974,4,signoff,0.516,0.0,0.110,0,0,1459450,35234,release_1_2.rst
+placement_2_0_cpc8,8,detailed placement,0.742,0.0,not run,0.105,not run,1435735,33341,release_2_0_placement.rst
+placement_2_0_cpc4,4,detailed placement,0.710,0.0,not run,0.105,not run,1416310,32219,release_2_0_placement.rst
