@@ -74,10 +74,12 @@ difference is:
      - 0.162%
      - nothing
 
-The release 1.2 figures come from the ECO's sign-off run
-(``signoff/bearing_prach_eco.toml``) on the layout that ``make eco-layout``
-builds from release 1.1's routed database. The run record of release 1.2
-gives the commit and the run.
+The release 1.2 figures come from the ECO's sign-off run on the layout that
+``make eco-layout`` built from release 1.1's routed database at commit
+6f89974, where its sign-off configuration still stands. The run record of
+release 1.2 gives the run. Release 2.0 (8 chips per cycle) keeps the outline,
+pins and pin order, and its other changes at the boundary will be listed here
+when it is laid out.
 
 Outline and pins
 ----------------

@@ -1225,11 +1225,16 @@ last chip to the edge at which its report is first valid (at most 36,864).
 Release 1.2: the change and its ECO
 -----------------------------------
 
-Release 1.2 adds the signature exclusions (Data path, section Signature
-exclusions) to the routed layout of release 1.1 by a functional ECO. The RTL,
-testbench, constraints and flow of release 1.1 stay as they are, and the
-layout flow still rebuilds release 1.1's routed database. The change is kept
-as patches in ``eco/`` that the build applies to a copy of the sources.
+Release 1.2 added the signature exclusions (Data path, section Signature
+exclusions) to the routed layout of release 1.1 by a functional ECO. At
+release 1.2 (commit 6f89974) the RTL, testbench, constraints and flow of
+release 1.1 stayed as they were, and the change was kept as patches in
+``eco/`` that the build applied to a copy of the sources. The main line has
+since taken the change into ``rtl/`` and ``tb/``, and release 1.2 rebuilds
+from its own commit. The ECO stage below stays in the flow for a later
+change: you put that change's patches in ``eco/`` and name the routed start
+in ``ECO_START``, and ``make eco-layout`` stops when ``eco/`` holds no
+patch.
 
 RTL change
 ~~~~~~~~~~
