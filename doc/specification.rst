@@ -61,7 +61,10 @@ group or disabled arc is set. The table gives the endpoints that each
 exception covers, counted as distinct register and clock-gate inputs, output
 ports and SRAM pins. A path exception covers the endpoints of the paths that
 it matches. A constant covers the endpoints that its pin reaches when it is
-left free, because each of them loses those paths.
+left free, because each of them loses those paths. The counts are those of
+the routed layouts of releases 1.1 and 1.2 at C = 4. Release 2.0 keeps the
+same 13 exceptions, and its endpoints will be counted on its first routed
+layout at C = 8.
 
 .. list-table::
    :header-rows: 1
@@ -281,8 +284,10 @@ Release 2.0 takes C = 8, which is the requirements' planned width, and the
 top's default is now 8. At C = 8 the sweep ends after 44% of the segment, so a
 report comes about 4,100 cycles sooner and the correlators idle for more than
 half of each segment, where at C = 4 the sweep leaves only 1,024 cycles. The
-cell counts of the two widths differ by about 2%, so the first-synthesis rule
-no longer separates them. Release 2.0 keeps release 1.2's outline and pins, so
+rule of releases 1.x would still pick C = 4: the first placements of the
+folded RTL (commit 3327c56) have 33,341 placed cells at C = 8 and 32,219 at
+C = 4, 3.5% apart, against the 31,000 estimate. The choice of C = 8 rests on
+the planned width and the shorter latency instead. Release 2.0 keeps release 1.2's outline and pins, so
 that the top can take either grade without a change of floorplan, and its
 area and power goals are set from the first C = 8 synthesis and placement
 (see the run record for C = 8). The RTL, the model and the case generator
@@ -661,12 +666,16 @@ k mod 16 = 8 (j mod 2) + lane, and belongs to the first half for j < 16, so
 each cycle adds into 8 fixed position accumulators.
 
 Sample words are written only in free slots and outside sweeps. In a sweep
-the longest run without a free slot is 95 cycles (delays r = 0, 1 and 2 of
-one g), in which at most 6 beats arrive. A finished pair of words (one each
-phase, samples 16 m + 14 and 16 m + 15, one beat apart) waits at most 95
-cycles in the two-word queue, and the next pair comes 288 cycles later, so
-the queue never overflows. Beats that come later than every 18 cycles are
-handled too, because sweeps are keyed to sample counts. Every
+at C = 8 the longest run without a free slot is 95 cycles (delays r = 0, 1
+and 2 of one g), in which at most 6 beats arrive. With a beat every 18 cycles
+a finished pair of words (one each phase, samples 16 m + 14 and 16 m + 15,
+one beat apart) waits at most 95 cycles in the two-word queue. Beats that
+come later than every 18 cycles are handled too, because sweeps are keyed to
+sample counts, but a word can then finish just after a free slot: its wait
+is then up to 96 cycles, and the second word of its pair can wait for the
+next free slot after that (up to 109 cycles in the release 2.0 review, with beats 18 to 48 cycles
+apart). The next pair comes at least 288 cycles later, so the queue never
+overflows at any beat spacing. Every
 word that a sweep reads was complete, and written, more than 1,500 cycles
 before its first read.
 
@@ -1030,8 +1039,8 @@ when they load and lose their hold multiplexers. A gate's enable is a
 register or a short function of registers in ``clk_core``, because the gate
 sits earlier in the clock tree than its flops. Every gate takes ``test_mode``
 on its test enable. The scan shift simulation and the four-state reset check
-run on the routed netlist, so they take in all 67 gates, and both passed in
-the sign-off run of commit 2b99f42 (8 chains shifted with no wrong bit, 1,644
+run on the routed netlist, so they take in every gate (67 at C = 4, 63 at
+C = 8), and both passed in the sign-off run of commit 2b99f42 (8 chains shifted with no wrong bit, 1,644
 output checks with none unknown).
 
 .. list-table::
@@ -1046,17 +1055,18 @@ output checks with none unknown).
      - 1,152
      - 16.7%
      - ``output_load``
-     - loads once a delay (64 cycles)
+     - loads once a delay (256 / C cycles)
    * - ``u_correlator*.half_i``, ``half_q``
      - 576
      - 8.3%
      - ``hold_load``
      - loads once a delay
-   * - ``u_correlator*.sum_i``, ``sum_q``, one gate per bank of 72
+   * - ``u_correlator*.sum_i``, ``sum_q``, one gate per bank (16 / C banks of
+       18 C flops)
      - 576
      - 8.3%
      - ``bank_enable``
-     - each bank loads one cycle in four
+     - each bank loads one cycle in 16 / C
    * - ``u_correlator*.previous_word``
      - 128
      - 1.9%
@@ -1116,7 +1126,12 @@ output checks with none unknown).
 Together these are 3,768 of the 6,901 flops (54.6%), behind 62 gates. With
 the five gates that were there before, 6,309 flops (91.4%) sit behind one
 of 67 gates. The counts are from the synthesized netlist of commit b9e4d97
-(``make synth``, 2026-12-20).
+(``make synth``, 2026-12-20), at C = 4. The table's groups keep their flop
+counts at C = 8, where each correlator has 2 bank gates in place of 4. The
+synthesized netlists of commit 3327c56 (``make synth`` at both widths,
+2026-12-21), which hold release 1.2's registers too, put 6,489 of 7,089 flops
+(91.5%) behind one of 63 gates at C = 8, and 6,341 of 6,949 (91.3%) behind
+one of 67 at C = 4.
 
 The new gates hang on the free clock, beside the correlator and back-end
 gates rather than behind them. Every correlator load falls in a cycle that
