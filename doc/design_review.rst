@@ -382,3 +382,160 @@ crossing paths, the slew of the new long nets, or the power rules.
        every corner. No hold repair was needed (ECO layout: fast hold
        +0.110 ns).
      - sign-off slack check on the ECO layout
+
+Release 2.0 review
+------------------
+
+The plan of release 2.0 (the main line at C = 8 with release 1.2's function,
+in release 1.2's outline, pins and floorplan, Specification section Sizing
+parameter) was read against the requirements, the Specification and the
+Interface document at commit d1ff766, together with the RTL, the testbench,
+the model and case generator, the sign-off configuration and its locked
+limits. The first C = 8 synthesis and placement (``make ci-flow`` on the RTL
+of commit 3327c56, 2026-12-21) was read from its reports and from the run
+record of the first release 2.0 placement (commit 210e40b).
+
+All runs were made on 2026-12-21. At C = 8 on commit d1ff766 the review ran
+``make bench``, ``make power-check``, ``make coverage``, ``make
+reset-xcheck``, ``make crossing-test``, ``make cases-check`` and ``make
+model-test``, and on the C = 8 placement ``make scan-shift`` and ``make
+reset-xcheck-netlist``. Copies of the testbench, kept in the build folder,
+carried the test fixes of rows W1 and W2, probes on the buffer port and the
+back end, or beats sent 18 to 48 cycles apart. The copy with the fixes also
+ran at C = 4, on a copy of the RTL with the top's default at 4 and on cases
+generated at 4. OpenROAD timed the east port on the placed DEFs of both
+widths, with ideal clocks and placement parasitics.
+
+No RTL or model fault was found at C = 8. These were worked through and found
+sound:
+
+* Buffer port. The longest run of reads is 95 cycles, as planned. At the
+  specified beat rate a finished word waited at most 78 cycles in phase 0 and
+  92 in phase 1, and no finished word met its phase's queue entry still
+  waiting. The strobe's re-anchoring, a core reset in mid-sweep and a strobe
+  on the first edge after a reset behave as specified (``+test=core_reset``,
+  ``+test=beat_positions``, ``+test=segments`` with the late strobe).
+* Store. Delays reach the back end exactly 32 cycles apart, the back end has
+  drained at least 2 cycles before each new delay, and the store's
+  assertions held in every run.
+* Hadamard, bins and detector. With the fix of row W1, every report of the
+  12 runs equals the model's, with preambles in all three bins, at odd delays and beyond the
+  set level. A search ends 4,178 cycles after its last sweep starts, about
+  870 beats after its last segment's first sample, where the model's busy
+  window ends at 877.
+* Clock gates. With the count of row W2 corrected, every idle and schedule
+  rule held in all 12 runs on the RTL, the synthesized netlist and the placed
+  netlist (54 searches judged in each).
+* Report latency. At most 6,433 cycles (``+test=latency``), against 36,864.
+* Resets and scan. Reset from unknown values left no control output unknown
+  on the RTL, the synthesized netlist and the placed netlist (1,644 checks
+  each), and all 8 chains of the placement shifted without a wrong bit.
+* Size. The placement has 33,341 cells and a core utilization of 50.3% in
+  the frozen outline (48.9% at the start), with the floorplan check passed
+  and no setup path failing.
+* East port. At placement, ``report_ready`` to the queue head keeps
+  +0.74 ns and the output register to the east pins +1.58 ns, against
+  +0.71 ns and +1.58 ns for release 1.1's RTL placed at C = 4.
+
+Power at the workload was argued, not measured, because no routed C = 8
+layout exists. Each segment makes the same SRAM accesses at both widths, as
+the power check judged (4,000 buffer reads, 256 store reads and 256 store
+writes for each SRAM and segment), and the correlators clock twice the
+window and chip registers for half the time. Coverage and error injection
+were not judged at C = 8, because the bench fails (row W1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - W1
+     - ``make bench`` at C = 8 fails in ``+test=ring_reset``. Its second
+       phase expects every report of search 0, though that search runs
+       with signatures 6 and 7 excluded (``RING_EXCLUSIONS_OLD``). The C = 8
+       case ``reset_recovery`` has a noise report of signature 6 in search 0
+       (delay 107, bin 2, peak 65), which the design rightly leaves out, so
+       the next 7 reports are compared one place off and 8 of 9 arrive. The
+       cases at C = 4 had no such report, because the generator's noise
+       draw follows the stream's length and so the width. ``make coverage``
+       fails on the same run. The design is right.
+     - serious
+     - The testbench expects search 0's reports less
+       ``RING_EXCLUSIONS_OLD``, as it does for search 1. A copy with this
+       change passed all 12 runs at C = 8, and all 12 at C = 4 on cases
+       generated at 4.
+     - ``+test=ring_reset``, then ``make coverage`` and ``make mutants``
+   * - W2
+     - ``make power-check`` at C = 8 fails all 12 runs with "71 activity
+       monitors, expected 75". Each correlator has 16 / C bank clock gates,
+       so C = 8 has 63 gates, but the testbench's count is fixed at 67 gates
+       and 8 SRAMs and the power check script looks for that line. Runs with
+       several phases stop at their next error check, so the check judged 0
+       of ``queue_full``'s 6 searches and 2 of ``strobe_rules``' 21. The
+       Specification's Clock gates section (67 gates, 64 cycles a delay,
+       banks of 72 flops loaded one cycle in four) and its endpoint counts
+       in Timing exceptions describe C = 4 only.
+     - serious
+     - The testbench expects 59 + 2 x 16 / C gates and 8 SRAMs, with C from
+       the case, and the power check script accepts the count that the
+       testbench judges with. The Specification gives the gate figures for
+       both widths. With both test changes on copies, all 12 runs passed on
+       the C = 8 RTL, synthesized netlist and placed netlist.
+     - ``make power-check``, ``make power-check-netlist``
+   * - W3
+     - The locked goal ``bench_segment_cycles`` allows 8,192 cycles, the
+       sweep at C = 4. At C = 8 the requirements allow 4,096, so sign-off
+       would pass a C = 8 design whose sweep took twice its time.
+     - minor
+     - The locked goal needs 4,096 for release 2.0, and the project does not
+       edit the locked limits. Until then the testbench holds the sweep to
+       exactly 32,768 / C cycles of the case's width.
+     - ``+test=workload`` (longest sweep in the status after the search),
+       then sign-off's goal check
+   * - W4
+     - The Sample buffer section says beats later than every 18 cycles are
+       handled and a finished pair waits at most 95 cycles, but no run sends
+       a late beat. At exactly 18 cycles the trigger sample (637, 13 modulo
+       16) fixes where finished words fall against the free slots, so the
+       runs see waits of 78 and 92 cycles only. With beats 18 to 48 cycles
+       apart (``latency`` case, three seeds), the reports stayed right and
+       the sweep took 4,096 cycles, but a pair's first word waited up to 96
+       cycles and its second up to 109. After the free slot of an r = 7
+       delay the next comes 96 cycles later.
+     - minor
+     - No overflow is possible, because the next word of a phase comes at
+       least 288 cycles later. The Specification gives 96 and 109 cycles as
+       the bounds, and the testbench gets a stream with late beats.
+     - to be added: a second stream in ``+test=beat_positions`` (the bench
+       already has the 12 runs that sign-off allows) with late beats
+   * - W5
+     - The plan sets release 2.0's power goal from the first C = 8
+       synthesis and placement, which give no power figure. With no window
+       in the sign-off configuration, ``power_mw`` is the workload run's
+       energy over its whole length, and the C = 8 run is shorter, because
+       its stream ends 400 beats after the last sweep at its own width
+       (2,842 beats and 381 us, against 3,070 beats and 411 us at C = 4).
+       The generator also draws other noise at each width.
+       Equal energy therefore reads about 8% more power at C = 8, and a C = 8
+       figure set beside release 1.2's 22.84 mW overstates the change.
+     - minor
+     - The power goal is set from the first routed C = 8 sign-off run, and
+       the widths are compared by sign-off's ``workload_energy_nj`` beside
+       ``power_mw``.
+     - to be added: sign-off power check on the first routed C = 8 layout,
+       both figures in its run record
+   * - W6
+     - The Sizing parameter section says the two widths' cell counts differ
+       by about 2%, so the rule that chose C = 4 (placed cells nearest the
+       31,000 estimate) no longer separates them. The 2% come from the
+       placements before the clock gates. The first release 2.0 placements
+       give 33,341 placed cells at C = 8 and 32,219 at C = 4 (3.5% apart,
+       27,706 and 26,858 synthesized), and the rule still picks C = 4.
+     - minor
+     - The section gives the present figures and rests the choice of C = 8
+       on the requirements' planned width and the shorter report latency.
+     - run record of the first release 2.0 placement
