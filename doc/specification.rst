@@ -665,19 +665,18 @@ to r - 1 of word j + 1, rotated into chip order. Its chip k has position
 k mod 16 = 8 (j mod 2) + lane, and belongs to the first half for j < 16, so
 each cycle adds into 8 fixed position accumulators.
 
-Sample words are written only in free slots and outside sweeps. In a sweep
-at C = 8 the longest run without a free slot is 95 cycles (delays r = 0, 1
-and 2 of one g), in which at most 6 beats arrive. With a beat every 18 cycles
-a finished pair of words (one each phase, samples 16 m + 14 and 16 m + 15,
-one beat apart) waits at most 95 cycles in the two-word queue. Beats that
-come later than every 18 cycles are handled too, because sweeps are keyed to
-sample counts, but a word can then finish just after a free slot: its wait
-is then up to 96 cycles, and the second word of its pair can wait for the
-next free slot after that (up to 109 cycles in the release 2.0 review, with beats 18 to 48 cycles
-apart). The next pair comes at least 288 cycles later, so the queue never
-overflows at any beat spacing. Every
-word that a sweep reads was complete, and written, more than 1,500 cycles
-before its first read.
+Sample words are written only in free slots and outside sweeps. In a sweep at
+C = 8 the longest run without a free slot is 95 cycles (delays r = 0, 1 and 2
+of one g), in which at most 6 beats arrive. With a beat every 18 cycles a
+finished pair of words (one each phase, samples 16 m + 14 and 16 m + 15, one
+beat apart) waits at most 95 cycles in the two-word queue. Beats that come
+later than every 18 cycles are handled too, because sweeps are keyed to sample
+counts, but a word can then finish just after a free slot: its wait is then up
+to 96 cycles, and the second word of its pair can wait for the next free slot
+after that (up to 109 cycles in the release 2.0 review, with beats 18 to 48
+cycles apart). The next pair comes at least 288 cycles later, so the queue
+never overflows at any beat spacing. Every word that a sweep reads was
+complete, and written, more than 1,500 cycles before its first read.
 
 Because the slot's first chip is lane 0 of a word, each phase starts with an
 aligned delay, which reads its own first word. Two boundary registers are
