@@ -749,9 +749,11 @@ module bearing_prach_tb;
                      data[47:44], data[43:40], data[39:38], data[37:31], data[30:15], data[14:0]);
   endfunction
 
-  function automatic void want_search(int search);
+  // Expect the reports of one search, less the signatures that its strobe sampled as excluded
+  function automatic void want_search(int search, logic [15:0] excluded = 16'h0000);
     for (int i = 0; i < search_report_count[search]; i++)
-      wanted.push_back(search_first_report[search] + i);
+      if (!excluded[expected[search_first_report[search] + i][43:40]])
+        wanted.push_back(search_first_report[search] + i);
   endfunction
 
   function automatic void want_all();
@@ -2151,10 +2153,8 @@ module bearing_prach_tb;
       fail("core_reset exclusions: the case must start three searches and ignore no strobe");
     if (errors > 0)
       abort_run();
-    for (int k = 1; k < 3; k++)
-      for (int i = 0; i < search_report_count[k]; i++)
-        if (k == 2 || !RESET_EXCLUSIONS_REISSUED[expected[search_first_report[k] + i][43:40]])
-          wanted.push_back(search_first_report[k] + i);
+    want_search(1, RESET_EXCLUSIONS_REISSUED);
+    want_search(2);
     reissued = excluding_frame(case_config, {14'd0, RESET_EXCLUSIONS_REISSUED});
     configure_excluding("exclusions before a core reset", case_config, {14'd0, RESET_EXCLUSIONS_BEFORE}, 0, 0, 0,
                         0, 0, 0);
@@ -2276,14 +2276,9 @@ module bearing_prach_tb;
       fail("ring_reset exclusions: the case must start three searches and ignore no strobe");
     if (errors > 0)
       abort_run();
-    want_search(0);
-    for (int k = 1; k < 3; k++) begin
-      logic [15:0] excluded;
-      excluded = k == 1 ? RING_EXCLUSIONS_OLD : RING_EXCLUSIONS_NEW;
-      for (int i = 0; i < search_report_count[k]; i++)
-        if (!excluded[expected[search_first_report[k] + i][43:40]])
-          wanted.push_back(search_first_report[k] + i);
-    end
+    want_search(0, RING_EXCLUSIONS_OLD);
+    want_search(1, RING_EXCLUSIONS_OLD);
+    want_search(2, RING_EXCLUSIONS_NEW);
     configure_excluding("old exclusions before the stream", case_config, {14'd0, RING_EXCLUSIONS_OLD}, 0, 0, 0, 0,
                         0, 0);
     start_stream();
@@ -2323,9 +2318,7 @@ module bearing_prach_tb;
     if (errors > 0)
       abort_run();
     want_search(0);
-    for (int i = 0; i < 16; i++)
-      if (expected[search_first_report[1] + i][43:40] != HELD_EXCLUDED)
-        wanted.push_back(search_first_report[1] + i);
+    want_search(1, 16'(1) << HELD_EXCLUDED);
     configure_excluding("held reports, nothing excluded before the stream", case_config, 30'd0, 0, 0, 0, 0, 0, 0);
     start_stream();
     wait_beat(search_beat[0] + UPDATE_AFTER_STROBE);
