@@ -196,10 +196,19 @@ module bearing_prach_tb;
     return (field < 1 ? 1 : field) + 1;
   endfunction
 
-  // Last beat of a search's busy window: its last sweep starts at sample 512 (S - 1) + 637 and the
-  // reports leave within 12 beats of its end.
+  // Beat that starts a segment's sweep: the one carrying sample 512 s + 637 of the slot
+  function automatic int sweep_start_beat(int strobe, int segment);
+    return strobe + 512 * segment + 637;
+  endfunction
+
+  // Beats that a sweep of 128 delays at 256 / C cycles each spans, rounded up
+  function automatic int sweep_beats();
+    return (sweep_cycles + BEAT_CYCLES - 1) / BEAT_CYCLES;
+  endfunction
+
+  // Last beat of a search's busy window: the reports leave within 12 beats of the last sweep's end.
   function automatic int busy_end_beat(int strobe, int segments);
-    return strobe + 512 * (segments - 1) + 637 + (sweep_cycles + BEAT_CYCLES - 1) / BEAT_CYCLES + 12;
+    return sweep_start_beat(strobe, segments - 1) + sweep_beats() + 12;
   endfunction
 
   function automatic logic [63:0] config_frame(logic [25:0] configuration);
@@ -277,8 +286,8 @@ module bearing_prach_tb;
         if (i <= busy_until) begin
           int sweep_end;
           stream_ignored++;
-          sweep_end = search_beat[search_count - 1] + 512 * (search_segments[search_count - 1] - 1) + 637
-                      + (sweep_cycles + BEAT_CYCLES - 1) / BEAT_CYCLES;
+          sweep_end = sweep_start_beat(search_beat[search_count - 1], search_segments[search_count - 1] - 1)
+                      + sweep_beats();
           if (i > sweep_end)
             fail($sformatf("%s: the strobe at beat %0d is taken as ignored, but search %0d's last sweep ends at beat %0d and the searcher may be idle by then",
                            name, i, search_count - 1, sweep_end));
@@ -358,8 +367,19 @@ module bearing_prach_tb;
   // enable an SRAM.
   localparam int STORE_ACCESSES_PER_SEGMENT = 256;
   localparam int BUFFER_READS_PER_SEGMENT = 4000;
+  localparam int SRAMS = 8;
+
+  // A finished word waits at most 95 cycles for a free read slot at C = 8, and fewer at C = 4.
   localparam int WRITE_SETTLE_CYCLES = 120;
-  localparam int POWER_MONITORS = 75;
+
+  // Gates at either width: 6 in each correlator, 32 in the sample buffers, 6 store write gates, the
+  // back end's 2, the queue's storage gate and 2 each in the code generator, control and sequencer
+  localparam int FIXED_CLOCK_GATES = 59;
+
+  // Each correlator adds one gate for each of its 16 / C banks of position sums.
+  function automatic int clock_gates();
+    return FIXED_CLOCK_GATES + 2 * (16 / int'(case_word[5]));
+  endfunction
 
   bit power_judging = 1'b0;
   bit stream_judged = 1'b1;
@@ -392,9 +412,9 @@ module bearing_prach_tb;
       $display("power: no activity monitors in this build, so the idle and schedule rules are not judged");
       return;
     end
-    if (bearing_prach_power::monitors != POWER_MONITORS)
-      fail($sformatf("power: %0d activity monitors, expected %0d (67 clock gates and 8 SRAMs)",
-                     bearing_prach_power::monitors, POWER_MONITORS));
+    if (bearing_prach_power::monitors != clock_gates() + SRAMS)
+      fail($sformatf("power: %0d activity monitors, expected %0d (%0d clock gates at %0d chips per cycle and %0d SRAMs)",
+                     bearing_prach_power::monitors, clock_gates() + SRAMS, clock_gates(), case_word[5], SRAMS));
     power_judging = 1'b1;
     $display("power: %0d activity monitors, judging from edge %0d", bearing_prach_power::monitors, core_edge + 1);
   endtask
@@ -762,6 +782,7 @@ module bearing_prach_tb;
   endfunction
 
   bit collect_reports = 1'b0;
+  int collect_end_beat = -1;
   logic [47:0] collected [$];
   logic [47:0] arrived [$];
   longint unsigned arrived_edge [$];
@@ -776,6 +797,9 @@ module bearing_prach_tb;
     if (collect_reports) begin
       collected.push_back(data);
       $display("report %0d taken without a model value: %s", collected.size(), report_text(data));
+      if (collect_end_beat >= 0 && first_edge > beat_edge(collect_end_beat))
+        fail($sformatf("report %0d is valid at edge %0d, after its search's busy window (edge %0d)", collected.size(),
+                       first_edge, beat_edge(collect_end_beat)));
       return;
     end
     arrived.push_back(data);
@@ -797,7 +821,7 @@ module bearing_prach_tb;
     end
 
     // Check the search's window
-    sweep_edge = beat_edge(search_beat[search] + 512 * (search_segments[search] - 1) + 637);
+    sweep_edge = beat_edge(sweep_start_beat(search_beat[search], search_segments[search] - 1));
     deadline_edge = beat_edge(search_busy_end[search]);
     if (first_edge <= sweep_edge + longint'(sweep_cycles))
       fail($sformatf("report %0d is valid at edge %0d, before search %0d's last sweep can end (edge %0d)",
@@ -1151,6 +1175,7 @@ module bearing_prach_tb;
       fail("saturation: the negated stream computes no report of signature 6");
 
     collect_reports = 1'b1;
+    collect_end_beat = search_busy_end[0];
     start_stream();
     wait (stream_done);
     core_cycles(200);
@@ -1219,9 +1244,10 @@ module bearing_prach_tb;
 
     configure("before the bursts", open_config, 0, sweep_cycles, 1, 0, 0, 0);
     collect_reports = 1'b1;
+    collect_end_beat = busy_end_beat(0, segments_of(open_config));
     start_stream();
     wait (stream_done);
-    core_cycles(9000);
+    wait_beat(collect_end_beat + 4);
     check_collected("noise", BURST_SLOT);
     check_computed("noise");
     final_status("after the bursts", open_config, 2, 0, 0, 0, status);
@@ -1572,6 +1598,9 @@ module bearing_prach_tb;
     check_status("after a ring reset and a refused frame", status, in_force, 0, 0, 0, 0, 0, bad);
   endtask
 
+  // Beats from the first sweep's start to a core reset in search 0: 1,134 cycles, inside a sweep of 4,096 or 8,192
+  localparam int RESET_INTO_SWEEP = 63;
+
   // Core reset alone, in mid-traffic
   task automatic run_core_reset();
     logic [63:0] status;
@@ -1602,10 +1631,10 @@ module bearing_prach_tb;
     start_stream();
 
     // Reset during the first search's sweep with the update toggle at 1 and no request pending
-    wait_beat(search_beat[0] + 700);
+    wait_beat(sweep_start_beat(search_beat[0], 0) + RESET_INTO_SWEEP);
     $display("core_reset: reset during search 0 after %0d updates", ring_updates);
     rst_core_n = 1'b0;
-    release_beat = search_beat[0] + 702;
+    release_beat = sweep_start_beat(search_beat[0], 0) + RESET_INTO_SWEEP + 2;
     strobe_beat = release_beat;
     core_negedge_after(beat_edge(release_beat) - 1);
     rst_core_n = 1'b1;
@@ -1977,6 +2006,7 @@ module bearing_prach_tb;
     taken_edge.delete();
     collected.delete();
     collect_reports = 1'b0;
+    collect_end_beat = -1;
     check_report_deadline = 1'b1;
     strobe_beat = -1;
     negate_from = -1;
@@ -1994,8 +2024,9 @@ module bearing_prach_tb;
   endtask
 
   // With report_ready high, a report must be first valid a fixed number of edges after its search's
-  // strobe plus one edge for each signature before its own, whatever the search excludes, because an
-  // excluded signature keeps its cycle in the report step. The run's first report gives that number.
+  // last sweep starts plus one edge for each signature before its own, whatever the search excludes,
+  // because an excluded signature keeps its cycle in the report step. The run's first report gives
+  // that number.
   function automatic void check_report_slots(string label);
     longint reference;
     int slipped;
@@ -2005,12 +2036,13 @@ module bearing_prach_tb;
       int search;
       longint offset;
       search = int'(expected[wanted[i]][79:64]);
-      offset = longint'(arrived_edge[i]) - longint'(beat_edge(search_beat[search])) - longint'(arrived[i][43:40]);
+      offset = longint'(arrived_edge[i]) - longint'(beat_edge(sweep_start_beat(search_beat[search], search_segments[search] - 1)))
+               - longint'(arrived[i][43:40]);
       if (i == 0)
         reference = offset;
       else if (offset != reference) begin
         slipped++;
-        fail($sformatf("%s: report %0d (search %0d, signature %0d) is first valid %0d edges after its strobe, expected %0d",
+        fail($sformatf("%s: report %0d (search %0d, signature %0d) is first valid %0d edges after its last sweep starts, expected %0d",
                        label, i + 1, search, arrived[i][43:40], offset + longint'(arrived[i][43:40]),
                        reference + longint'(arrived[i][43:40])));
       end
@@ -2018,7 +2050,7 @@ module bearing_prach_tb;
     if (arrived.size() == 0)
       fail($sformatf("%s: no report to time", label));
     else if (slipped == 0)
-      $display("%s: all %0d reports first valid %0d edges after their strobe plus their signature", label,
+      $display("%s: all %0d reports first valid %0d edges after their last sweep starts, plus their signature", label,
                arrived.size(), reference);
   endfunction
 
@@ -2046,7 +2078,7 @@ module bearing_prach_tb;
                k + 1, k);
       configure_excluding($sformatf("exclusions during search %0d", k), case_config, case_frame_high(k + 1), 1,
                           k == 0 ? 0 : sweep_cycles, k, 0, 0, 0);
-      if (core_edge >= beat_edge(search_beat[k] + 637))
+      if (core_edge >= beat_edge(sweep_start_beat(search_beat[k], 0)))
         fail($sformatf("exclusions: the frame for search %0d came after search %0d's first sweep started", k + 1, k));
     end
 
@@ -2161,7 +2193,7 @@ module bearing_prach_tb;
     start_stream();
 
     // Core reset in search 0, with an update inside it
-    wait_beat(search_beat[0] + 700);
+    wait_beat(sweep_start_beat(search_beat[0], 0) + RESET_INTO_SWEEP);
     $display("core_reset exclusions: reset during search 0, frame %016h updated inside it", reissued);
     @(negedge clk_ring);
     rst_core_n = 1'b0;
@@ -2210,10 +2242,11 @@ module bearing_prach_tb;
     configure("before the zero stream", case_config, 0, sweep_cycles, 2, 0, 0, 0);
     collected.delete();
     collect_reports = 1'b1;
+    collect_end_beat = busy_end_beat(0, segments_of(case_config));
     $display("zero stream: search %0d of the run, with no reset since the last", 3);
     start_stream();
     wait (stream_done);
-    core_cycles(9000);
+    wait_beat(collect_end_beat + 4);
     foreach (collected[i])
       fail($sformatf("zero stream: report %0d after a search on zeros: %s", i + 1, report_text(collected[i])));
     check_computed("zero stream");
