@@ -4,7 +4,7 @@ SHELL := /bin/bash
 CONFIG := signoff/bearing_prach.toml
 JOBS ?= 8
 
-.PHONY: all ci cases cases-check model-test bench mutants coverage early signoff clean
+.PHONY: all ci cases cases-check model-test bench bench-cpc4 mutants coverage early signoff clean
 
 all: bench
 
@@ -24,6 +24,11 @@ model-test:
 bench:
 	signoff run $(CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/bench
 
+# Every testbench run at 4 chips per cycle, on a copy of the top and cases written under build/
+bench-cpc4:
+	python3 scripts/bench_width.py --chips-per-cycle 4 --directory build/cpc4 --cases build/cases/cpc4
+	signoff run build/cpc4/bearing_prach.toml --only design,bench -j $(JOBS) --out build/signoff/bench-cpc4
+
 # Error-injection runs of the testbench
 mutants:
 	signoff run $(CONFIG) --only mutants -j $(JOBS) --out build/signoff/mutants
@@ -33,7 +38,7 @@ coverage:
 	signoff run $(CONFIG) --only coverage -j $(JOBS) --out build/signoff/coverage
 
 # What runs on every landing
-ci: cases-check model-test bench power-check crossing-test coverage mutants ci-flow
+ci: cases-check model-test bench bench-cpc4 power-check crossing-test coverage mutants ci-flow
 
 clean:
 	rm -rf build/signoff build/flow build/synth

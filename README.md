@@ -181,7 +181,8 @@ Open from release 1.1:
   gate pulses inside a search.
 - Sign-off leaves the SRAMs' insides and metal density unchecked; the
   Integration notes list all it leaves out.
-- The cases at 8 chips per cycle are not committed.
+- The cases at 4 chips per cycle are not committed; `make bench-cpc4` writes
+  them from the generator for each run.
 
 Release 1.0 stays buildable from its commit: clone the repository beside the
 locked limits, check out 2d75aa4 and run `make signoff` and `make handoff`,
@@ -208,6 +209,7 @@ SG13G2 PDK under `$PDK_ROOT`.
 |---|---|---|
 | `bash .ci/run` | the test command: what CI runs on every landing (`make ci`), release 1.2's patched sources included | 7 min 20 s (clean checkout of 7fbb09e, `env -i PATH=... bash .ci/run`) |
 | `make bench` | the lock, design and testbench checks on the RTL | part of CI |
+| `make bench-cpc4` | the design and testbench checks at 4 chips per cycle, on a copy of the top, cases, design description and sign-off configuration that `scripts/bench_width.py` writes under `build/cpc4` and `build/cases/cpc4` (the committed files stay at 8) | part of CI, 45 s |
 | `make coverage`, `make mutants` | coverage and error injection of the testbench | part of CI |
 | `make crossing-test` | the crossing unit test (synchronizer skew) | part of CI |
 | `make power-check`, `make power-check-netlist` | the testbench with activity monitors on every clock gate and SRAM, on the RTL (part of CI), and on release 1.1's synthesized and routed netlists (part of `make own-checks`) | 20 s on the RTL, about 45 s a netlist |
