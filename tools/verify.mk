@@ -1,7 +1,7 @@
 # Scan shift and four-state reset checks with the team's simulator
 
 SHELL := /bin/bash
-CHIPS_PER_CYCLE ?= 4
+CHIPS_PER_CYCLE ?= 8
 PDK_ROOT ?= /opt/pdk
 POPPY ?= poppy
 LAYPNR ?= $(shell command -v laypnr)
