@@ -15,6 +15,16 @@ early sign-off run included. The C = 4 column is release 1.2's RTL, placed
 afresh by the main line's flow; the last column is release 1.2's routed
 layout from its sign-off run (commit 6f89974), for scale.
 
+Before the width changed, release 1.2's patches were applied to ``rtl/`` and
+``tb/`` (commit befdd0c), and ``make bench`` at C = 4 passed 16 of 16 on the
+folded sources. The same commit took two steps out of the ECO stage's edit
+script, a do-not-touch mark set on every cell and net and cleared with
+nothing between, and a second legalization that only a dropped repair step
+had used. A clone of release 1.2's landing commit (a5ec7d0) with the new
+script and release 1.1's routed start ran ``make eco-layout`` on
+2026-12-21 (26 s) and wrote the same ``6_final.def`` as release 1.2 (MD5
+6c849407), 156 cells added and none moved.
+
 Timing is at the slow corner with ideal clocks, scan flops, clock gates, 5%
 early and late derates and the 0.217 ns setup uncertainty, read from the
 functional constraints, with placement parasitics.
@@ -46,6 +56,12 @@ placed cell area to C = 4. The correlators take 80 flops more each and the
 code generator 4, while the sequencer has 8 fewer. Each correlator has one
 bank clock gate a bank, and the banks fall from 4 to 2 (16 / C), so C = 8
 has 4 clock gates fewer.
+
+Sign-off's size check on the C = 8 synthesized netlist (``signoff run
+signoff/bearing_prach.toml --only size``, same date) passed, with 26,418 of
+the 62,000 cells planned and a ``synth_cells`` figure of 27,698. Sign-off
+counts the cells in its own way, so its figures differ a little from the
+table's.
 
 Release 1.2's routed area is 6.4% above the C = 4 placement, from the clock
 tree, hold cells and the ECO. The same growth puts C = 8 at about 734,500

@@ -5,15 +5,18 @@ hardened flat on IHP SG13G2. It correlates two antennas' samples against the
 cell's preamble scrambling code at 128 half-chip delays, separates the 16
 signatures with a Hadamard transform, accumulates energy in six SRAMs over 2
 to 16 segments, and reports every signature whose peak stands above a
-programmable multiple of the mean cell energy. It runs at 138.24 MHz
-(`clk_core`) with a 25 MHz register ring (`clk_ring`), eight 256x64 SRAMs
-and 4 chips per cycle in each correlator. Release 1.2 lets the host exclude
-the signatures that its cell does not offer (configuration frame bits
-49:34), added as a functional ECO on release 1.1's routed layout with no
-start cell moved. Release 1.1 took a third of the power and an eighth of the
-standard-cell area out of release 1.0.
+programmable multiple of the mean cell energy, leaving out the signatures
+that the host excludes. It runs at 138.24 MHz (`clk_core`) with a 25 MHz
+register ring (`clk_ring`) and eight 256x64 SRAMs.
 
-<img src="doc/layout_eco.png" alt="Release 1.2 layout, the ECO's 156 new cells in red" width="320">
+The main line is ahead of the last release. It holds release 1.2's function
+at 8 chips per cycle in each correlator, the grade planned for release 2.0,
+in release 1.2's outline and pins: a sweep takes 4,096 cycles where releases
+1.0 to 1.2, built at 4 chips per cycle, take 8,192. The main line is laid out
+through placement only. Releases 1.0 to 1.2 rebuild from their own commits
+and were judged with the limits file committed with them.
+
+<img src="doc/layout_placed.png" alt="Main line placed at 8 chips per cycle, the eight SRAMs in green" width="320">
 
 ## Targets and results
 
@@ -22,59 +25,40 @@ standard-cell area out of release 1.0.
 | 1.0 | 2d75aa4 | SIGNOFF PASS | nothing open |
 | 1.1 | 4a44ff2 | SIGNOFF OPEN: error injection, a `tool:` row | SIGNOFF FAIL: error injection |
 | 1.2 | 6f89974 | SIGNOFF OPEN: error injection, a `tool:` row | SIGNOFF FAIL: error injection |
+| main, 8 chips per cycle | @CI@ | not laid out beyond placement | |
 
-Release 1.2 is released at commit 6f89974 but, like release 1.1, is **not
-signed off**: error injection counts 25 of 30 mutants against the 26 needed
-(see Status). Its figures come from one run: `make signoff
-SIGNOFF_FLAGS=--record` in a clean checkout of 6f89974 placed beside the
-locked limits, started 23:24 UTC on 2026-12-20 (62 min 4 s). It rebuilt
-release 1.1's routed layout (the same `6_final.def` as release 1.1) and its
-sign-off run again ended SIGNOFF OPEN with 28 passed. It then built the ECO
-(`make eco-layout`), and sign-off on the ECO layout
-(`signoff/bearing_prach_eco.toml`) ended SIGNOFF OPEN: 29 checks passed,
-the equivalence checks, the frozen start and all goals among them, and the
-one open item is error injection, whose `tb/pending` row gives a `tool:`
-reason. Every own check on the ECO layout passed: scan shift through all 8
-chains with the 48 new flops, the four-state reset check on the patched RTL
-and the ECO netlist, the power check on the patched RTL and both netlists,
-the clock trees, the SRAM read pins and the strict antenna deck. The release
-run on the same layout (`signoff run signoff/bearing_prach_eco.toml
---release`, 9 min 7 s) ended SIGNOFF FAIL with 30 passed, the record among
-them, and error injection failed, because a release counts no pending row.
-`make handoff-views` and `make eco-handoff` wrote the ECO layout's views and
-read them back (20 of 20 interface comparisons, 7 of 7 LEF and GDS checks),
-and its LEF equals release 1.1's byte for byte. The run record is
-`runs/release_1_2.rst`. Later commits change records and documents, and
-mend the ECO script after a last review (a carrier net that the layout lacks
-now stops the edit, where it was created empty, and one procedure finds
-branch points); `make eco-layout` at 02fcb35 rebuilt the same `6_final.def`
-(MD5 6c849407) and the same picture.
-Release 1.1's figures below come from its own sign-off run, a clean checkout
-of 4a44ff2 on 2026-12-20 (`runs/release_1_1.rst`), which the rebuilt release
-1.1 layout of this run repeats.
+The main line's figures come from two sources. The testbench, coverage,
+error injection, power check and placement figures are those of CI on a
+clean checkout of @CI@ (`env -i PATH=... bash .ci/run`, @CIDATE@,
+@CITIME@), whose placement equals the one measured in the run record of the
+first release 2.0 placement (`runs/release_2_0_placement.rst`), where the
+sizes and placed timing are read. Release 1.2's figures come from its
+sign-off run (a clean checkout of 6f89974, `make signoff
+SIGNOFF_FLAGS=--record`, 2026-12-20, `runs/release_1_2.rst`), on the ECO
+layout built from release 1.1's routed database.
 
-| Target | Limit | Release 1.1 | Release 1.2 |
+| Target | Limit | Main line, 8 chips per cycle | Release 1.2, 4 chips per cycle |
 |---|---|---|---|
-| `clk_core`, func, setup at slow (1.08 V, 125 C) | 7.2338 ns with 0.217 ns uncertainty and 5% OCV; kept at least +0.217 ns | +0.541 ns | +0.516 ns, TNS 0 |
-| Hold, func, slow and fast | 0.05 ns uncertainty; kept at least +0.047 ns | +0.374 / +0.117 ns | +0.329 / +0.110 ns |
-| Scan shift mode at 40 ns, setup and hold | both corners | +17.820 / +0.117 ns | +17.819 / +0.110 ns |
-| Clock insertion delay, skew (slow) | at most 2.7 ns | 1.732 ns, 0.175 ns | 1.740 ns, 0.183 ns |
-| SRAM clock branch ahead of its registers | serves the SRAM inputs' hold | 0.77 to 0.82 ns (store), 1.25 to 1.28 ns (buffers) | 0.77 to 0.82 ns, 1.25 to 1.28 ns |
-| Static IR drop, worst rail | 3%, of which 1% for the block (Integration notes) | 0.162% | 0.162% |
-| Outline, pins, supply straps | fixed at RTL freeze | core 1,887.36 x 1,512.00 um, die 1,907.52 x 1,534.68 um | unchanged, LEF equal to 1.1's byte for byte |
-| Routing layers | signals Metal2 to Metal5, nothing on TopMetal2 | met, 0 router violations | met, 0 router violations |
-| DRC, LVS, antennas | no marker | clean; strict antenna deck 31 rules, 0 markers | clean; strict antenna deck 31 rules, 0 markers |
-| SRAM read pins | within the 64 fF of their delay tables | 6.4 fF | 6.4 fF |
-| Segment time, four-segment run | at most 8,192 cycles | 8,192 | 8,192 |
-| Report latency | at most 36,864 cycles | 10,529 | 10,529 |
-| Coverage | 90% of lines and branches | 100% and 99.7% | 100% (798) and 99.7% (286 of 287) |
+| `clk_core`, func, setup at slow (1.08 V, 125 C) | 7.2338 ns with 0.217 ns uncertainty and 5% OCV; kept at least +0.217 ns | +0.742 ns at placement, ideal clocks (flow's report) | +0.516 ns, TNS 0 (sign-off) |
+| Hold, func, slow and fast | 0.05 ns uncertainty; kept at least +0.047 ns | not measured (no clock tree) | +0.329 / +0.110 ns |
+| Segment time, four-segment run | the chosen width's sweep: 4,096 cycles at 8 (the locked goal still allows 8,192) | 4,096 | 8,192 |
+| Report latency | at most 36,864 cycles | 6,433 | 10,529 |
+| Testbench at the other width | every run passes | 16 of 16 at 4 chips per cycle (`make bench-cpc4`) | |
+| Coverage | 90% of lines and branches | 100% (798) and 99.7% (286 of 287) | 100% (798) and 99.7% (286 of 287) |
 | Error injection | 85% of 30, 70% of 20 in control | 83% (25 of 30), `tool:` row; 95% | 83% (25 of 30), `tool:` row; 95% |
-| Idle and search activity | no SRAM access or gate pulse while idle beyond the stream's and the ring's | power check passed, RTL and both netlists | power check passed, RTL and both netlists, 51 searches judged in each |
-| Power at the workload (typical corner) | at most 32.4 mW | 22.81 mW | 22.84 mW |
-| Standard-cell area | at most 775,650 um2 | 709,989 um2 | 714,006 um2 |
-| ECO: cells added, moved | at most 202 added, none moved (Specification, ECO targets) | | 156 added, 0 moved |
+| Idle and search activity | no SRAM access or gate pulse while idle beyond the stream's and the ring's | power check passed on the RTL, 71 monitors, 54 searches judged | passed on the RTL and both netlists |
+| Equivalence, placed netlist against the RTL | proved | equivalent | equivalent (sign-off) |
+| Outline and pins | fixed at RTL freeze: die 1,907.52 x 1,534.68 um | kept (floorplan check) | kept |
+| Placed cells, with the 8 SRAMs | planned about 31,000; ceiling 62,000 | 33,341 at placement | 35,234 routed |
+| Standard-cell area | at most 775,650 um2 (release 1.1's goal) | 690,290 um2 at placement | 714,006 um2 routed |
+| Utilization of the core | | 50.3% at placement | |
+| Power at the workload (typical corner) | at most 32.4 mW (release 1.1's goal) | not measured | 22.84 mW |
+| Static IR drop, DRC, LVS, antennas | 3%; no marker | not run | 0.162%; clean |
 
 ### Release 1.1 against release 1.2
+
+The tables below are the releases' records, at 4 chips per cycle.
+
 
 Release 1.2's layout is release 1.1's routed database with the ECO's edit
 (`runs/release_1_2.rst`). Sign-off's `[frozen]` check compares it with
@@ -126,68 +110,87 @@ sign-off's slack check (`runs/runs.csv`).
 
 ## Status
 
+### Main line
+
+Closed on the main line:
+
+- Release 1.2's RTL and testbench changes are part of `rtl/` and `tb/`, so
+  the exclusions are the main line's function. The ECO scripts stay as the
+  flow's ECO stage (`make eco-layout`), which takes its start in `ECO_START`
+  and the change from patches in `eco/`, and stops while `eco/` holds none.
+  Its edit script lost two steps that did nothing, and on release 1.2's
+  commit with release 1.1's routed start it still builds release 1.2's
+  routed DEF byte for byte (MD5 6c849407, `runs/release_2_0_placement.rst`).
+- The top, the flow, sign-off's configuration and the case generator default
+  to 8 chips per cycle, and the committed cases are at 8. The generator
+  writes the cases of 4 chips per cycle into another folder.
+- A design review of the 8-chips-per-cycle grade (design review, rows W1 to
+  W6) found no fault in the RTL or the model. It found two testbench faults
+  that failed CI at the new width, which are fixed, and a late-beat stream
+  that no run sent, which is now a test.
+- The testbench holds at both widths: `make bench` at 8 and `make
+  bench-cpc4` at 4 both pass 16 of 16, and the power check expects the
+  monitors that each width gives (71 at 8, 75 at 4). Every changed check
+  was seen failing on a faulty copy (`runs/verification.rst`).
+- The first synthesis and placement at 8 chips per cycle are measured beside
+  release 1.2's RTL placed at 4 by the same flow
+  (`runs/release_2_0_placement.rst`).
+
+Open on the main line:
+
+- Nothing is laid out beyond placement, so hold, power, IR drop, DRC, LVS
+  and the clock tree are not measured at 8 chips per cycle, and release
+  2.0's area and power goals are not yet set. The review (row W5) asks for
+  the power goal to be set from the first routed run, with the workload
+  energy beside the power, since the run at 8 chips per cycle is shorter.
+- Error injection counts 25 of 30 against 26 at 8 chips per cycle too.
+  Three survivors change only power, and the power check fails each of them
+  in all 12 runs, but sign-off's proofs that would set them aside stop at
+  20 s of CPU and its bench rules refuse the monitors. Three change no port
+  in functional operation. The `tb/pending` row gives the reason of the
+  sign-off command (`tool:`), tried again with sign-off 1.6d at
+  `patience = 4`.
+- The locked throughput goal allows 8,192 cycles, the sweep at 4 chips per
+  cycle. At 8 the requirements allow 4,096, which only the testbench holds
+  today (review row W3).
+- The reset recovery is the one path group that is clearly tighter at 8
+  (+1.08 ns against +1.82 ns at placement), through a chain of placement
+  buffers with no tree of its own.
+- The flow's placement report lists two slew misses on store SRAM data pins
+  at 8 that OpenROAD does not see on the same placement; the two readings
+  were not reconciled.
+- The specification's timing-exception endpoint counts are still those of
+  the layouts at 4 chips per cycle.
+- The run at 4 chips per cycle covers the testbench only; coverage, error
+  injection and the power check run at 8.
+
+### Releases
+
 Release 1.2 is not signed off, for the same reason as release 1.1: error
 injection counts 25 of 30 mutants against the 26 needed, and its `tb/pending`
-row gives a reason of the sign-off command (`tool:`). The patched design
-draws the same five survivors as release 1.1, and the one mutant drawn in
-the exclusion logic is caught. Two survivors change only power (an SRAM
-enabled while idle, the detector's gate held open); the power check catches
-them with activity monitors that sign-off's bench may not use, and sign-off's
-own proofs that would set them aside stop at 20 s of CPU. One inverted bit
-shows only with `test_mode` high (traced in simulation), and two registers
-are loaded before every use (`runs/verification.rst`). The `tool:` rows were
-tried again with sign-off 1.6d: `make mutants` on release 1.1's RTL and
-testbench still ends at 25 of 30 with the same survivors, and no mutant is
-set aside.
+row gives a reason of the sign-off command (`tool:`). Two survivors change
+only power and are caught by the power check, one inverted bit shows only
+with `test_mode` high, and two registers are loaded before every use. Its
+other open items, and those of release 1.1, are listed in the run records
+`runs/release_1_2.rst` and `runs/release_1_1.rst`:
 
-Closed in 1.2: the signature exclusions in the specification, the interface
-and the model, with a generated case of 19 searches; the review of the plan
-before the patch (design review, rows X1 to X12) and its fixes; the
-testbench patch, whose added phases were each seen failing on a faulty copy;
-the ECO flow (`make eco-layout`), which computes the patch by simulating both
-netlists, keeps every start cell in place, holds the fanout limit with new
-leaf, branch and isolation buffers, stitches the new flops into their
-domain's chain, and routes only the changed nets, repeating exactly at 8
-threads; the ECO's own sign-off configuration with its `[frozen]` start and
-targets; the release 1.2 exception counts; the own checks and hand-off views
-on the ECO layout.
-
-Open or thin in 1.2:
-
-- Error injection, above.
 - A core reset that failed to clear the exclusions would not be seen at the
-  ports, because only a good frame enables the searcher again and it loads
-  the exclusions with the other fields (`runs/verification.rst`).
+  ports.
 - The ECO adds isolation buffers by a rule of distance and start slack, not
-  by timing repair, and left the design's worst setup 25 ps below release
-  1.1's. The new shadow flops sit up to 76 um from where the patch aimed
-  them, because the ring around them is full.
-- The cell ceiling of 202 was derived after the first trial edits, not
-  before every ECO run (Specification, ECO targets).
-- The release 1.1 layout's own open items stand (below).
-
-Open from release 1.1:
-
-- Hold cells doubled (658 to 1,342), the price of the routed margin of
-  0.09 ns and of the second repair at the SRAM inputs.
+  by timing repair, and left setup 25 ps below release 1.1's.
+- Hold cells doubled in release 1.1 (658 to 1,342).
 - The five placement draws of release 1.1 were judged by sign-off's slack
   check alone.
-- Release 1.1 is cycle-identical to release 1.0 in functional operation, as
-  the testbench shows; an equivalence proof between the two ran out of time.
-- The pins of the west and east edges, the scan outputs and `test_mode` moved
-  in release 1.1 (Integration notes); release 1.2 keeps them where 1.1 has
-  them.
+- An equivalence proof between releases 1.0 and 1.1 ran out of time.
+- The pins of the west and east edges, the scan outputs and `test_mode`
+  moved in release 1.1 (Integration notes).
 - The power check runs the netlists from unknown values only, and counts no
   gate pulses inside a search.
-- Sign-off leaves the SRAMs' insides and metal density unchecked; the
-  Integration notes list all it leaves out.
-- The cases at 4 chips per cycle are not committed; `make bench-cpc4` writes
-  them from the generator for each run.
+- Sign-off leaves the SRAMs' insides and metal density unchecked.
 
-Release 1.0 stays buildable from its commit: clone the repository beside the
-locked limits, check out 2d75aa4 and run `make signoff` and `make handoff`,
-as its own README says. Release 1.1 likewise from 4a44ff2. The locked limits
-of today equal those both were judged with.
+Each release rebuilds from its commit: clone the repository beside the
+locked limits, check out the commit and run `make signoff` (and `make
+handoff`), as that commit's README says.
 
 ## Using the repository
 
@@ -207,24 +210,24 @@ SG13G2 PDK under `$PDK_ROOT`.
 
 | Command | What it does | Time on this machine |
 |---|---|---|
-| `bash .ci/run` | the test command: what CI runs on every landing (`make ci`), release 1.2's patched sources included | 7 min 20 s (clean checkout of 7fbb09e, `env -i PATH=... bash .ci/run`) |
-| `make bench` | the lock, design and testbench checks on the RTL | part of CI |
+| `bash .ci/run` | the test command: what CI runs on every landing (`make ci`) | @CITIME@ (clean checkout of @CI@, `env -i PATH=... bash .ci/run`) |
+| `make bench` | the lock, design and testbench checks on the RTL at 8 chips per cycle | part of CI |
 | `make bench-cpc4` | the design and testbench checks at 4 chips per cycle, on a copy of the top, cases, design description and sign-off configuration that `scripts/bench_width.py` writes under `build/cpc4` and `build/cases/cpc4` (the committed files stay at 8) | part of CI, 45 s |
 | `make coverage`, `make mutants` | coverage and error injection of the testbench | part of CI |
 | `make crossing-test` | the crossing unit test (synchronizer skew) | part of CI |
-| `make power-check`, `make power-check-netlist` | the testbench with activity monitors on every clock gate and SRAM, on the RTL (part of CI), and on release 1.1's synthesized and routed netlists (part of `make own-checks`) | 20 s on the RTL, about 45 s a netlist |
+| `make power-check`, `make power-check-netlist` | the testbench with activity monitors on every clock gate and SRAM, on the RTL (part of CI), and on the synthesized and routed netlists (part of `make own-checks`) | 20 s on the RTL, about 45 s a netlist |
 | `make cases-check`, `make model-test` | the cases against their generator, and the model's own tests | part of CI |
-| `make ci-flow` | synthesis through detailed placement, the placed-design gate, the floorplan and scan check, equivalence with the RTL and the early sign-off run | part of CI |
-| `make final` | synthesis and the layout to GDS | about 1.5 min |
-| `make signoff` | `make final`, the whole sign-off run on release 1.1's routed layout, `make eco-layout`, the whole sign-off run on the ECO layout (`signoff/bearing_prach_eco.toml`), then `make eco-own-checks` (`SIGNOFF_FLAGS=--record` records both runs' figures in `runs/signoff.csv`) | 62 min 4 s from a clean checkout of 6f89974 |
-| `make own-checks` | the own checks on release 1.1's layout: floorplan and scan targets, scan shift, reset from X, the power check on the netlists, clock trees, SRAM read loads and the strict antenna deck | about 15 min |
-| `make antenna-strict` | the strict antenna deck on the GDS, part of `make signoff` | 9 min 40 s in the release 1.0 run |
-| `make handoff` | `make final`, then the views into `build/handoff/cpc4/`: GDS, LEF, the netlist with and without supplies, each mode's SDC, one SPEF, and slow and fast Liberty models | 1 min 33 s from a clean checkout, with `make handoff-check` |
+| `make ci-flow` | synthesis through detailed placement, the placed-design gate, the floorplan and scan check, equivalence with the RTL and the early sign-off run | part of CI, about 1.5 min |
+| `make place-timing`, `make size-figures` | slow-corner timing of the placement, and cells by kind, area and utilization of the synthesized netlist and the placement | under a minute |
+| `make final` | synthesis and the layout to GDS | not run at 8 chips per cycle |
+| `make signoff` | `make final`, the whole sign-off run on the routed layout, then `make own-checks` (`SIGNOFF_FLAGS=--record` records the run's figures in `runs/signoff.csv`) | not run at 8 chips per cycle; 62 min 4 s for release 1.2 |
+| `make own-checks` | the own checks on the routed layout: floorplan and scan targets, scan shift, reset from X, the power check on the netlists, clock trees, SRAM read loads and the strict antenna deck | about 15 min at release 1.1 |
+| `make antenna-strict` | the strict antenna deck on the GDS, part of `make own-checks` | 9 min 40 s in the release 1.0 run |
+| `make handoff` | `make final`, then the views into `build/handoff/cpc8/`: GDS, LEF, the netlist with and without supplies, each mode's SDC, one SPEF, and slow and fast Liberty models | 1 min 33 s at release 1.1, with `make handoff-check` |
 | `make handoff-check` | reads the views back: the models in a wrapper against flat timing, the LEF against the integration notes and the GDS | 6 s |
-| `make eco-bench`, `make eco-mutants` | release 1.2's patched RTL and testbench (`eco/`, applied to `build/eco/src`): lock, design, bench, and error injection | part of CI |
-| `make eco-layout` | synthesis of the patched RTL, the patch, its edit of release 1.1's routed database (`build/flow/results/.../cpc4`), then the final report and GDS in `.../cpc4_eco` | about 40 s after `make final` |
-| `make eco-own-checks` | scan shift, reset from X, the power check (patched testbench, RTL and both netlists), clock trees, SRAM read loads and the strict antenna deck on the ECO layout | 13 min 27 s |
-| `make eco-handoff` | the ECO layout's views into `build/handoff/cpc4_eco/`, read back, and its LEF compared with release 1.1's (`make handoff` first) | about 15 s |
-| `make eco-image` | `doc/layout_eco.png`, the ECO layout with its new cells marked | 5 s |
+| `make eco-layout` | the ECO stage: synthesis of the RTL with the patches in `eco/` applied (in `build/eco/src`), the patch found by simulating both netlists, its edit of the routed start in `ECO_START` (the main layout by default), then the final report and GDS in `.../cpc8_eco`; it stops while `eco/` holds no patch | about 40 s at release 1.2 |
+| `make eco-own-checks`, `make eco-handoff` | the own checks and the hand-off views on the edited layout, its LEF compared with the start's | 13 min 27 s and 15 s at release 1.2 |
+| `make eco-bench`, `make eco-mutants` | the patched sources' bench and error injection, with the edited layout's sign-off configuration in `ECO_CONFIG` | |
+| `make layout-image`, `make eco-image` | `doc/layout_placed.png`, and a picture of an edited layout with its new cells marked | 5 s |
 
 `build/` is where every result goes; it can be a link to a larger disk.
