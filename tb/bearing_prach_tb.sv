@@ -201,14 +201,69 @@ module bearing_prach_tb;
     return strobe + 512 * segment + 637;
   endfunction
 
+  // Beat spacing, in cycles after beat 0. With seed 6 the late stream below holds a finished word that
+  // waits 96 cycles for a free slot and a second word that waits 110, the longest waits of twelve seeds
+  // tried with a probe on a copy of the RTL.
+  localparam logic [15:0] LATE_SEED = 16'h0006;
+  localparam int LATE_SPREAD = 31;
+
+  int beat_offset [0:MAX_BEATS-1];
+  int gap_shortest;
+  int gap_longest;
+
+  // Space the beats 18 cycles apart, or 18 + n cycles with n from a fixed-seed LFSR in 0 to 30
+  function automatic void space_beats(bit late);
+    logic [15:0] lfsr;
+    lfsr = LATE_SEED;
+    beat_offset[0] = 0;
+    for (int i = 1; i < MAX_BEATS; i++) begin
+      int gap;
+      gap = BEAT_CYCLES;
+      if (late) begin
+        lfsr = {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
+        gap += int'(lfsr) % LATE_SPREAD;
+      end
+      beat_offset[i] = beat_offset[i - 1] + gap;
+    end
+    measure_gaps();
+  endfunction
+
+  // Shortest and longest gap between the beats of the stream
+  function automatic void measure_gaps();
+    gap_shortest = BEAT_CYCLES + LATE_SPREAD;
+    gap_longest = 0;
+    for (int i = 1; i < case_beats; i++) begin
+      int gap;
+      gap = beat_offset[i] - beat_offset[i - 1];
+      gap_shortest = gap < gap_shortest ? gap : gap_shortest;
+      gap_longest = gap > gap_longest ? gap : gap_longest;
+    end
+  endfunction
+
+  // Cycles from beat 0 to a beat, at 18 cycles a beat past the table
+  function automatic int beat_time(int beat);
+    if (beat < 0)
+      return BEAT_CYCLES * beat;
+    if (beat >= MAX_BEATS)
+      return beat_offset[MAX_BEATS - 1] + BEAT_CYCLES * (beat - MAX_BEATS + 1);
+    return beat_offset[beat];
+  endfunction
+
   // Beats that a sweep of 128 delays at 256 / C cycles each spans, rounded up
   function automatic int sweep_beats();
     return (sweep_cycles + BEAT_CYCLES - 1) / BEAT_CYCLES;
   endfunction
 
-  // Last beat of a search's busy window: the reports leave within 12 beats of the last sweep's end.
-  function automatic int busy_end_beat(int strobe, int segments);
-    return sweep_start_beat(strobe, segments - 1) + sweep_beats() + 12;
+  // The busy window ends 12 beats of 18 cycles after the last sweep's nominal end. It is counted in
+  // cycles from the beat that starts that sweep, because a sweep runs on cycles and late beats do not
+  // stretch it.
+  function automatic int busy_cycles();
+    return BEAT_CYCLES * (sweep_beats() + 12);
+  endfunction
+
+  // End of a search's busy window, in cycles after beat 0
+  function automatic int busy_end_time(int strobe, int segments);
+    return beat_time(sweep_start_beat(strobe, segments - 1)) + busy_cycles();
   endfunction
 
   function automatic logic [63:0] config_frame(logic [25:0] configuration);
@@ -231,8 +286,6 @@ module bearing_prach_tb;
 
   task automatic load_case(string name);
     string path;
-    int previous;
-    int busy_until;
     case_name = name;
 
     // Read the three files over sentinels
@@ -278,18 +331,28 @@ module bearing_prach_tb;
     if (errors > 0)
       abort_run();
     sweep_cycles = 32768 / int'(case_word[5]);
+    space_beats(1'b0);
+    find_searches();
+  endtask
 
-    // Find the searches with the model's busy window
+  // Find the searches with the busy window at the present beat spacing, and group the reports by search
+  task automatic find_searches();
+    string name;
+    int previous;
+    int busy_until;
+    name = case_name;
+    search_count = 0;
+    stream_ignored = 0;
     busy_until = -1;
     for (int i = 0; i < case_beats; i++) begin
       if (stim[i][16]) begin
-        if (i <= busy_until) begin
+        if (beat_time(i) <= busy_until) begin
           int sweep_end;
           stream_ignored++;
-          sweep_end = sweep_start_beat(search_beat[search_count - 1], search_segments[search_count - 1] - 1)
-                      + sweep_beats();
-          if (i > sweep_end)
-            fail($sformatf("%s: the strobe at beat %0d is taken as ignored, but search %0d's last sweep ends at beat %0d and the searcher may be idle by then",
+          sweep_end = beat_time(sweep_start_beat(search_beat[search_count - 1], search_segments[search_count - 1] - 1))
+                      + BEAT_CYCLES * sweep_beats();
+          if (beat_time(i) > sweep_end)
+            fail($sformatf("%s: the strobe at beat %0d is taken as ignored, but search %0d's last sweep ends %0d cycles after beat 0 and the searcher may be idle by then",
                            name, i, search_count - 1, sweep_end));
         end else if (case_config[25]) begin
           if (search_count == MAX_SEARCHES) begin
@@ -298,7 +361,7 @@ module bearing_prach_tb;
           end
           search_beat[search_count] = i;
           search_segments[search_count] = segments_of(case_config);
-          busy_until = busy_end_beat(i, search_segments[search_count]);
+          busy_until = busy_end_time(i, search_segments[search_count]);
           search_busy_end[search_count] = busy_until;
           search_first_report[search_count] = -1;
           search_report_count[search_count] = 0;
@@ -335,15 +398,20 @@ module bearing_prach_tb;
     if (errors > 0)
       abort_run();
 
-    $display("case %s: %0d beats, %0d searches, %0d reports, %0d ignored strobes, configuration %07h, sweep %0d cycles",
-             name, case_beats, search_count, case_reports, stream_ignored, case_config, sweep_cycles);
+    $display("case %s: %0d beats %0d to %0d cycles apart, %0d searches, %0d reports, %0d ignored strobes, configuration %07h, sweep %0d cycles",
+             name, case_beats, gap_shortest, gap_longest, search_count, case_reports, stream_ignored, case_config,
+             sweep_cycles);
     for (int k = 0; k < search_count; k++)
-      $display("  search %0d: strobe at beat %0d, %0d segments, busy to beat %0d, %0d reports",
+      $display("  search %0d: strobe at beat %0d, %0d segments, busy to %0d cycles after beat 0, %0d reports",
                k, search_beat[k], search_segments[k], search_busy_end[k], search_report_count[k]);
   endtask
 
-  // Watchdog, sized from each case from the time it starts
+  // Watchdog, sized from each stream from the time it starts
   realtime watchdog_end_ns = 0.0;
+
+  function automatic void arm_watchdog();
+    watchdog_end_ns = $realtime + (real'(beat_time(case_beats)) + 300000.0) * 2.0 * core_half_ns;
+  endfunction
 
   initial begin
     wait (watchdog_end_ns > 0.0);
@@ -369,7 +437,8 @@ module bearing_prach_tb;
   localparam int BUFFER_READS_PER_SEGMENT = 4000;
   localparam int SRAMS = 8;
 
-  // A finished word waits at most 95 cycles for a free read slot at C = 8, and fewer at C = 4.
+  // A finished word waits at most 95 cycles for a free read slot at C = 8 with a beat every 18 cycles,
+  // up to 110 with late beats, and fewer at C = 4.
   localparam int WRITE_SETTLE_CYCLES = 120;
 
   // Gates at either width: 6 in each correlator, 32 in the sample buffers, 6 store write gates, the
@@ -431,12 +500,12 @@ module bearing_prach_tb;
     end
     busy_until = -1;
     for (int i = 0; i < case_beats && window_count < MAX_SEARCHES; i++)
-      if (stream_beat(i)[16] && i > busy_until && stream_config[25]) begin
+      if (stream_beat(i)[16] && beat_time(i) > busy_until && stream_config[25]) begin
         window_beat[window_count] = i;
         window_segments[window_count] = segments_of(stream_config);
-        busy_until = busy_end_beat(i, window_segments[window_count]);
+        busy_until = busy_end_time(i, window_segments[window_count]);
         window_first[window_count] = beat_edge(i) + 1;
-        window_last[window_count] = beat_edge(busy_until);
+        window_last[window_count] = stream_edge0 + longint'(busy_until);
         window_count++;
       end
     $display("power: %0d searches in the stream, idle outside them", window_count);
@@ -532,8 +601,22 @@ module bearing_prach_tb;
       fail(bearing_prach_power::violations.pop_front());
   end
 
+  // Edge at which a beat of the stream is sent
   function automatic longint unsigned beat_edge(int beat);
-    return stream_edge0 + longint'(BEAT_CYCLES) * longint'(beat);
+    return stream_edge0 + longint'(beat_time(beat));
+  endfunction
+
+  function automatic longint unsigned busy_end_edge(int search);
+    return stream_edge0 + longint'(search_busy_end[search]);
+  endfunction
+
+  // First beat of the stream sent after the given edge
+  function automatic int first_beat_after(longint unsigned edge_number);
+    int beat;
+    beat = 0;
+    while (beat_edge(beat) <= edge_number)
+      beat++;
+    return beat;
   endfunction
 
   // Drive junk between beats, which the design must not read.
@@ -571,16 +654,14 @@ module bearing_prach_tb;
   endfunction
 
   task automatic send_stream();
-    core_negedge_after(stream_edge0 - 1);
     $display("stream %s: beat 0 at edge %0d", case_name, stream_edge0);
     for (int i = 0; i < case_beats; i++) begin
+      core_negedge_after(beat_edge(i) - 1);
       beat_starts = starts_search(i);
       send_beat(stream_beat(i));
       beats_sent = i + 1;
       if (beats_sent % 2048 == 0)
         $display("stream %s: %0d of %0d beats", case_name, beats_sent, case_beats);
-      if (i != case_beats - 1)
-        core_cycles(BEAT_CYCLES - 1);
     end
     $display("stream %s: all %0d beats sent", case_name, case_beats);
     stream_done = 1'b1;
@@ -595,9 +676,13 @@ module bearing_prach_tb;
     join_none
   endtask
 
-  task automatic wait_beat(int beat);
-    while (core_edge < beat_edge(beat))
+  task automatic wait_edge(longint unsigned edge_number);
+    while (core_edge < edge_number)
       @(negedge clk_core);
+  endtask
+
+  task automatic wait_beat(int beat);
+    wait_edge(beat_edge(beat));
   endtask
 
   // Search arithmetic of the specification, for streams that have no case file
@@ -782,7 +867,7 @@ module bearing_prach_tb;
   endfunction
 
   bit collect_reports = 1'b0;
-  int collect_end_beat = -1;
+  int collect_end = -1;
   logic [47:0] collected [$];
   logic [47:0] arrived [$];
   longint unsigned arrived_edge [$];
@@ -797,9 +882,9 @@ module bearing_prach_tb;
     if (collect_reports) begin
       collected.push_back(data);
       $display("report %0d taken without a model value: %s", collected.size(), report_text(data));
-      if (collect_end_beat >= 0 && first_edge > beat_edge(collect_end_beat))
+      if (collect_end >= 0 && first_edge > stream_edge0 + longint'(collect_end))
         fail($sformatf("report %0d is valid at edge %0d, after its search's busy window (edge %0d)", collected.size(),
-                       first_edge, beat_edge(collect_end_beat)));
+                       first_edge, stream_edge0 + longint'(collect_end)));
       return;
     end
     arrived.push_back(data);
@@ -822,7 +907,7 @@ module bearing_prach_tb;
 
     // Check the search's window
     sweep_edge = beat_edge(sweep_start_beat(search_beat[search], search_segments[search] - 1));
-    deadline_edge = beat_edge(search_busy_end[search]);
+    deadline_edge = busy_end_edge(search);
     if (first_edge <= sweep_edge + longint'(sweep_cycles))
       fail($sformatf("report %0d is valid at edge %0d, before search %0d's last sweep can end (edge %0d)",
                      received, first_edge, search, sweep_edge + longint'(sweep_cycles)));
@@ -1018,7 +1103,7 @@ module bearing_prach_tb;
 
   task automatic start_run(string name, int policy);
     load_case(name);
-    watchdog_end_ns = $realtime + (real'(case_beats) * BEAT_CYCLES + 300000.0) * 2.0 * core_half_ns;
+    arm_watchdog();
     ready_policy = policy;
     power_on_reset();
   endtask
@@ -1175,7 +1260,7 @@ module bearing_prach_tb;
       fail("saturation: the negated stream computes no report of signature 6");
 
     collect_reports = 1'b1;
-    collect_end_beat = search_busy_end[0];
+    collect_end = search_busy_end[0];
     start_stream();
     wait (stream_done);
     core_cycles(200);
@@ -1244,18 +1329,32 @@ module bearing_prach_tb;
 
     configure("before the bursts", open_config, 0, sweep_cycles, 1, 0, 0, 0);
     collect_reports = 1'b1;
-    collect_end_beat = busy_end_beat(0, segments_of(open_config));
+    collect_end = busy_end_time(0, segments_of(open_config));
     start_stream();
     wait (stream_done);
-    wait_beat(collect_end_beat + 4);
+    wait_edge(stream_edge0 + longint'(collect_end) + 4 * BEAT_CYCLES);
     check_collected("noise", BURST_SLOT);
     check_computed("noise");
     final_status("after the bursts", open_config, 2, 0, 0, 0, status);
   endtask
 
+  // Read the status after each search of the stream. The searches of an earlier stream since the reset
+  // add to the completed and ignored counts.
+  task automatic follow_searches(string label, int completed_before, int ignored_before);
+    logic [63:0] status;
+    for (int k = 0; k < search_count; k++) begin
+      int busy;
+      wait_edge(busy_end_edge(k) + 4 * BEAT_CYCLES);
+      config_write(config_frame(case_config));
+      busy = (k + 1 < search_count && core_edge >= beat_edge(search_beat[k + 1])) ? -1 : 0;
+      status_read(config_frame(case_config), status);
+      check_status($sformatf("%safter search %0d", label, k), status, case_config, busy, sweep_cycles,
+                   completed_before + k + 1, ignored_before + stream_ignored, 0, 0);
+    end
+  endtask
+
   // Searches started at every beat position of a buffer word, each followed by a status read
   task automatic run_beat_positions();
-    logic [63:0] status;
     bit [15:0] positions;
     int anchor;
     start_run("beat_positions", READY_HIGH);
@@ -1273,18 +1372,48 @@ module bearing_prach_tb;
 
     configure("before the stream", case_config, 0, 0, 0, 0, 0, 0);
     start_stream();
-    for (int k = 0; k < search_count; k++) begin
-      int busy;
-      wait_beat(search_busy_end[k] + 4);
-      config_write(config_frame(case_config));
-      busy = (k + 1 < search_count && core_edge >= beat_edge(search_beat[k + 1])) ? -1 : 0;
-      status_read(config_frame(case_config), status);
-      check_status($sformatf("after search %0d", k), status, case_config, busy, sweep_cycles, k + 1,
-                   stream_ignored, 0, 0);
-    end
+    follow_searches("", 0, 0);
     wait (stream_done);
     wait_reports(2000);
     check_all_received("beat_positions");
+  endtask
+
+  // The beat_positions stream again, with beats 18 + n cycles apart and n from 0 to 30. A finished word
+  // then waits longer for a free slot than at 18 cycles, but the sweeps follow the sample count, so the
+  // reports and sweep lengths must not change. The stream stops at the seventh strobe to keep the run
+  // within its time limit. No reset comes between the streams, so the status counts go on.
+  localparam int LATE_SEARCHES = 6;
+
+  task automatic run_late_beats();
+    int searches_before;
+    int ignored_before;
+    searches_before = search_count;
+    ignored_before = stream_ignored;
+    space_beats(1'b1);
+    find_searches();
+
+    // Cut the stream before the next search's strobe, and check that its gaps span 18 to 48 cycles
+    case_beats = search_beat[LATE_SEARCHES];
+    search_count = LATE_SEARCHES;
+    measure_gaps();
+    if (gap_shortest != BEAT_CYCLES || gap_longest != BEAT_CYCLES + LATE_SPREAD - 1)
+      fail($sformatf("late beats: the beats are %0d to %0d cycles apart, expected %0d to %0d", gap_shortest,
+                     gap_longest, BEAT_CYCLES, BEAT_CYCLES + LATE_SPREAD - 1));
+    if (errors > 0)
+      abort_run();
+    arm_watchdog();
+    wanted.delete();
+    received = 0;
+    for (int k = 0; k < search_count; k++)
+      want_search(k);
+
+    $display("late beats: the first %0d searches again, %0d beats %0d to %0d cycles apart over %0d cycles",
+             search_count, case_beats, gap_shortest, gap_longest, beat_time(case_beats - 1));
+    start_stream();
+    follow_searches("with late beats ", searches_before, ignored_before);
+    wait (stream_done);
+    wait_reports(2000);
+    check_all_received("beat_positions with late beats");
   endtask
 
   // Report queue filled with report_ready held low. Ten reports leave between the searches, so the
@@ -1308,7 +1437,7 @@ module bearing_prach_tb;
     start_stream();
 
     // Hold the first search's reports in the output register and the queue
-    wait_beat(search_busy_end[0] + 4);
+    wait_edge(busy_end_edge(0) + 4 * BEAT_CYCLES);
     if (!report_valid || report_data != expected[0][47:0])
       fail($sformatf("queue_full: with report_ready low the output shows valid %0d, %012h, expected the first report",
                      report_valid, report_data));
@@ -1323,7 +1452,7 @@ module bearing_prach_tb;
     wait_reports_count(drained, 200);
     if (received != drained)
       fail($sformatf("queue_full: %0d of %0d reports left while report_ready was raised", received, drained));
-    if (core_edge >= beat_edge(search_busy_end[1] - 200))
+    if (core_edge >= busy_end_edge(1) - 200 * BEAT_CYCLES)
       fail("queue_full: the reports left too late for the second search");
 
     // The second search fills the queue and the rest is dropped
@@ -1665,7 +1794,7 @@ module bearing_prach_tb;
       end
     join
     repeat (8) @(negedge clk_ring);
-    release_beat = (int'(core_edge - stream_edge0) + 3 * BEAT_CYCLES) / BEAT_CYCLES;
+    release_beat = first_beat_after(core_edge + 2 * BEAT_CYCLES);
     strobe_beat = release_beat;
     core_negedge_after(beat_edge(release_beat) - 3);
     rst_core_n = 1'b1;
@@ -2006,7 +2135,7 @@ module bearing_prach_tb;
     taken_edge.delete();
     collected.delete();
     collect_reports = 1'b0;
-    collect_end_beat = -1;
+    collect_end = -1;
     check_report_deadline = 1'b1;
     strobe_beat = -1;
     negate_from = -1;
@@ -2130,7 +2259,7 @@ module bearing_prach_tb;
     start_stream();
 
     // Hold the first search's reports
-    wait_beat(search_busy_end[0] + 4);
+    wait_edge(busy_end_edge(0) + 4 * BEAT_CYCLES);
     if (!report_valid || report_data != expected[kept_index[0]][47:0])
       fail($sformatf("queue_full exclusions: the output shows valid %0d, %012h, expected the first kept report",
                      report_valid, report_data));
@@ -2242,11 +2371,11 @@ module bearing_prach_tb;
     configure("before the zero stream", case_config, 0, sweep_cycles, 2, 0, 0, 0);
     collected.delete();
     collect_reports = 1'b1;
-    collect_end_beat = busy_end_beat(0, segments_of(case_config));
+    collect_end = busy_end_time(0, segments_of(case_config));
     $display("zero stream: search %0d of the run, with no reset since the last", 3);
     start_stream();
     wait (stream_done);
-    wait_beat(collect_end_beat + 4);
+    wait_edge(stream_edge0 + longint'(collect_end) + 4 * BEAT_CYCLES);
     foreach (collected[i])
       fail($sformatf("zero stream: report %0d after a search on zeros: %s", i + 1, report_text(collected[i])));
     check_computed("zero stream");
@@ -2366,7 +2495,7 @@ module bearing_prach_tb;
       first = received;
       slipped = 0;
       follower[k] = -1;
-      wait_beat(search_busy_end[k] + 4);
+      wait_edge(busy_end_edge(k) + 4 * BEAT_CYCLES);
       if (!report_valid || report_data != expected[wanted[first]][47:0])
         fail($sformatf("held reports: after search %0d the output shows valid %0d, %012h, expected %012h", k,
                        report_valid, report_data, expected[wanted[first]][47:0]));
@@ -2414,7 +2543,10 @@ module bearing_prach_tb;
     case (test_name)
       "workload": run_case("workload", READY_RANDOM, 1'b1, 1'b0);
       "latency": run_case("latency", READY_HIGH, 1'b0, 1'b1);
-      "beat_positions": run_beat_positions();
+      "beat_positions": begin
+        run_beat_positions();
+        run_late_beats();
+      end
       "core_reset": begin
         run_core_reset();
         run_reset_exclusions();
