@@ -510,8 +510,10 @@ were not judged at C = 8, because the bench fails (row W1).
      - No overflow is possible, because the next word of a phase comes at
        least 288 cycles later. The Specification gives 96 and 109 cycles as
        the bounds, and the testbench gets a stream with late beats.
-     - to be added: a second stream in ``+test=beat_positions`` (the bench
-       already has the 12 runs that sign-off allows) with late beats
+     - ``+test=beat_positions``, second stream: the case's first six
+       searches again with beats 18 to 48 cycles apart, judged by their
+       reports, the longest sweep after each search and, under ``make
+       power-check``, the buffer writes and SRAM reads
    * - W5
      - The plan sets release 2.0's power goal from the first C = 8
        synthesis and placement, which give no power figure. With no window
