@@ -673,10 +673,11 @@ beat apart) waits at most 95 cycles in the two-word queue. Beats that come
 later than every 18 cycles are handled too, because sweeps are keyed to sample
 counts, but a word can then finish just after a free slot: its wait is then up
 to 96 cycles, and the second word of its pair can wait for the next free slot
-after that (up to 109 cycles in the release 2.0 review, with beats 18 to 48
-cycles apart). The next pair comes at least 288 cycles later, so the queue
-never overflows at any beat spacing. Every word that a sweep reads was
-complete, and written, more than 1,500 cycles before its first read.
+after that, 32 cycles on (109 and 110 cycles were seen in the release 2.0
+review and its late-beat test, with beats 18 to 48 cycles apart). The next
+pair comes at least 288 cycles later, so the queue never overflows at any beat
+spacing. Every word that a sweep reads was complete, and written, more than
+1,500 cycles before its first read.
 
 Because the slot's first chip is lane 0 of a word, each phase starts with an
 aligned delay, which reads its own first word. Two boundary registers are
@@ -1218,12 +1219,13 @@ The testbench judges these rules wherever an activity monitor is bound to
 every clock gate cell (``sg13g2_slgcp_1``) and every SRAM macro, by module
 name, so the same runs serve the RTL and both netlists. It takes the end of
 each search as the end of the busy window against which it already checks the
-reports, 12 beats after the last sweep's nominal end. ``make power-check``
-binds the monitors for the RTL, and ``make power-check-netlist`` for the
-synthesized and the routed netlists. The sign-off bench is built without them,
-because its rules keep the testbench outside the design, so it does not judge
-these rules. The two reset runs are judged only until their stream starts,
-because a reset ends a search early.
+reports, 216 cycles (12 beats of 18 cycles) after the last sweep's nominal
+end, counted from the edge at which the beat that starts that sweep was sent.
+``make power-check`` binds the monitors for the RTL, and ``make power-check-
+netlist`` for the synthesized and the routed netlists. The sign-off bench is
+built without them, because its rules keep the testbench outside the design,
+so it does not judge these rules. The two reset runs are judged only until
+their stream starts, because a reset ends a search early.
 
 Figures the testbench prints
 ----------------------------
