@@ -508,8 +508,9 @@ were not judged at C = 8, because the bench fails (row W1).
        delay the next comes 96 cycles later.
      - minor
      - No overflow is possible, because the next word of a phase comes at
-       least 288 cycles later. The Specification gives 96 and 109 cycles as
-       the bounds, and the testbench gets a stream with late beats.
+       least 288 cycles later. The Specification gives the waits seen with
+       late beats (96 cycles, and 109 or 110 for a pair's second word), and
+       the testbench gets a stream with late beats.
      - ``+test=beat_positions``, second stream: the case's first six
        searches again with beats 18 to 48 cycles apart, judged by their
        reports, the longest sweep after each search and, under ``make
@@ -541,3 +542,12 @@ were not judged at C = 8, because the bench fails (row W1).
      - The section gives the present figures and rests the choice of C = 8
        on the requirements' planned width and the shorter report latency.
      - run record of the first release 2.0 placement
+
+After the review, rows W1 and W2 were fixed in the testbench and the power
+check (commits 8cc8a63, 84c1da1 and a68ce02), and the Specification took the
+C = 8 figures of rows W2, W4 and W6 (commits ec00171 and later). The late-beat
+stream of row W4 is commit 6a2459e. With these, ``make bench`` at C = 8 and
+``make bench-cpc4`` at C = 4 pass 16 of 16, and ``make power-check`` passes 12
+of 12 with 71 monitors (``runs/verification.rst``). Rows W3 and W5 stay open:
+the locked goal is not the project's to change, and no C = 8 layout has been
+routed.
