@@ -161,8 +161,13 @@ Open on the main line:
   were not reconciled.
 - The specification's timing-exception endpoint counts are still those of
   the layouts at 4 chips per cycle.
-- The run at 4 chips per cycle covers the testbench only; coverage, error
-  injection and the power check run at 8.
+- The run at 4 chips per cycle covers the testbench only; coverage and
+  error injection run at 8, and the power check at 4 was run by hand.
+- The late-beat stream replays 6 of its case's 16 searches, to stay inside
+  the bench's 6 s a run, and its seed was picked with a probe on a copy of
+  the RTL's write queue so that it reaches the longest waits. A word dropped
+  from the write queue in that stream shows only in the power check, which
+  CI runs and sign-off's bench does not.
 
 ### Releases
 
