@@ -25,17 +25,18 @@ and were judged with the limits file committed with them.
 | 1.0 | 2d75aa4 | SIGNOFF PASS | nothing open |
 | 1.1 | 4a44ff2 | SIGNOFF OPEN: error injection, a `tool:` row | SIGNOFF FAIL: error injection |
 | 1.2 | 6f89974 | SIGNOFF OPEN: error injection, a `tool:` row | SIGNOFF FAIL: error injection |
-| main, 8 chips per cycle | @CI@ | not laid out beyond placement | |
+| main, 8 chips per cycle | b1b6ba3 | not laid out beyond placement | |
 
 The main line's figures come from two sources. The testbench, coverage,
 error injection, power check and placement figures are those of CI on a
-clean checkout of @CI@ (`env -i PATH=... bash .ci/run`, @CIDATE@,
-@CITIME@), whose placement equals the one measured in the run record of the
-first release 2.0 placement (`runs/release_2_0_placement.rst`), where the
-sizes and placed timing are read. Release 1.2's figures come from its
-sign-off run (a clean checkout of 6f89974, `make signoff
-SIGNOFF_FLAGS=--record`, 2026-12-20, `runs/release_1_2.rst`), on the ECO
-layout built from release 1.1's routed database.
+clean checkout of b1b6ba3 (`env -i PATH=... bash .ci/run`, 2026-12-21, 6 min
+43 s), whose placement (`3_place.def`, MD5 ae4d311f) equals the one measured
+in the run record of the first release 2.0 placement
+(`runs/release_2_0_placement.rst`), where the sizes and placed timing are
+read. Release 1.2's figures come from its sign-off run (a clean checkout of
+6f89974, `make signoff SIGNOFF_FLAGS=--record`, 2026-12-20,
+`runs/release_1_2.rst`), on the ECO layout built from release 1.1's routed
+database.
 
 | Target | Limit | Main line, 8 chips per cycle | Release 1.2, 4 chips per cycle |
 |---|---|---|---|
@@ -46,7 +47,7 @@ layout built from release 1.1's routed database.
 | Testbench at the other width | every run passes | 16 of 16 at 4 chips per cycle (`make bench-cpc4`) | |
 | Coverage | 90% of lines and branches | 100% (798) and 99.7% (286 of 287) | 100% (798) and 99.7% (286 of 287) |
 | Error injection | 85% of 30, 70% of 20 in control | 83% (25 of 30), `tool:` row; 95% | 83% (25 of 30), `tool:` row; 95% |
-| Idle and search activity | no SRAM access or gate pulse while idle beyond the stream's and the ring's | power check passed on the RTL, 71 monitors, 54 searches judged | passed on the RTL and both netlists |
+| Idle and search activity | no SRAM access or gate pulse while idle beyond the stream's and the ring's | power check passed on the RTL, 71 monitors, 60 searches judged | passed on the RTL and both netlists |
 | Equivalence, placed netlist against the RTL | proved | equivalent | equivalent (sign-off) |
 | Outline and pins | fixed at RTL freeze: die 1,907.52 x 1,534.68 um | kept (floorplan check) | kept |
 | Placed cells, with the 8 SRAMs | planned about 31,000; ceiling 62,000 | 33,341 at placement | 35,234 routed |
@@ -215,7 +216,7 @@ SG13G2 PDK under `$PDK_ROOT`.
 
 | Command | What it does | Time on this machine |
 |---|---|---|
-| `bash .ci/run` | the test command: what CI runs on every landing (`make ci`) | @CITIME@ (clean checkout of @CI@, `env -i PATH=... bash .ci/run`) |
+| `bash .ci/run` | the test command: what CI runs on every landing (`make ci`) | 6 min 43 s (clean checkout of b1b6ba3, `env -i PATH=... bash .ci/run`) |
 | `make bench` | the lock, design and testbench checks on the RTL at 8 chips per cycle | part of CI |
 | `make bench-cpc4` | the design and testbench checks at 4 chips per cycle, on a copy of the top, cases, design description and sign-off configuration that `scripts/bench_width.py` writes under `build/cpc4` and `build/cases/cpc4` (the committed files stay at 8) | part of CI, 45 s |
 | `make coverage`, `make mutants` | coverage and error injection of the testbench | part of CI |
