@@ -47,7 +47,7 @@ database.
 | Testbench at the other width | every run passes | 16 of 16 at 4 chips per cycle (`make bench-cpc4`) | |
 | Coverage | 90% of lines and branches | 100% (798) and 99.7% (286 of 287) | 100% (798) and 99.7% (286 of 287) |
 | Error injection | 85% of 30, 70% of 20 in control | 83% (25 of 30), `tool:` row; 95% | 83% (25 of 30), `tool:` row; 95% |
-| Idle and search activity | no SRAM access or gate pulse while idle beyond the stream's and the ring's | power check passed on the RTL, 71 monitors, 60 searches judged | passed on the RTL and both netlists |
+| Idle and search activity | no SRAM access or gate pulse while idle beyond the stream's and the ring's | power check passed on the RTL (CI), and on the synthesized and placed netlists (`make verify`), 71 monitors, 60 searches judged | passed on the RTL and both netlists |
 | Equivalence, placed netlist against the RTL | proved | equivalent | equivalent (sign-off) |
 | Outline and pins | fixed at RTL freeze: die 1,907.52 x 1,534.68 um | kept (floorplan check) | kept |
 | Placed cells, with the 8 SRAMs | planned about 31,000; ceiling 62,000 | 33,341 at placement | 35,234 routed |
@@ -135,7 +135,10 @@ Closed on the main line:
   was seen failing on a faulty copy (`runs/verification.rst`).
 - The first synthesis and placement at 8 chips per cycle are measured beside
   release 1.2's RTL placed at 4 by the same flow
-  (`runs/release_2_0_placement.rst`).
+  (`runs/release_2_0_placement.rst`). On that placement the own checks of
+  `make verify` passed: scan shift through all 8 chains, reset from unknown
+  values, and the power check on the RTL, the synthesized and the placed
+  netlists (`runs/verification.rst`).
 
 Open on the main line:
 
