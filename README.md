@@ -60,7 +60,6 @@ database.
 
 The tables below are the releases' records, at 4 chips per cycle.
 
-
 Release 1.2's layout is release 1.1's routed database with the ECO's edit
 (`runs/release_1_2.rst`). Sign-off's `[frozen]` check compares it with
 release 1.1's routed DEF.
