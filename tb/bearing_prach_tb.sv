@@ -1391,6 +1391,11 @@ module bearing_prach_tb;
     ignored_before = stream_ignored;
     space_beats(1'b1);
     find_searches();
+    if (search_count <= LATE_SEARCHES)
+      fail($sformatf("late beats: the case starts %0d searches at this spacing, and the stream is cut at the strobe of search %0d",
+                     search_count, LATE_SEARCHES));
+    if (errors > 0)
+      abort_run();
 
     // Cut the stream before the next search's strobe, and check that its gaps span 18 to 48 cycles
     case_beats = search_beat[LATE_SEARCHES];
@@ -2296,6 +2301,17 @@ module bearing_prach_tb;
     ready_policy = READY_HIGH;
   endtask
 
+  // A later phase of a reset run: the reset_recovery stream again from a fresh reset
+  task automatic start_recovery_phase(string label);
+    clear_case();
+    stream_judged = 1'b0;
+    start_run("reset_recovery", READY_HIGH);
+    if (search_count != 3 || stream_ignored != 0)
+      fail($sformatf("%s: the case must start three searches and ignore no strobe", label));
+    if (errors > 0)
+      abort_run();
+  endtask
+
   // The reset_recovery stream again with six signatures excluded, and a core reset alone in search 0 with
   // an update made inside it. The reset clears the configuration, exclusions included, and the ring issues
   // the update again after it, so search 1 excludes only what that frame gives. The first update made
@@ -2307,13 +2323,7 @@ module bearing_prach_tb;
     logic [63:0] status;
     logic [63:0] seen;
     logic [63:0] reissued;
-    clear_case();
-    stream_judged = 1'b0;
-    start_run("reset_recovery", READY_HIGH);
-    if (search_count != 3 || stream_ignored != 0)
-      fail("core_reset exclusions: the case must start three searches and ignore no strobe");
-    if (errors > 0)
-      abort_run();
+    start_recovery_phase("core_reset exclusions");
     want_search(1, RESET_EXCLUSIONS_REISSUED);
     want_search(2);
     reissued = excluding_frame(case_config, {14'd0, RESET_EXCLUSIONS_REISSUED});
@@ -2431,13 +2441,7 @@ module bearing_prach_tb;
   task automatic run_ring_exclusions();
     logic [63:0] status;
     logic [63:0] refused;
-    clear_case();
-    stream_judged = 1'b0;
-    start_run("reset_recovery", READY_HIGH);
-    if (search_count != 3 || stream_ignored != 0)
-      fail("ring_reset exclusions: the case must start three searches and ignore no strobe");
-    if (errors > 0)
-      abort_run();
+    start_recovery_phase("ring_reset exclusions");
     want_search(0, RING_EXCLUSIONS_OLD);
     want_search(1, RING_EXCLUSIONS_OLD);
     want_search(2, RING_EXCLUSIONS_NEW);
