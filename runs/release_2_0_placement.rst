@@ -124,6 +124,23 @@ registers through a chain of about 30 placement buffers (5.3 ns), because the
 flow builds no tree for it. It would need a buffered reset tree of its own if
 the routed chain loses more than a nanosecond.
 
+Sign-off excerpts
+-----------------
+
+The early sign-off run on the C = 8 placement, from CI on a clean checkout
+of e6c0abc (``signoff run signoff/bearing_prach.toml -D cpc=8 --early``)::
+
+   N/A   placement    an early run judges only taps, and this kit needs none
+   PASS  constrained  19 of 19 items passed, 27 s
+   PASS  exceptions   3 of 3 items passed, 27 s
+   PASS  sdc          21 of 21 items passed, 27 s
+   figures: timed_endpoints=50858 exceptions=13 excepted_endpoints=14598 max_delays_ns=47.234
+
+Error injection in the same CI run stays open under its ``tool:`` row::
+
+   OPEN  mutants      3 of 4 items passed
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+
 Electrical rules
 ----------------
 
