@@ -138,7 +138,7 @@ of e6c0abc (``signoff run signoff/bearing_prach.toml -D cpc=8 --early``)::
 
 Error injection in the same CI run stays open under its ``tool:`` row::
 
-   OPEN  mutants      3 of 4 items passed
+   OPEN  mutants      3 of 4 items passed, 174 s
            fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
 
 Electrical rules
