@@ -25,12 +25,12 @@ and were judged with the limits file committed with them.
 | 1.0 | 2d75aa4 | SIGNOFF PASS | nothing open |
 | 1.1 | 4a44ff2 | SIGNOFF OPEN: error injection, a `tool:` row | SIGNOFF FAIL: error injection |
 | 1.2 | 6f89974 | SIGNOFF OPEN: error injection, a `tool:` row | SIGNOFF FAIL: error injection |
-| main, 8 chips per cycle | b1b6ba3 | not laid out beyond placement | |
+| main, 8 chips per cycle | 6e1e435 | not laid out beyond placement | |
 
 The main line's figures come from two sources. The testbench, coverage,
 error injection, power check and placement figures are those of CI on a
-clean checkout of b1b6ba3 (`env -i PATH=... bash .ci/run`, 2026-12-21, 6 min
-43 s), whose placement (`3_place.def`, MD5 ae4d311f) equals the one measured
+clean checkout of 6e1e435 (`env -i PATH=... bash .ci/run`, 2026-12-21, 6 min
+46 s), whose placement (`3_place.def`, MD5 ae4d311f) equals the one measured
 in the run record of the first release 2.0 placement
 (`runs/release_2_0_placement.rst`), where the sizes and placed timing are
 read. Release 1.2's figures come from its sign-off run (a clean checkout of
@@ -218,7 +218,7 @@ SG13G2 PDK under `$PDK_ROOT`.
 
 | Command | What it does | Time on this machine |
 |---|---|---|
-| `bash .ci/run` | the test command: what CI runs on every landing (`make ci`) | 6 min 43 s (clean checkout of b1b6ba3, `env -i PATH=... bash .ci/run`) |
+| `bash .ci/run` | the test command: what CI runs on every landing (`make ci`) | 6 min 46 s (clean checkout of 6e1e435, `env -i PATH=... bash .ci/run`) |
 | `make bench` | the lock, design and testbench checks on the RTL at 8 chips per cycle | part of CI |
 | `make bench-cpc4` | the design and testbench checks at 4 chips per cycle, on a copy of the top, cases, design description and sign-off configuration that `scripts/bench_width.py` writes under `build/cpc4` and `build/cases/cpc4` (the committed files stay at 8) | part of CI, 45 s |
 | `make coverage`, `make mutants` | coverage and error injection of the testbench | part of CI |
