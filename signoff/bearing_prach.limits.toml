@@ -74,10 +74,10 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
 
-# throughput: a sustained run over four segments at the chosen width, 4 chips per cycle
+# throughput: a sustained run over four segments at the chosen width, 8 chips per cycle
 [[goal]]
 figure = "bench_segment_cycles"
-max = 8192
+max = 4096
 
 # AICH deadline: a report within 1,024 chips of its preamble's last chip
 [[goal]]

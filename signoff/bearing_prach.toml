@@ -93,11 +93,24 @@ reason = "the SRAM's kit model drives its inputs through timing-check delays, wh
 module = "bp_clock_gate"
 reason = "the clock gate is a kit latch cell whose gated clock must keep its edge order"
 
-# Release 1.1: 10% less workload power and 5% less standard-cell area than release 1.0 (36.05 mW, 816,473 um2)
+# Release 2.0 (8 chips per cycle), set before its first route
+# Setup and hold: release 1.0's signed-off margins, held by releases 1.1 and 1.2. Hold is taken over every mode and
+# corner, which is at least as strict as the fast corner alone.
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.217
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.047
+
+# Area: release 1.2's routed 714,006 um2 times the placed ratio of 8 to 4 chips per cycle (690,290 / 670,865 um2) is
+# 734,700 um2; the goal is 2% above it.
+[[goal]]
+figure = "cell_area_um2"
+max = 750000
+
+# Power at the workload: release 1.1's goal (10% below release 1.0's 36.05 mW), carried
 [[goal]]
 figure = "power_mw"
 max = 32.4
-
-[[goal]]
-figure = "cell_area_um2"
-max = 775650
