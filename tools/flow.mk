@@ -27,7 +27,7 @@ LAYPNR_RUN = $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS)
 # CTS_ARGS replaces the cluster size, so it is given again; -max_skew keeps the tree builder from spending skew on timing.
 CTS_FLAGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.25
 
-.PHONY: synth synth-reference place-global place-stages place place-check place-timing equivalence cts route final handoff handoff-views handoff-check
+.PHONY: synth synth-reference place-global place-stages place place-check place-timing equivalence cts grt grt-report route final handoff handoff-views handoff-check
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -134,6 +134,28 @@ cts: place $(FLOW_RESULTS)/clock_tree.stamp
 $(FLOW_RESULTS)/route.stamp: $(wildcard flow/route_*.tcl tools/route_*.tcl) $(FLOW_RESULTS)/clock_tree.stamp
 	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
 	touch $@
+
+# Global routing alone, to judge a placement before detailed routing
+grt: cts $(FLOW_RESULTS)/route.stamp
+	$(ORFS) $(FLOW_RESULTS)/5_1_grt.odb
+
+# A globally routed draw: overflow from the router's log, timing at each corner in a session of its own
+GRT_REPORT ?= $(FLOW_REPORTS)/5_1_grt_draw.txt
+grt-report:
+	@rm -f $(GRT_REPORT)
+	@log=$(FLOW_WORK)/logs/ihp-sg13g2/bearing_prach/cpc$(CHIPS_PER_CYCLE)/5_1_grt.log; \
+	  first=$$(sed -n '1,/GRT-0111/p' $$log | grep "GRT-9038\|GRT-9010" | tail -1 | sed 's/^\[INFO GRT-[0-9]*\] //'); \
+	  last=$$(grep "GRT-9038\|GRT-9010\|GRT-0752" $$log | tail -1 | sed 's/^\[INFO GRT-[0-9]*\] //'); \
+	  [ -n "$$first" ] && grep -q "GRT-0111" $$log || { echo "grt-report: no overflow line in $$log"; exit 1; }; \
+	  echo "grt overflow: end of first route: $$first / last line: $$last" | tee $(GRT_REPORT)
+	@for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(SLOW_LIB_FILES)"; else libs="$(FAST_LIB_FILES)"; fi; \
+	  CORNER=$$corner CORNER_LIB_FILES="$$libs" PLATFORM_DIR=$(PLATFORM_DIR) ODB_FILE=$(FLOW_RESULTS)/5_1_grt.odb \
+	    TIMING_SDC=constraints/bearing_prach_func.sdc GRT_REPORT=$(GRT_REPORT) \
+	    $(LAYPNR_RUN) flow/grt_report.tcl > $(FLOW_REPORTS)/5_1_grt_$$corner.log 2>&1 \
+	    || { tail -20 $(FLOW_REPORTS)/5_1_grt_$$corner.log; exit 1; }; \
+	done
+	@cat $(GRT_REPORT)
 
 route: cts $(FLOW_RESULTS)/route.stamp
 	$(ORFS) $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
