@@ -60,7 +60,8 @@ export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# After global placement the scan chains are stitched and the core reset is built again as a tree (reset_tree.tcl).
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_finish.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/repair_placed.tcl
 
 # Clock tree

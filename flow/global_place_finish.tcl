@@ -1,0 +1,4 @@
+# After global placement: the scan chains, then the core reset's tree
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] reset_tree.tcl]
