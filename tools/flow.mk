@@ -56,8 +56,10 @@ $(REFERENCE): $(RTL_FILES) $(DESIGN_JSON) $(SYNTH_NETLIST)
 # Layout through placement
 # A new netlist, constraint or flow script starts the layout again from the floorplan.
 # The hooks of the later stages restart only their own stage.
+# Scripts that only read a saved stage (reports, DEFs, pictures, views) restart nothing.
 LATE_HOOKS = $(wildcard flow/clock_tree_*.tcl flow/route_*.tcl flow/write_views.tcl flow/write_abstract.tcl flow/write_mode_sdc.tcl flow/interface_*.tcl)
-$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) constraints/bearing_prach_func.sdc flow/config.mk $(filter-out $(LATE_HOOKS),$(wildcard flow/*.tcl))
+READ_ONLY_SCRIPTS = $(wildcard flow/grt_report.tcl flow/report_timing.tcl flow/layout_image.tcl flow/check_stage.tcl flow/equivalence_netlist.tcl flow/write_def.tcl)
+$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) constraints/bearing_prach_func.sdc flow/config.mk $(filter-out $(LATE_HOOKS) $(READ_ONLY_SCRIPTS),$(wildcard flow/*.tcl))
 	@mkdir -p $(FLOW_RESULTS)
 	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[2-6]_*
 	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
