@@ -6,35 +6,35 @@ set die [$block getDieArea]
 set die_width [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
 
-# Find the gap between the sample buffers
-set gap_left 0.0
-set gap_right $die_width
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $::env(SRAM) || ![string match *buffer*u_macro [$inst getName]]} {
+# Pins are release 1.2's, to the grid point
+# The pin placer chose them in release 1.1 inside fixed stretches of three edges (west: the sample stream beside the sample
+# buffers; east: the reports above the energy store; north: the clocks, resets, ring and scan in the gap between the
+# sample buffers). Left to place them again on a new netlist, it moved 81 of the 97 signal pins, so each pin is now placed
+# where release 1.2 has it, from pins_release_1_2.tsv, and the top can take either release without a change of its own.
+set table [file join [file dirname [info script]] pins_release_1_2.tsv]
+set channel [open $table]
+set placed 0
+foreach line [split [read $channel] \n] {
+  if {$line eq "" || [string index $line 0] eq "#"} {
     continue
   }
-  set box [$inst getBBox]
-  if {[$box xMin] < [$die dx] / 2} {
-    set gap_left [expr {max($gap_left, [$box xMax] / double($dbu))}]
-  } else {
-    set gap_right [expr {min($gap_right, [$box xMin] / double($dbu))}]
+  lassign [split $line \t] name layer x y width height
+  if {[$block findBTerm $name] eq "NULL"} {
+    utl::error FLW 921 "pin $name of $table is not a port of the design"
   }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  incr placed
 }
-set gap_left [expr {$gap_left + 10.0}]
-set gap_right [expr {$gap_right - 10.0}]
-set middle [expr {($gap_left + $gap_right) / 2}]
-
-proc port_names {patterns} {
-  return [lmap port [get_ports $patterns] {get_name $port}]
+close $channel
+set ports [llength [lsearch -all -inline -not -regexp [lmap bterm [$block getBTerms] {$bterm getSigType}] {POWER|GROUND}]]
+if {$placed != $ports} {
+  utl::error FLW 922 "$table places $placed pins and the design has $ports signal ports"
 }
+puts "pins: $placed pins placed from $table"
 
-# West: sample stream, beside the sample buffers
-set_io_pin_constraint -pin_names [port_names s_axis_*] -region left:[expr {0.55 * $die_height}]-[expr {0.90 * $die_height}]
-
-# East: reports, above the energy store
+# The stretch of the east edge that holds the report pins
 set report_low [expr {0.50 * $die_height}]
 set report_high [expr {0.85 * $die_height}]
-set_io_pin_constraint -pin_names [port_names report_*] -region right:$report_low-$report_high
 
 # Keep the report queue's output stage in a band beside the report pins
 # report_ready reaches the head and output registers and the read pointer in the same cycle. Left free, the placer put them
@@ -58,7 +58,3 @@ if {$members == 0} {
   utl::error FLW 920 "no register of the report queue's output stage was found"
 }
 puts "pins: $members registers of the report stage held within $band_width um of the east edge"
-
-# North: the core clock in the middle of the gap, the rest around it
-set_io_pin_constraint -pin_names clk_core -region top:[expr {$middle - 5.0}]-[expr {$middle + 5.0}]
-set_io_pin_constraint -pin_names [port_names {clk_ring rst_core_n rst_ring_n ring_* scan_* test_mode}] -region top:$gap_left-$gap_right
