@@ -2,6 +2,7 @@
 """Hand-off abstract against the integration notes and the GDS."""
 
 import argparse
+import re
 import sys
 from pathlib import Path
 
@@ -26,6 +27,102 @@ CROSSINGS = {
     "VDD": [(60.08 + 300 * k, y) for y in (100, 500, 900, 1300) for k in range(6)],
     "VSS": [(30.08 + 300 * k, y) for y in (300, 700, 1100) for k in range(6)],
 }
+
+
+NOTES = Path(__file__).resolve().parent.parent / "doc" / "integration.rst"
+PIN_TABLE = Path(__file__).resolve().parent.parent / "flow" / "pins_release_1_2.tsv"
+
+
+def expand(token):
+    """Port names of a bus written name[high:low], or the name itself."""
+    match = re.fullmatch(r"(\w+)\[(\d+):(\d+)\]", token)
+    if not match:
+        return [token]
+    name, high, low = match.group(1), int(match.group(2)), int(match.group(3))
+    return ["%s[%d]" % (name, bit) for bit in range(high, low - 1, -1)]
+
+
+def read_notes_positions(path):
+    """Rows of the integration notes' pin table: edge, pin names, axis and position terms, in nm."""
+    text = path.read_text()
+    start = text.index("Outline and pins\n")
+    table = text[text.index(".. list-table::", start):text.index("\nThe positions were read", start)]
+    rows = []
+    for row in re.split(r"\n   \* - ", table)[2:]:
+        cells = [" ".join(cell.split()) for cell in re.split(r"\n     - ", row)]
+        if len(cells) != 5:
+            raise SystemExit(f"layout: FAIL, a row of the pin table in {path} has {len(cells)} cells: {row[:60]}")
+        edge, pins_cell, _, position, _ = cells
+        groups = [expand(token) for token in re.findall(r"``([^`]+)``", pins_cell)]
+        match = re.fullmatch(r"([xy]) = (.*)", position)
+        if not match or not groups:
+            raise SystemExit(f"layout: FAIL, can't read the pin table row {edge} {pins_cell}: {position}")
+        axis, terms = match.group(1), match.group(2)
+        number = r"([\d,]+\.\d+)"
+
+        def nm(text):
+            return round(float(text.replace(",", "")) * 1000)
+
+        ordered = re.fullmatch(number + " to " + number + r", in that order, ([\d.]+) um apart", terms)
+        if ordered:
+            names = [name for group in groups for name in group]
+            first, step = nm(ordered.group(1)), nm(ordered.group(3))
+            if first + step * (len(names) - 1) != nm(ordered.group(2)):
+                raise SystemExit(f"layout: FAIL, the pin table row {pins_cell} does not add up")
+            rows.append((edge, axis, [("at", [name], first + step * k) for k, name in enumerate(names)]))
+            continue
+        terms = re.sub(r", between .*", "", terms)
+        parts = [part.strip() for part in terms.split(",") if part.strip()]
+        # Commas also group thousands: join "1" and "296.48" back together
+        joined = []
+        for part in parts:
+            if joined and re.fullmatch(r"\d{3}\.\d+.*", part) and re.fullmatch(r"\d{1,3}", joined[-1].split()[-1]):
+                joined[-1] = joined[-1] + part
+            else:
+                joined.append(part)
+        if len(joined) == 1 and len(groups) > 1 and " to " not in joined[0]:
+            raise SystemExit(f"layout: FAIL, can't read the pin table row {edge} {pins_cell}: {position}")
+        items = []
+        if len(joined) == len(groups):
+            for group, part in zip(groups, joined):
+                span = re.fullmatch(number + " to " + number, part)
+                if span:
+                    items.append(("span", group, (nm(span.group(1)), nm(span.group(2)))))
+                elif re.fullmatch(number, part) and len(group) == 1:
+                    items.append(("at", group, nm(part)))
+                else:
+                    raise SystemExit(f"layout: FAIL, can't read the pin table term {part} for {group}")
+        elif len(groups) == 1 and len(joined) == len(groups[0]):
+            for name, part in zip(groups[0], joined):
+                if not re.fullmatch(number, part):
+                    raise SystemExit(f"layout: FAIL, can't read the pin table term {part} for {name}")
+                items.append(("at", [name], nm(part)))
+        elif len(joined) == len([name for group in groups for name in group]):
+            for name, part in zip([name for group in groups for name in group], joined):
+                if not re.fullmatch(number, part):
+                    raise SystemExit(f"layout: FAIL, can't read the pin table term {part} for {name}")
+                items.append(("at", [name], nm(part)))
+        else:
+            raise SystemExit(f"layout: FAIL, can't pair the pins and positions of {edge} {pins_cell}: {position}")
+        rows.append((edge, axis, items))
+    if not rows:
+        raise SystemExit(f"layout: FAIL, no pin table in {path}")
+    return rows
+
+
+def read_pin_table(path):
+    """The flow's fixed pins: name to layer, centre and size in nm."""
+    pins = {}
+    for line in path.read_text().splitlines():
+        if not line or line.startswith("#"):
+            continue
+        name, layer, *numbers = line.split("\t")
+        if len(numbers) != 4:
+            raise SystemExit(f"layout: FAIL, can't read {path}: {line}")
+        pins[name] = (layer, *[round(float(value) * 1000) for value in numbers])
+    if not pins:
+        raise SystemExit(f"layout: FAIL, no pins in {path}")
+    return pins
 
 
 class Checks:
@@ -194,6 +291,36 @@ def main():
                 faults.append(f"{name} at ({left / 1000}, {bottom / 1000}) is off the {edge} edge")
     layers = sorted({layer for pin in signals.values() for layer, _ in pin["shapes"]})
     checks.check("signal pins on their edges and layers", faults, f"layers {', '.join(layers)}")
+
+    # Pin centres against the integration notes' table and the flow's fixed pins
+    centres = {}
+    for name, pin in signals.items():
+        if len(pin["shapes"]) == 1:
+            layer, (left, bottom, right, top) = pin["shapes"][0]
+            centres[name] = (layer, (left + right) // 2, (bottom + top) // 2, right - left, top - bottom)
+    faults = [f"{name} has {len(pin['shapes'])} shapes" for name, pin in signals.items() if name not in centres]
+    rows = read_notes_positions(NOTES)
+    listed = set()
+    for edge, axis, items in rows:
+        index = 1 if axis == "x" else 2
+        for kind, names, where in items:
+            listed.update(names)
+            values = [centres[name][index] for name in names if name in centres]
+            faults += [f"{name} in the notes' table, not in the LEF" for name in names if name not in centres]
+            if kind == "at" and values and values[0] != where:
+                faults.append(f"{names[0]} at {axis} = {values[0] / 1000:.3f}, the notes give {where / 1000:.3f}")
+            if kind == "span" and values and (min(values) != where[0] or max(values) != where[1]):
+                faults.append(f"{names[0]}.. span {axis} = {min(values) / 1000:.3f} to {max(values) / 1000:.3f}, "
+                              f"the notes give {where[0] / 1000:.3f} to {where[1] / 1000:.3f}")
+    faults += [f"{name} is not in the notes' table" for name in signals if name not in listed]
+    checks.check("signal pin positions against the integration notes' pin table", faults,
+                 f"{len(listed)} pins in {len(rows)} rows")
+
+    fixed = read_pin_table(PIN_TABLE)
+    faults = [f"{name}: LEF {centres.get(name)}, table {fixed.get(name)}" for name in sorted(set(fixed) | set(centres))
+              if centres.get(name) != fixed.get(name)]
+    checks.check(f"signal pin layers, centres and sizes against {PIN_TABLE.name}", faults,
+                 f"{len(fixed)} pins equal to the nanometre")
 
     # Supply straps
     faults = []
