@@ -15,7 +15,7 @@ CORE_CLOCK = "clk_core"
 CORE_HZ = 138.24e6
 
 REPAIR_PREFIXES = ["rebuffer", "fanout", "load_slew", "max_cap", "wire", "split", "hold", "remap",
-                   "input", "output", "clkbuf", "sram_clock_buffer", "scan_port_buffer", "ANTENNA"]
+                   "input", "output", "clkbuf", "sram_clock_buffer", "scan_port_buffer", "reset_tree", "ANTENNA"]
 CLOCK_PREFIXES = ("clkbuf", "sram_clock_buffer")
 RESET_PORTS = {"test_mode", "rst_core_n", "rst_ring_n"}
 BACK_END_SUBUNITS = {"u_detector", "u_queue", "u_store", "u_energy", "u_hadamard"}
