@@ -27,7 +27,7 @@ LAYPNR_RUN = $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS)
 # CTS_ARGS replaces the cluster size, so it is given again; -max_skew keeps the tree builder from spending skew on timing.
 CTS_FLAGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.25
 
-.PHONY: synth synth-reference place-global place-stages place place-check place-timing equivalence cts grt grt-report route final handoff handoff-views handoff-check
+.PHONY: synth synth-reference place-global place-stages place place-check place-timing equivalence cts grt grt-report routed-timing route final handoff handoff-views handoff-check
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -58,7 +58,7 @@ $(REFERENCE): $(RTL_FILES) $(DESIGN_JSON) $(SYNTH_NETLIST)
 # The hooks of the later stages restart only their own stage.
 # Scripts that only read a saved stage (reports, DEFs, pictures, views) restart nothing.
 LATE_HOOKS = $(wildcard flow/clock_tree_*.tcl flow/route_*.tcl flow/write_views.tcl flow/write_abstract.tcl flow/write_mode_sdc.tcl flow/interface_*.tcl)
-READ_ONLY_SCRIPTS = $(wildcard flow/grt_report.tcl flow/report_timing.tcl flow/layout_image.tcl flow/check_stage.tcl flow/equivalence_netlist.tcl flow/write_def.tcl)
+READ_ONLY_SCRIPTS = $(wildcard flow/stage_timing.tcl flow/report_timing.tcl flow/layout_image.tcl flow/check_stage.tcl flow/equivalence_netlist.tcl flow/write_def.tcl)
 $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) constraints/bearing_prach_func.sdc flow/config.mk $(filter-out $(LATE_HOOKS) $(READ_ONLY_SCRIPTS),$(wildcard flow/*.tcl))
 	@mkdir -p $(FLOW_RESULTS)
 	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[2-6]_*
@@ -153,11 +153,27 @@ grt-report:
 	@for corner in slow fast; do \
 	  if [ $$corner = slow ]; then libs="$(SLOW_LIB_FILES)"; else libs="$(FAST_LIB_FILES)"; fi; \
 	  CORNER=$$corner CORNER_LIB_FILES="$$libs" PLATFORM_DIR=$(PLATFORM_DIR) ODB_FILE=$(FLOW_RESULTS)/5_1_grt.odb \
-	    TIMING_SDC=constraints/bearing_prach_func.sdc GRT_REPORT=$(GRT_REPORT) \
-	    $(LAYPNR_RUN) flow/grt_report.tcl > $(FLOW_REPORTS)/5_1_grt_$$corner.log 2>&1 \
+	    TIMING_SDC=constraints/bearing_prach_func.sdc TIMING_REPORT=$(GRT_REPORT) \
+	    $(LAYPNR_RUN) flow/stage_timing.tcl > $(FLOW_REPORTS)/5_1_grt_$$corner.log 2>&1 \
 	    || { tail -20 $(FLOW_REPORTS)/5_1_grt_$$corner.log; exit 1; }; \
 	done
 	@cat $(GRT_REPORT)
+
+# The routed layout on sign-off's extracted wires of each corner, one corner a session
+SIGNOFF_OUT ?= build/signoff/full/cpc$(CHIPS_PER_CYCLE)
+ROUTED_REPORT ?= $(FLOW_REPORTS)/6_final_timing.txt
+routed-timing:
+	@rm -f $(ROUTED_REPORT)
+	@for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(SLOW_LIB_FILES)"; spef=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef; \
+	  else libs="$(FAST_LIB_FILES)"; spef=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef; fi; \
+	  [ -f $$spef ] || { echo "routed-timing: no $$spef; run sign-off first"; exit 1; }; \
+	  CORNER=$$corner CORNER_LIB_FILES="$$libs" PLATFORM_DIR=$(PLATFORM_DIR) ODB_FILE=$(FLOW_RESULTS)/6_final.odb SPEF_FILE=$$spef \
+	    TIMING_SDC=constraints/bearing_prach_func.sdc TIMING_REPORT=$(ROUTED_REPORT) \
+	    $(LAYPNR_RUN) flow/stage_timing.tcl > $(FLOW_REPORTS)/6_final_timing_$$corner.log 2>&1 \
+	    || { tail -20 $(FLOW_REPORTS)/6_final_timing_$$corner.log; exit 1; }; \
+	done
+	@cat $(ROUTED_REPORT)
 
 route: cts $(FLOW_RESULTS)/route.stamp
 	$(ORFS) $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
