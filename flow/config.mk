@@ -58,6 +58,10 @@ export MAX_ROUTING_LAYER = Metal5
 # Clock gates took 14% of the standard-cell area out, so 0.55 spreads the same logic over the room that 0.62 filled in
 # release 1.0; at 0.62 the Hadamard bins that turn round the top store row overflowed a track at its east corners.
 export PLACE_DENSITY = 0.55
+# Release 2.0 routes placement draw 2 of three judged at global routing (runs/release_2_0.rst): with release 1.2's pins
+# and the reset tree, draws 1 to 3 ended with no edge short of tracks and slow setup of +0.548, +0.505 and +0.445 ns.
+# Draw 2 is the middle one on setup and report_ready slack, so the layout is a typical draw and not the best alone.
+export GLOBAL_PLACEMENT_ARGS ?= -random_seed 2
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 # After global placement the scan chains are stitched and the core reset is built again as a tree (reset_tree.tcl).
