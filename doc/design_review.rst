@@ -493,7 +493,9 @@ were not judged at C = 8, because the bench fails (row W1).
      - minor
      - The locked goal needs 4,096 for release 2.0, and the project does not
        edit the locked limits. Until then the testbench holds the sweep to
-       exactly 32,768 / C cycles of the case's width.
+       exactly 32,768 / C cycles of the case's width. Closed: the
+       specification's limits for release 2.0 set the goal to at most 4,096
+       cycles, and they are copied in unchanged.
      - ``+test=workload`` (longest sweep in the status after the search),
        then sign-off's goal check
    * - W4

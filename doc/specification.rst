@@ -62,9 +62,7 @@ exception covers, counted as distinct register and clock-gate inputs, output
 ports and SRAM pins. A path exception covers the endpoints of the paths that
 it matches. A constant covers the endpoints that its pin reaches when it is
 left free, because each of them loses those paths. The counts are those of
-the routed layouts of releases 1.1 and 1.2 at C = 4. Release 2.0 keeps the
-same 13 exceptions, and its endpoints will be counted on its first routed
-layout at C = 8.
+release 2.0's routed layout at C = 8 (below).
 
 .. list-table::
    :header-rows: 1
@@ -78,27 +76,27 @@ layout at C = 8.
      - ``set_case_analysis 0`` on ``scan_en``
      - the scan enable (``SCE``) of every flop
      - scan shift is off in functional mode
-     - 6,901
+     - 7,089
    * - func
      - ``set_case_analysis 0`` on ``test_mode``
-     - the reset (``RESET_B``) of 6,812 flops through the bypass
-       multiplexers, the test enables of the 67 clock gates, and the ring
+     - the reset (``RESET_B``) of 6,984 flops through the bypass
+       multiplexers, the test enables of the 63 clock gates, and the ring
        reset synchronizer into ``clk_core``
      - the reset synchronizers and clock gates run normally
-     - 6,880
+     - 7,048
    * - func
      - ``set_max_delay`` of one ``clk_core`` period from ``clk_ring`` to
        ``clk_core``
-     - the 26 configuration bits and the first stages of the update and ring
+     - the 42 configuration bits and the first stages of the update and ring
        reset synchronizers
      - the configuration words are held while the update toggle passes a
        two-stage synchronizer
-     - 28
+     - 44
    * - func
      - ``set_false_path -hold`` from ``clk_ring`` to ``clk_core``
-     - the same 28 inputs
+     - the same 44 inputs
      - hold is not checked between unrelated clocks
-     - 28
+     - 44
    * - func
      - ``set_max_delay`` of one ``clk_core`` period from ``clk_core`` to
        ``clk_ring``
@@ -127,44 +125,44 @@ layout at C = 8.
      - 3
    * - func
      - all eight
-     - 92 endpoints under the path exceptions
+     - 108 endpoints under the path exceptions
      -
-     - 13,872 of 21,342 timed
+     - 14,244 of 21,886 timed
    * - shift
      - ``set_case_analysis 1`` on ``test_mode``
-     - the same 6,880 endpoints as in func
+     - the same 7,048 endpoints as in func
      - ``test_mode`` opens every clock gate and hands the flops' resets to
        the pins
-     - 6,880
+     - 7,048
    * - shift
      - ``set_max_delay 40`` from ``clk_ring`` to ``clk_core``
-     - the 28 inputs of func, and the scan enable of the 6,792 flops in
+     - the 44 inputs of func, and the scan enable of the 6,964 flops in
        ``clk_core``
      - as in func
-     - 6,820
+     - 7,008
    * - shift
      - ``set_false_path -hold`` from ``clk_ring`` to ``clk_core``
-     - the same 6,820 endpoints
+     - the same 7,008 endpoints
      - as in func
-     - 6,820
+     - 7,008
    * - shift
      - ``set_max_delay 40`` from ``clk_core`` to ``clk_ring``
-     - the 58 inputs of func, and the scan enable of the 109 flops in
+     - the 58 inputs of func, and the scan enable of the 125 flops in
        ``clk_ring``
      - as in func
-     - 167
+     - 183
    * - shift
      - ``set_false_path -hold`` from ``clk_core`` to ``clk_ring``
-     - the same 167 endpoints
+     - the same 183 endpoints
      - as in func
-     - 167
+     - 183
    * - shift
      - all five
-     - 6,987 endpoints under the path exceptions
+     - 7,191 endpoints under the path exceptions
      -
-     - 13,866 of 28,240 timed
+     - 14,238 of 28,972 timed
 
-Of the endpoints that ``test_mode`` reaches, only the 67 clock-gate test
+Of the endpoints that ``test_mode`` reaches, only the 63 clock-gate test
 enables leave timing. The others keep their paths from the synchronizers in
 func and from the reset pins in shift. In func the scan enables leave timing
 altogether. In shift ``scan_en`` has an input delay on each clock, so the
@@ -172,81 +170,98 @@ crossing bounds also take in the scan enable of every flop for the delay on
 the other clock. The delay on the flop's own clock is timed for setup and
 hold as usual.
 
-Sign-off's ``excepted_endpoints`` figure (14,158 in the sign-off run of
-commit 2b99f42) is a different sum. It takes the ten path exceptions alone,
-counts an endpoint once for every exception that matches it, so that each
-crossing counts twice, and adds the two modes. On that basis this count
-gives 181 for func and 13,974 for shift, 14,155 in all. The other 3 are in
-the hold exception on the reset pins. Sign-off's audit file lists 6 endpoints
-for it, because sign-off takes its setup paths as well, and the bound ends
-those at the three multiplexer inputs. This count takes the hold paths alone
-and finds 3. Sign-off's ``timed_endpoints`` figure (49,582) is likewise the
-sum of the two modes' 21,342 and 28,240.
+Sign-off's ``excepted_endpoints`` figure (14,598 on release 2.0's layout) is
+a different sum. It takes the ten path exceptions alone, counts an endpoint
+once for every exception that matches it, so that each crossing counts
+twice, and adds the two modes. On that basis this count gives 213 for func
+and 14,382 for shift, 14,595 in all. The other 3 are in the hold exception
+on the reset pins. Sign-off's audit file lists 6 endpoints for it, because
+sign-off takes its setup paths as well, and the bound ends those at the three
+multiplexer inputs. This count takes the hold paths alone and finds 3.
+Sign-off's ``timed_endpoints`` figure (50,858) is likewise the sum of the two
+modes' 21,886 and 28,972.
 
-Release 1.2 adds 32 flops with a reset in ``clk_core`` and 16 without one in
-``clk_ring`` (section Release 1.2: the change and its ECO). The constraints do
-not change, and the exceptions that name clocks take in the new flops:
+The constraints have not changed since release 1.0, and the exceptions that
+name clocks take in each release's flops. The counts of the three layouts:
 
 .. list-table::
    :header-rows: 1
 
    * - Mode
      - Exception
-     - Release 1.1
-     - Release 1.2
+     - Release 1.1 (C = 4)
+     - Release 1.2 (C = 4)
+     - Release 2.0 (C = 8)
    * - func
      - ``set_case_analysis 0`` on ``scan_en``
      - 6,901
      - 6,949
+     - 7,089
    * - func
-     - ``set_case_analysis 0`` on ``test_mode`` (6,844 resets, 67 gates, 1
-       synchronizer in 1.2)
+     - ``set_case_analysis 0`` on ``test_mode`` (resets, gates and the ring
+       reset synchronizer: 6,812, 67 and 1 in 1.1; 6,844, 67 and 1 in 1.2;
+       6,984, 63 and 1 in 2.0)
      - 6,880
      - 6,912
+     - 7,048
    * - func
-     - bound and hold exception from ``clk_ring`` to ``clk_core`` (42
-       configuration bits and two synchronizer stages in 1.2)
+     - bound and hold exception from ``clk_ring`` to ``clk_core`` (26
+       configuration bits in 1.1, 42 from 1.2 on, and two synchronizer
+       stages)
      - 28
      - 44
+     - 44
+   * - func
+     - bound and hold exception from ``clk_core`` to ``clk_ring``
+     - 58
+     - 58
+     - 58
    * - func
      - all eight: endpoints under the path exceptions, of all timed
      - 92 of 21,342
      - 108 of 21,470
+     - 108 of 21,886
    * - shift
      - bound and hold exception from ``clk_ring`` to ``clk_core`` (the func
        endpoints and the scan enable of every ``clk_core`` flop)
      - 6,820
      - 6,868
+     - 7,008
    * - shift
      - bound and hold exception from ``clk_core`` to ``clk_ring`` (the func
        endpoints and the scan enable of every ``clk_ring`` flop)
      - 167
      - 183
+     - 183
    * - shift
      - all five: endpoints under the path exceptions, of all timed
      - 6,987 of 28,240
      - 7,051 of 28,416
+     - 7,191 of 28,972
 
-The release 1.2 counts come from the same script on the ECO layout
-(``build/flow/results/ihp-sg13g2/bearing_prach/cpc4_eco/6_final.def``, built
-by ``make eco-layout`` from commit 1fdb868 on 2026-12-20). The other rows are
-unchanged.
+At C = 8 the design has 140 more ``clk_core`` flops than release 1.2 and 4
+fewer clock gates (each correlator has 2 bank gates in place of 4). The
+ring side is the same at both widths.
 
 The layout flow's constraints after the clock tree are those of func with two
 exceptions lifted. ``scan_en`` is left free so that repair buffers its tree,
 and hold is timed from the reset pins. They are not a sign-off mode, and the
 count stops on them.
 
-The counts come from ``scripts/count_exceptions.tcl`` (commit 72d8aee) in
-OpenROAD 26Q2, run on 2026-12-20 on the routed layout of commit 2b99f42 from
-its sign-off run, with the kit's LEFs and the slow-corner Liberty and no
-parasitics. You can run it again for both modes with::
+The counts come from ``scripts/count_exceptions.tcl`` in OpenROAD 26Q2, with
+the kit's LEFs and the slow-corner Liberty and no parasitics: release 2.0's
+on 2026-12-21 on the routed layout that ``make final`` built at commit
+25eead0 (``6_final.def``, MD5 d575f449), release 1.1's on 2026-12-20 on the
+routed layout of commit 2b99f42 from its sign-off run, and release 1.2's on
+the ECO layout (``build/flow/results/ihp-sg13g2/bearing_prach/cpc4_eco/6_final.def``,
+built by ``make eco-layout`` from commit 1fdb868 on 2026-12-20). You can run
+it again for both modes with::
 
    P=$FLOW_HOME/platforms/ihp-sg13g2
    for mode in func shift; do
      LEF_FILES="$P/lef/sg13g2_tech.lef $P/lef/sg13g2_stdcell.lef $P/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef" \
      CORNER_LIB_FILES="$P/lib/sg13g2_stdcell_slow_1p08V_125C.lib $P/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib" \
-     LAYOUT_DEF=build/flow/results/ihp-sg13g2/bearing_prach/cpc4/6_final.def \
+     LAYOUT_DEF=build/flow/results/ihp-sg13g2/bearing_prach/cpc8/6_final.def \
      TIMING_SDC=constraints/bearing_prach_$mode.sdc \
        openroad -exit -no_init -threads 4 scripts/count_exceptions.tcl
    done
@@ -870,6 +885,50 @@ reached the ring when a core reset began, is issued again after the reset
 (see Register ring and crossings). A frame whose first bits were lost to a
 ring reset that ended in mid-frame is ignored and counted, because its check
 field's first bit reads 0, rather than loading a wrong code number.
+
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+The synchronized core reset clears 6,855 flops spread over the whole core,
+from the correlators under the sample buffers to the store's write and
+capture registers in the channels between the store's SRAM rows. Left to
+placement and timing repair, it became a chain of buffers: 16 deep after
+global placement and 28 deep after repair, 5.3 ns of the 7.23 ns period to
+the store's write registers at the slow corner (recovery +1.08 ns at
+placement, first release 2.0 placement). Release 2.0 gives it a tree of its
+own, built from the placement after global placement
+(``flow/reset_tree.tcl``):
+
+* The synchronizer ``u_reset_core`` stays where placement puts it, between
+  the north reset pin and its loads (at (1,228, 1,145) um in the released
+  layout; the loads' centroid is at (887, 937) um). Its two stages and the
+  test-mode bypass gate are unchanged, so the reset is still cleared and
+  released on the second rising edge after the pin changes.
+* The buffers that placement had put on the net are removed. The reset pins
+  are split in halves across the wider side of their spread until each group
+  holds at most 8, the Liberty fanout limit, and a leaf buffer stands at the
+  middle of each group. The leaves are grouped the same way, level by level.
+  The tree has 1,024 ``sg13g2_buf_2`` leaves, 128 ``sg13g2_buf_4``, 16 and
+  then 2 ``sg13g2_buf_8``, and a ``sg13g2_buf_16`` root beside the bypass
+  gate: 1,171 buffers, where placement had 1,218, and every reset pin is five
+  buffers from the gate.
+* The tree's buffers and nets are marked do-not-touch. Legalization still
+  moves the buffers, but repair leaves the tree as built, because an
+  unprotected tree was rebuilt into chains 20 deep by the next repair.
+
+A retimed stage per region, the other usual choice, was not taken. One more
+register stage would release every region a cycle later and move the edge
+on which a port first accepts a transfer (section Resets), and copies of the
+second stage fed from one first stage could release two regions on different
+edges after a metastable first stage. The tree keeps the synchronizer and
+needs only timing. On the released layout, with sign-off's extracted wires
+(``make routed-timing``), the worst recovery check of the block is +3.774 ns
+at the slow corner (a store address register at the end of the core tree)
+and +5.655 ns at the fast one, and the worst removal check +0.982 and
++0.351 ns. The fast removal figure is the ring reset's; the core tree's own
+worst removal at the fast corner is +0.64 ns. The ring reset (125 flops on ``clk_ring`` at 40 ns) and
+the east output register's own synchronizer have few loads and keep the
+buffering that placement gives them.
 
 Floorplan
 ---------
