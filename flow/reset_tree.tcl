@@ -201,4 +201,6 @@ foreach object $tree_objects {
   $object setDoNotTouch 1
 }
 incr added
+# Join the new buffers to the supplies, as the grid's connection rules say
+global_connect
 puts "reset tree: [expr {$level + 1}] levels, $added buffers in place of [llength $old_buffers]"
