@@ -531,8 +531,8 @@ were not judged at C = 8, because the bench fails (row W1).
      - The power goal is set from the first routed C = 8 sign-off run, and
        the widths are compared by sign-off's ``workload_energy_nj`` beside
        ``power_mw``.
-     - to be added: sign-off power check on the first routed C = 8 layout,
-       both figures in its run record
+     - sign-off's power check on the release 2.0 layout, both figures in
+       its run record
    * - W6
      - The Sizing parameter section says the two widths' cell counts differ
        by about 2%, so the rule that chose C = 4 (placed cells nearest the
@@ -550,6 +550,9 @@ check (commits 8cc8a63, 84c1da1 and a68ce02), and the Specification took the
 C = 8 figures of rows W2, W4 and W6 (commits ec00171 and later). The late-beat
 stream of row W4 is commit 6a2459e. With these, ``make bench`` at C = 8 and
 ``make bench-cpc4`` at C = 4 pass 16 of 16, and ``make power-check`` passes 12
-of 12 with 71 monitors (``runs/verification.rst``). Rows W3 and W5 stay open:
-the locked goal is not the project's to change, and no C = 8 layout has been
-routed.
+of 12 with 71 monitors (``runs/verification.rst``). Rows W3 and W5 stayed
+open until release 2.0: the locked goal was not the project's to change, and
+no C = 8 layout had been routed. Release 2.0's limits set the segment goal to
+4,096 cycles (row W3), and its sign-off run measured the workload at
+22.88 mW and 8,729 nJ against release 1.2's 22.84 mW and 9,390 nJ, 7.0% less
+energy for the same segments (row W5, run record of release 2.0).

@@ -77,9 +77,97 @@ difference is:
 The release 1.2 figures come from the ECO's sign-off run on the layout that
 ``make eco-layout`` built from release 1.1's routed database at commit
 6f89974, where its sign-off configuration still stands. The run record of
-release 1.2 gives the run. Release 2.0 (8 chips per cycle) keeps the outline,
-pins and pin order, and its other changes at the boundary will be listed here
-when it is laid out.
+release 1.2 gives the run.
+
+Release 2.0
+-----------
+
+Release 2.0 is release 1.2's function at 8 chips per cycle: a sweep takes
+4,096 ``clk_core`` cycles where release 1.2 takes 8,192, and a report comes
+6,433 cycles after its search's strobe in the testbench's latency run where
+release 1.2 takes 10,529. It is a new layout from synthesis to GDS in the same
+outline, with every signal pin where release 1.2 has it, so a top can take
+either release without a change of its own. The run record of release 2.0
+(``runs/release_2_0.rst``) gives the runs. For the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Release 2.0
+     - What the top does
+   * - Outline, pins and supply straps
+     - as below
+     - the same: every signal pin's layer, centre and size equal release
+       1.2's to the nanometre, and the supply straps and obstructions are
+       the same (``make handoff-check``)
+     - nothing
+   * - Configuration frame, ports and their behaviour
+     - Interface document
+     - the same; results come sooner, as above
+     - nothing
+   * - ``clk_core`` insertion, slow corner: all registers, mean and largest
+     - 1.646 and 1.740 ns
+     - 1.746 and 1.842 ns, against 2.7 ns at most
+     - nothing
+   * - ``clk_core`` port registers (125), mean arrival, slow and fast
+     - 1.596 and 0.705 ns
+     - 1.719 and 0.746 ns
+     - nothing, or balance to the new mean (below)
+   * - ``clk_ring`` port registers (114), mean arrival, slow and fast
+     - 0.672 and 0.286 ns
+     - 0.685 and 0.293 ns
+     - nothing
+   * - Worst slack inside the block, slow corner, setup and hold: west
+       inputs, ``report_ready``, east outputs
+     - 2.547 and 0.419, 0.550 and 0.604, 1.392 and 0.428 ns
+     - 2.490 and 0.383, 0.516 and 0.668, 1.400 and 0.391 ns
+     - nothing
+   * - The same at the fast corner
+     - 3.253 and 0.145, 1.595 and 0.209, 1.928 and 0.152 ns
+     - 3.225 and 0.145, 1.571 and 0.239, 1.936 and 0.129 ns
+     - nothing
+   * - Scan chains 0 to 6 (``clk_core``) and 7 (``clk_ring``)
+     - 970 or 971 (chain 5: 1,002) and 125 flops
+     - 994 to 996 and 125 flops (996, 995, 995, 994, 995, 995, 994)
+     - shift 996 cycles on ``clk_core``, and generate the scan patterns
+       again
+   * - Timing models and netlists
+     - release 1.2's views
+     - views written from the release 2.0 layout, read back with 20 of 20
+       interface comparisons and 9 of 9 layout checks passed
+     - take the new views
+   * - Power at the workload, typical corner
+     - 22.84 mW (9,390 nJ in a 411 us run)
+     - 22.88 mW (8,729 nJ in a 381 us run)
+     - nothing
+   * - Static drop, worst rail
+     - 0.162%
+     - 0.175%
+     - nothing
+   * - Standard-cell area
+     - 714,006 um2
+     - 728,903 um2
+     - nothing
+
+The port registers are those that a port reaches without passing another
+register; the port budgets count from their mean arrival. A top balanced to
+release 1.2's mean sees release 2.0's port registers 123 ps later at the slow
+corner and 41 ps later at the fast one. That moves slack from input hold and
+output setup to input setup and output hold by the same amounts, and every
+such slack above is larger (the smallest, west input hold at the fast corner,
+would be +0.104 ns), so the top needs no change. A top that balances to the
+new mean keeps the slacks as listed.
+
+The arrival figures come from the project's clock-tree check
+(``make check-clock-tree``) on each release's routed layout: release 2.0's on
+the layout of its sign-off run, release 1.2's on the ECO layout with the
+flow's extraction (the same insertion figures as its sign-off run). The
+slacks come from ``make handoff-check``'s flat timing of each routed block
+under the port budgets, release 1.2's from ``make eco-handoff``. The rest of
+these notes give release 1.1's figures where they give figures, unless they
+say otherwise.
 
 Outline and pins
 ----------------
@@ -475,7 +563,7 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the layout if it is missing or stale and writes the
-views from the routed database into ``build/handoff/cpc4/`` (set
+views from the routed database into ``build/handoff/cpc8/`` (set
 ``HANDOFF_DIR`` for another folder):
 
 .. list-table::
