@@ -302,11 +302,21 @@ half of each segment, where at C = 4 the sweep leaves only 1,024 cycles. The
 rule of releases 1.x would still pick C = 4: the first placements of the
 folded RTL (commit 3327c56) have 33,341 placed cells at C = 8 and 32,219 at
 C = 4, 3.5% apart, against the 31,000 estimate. The choice of C = 8 rests on
-the planned width and the shorter latency instead. Release 2.0 keeps release 1.2's outline and pins, so
-that the top can take either grade without a change of floorplan, and its
-area and power goals are set from the first C = 8 synthesis and placement
-(see the run record for C = 8). The RTL, the model and the case generator
-keep both widths, and the testbench reads the width from the case files.
+the planned width and the shorter latency instead. Release 2.0 keeps release
+1.2's outline and pins, so that the top can take either grade without a
+change of floorplan. Its area goal (at most 750,000 um2) was set from release
+1.2's routed area and the ratio of the first placements at the two widths,
+and its power goal is release 1.1's 32.4 mW, both before its first route.
+The RTL, the model and the case generator keep both widths, and the
+testbench reads the width from the case files.
+
+Release 2.0's routed layout (its sign-off run, run record of release 2.0)
+has 27,698 synthesized cells with 7,089 flops and 63 clock gates, and 35,822
+placed cells with the 8 SRAMs: 728,903 um2 of standard cells (51.7% of the
+core with the SRAMs), against release 1.2's 35,234 cells and 714,006 um2 at
+C = 4. Of the 35,822, 7,089 are scan flops, 15,728 multi-input gates from
+synthesis, 1,251 hold cells, 1,293 clock-tree buffers and 1,171 buffers of the
+core reset tree (``scripts/power_record.py`` on that run).
 
 Data path
 ---------
@@ -1099,8 +1109,9 @@ register or a short function of registers in ``clk_core``, because the gate
 sits earlier in the clock tree than its flops. Every gate takes ``test_mode``
 on its test enable. The scan shift simulation and the four-state reset check
 run on the routed netlist, so they take in every gate (67 at C = 4, 63 at
-C = 8), and both passed in the sign-off run of commit 2b99f42 (8 chains shifted with no wrong bit, 1,644
-output checks with none unknown).
+C = 8), and both passed in the sign-off run of commit 2b99f42 (8 chains
+shifted with no wrong bit, 1,644 output checks with none unknown) and again
+on release 2.0's routed netlist at C = 8.
 
 .. list-table::
    :header-rows: 1
@@ -1209,7 +1220,8 @@ test mode. The testbench's reset in test mode passes unchanged.
 With the gates in place the block draws a third less at the workload
 (typical corner). The release 1.0 figures are those of its sign-off power
 run, the release 1.1 figures those of the sign-off run of commit 2b99f42
-(2026-12-20).
+(2026-12-20), and the release 2.0 figures (C = 8) those of its sign-off run
+(run record of release 2.0).
 
 .. list-table::
    :header-rows: 1
@@ -1217,15 +1229,19 @@ run, the release 1.1 figures those of the sign-off run of commit 2b99f42
    * - Power at the workload
      - Release 1.0
      - Release 1.1
+     - Release 2.0
    * - Total
      - 36.05 mW
      - 22.81 mW
+     - 22.88 mW
    * - Flops
      - 18.24 mW
      - 9.47 mW
+     - 9.35 mW
    * - Clock network (buffers, SRAM branch and gates)
      - 8.50 mW
      - 4.61 mW, of which 0.18 mW in the 67 gates
+     - 4.50 mW, of which 0.15 mW in the 63 gates
 
 Some groups are left as they were. The read-data capture registers, the
 Hadamard row sums and the correlator windows load on every edge of their
