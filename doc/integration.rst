@@ -100,9 +100,10 @@ either release without a change of its own. The run record of release 2.0
    * - Outline, pins and supply straps
      - as below
      - the same: every signal pin's layer, centre and size equal release
-       1.2's to the nanometre, and the supply straps and obstructions are
-       the same (``make handoff-check``)
-     - nothing
+       1.2's to the nanometre (``make handoff-check``), and the LEF differs
+       from release 1.2's only in the pins' antenna areas, which follow the
+       wiring inside
+     - nothing at the floorplan; the top's antenna check reads the new LEF
    * - Configuration frame, ports and their behaviour
      - Interface document
      - the same; results come sooner, as above

@@ -80,3 +80,9 @@ signoff_4a44ff2,4,signoff,0.541,0.0,0.117,0,0,1455433,35078,release_1_1.rst
 signoff_eco_6f89974,4,signoff,0.516,0.0,0.110,0,0,1459450,35234,release_1_2.rst
 placement_2_0_cpc8,8,detailed placement,0.742,0.0,not run,0.105,not run,1435735,33341,release_2_0_placement.rst
 placement_2_0_cpc4,4,detailed placement,0.710,0.0,not run,0.105,not run,1416310,32219,release_2_0_placement.rst
+draw_2_0_seed1,8,global route,0.548,0.0,0.100,1,not run,not kept,not kept,release_2_0.rst
+draw_2_0_seed2,8,global route,0.505,0.0,0.092,1,not run,not kept,not kept,release_2_0.rst
+draw_2_0_seed3,8,global route,0.445,0.0,0.102,1,not run,not kept,not kept,release_2_0.rst
+draw_2_0_seed1_routed,8,signoff slack,0.445,0.0,0.106,not kept,0,1471631,not kept,release_2_0.rst
+draw_2_0_seed3_routed,8,signoff slack,0.477,0.0,0.102,not kept,0,1468212,not kept,release_2_0.rst
+signoff_2_0_8081c3d,8,signoff,0.500,0.0,0.105,1,0,1474347,35822,release_2_0.rst
