@@ -936,9 +936,9 @@ needs only timing. On the released layout, with sign-off's extracted wires
 at the slow corner (a store address register at the end of the core tree)
 and +5.655 ns at the fast one, and the worst removal check +0.982 and
 +0.351 ns. The fast removal figure is the ring reset's; the core tree's own
-worst removal at the fast corner is +0.64 ns. The ring reset (125 flops on ``clk_ring`` at 40 ns) and
-the east output register's own synchronizer have few loads and keep the
-buffering that placement gives them.
+worst removal at the fast corner is +0.64 ns. The ring reset (125 flops on
+``clk_ring`` at 40 ns) and the east output register's own synchronizer have
+few loads and keep the buffering that placement gives them.
 
 Floorplan
 ---------
