@@ -73,7 +73,8 @@ Closed in release 2.0:
   removal +0.35 ns at the fast one on the routed layout (specification,
   Reset distribution).
 - Three placement draws were judged at global routing and all routed clean;
-  the released layout is the middle one (`runs/release_2_0.rst`).
+  the released layout is the middle one at global routing, chosen before
+  detailed routing (`runs/release_2_0.rst`).
 - Every goal set before the first route holds (setup, hold, area, power),
   and the energy of the workload is 7% below release 1.2's (review row W5).
 - Hold cells by kind, the hold margin that sign-off's extraction needs, and
