@@ -383,7 +383,10 @@ equiv, crossings, grid, bench, coverage, macros, parasitics, electrical,
 corners, constrained, clocks, exceptions, sdc, routing, power, gatesim and
 ir. The error-injection row of ``tb/pending`` was tried again in this run
 with sign-off 1.6d and gave the same 25 of 30 and the same six survivors (4,
-5, 6, 22, 29 and control 97), so its reason still holds.
+5, 6, 22, 29 and control 97), so its reason still holds. Tried once more
+afterwards with ``patience = 4`` at the top of a copy of the configuration
+(``signoff run ... --only mutants``, 2 min 47 s), it gave the same 25 of 30
+and the same survivors.
 
 The own checks, from the same log::
 
