@@ -449,6 +449,21 @@ def main():
     return 0
 
 
+def read_cells(liberty, sram_liberty_dir):
+    """The standard cells and the SRAMs' typical views, the SRAMs marked as macros."""
+    cells = {}
+    read_liberty(liberty, cells)
+    if not os.path.isdir(sram_liberty_dir):
+        fail(f"missing SRAM liberty folder {sram_liberty_dir}")
+    for entry in sorted(os.listdir(sram_liberty_dir)):
+        if entry.endswith("_typ_1p20V_25C.lib"):
+            read_liberty(os.path.join(sram_liberty_dir, entry), cells)
+    for name, cell in cells.items():
+        if name.startswith("RM_IHPSG13"):
+            cell["kind"] = "macro"
+    return cells
+
+
 def kit_path(relative, option):
     root = os.environ.get("PDK_ROOT")
     if not root:
@@ -461,16 +476,7 @@ def record(options):
 
     # Read the inputs
     progress("reading liberty")
-    cells = {}
-    read_liberty(options.liberty, cells)
-    if not os.path.isdir(options.sram_liberty_dir):
-        fail(f"missing SRAM liberty folder {options.sram_liberty_dir}")
-    for entry in sorted(os.listdir(options.sram_liberty_dir)):
-        if entry.endswith("_typ_1p20V_25C.lib"):
-            read_liberty(os.path.join(options.sram_liberty_dir, entry), cells)
-    for name, cell in cells.items():
-        if name.startswith("RM_IHPSG13"):
-            cell["kind"] = "macro"
+    cells = read_cells(options.liberty, options.sram_liberty_dir)
     progress("reading power table")
     instances = read_instances(os.path.join(options.signoff, "power", "instances.tsv"))
     progress("reading activity")
