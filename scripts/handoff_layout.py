@@ -57,51 +57,30 @@ def read_notes_positions(path):
         match = re.fullmatch(r"([xy]) = (.*)", position)
         if not match or not groups:
             raise SystemExit(f"layout: FAIL, can't read the pin table row {edge} {pins_cell}: {position}")
-        axis, terms = match.group(1), match.group(2)
-        number = r"([\d,]+\.\d+)"
+        axis, terms = match.group(1), re.sub(r", between .*", "", match.group(2))
+        number = r"(\d{1,3}(?:,\d{3})*\.\d+)"
 
         def nm(text):
             return round(float(text.replace(",", "")) * 1000)
 
+        names = [name for group in groups for name in group]
         ordered = re.fullmatch(number + " to " + number + r", in that order, ([\d.]+) um apart", terms)
         if ordered:
-            names = [name for group in groups for name in group]
             first, step = nm(ordered.group(1)), nm(ordered.group(3))
             if first + step * (len(names) - 1) != nm(ordered.group(2)):
                 raise SystemExit(f"layout: FAIL, the pin table row {pins_cell} does not add up")
             rows.append((edge, axis, [("at", [name], first + step * k) for k, name in enumerate(names)]))
             continue
-        terms = re.sub(r", between .*", "", terms)
-        parts = [part.strip() for part in terms.split(",") if part.strip()]
-        # Commas also group thousands: join "1" and "296.48" back together
-        joined = []
-        for part in parts:
-            if joined and re.fullmatch(r"\d{3}\.\d+.*", part) and re.fullmatch(r"\d{1,3}", joined[-1].split()[-1]):
-                joined[-1] = joined[-1] + part
-            else:
-                joined.append(part)
-        if len(joined) == 1 and len(groups) > 1 and " to " not in joined[0]:
+        # Terms are single positions or spans "a to b", separated by ", " (a comma inside a number groups thousands)
+        term = number + "(?: to " + number + ")?"
+        if not re.fullmatch(term + "(?:, " + term + ")*", terms):
             raise SystemExit(f"layout: FAIL, can't read the pin table row {edge} {pins_cell}: {position}")
-        items = []
-        if len(joined) == len(groups):
-            for group, part in zip(groups, joined):
-                span = re.fullmatch(number + " to " + number, part)
-                if span:
-                    items.append(("span", group, (nm(span.group(1)), nm(span.group(2)))))
-                elif re.fullmatch(number, part) and len(group) == 1:
-                    items.append(("at", group, nm(part)))
-                else:
-                    raise SystemExit(f"layout: FAIL, can't read the pin table term {part} for {group}")
-        elif len(groups) == 1 and len(joined) == len(groups[0]):
-            for name, part in zip(groups[0], joined):
-                if not re.fullmatch(number, part):
-                    raise SystemExit(f"layout: FAIL, can't read the pin table term {part} for {name}")
-                items.append(("at", [name], nm(part)))
-        elif len(joined) == len([name for group in groups for name in group]):
-            for name, part in zip([name for group in groups for name in group], joined):
-                if not re.fullmatch(number, part):
-                    raise SystemExit(f"layout: FAIL, can't read the pin table term {part} for {name}")
-                items.append(("at", [name], nm(part)))
+        found = re.findall(term, terms)
+        if len(found) == len(groups) and all(end or len(group) == 1 for group, (_, end) in zip(groups, found)):
+            items = [("span", group, (nm(low), nm(end))) if end else ("at", group, nm(low))
+                     for group, (low, end) in zip(groups, found)]
+        elif len(found) == len(names) and not any(end for _, end in found):
+            items = [("at", [name], nm(low)) for name, (low, _) in zip(names, found)]
         else:
             raise SystemExit(f"layout: FAIL, can't pair the pins and positions of {edge} {pins_cell}: {position}")
         rows.append((edge, axis, items))
