@@ -7,13 +7,13 @@
 # the loads are split in halves across the wider side of their spread until each group has at most 8 (the Liberty
 # fanout limit), a leaf buffer sits at the middle of each group, and the leaf buffers are grouped the same way, level by
 # level, until at most 8 are left. A root buffer beside the bypass gate drives those.
-# Every load is then 5 buffers from the synchronizer, and each buffer drives only what lies around it.
+# Every load is then as many buffers from the synchronizer as the tree has levels (5 for the 6,855 reset pins of release
+# 2.0), and each buffer drives only what lies around it.
 # Repair rebuilt an unprotected tree into chains again (20 deep after repair, seen), so the tree's buffers and nets are
 # marked do-not-touch: legalization still moves them, repair leaves them as built. Their sizes are chosen so that no
 # tree net needs repair (the electrical report of each stage lists any that would).
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # Largest group that one buffer drives, and the buffer for each level from the leaves up
 set ::reset_tree_fanout 8
