@@ -93,7 +93,8 @@ reason = "the SRAM's kit model drives its inputs through timing-check delays, wh
 module = "bp_clock_gate"
 reason = "the clock gate is a kit latch cell whose gated clock must keep its edge order"
 
-# Release 2.0 (8 chips per cycle), set before its first route
+# Release 2.0 (8 chips per cycle), set before its first route, and carried unchanged as release 2.1's goals (the base with
+# spare cells), whose spares come out of the area goal's room
 # Setup and hold: release 1.0's signed-off margins, held by releases 1.1 and 1.2. Hold is taken over every mode and
 # corner, which is at least as strict as the fast corner alone.
 [[goal]]
