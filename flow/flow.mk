@@ -19,7 +19,7 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/bearing_prach/cpc$(CHIPS_PER_CYCL
 FLOORPLAN_DEF = $(FLOW_RESULTS)/2_1_floorplan.def
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 
-.PHONY: size-figures check-floorplan check-clock-tree check-sram-reads signoff-early signoff own-checks antenna-strict layout-image layout-image-routed ci-flow
+.PHONY: spare-report scan-hops hold-endpoints size-figures check-floorplan check-clock-tree check-sram-reads signoff-early signoff own-checks antenna-strict layout-image layout-image-routed ci-flow
 
 # Floorplan and scan targets on the placed design
 check-floorplan:
@@ -79,6 +79,35 @@ antenna-strict:
 	klayout -b -r $(ANTENNA_DIR)/antenna_strict.drc -rd input=$(ANTENNA_GDS) -rd topcell=bearing_prach \
 	  -rd report=$(ANTENNA_DIR)/antenna_strict.lyrdb > $(ANTENNA_DIR)/antenna_strict.log 2>&1
 	python3 scripts/antenna_report.py $(ANTENNA_DIR)/antenna_strict.lyrdb
+
+# Spare cells of the routed layout: count, area and leakage by kind, and the largest distance from a cell to each kind
+spare-report:
+	python3 scripts/spare_distance.py --def $(FLOW_RESULTS)/6_final.def | tee $(FLOW_REPORTS)/6_final_spares.txt
+
+# Every scan hop of the routed layout at the fast corner, on the flow's wires and constraints (scan_en free)
+HOPS_FILE ?= $(FLOW_REPORTS)/6_final_scan_hops.tsv
+scan-hops:
+	LEF_FILES="$(LEF_FILES)" CORNER_LIB_FILES="$(FAST_LIB_FILES)" LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def \
+	  SPEF_FILE=$(FLOW_RESULTS)/6_final.spef TIMING_SDC=constraints/bearing_prach_flow.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SCAN_CHAINS=$(FLOW_RESULTS)/scan_chains.tsv HOPS_FILE=$(HOPS_FILE) \
+	  $(OPENROAD) -exit -no_init -threads 8 scripts/scan_hops.tcl > $(FLOW_REPORTS)/6_final_scan_hops.log 2>&1 \
+	  || { tail -20 $(FLOW_REPORTS)/6_final_scan_hops.log; exit 1; }
+	@tail -1 $(FLOW_REPORTS)/6_final_scan_hops.log
+
+# Fast-corner hold of every endpoint on the flow's wires and on sign-off's, each in a session of its own, compared by kind
+# Sign-off must have run on the layout (SIGNOFF_OUT). The margin column is what the goal needs from the flow's repair.
+HOLD_GOAL ?= 0.047
+hold-endpoints:
+	@spef=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef; [ -f $$spef ] || { echo "hold-endpoints: no $$spef; run sign-off first"; exit 1; }; \
+	  for wires in flow signoff; do \
+	    if [ $$wires = flow ]; then file=$(FLOW_RESULTS)/6_final.spef; else file=$$spef; fi; \
+	    SRAM=$(SRAM) LEF_FILES="$(LEF_FILES)" CORNER_LIB_FILES="$(FAST_LIB_FILES)" LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def \
+	      SPEF_FILE=$$file TIMING_SDC=constraints/bearing_prach_flow.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	      ENDPOINT_FILE=$(FLOW_REPORTS)/6_final_hold_$$wires.tsv \
+	      $(OPENROAD) -exit -no_init -threads 8 scripts/hold_endpoints.tcl > $(FLOW_REPORTS)/6_final_hold_$$wires.log 2>&1 \
+	      || { tail -20 $(FLOW_REPORTS)/6_final_hold_$$wires.log; exit 1; }; \
+	  done
+	python3 scripts/hold_endpoints.py $(FLOW_REPORTS)/6_final_hold_flow.tsv $(FLOW_REPORTS)/6_final_hold_signoff.tsv --near 0.15 --margin-goal $(HOLD_GOAL)
 
 # Cells by kind and area in the synthesized netlist and the placed layout, and the utilization of the core
 SIZE_REPORT = $(FLOW_REPORTS)/3_place_sizes.txt

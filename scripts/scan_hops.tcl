@@ -1,0 +1,154 @@
+# Scan chain hops of a routed layout at one corner
+#
+# For every hop of the chains in SCAN_CHAINS (flop to flop, Q to SCD) it writes one line to HOPS_FILE: the hop's length,
+# the clock arrival at both flops (early at the launching flop, late at the capturing one, as hold reads them), the leaf
+# net and the clock gate above each flop, the other buffers and inverters and the hold cells on the hop, the hold slack at the SCD pin,
+# and the slack that the hop would have without its hold cells (the delay from the first hold cell to the pin taken out).
+# The layout is read by read_layout.tcl (LEF_FILES, CORNER_LIB_FILES, LAYOUT_DEF, TIMING_SDC, SPEF_FILE).
+
+source [file join [file dirname [info script]] read_layout.tcl]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc fail {text} {
+  puts "scan hops: FAIL $text"
+  exit 1
+}
+
+# Early and late rising arrival at a pin, of the given clock
+proc arrival {pin clock} {
+  with_output_to_variable text [list report_arrival -digits 4 $pin]
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    fail "no rising $clock arrival at [get_full_name $pin]: [string trim $text]"
+  }
+  return [list $early $late]
+}
+
+# Earliest arrival at a data pin, rise or fall, from the given clock
+proc data_early {pin clock} {
+  with_output_to_variable text [list report_arrival -digits 4 $pin]
+  set found {}
+  foreach {all early} [regexp -all -inline "\\($clock \\^\\) \[rf\] (\[-0-9.\]+):" $text] {
+    lappend found $early
+  }
+  if {![llength $found]} {
+    fail "no arrival from $clock at [get_full_name $pin]: [string trim $text]"
+  }
+  return [tcl::mathfunc::min {*}$found]
+}
+
+# The leaf net that clocks a flop, and the clock gate above it ("none" on a free branch)
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set leaf [$net getName]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return [list $leaf none]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      fail "clock net [$net getName] of [$inst getName] has no driver"
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match *lgcp* $master]} {
+      return [list $leaf [$driver getName]]
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      fail "clock cell [$driver getName] ($master) above [$inst getName] is neither a buffer nor a clock gate"
+    }
+    set net [$input getNet]
+  }
+  fail "no clock above [$inst getName]"
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+# Read the chains
+set chains [dict create]
+set stream [open $::env(SCAN_CHAINS)]
+gets $stream header
+while {[gets $stream line] >= 0} {
+  lassign [split $line \t] chain clock position name
+  dict lappend chains $chain [list $clock $name]
+}
+close $stream
+if {![dict size $chains]} {
+  fail "no chain in $::env(SCAN_CHAINS)"
+}
+
+set out [open $::env(HOPS_FILE) w]
+puts $out [join {chain position clock launch capture length_um launch_clock_early capture_clock_late skew \
+  launch_leaf capture_leaf launch_gate capture_gate buffers hold_cells hold_cell_delay slack slack_without} \t]
+set hops 0
+dict for {chain flops} $chains {
+  for {set index 1} {$index < [llength $flops]} {incr index} {
+    lassign [lindex $flops [expr {$index - 1}]] clock launch_name
+    lassign [lindex $flops $index] - capture_name
+    set launch [$block findInst $launch_name]
+    set capture [$block findInst $capture_name]
+    if {$launch eq "NULL" || $capture eq "NULL"} {
+      fail "chain $chain position $index: no instance $launch_name or $capture_name"
+    }
+    lassign [centre $launch] lx ly
+    lassign [centre $capture] cx cy
+    set length [expr {(abs($lx - $cx) + abs($ly - $cy)) / $dbu}]
+    set launch_clock [lindex [arrival [get_pins $launch_name/CLK] $clock] 0]
+    set capture_clock [lindex [arrival [get_pins $capture_name/CLK] $clock] 1]
+    lassign [clock_source $launch] launch_leaf launch_gate
+    lassign [clock_source $capture] capture_leaf capture_gate
+    # Buffers and inverters between the SCD pin and the launching flop, hold cells counted apart
+    set holds 0
+    set buffers 0
+    set first ""
+    set net [[$capture findITerm SCD] getNet]
+    while {1} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || $driver eq $launch} {
+        break
+      }
+      if {![regexp {^sg13g2_(buf|dlygate|inv)} [[$driver getMaster] getName]]} {
+        break
+      }
+      if {[regexp {^hold[0-9]+$} [$driver getName]]} {
+        incr holds
+        set first $driver
+      } else {
+        incr buffers
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$driver ne $launch} {
+      fail "chain $chain position $index: SCD of $capture_name is not driven from $launch_name through buffers and inverters"
+    }
+    set pin [get_pins $capture_name/SCD]
+    set slack [get_property $pin slack_min]
+    if {![string is double -strict $slack]} {
+      fail "chain $chain position $index: no hold slack at $capture_name/SCD ('$slack')"
+    }
+    if {$holds} {
+      set delay [expr {[data_early $pin $clock] - [data_early [get_pins [$first getName]/A] $clock]}]
+    } else {
+      set delay 0.0
+    }
+    puts $out [join [list $chain $index $clock $launch_name $capture_name [format %.1f $length] $launch_clock $capture_clock \
+      [format %.4f [expr {$capture_clock - $launch_clock}]] $launch_leaf $capture_leaf $launch_gate $capture_gate $buffers $holds \
+      [format %.4f $delay] [format %.4f $slack] [format %.4f [expr {$slack - $delay}]]] \t]
+    incr hops
+  }
+}
+close $out
+puts "scan hops: $hops hops of [dict size $chains] chains in $::env(HOPS_FILE)"
