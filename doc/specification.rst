@@ -998,6 +998,112 @@ Data flows from north and west to south and east:
   in groups of at most eight pins within two bit pitches (22 um) of each
   other, one tie cell a group, so that no tie net runs along the pin row.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 2.1 the base layers carry spare cells, so that a later change
+of a few gates and registers can be made in metal alone. A change the size
+of release 1.2's (89 gates and 48 flops) still needs new base layers: the
+spares are sized for fixes in control and status logic, not for new
+function. They are added by ``flow/spare_cells.tcl`` after global placement,
+which finds the SRAMs, the registers and the nets it needs by query.
+
+Every cluster holds the same set:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - A cluster
+     - For
+   * - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``
+     - 2 each
+     - control and status terms, enables, an inversion of a condition; the
+       drive of 2 reaches a few hundred um of new wire
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - a three-input term (set or clear of a flag, an enable with a
+       condition) in one cell
+   * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+     - comparisons (a bit of an equality compare) and counters (a bit's
+       toggle); the kit has no larger drive of either
+   * - ``sg13g2_mux2_1``
+     - 2
+     - a multiplexed field, a bit a cell; with the clusters nearby, a field of
+       up to about eight bits
+   * - ``sg13g2_inv_4``, ``sg13g2_buf_4``
+     - 1 each
+     - an inverted signal, or a new net's driver where a gate's output would
+       be too weak for the wire
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - a register, clocked in its cluster's domain (below)
+   * - ``sg13g2_tielo``
+     - 4
+     - the inputs' tie, at most 8 pins a cell (the Liberty fanout limit):
+       26 gate inputs and the flop's D
+
+A cluster is 17 cells (12 gates, a flop and 4 ties) of 244.94
+um\ :sup:`2`. There are 48 clusters: 816 spare cells in all (576 gates, 48
+flops and 192 tie cells), 11,757 um\ :sup:`2`. Release 2.0 left 21,097
+um\ :sup:`2` below the area goal of 750,000 um\ :sup:`2`; the spares take
+56% of it, and the rest covers the spread of routed area between placement
+draws (6,135 um\ :sup:`2` over release 2.0's three) and the clock and reset
+leaves that the spare flops add.
+
+Placement. The clusters are spread farthest first: each new cluster goes
+to the free place nearest the standard cell that is then farthest from every
+cluster, and distances inside the control zone count double, so that
+clusters there stand about twice as close. The control zone is the middle
+90% in x and y of the registers of the control, sequencer, ring, code,
+detector and report queue units (1,080 to 1,846 um by 506 to 1,201 um in
+release 2.1's placement). The first cluster goes nearest the cells'
+centroid. Free places are centres of placed cells that keep:
+
+* 15 um from every SRAM, and 55 um from its pin edge (the 40 um pin halo
+  with the capture band, and a row of room);
+* 60 um from the store's column gap on either side, from the foot of the
+  store to 100 um above its top row: the gap carries the store's wiring and
+  its mouths are where the routing record shows the tightest edges
+  (release 2.0's draws at (844 to 857, 605 to 630) um);
+* 20 um from the core's edges (the pins), and 75 um from the east edge,
+  where the report stage's 60 um band lies.
+
+The cells of a cluster are set down in two rows from its place, and
+legalization then puts them on free sites nearby.
+
+Inputs and outputs. Every gate input and each flop's D are tied low through
+the cluster's own tie cells, and every output is left open, so no spare
+drives a net. A gate whose inputs are all low gives a known output (a NAND2
+gives a 1, which an ECO may also use as a constant). The gates, the tie cells
+and the tie nets are marked do-not-touch, so that repair neither removes nor
+rebuffers them.
+
+Spare flops:
+
+* Clock: each flop is joined to its domain's clock port before the tree is
+  built, so the tree builder hangs it on the ungated branch and balances it
+  with the other registers. An ECO then needs no new clock wiring, which
+  could not be balanced in metal alone; the cost is 48 clock pins that
+  toggle every cycle. The three clusters nearest the ring's registers take a
+  ``clk_ring`` flop, the others a ``clk_core`` flop.
+* Reset: each flop takes the reset net of the nearest register of its
+  domain, so the core's flops join the core reset tree when it is built
+  (section Reset distribution). Every leaf of that tree drives 8 pins, the
+  limit, so an ECO could not add a reset load to it; a register that must
+  not be reset takes its reset from a spare NAND2's output instead.
+* Scan: the flops are scan flops like every other and are stitched into the
+  chains of their domain, so the scan shift test covers them and an ECO
+  that uses one keeps it in a chain without new scan wiring. With D tied
+  low and the reset applied, each holds 0 in function and never toggles.
+* They are not marked do-not-touch: the tree builder stops on a
+  do-not-touch register. Repair does not remove a register.
+
+The largest distance from a standard cell to the nearest spare of each kind
+is measured on the routed layout by ``scripts/spare_distance.py`` (``make
+spare-report``); the figures are in the run record of release 2.1.
+
 RTL freeze
 ~~~~~~~~~~
 
