@@ -127,6 +127,11 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Order the scan chains again by the tree's leaves (SCAN_REORDER = 0 keeps the placement's order)
+if {$::env(SCAN_REORDER)} {
+  source [file join [file dirname [info script]] scan_reorder.tcl]
+}
+
 # Buffer scan_en and the new branch
 repair_design_helper
 

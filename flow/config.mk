@@ -77,6 +77,8 @@ export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_repair.tcl
 export FLOW_SDC = $(PROJECT_DIR)/constraints/bearing_prach_flow.sdc
 # Hold into the SRAMs needs a margin of 0.1 ns to stand at sign-off.
 export HOLD_SLACK_MARGIN = 0.1
+# Once the tree stands, each scan chain is ordered again by its leaves (scan_reorder.tcl; run record of release 2.1).
+export SCAN_REORDER ?= 1
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
