@@ -24,7 +24,9 @@ POPPY_SIM = $(POPPY) sim -DFUNCTIONAL -nospecify --timescale 1ns/1ps --threads $
 VERIFY_STAGES = 6_final 5_route 4_cts 3_place
 VERIFY_STAGE ?= $(firstword $(foreach stage,$(VERIFY_STAGES),$(if $(wildcard $(VERIFY_RESULTS)/$(stage).odb),$(stage))) 3_place)
 SCAN_NETLIST ?= $(VERIFY_DIR)/netlist/$(VERIFY_STAGE).v
-SCAN_CHAINS ?= $(VERIFY_RESULTS)/scan_chains.tsv
+# The clock-tree stage orders the chains again and keeps the placement's order beside them for 3_place.
+PLACED_CHAINS = $(wildcard $(VERIFY_RESULTS)/scan_chains_3_place.tsv)
+SCAN_CHAINS ?= $(if $(and $(filter 3_place,$(VERIFY_STAGE)),$(PLACED_CHAINS)),$(PLACED_CHAINS),$(VERIFY_RESULTS)/scan_chains.tsv)
 
 .PHONY: verify verify-netlist scan-shift reset-xcheck reset-xcheck-netlist FORCE crossing-test power-check power-check-netlist
 
