@@ -62,7 +62,8 @@ exception covers, counted as distinct register and clock-gate inputs, output
 ports and SRAM pins. A path exception covers the endpoints of the paths that
 it matches. A constant covers the endpoints that its pin reaches when it is
 left free, because each of them loses those paths. The counts are those of
-release 2.0's routed layout at C = 8 (below).
+release 2.1's routed layout at C = 8 (below), whose 48 spare flops are scan
+flops like the others.
 
 .. list-table::
    :header-rows: 1
@@ -76,14 +77,14 @@ release 2.0's routed layout at C = 8 (below).
      - ``set_case_analysis 0`` on ``scan_en``
      - the scan enable (``SCE``) of every flop
      - scan shift is off in functional mode
-     - 7,089
+     - 7,137
    * - func
      - ``set_case_analysis 0`` on ``test_mode``
-     - the reset (``RESET_B``) of 6,984 flops through the bypass
+     - the reset (``RESET_B``) of 7,032 flops through the bypass
        multiplexers, the test enables of the 63 clock gates, and the ring
        reset synchronizer into ``clk_core``
      - the reset synchronizers and clock gates run normally
-     - 7,048
+     - 7,096
    * - func
      - ``set_max_delay`` of one ``clk_core`` period from ``clk_ring`` to
        ``clk_core``
@@ -127,40 +128,40 @@ release 2.0's routed layout at C = 8 (below).
      - all eight
      - 108 endpoints under the path exceptions
      -
-     - 14,244 of 21,886 timed
+     - 14,340 of 21,982 timed
    * - shift
      - ``set_case_analysis 1`` on ``test_mode``
-     - the same 7,048 endpoints as in func
+     - the same 7,096 endpoints as in func
      - ``test_mode`` opens every clock gate and hands the flops' resets to
        the pins
-     - 7,048
+     - 7,096
    * - shift
      - ``set_max_delay 40`` from ``clk_ring`` to ``clk_core``
-     - the 44 inputs of func, and the scan enable of the 6,964 flops in
+     - the 44 inputs of func, and the scan enable of the 7,009 flops in
        ``clk_core``
      - as in func
-     - 7,008
+     - 7,053
    * - shift
      - ``set_false_path -hold`` from ``clk_ring`` to ``clk_core``
-     - the same 7,008 endpoints
+     - the same 7,053 endpoints
      - as in func
      - 7,008
    * - shift
      - ``set_max_delay 40`` from ``clk_core`` to ``clk_ring``
-     - the 58 inputs of func, and the scan enable of the 125 flops in
+     - the 58 inputs of func, and the scan enable of the 128 flops in
        ``clk_ring``
      - as in func
-     - 183
+     - 186
    * - shift
      - ``set_false_path -hold`` from ``clk_core`` to ``clk_ring``
-     - the same 183 endpoints
+     - the same 186 endpoints
      - as in func
-     - 183
+     - 186
    * - shift
      - all five
-     - 7,191 endpoints under the path exceptions
+     - 7,239 endpoints under the path exceptions
      -
-     - 14,238 of 28,972 timed
+     - 14,334 of 29,116 timed
 
 Of the endpoints that ``test_mode`` reaches, only the 63 clock-gate test
 enables leave timing. The others keep their paths from the synchronizers in
@@ -182,7 +183,7 @@ Sign-off's ``timed_endpoints`` figure (50,858) is likewise the sum of the two
 modes' 21,886 and 28,972.
 
 The constraints have not changed since release 1.0, and the exceptions that
-name clocks take in each release's flops. The counts of the three layouts:
+name clocks take in each release's flops. The counts of the four layouts:
 
 .. list-table::
    :header-rows: 1
@@ -192,18 +193,21 @@ name clocks take in each release's flops. The counts of the three layouts:
      - Release 1.1 (C = 4)
      - Release 1.2 (C = 4)
      - Release 2.0 (C = 8)
+     - Release 2.1 (C = 8, spares)
    * - func
      - ``set_case_analysis 0`` on ``scan_en``
      - 6,901
      - 6,949
      - 7,089
+     - 7,137
    * - func
      - ``set_case_analysis 0`` on ``test_mode`` (resets, gates and the ring
        reset synchronizer: 6,812, 67 and 1 in 1.1; 6,844, 67 and 1 in 1.2;
-       6,984, 63 and 1 in 2.0)
+       6,984, 63 and 1 in 2.0; 7,032, 63 and 1 in 2.1)
      - 6,880
      - 6,912
      - 7,048
+     - 7,096
    * - func
      - bound and hold exception from ``clk_ring`` to ``clk_core`` (26
        configuration bits in 1.1, 42 from 1.2 on, and two synchronizer
@@ -211,8 +215,10 @@ name clocks take in each release's flops. The counts of the three layouts:
      - 28
      - 44
      - 44
+     - 44
    * - func
      - bound and hold exception from ``clk_core`` to ``clk_ring``
+     - 58
      - 58
      - 58
      - 58
@@ -221,23 +227,27 @@ name clocks take in each release's flops. The counts of the three layouts:
      - 92 of 21,342
      - 108 of 21,470
      - 108 of 21,886
+     - 108 of 21,982
    * - shift
      - bound and hold exception from ``clk_ring`` to ``clk_core`` (the func
        endpoints and the scan enable of every ``clk_core`` flop)
      - 6,820
      - 6,868
      - 7,008
+     - 7,053
    * - shift
      - bound and hold exception from ``clk_core`` to ``clk_ring`` (the func
        endpoints and the scan enable of every ``clk_ring`` flop)
      - 167
      - 183
      - 183
+     - 186
    * - shift
      - all five: endpoints under the path exceptions, of all timed
      - 6,987 of 28,240
      - 7,051 of 28,416
      - 7,191 of 28,972
+     - 7,239 of 29,116
 
 At C = 8 the design has 140 more ``clk_core`` flops than release 1.2 and 4
 fewer clock gates (each correlator has 2 bank gates in place of 4). The
@@ -1008,7 +1018,7 @@ spares are sized for fixes in control and status logic, not for new
 function. They are added by ``flow/spare_cells.tcl`` after global placement,
 which finds the SRAMs, the registers and the nets it needs by query.
 
-Every cluster holds the same set:
+Every cluster holds the same gates, and some a flop:
 
 .. list-table::
    :header-rows: 1
@@ -1037,20 +1047,22 @@ Every cluster holds the same set:
      - an inverted signal, or a new net's driver where a gate's output would
        be too weak for the wire
    * - ``sg13g2_sdfrbpq_1``
-     - 1
-     - a register, clocked in its cluster's domain (below)
+     - 1 in a cluster within 100 um of a register on ``clk_core``'s ungated
+       branch (``clk_core``), and in the 3 clusters nearest the ring's
+       registers (``clk_ring``)
+     - a register in each clock domain (below)
    * - ``sg13g2_tielo``
      - 4
      - the inputs' tie, at most 8 pins a cell (the Liberty fanout limit):
-       26 gate inputs and the flop's D
+       26 gate inputs, and the flop's D where there is one
 
-A cluster is 17 cells (12 gates, a flop and 4 ties) of 244.94
-um\ :sup:`2`. There are 48 clusters: 816 spare cells in all (576 gates, 48
-flops and 192 tie cells), 11,757 um\ :sup:`2`. Release 2.0 left 21,097
-um\ :sup:`2` below the area goal of 750,000 um\ :sup:`2`; the spares take
-56% of it, and the rest covers the spread of routed area between placement
-draws (6,135 um\ :sup:`2` over release 2.0's three) and the clock and reset
-leaves that the spare flops add.
+There are 48 clusters: 576 gates, 16 flops (13 on ``clk_core``, 3 on
+``clk_ring``) and 192 tie cells, 784 spare cells and 9,725 um\ :sup:`2` in
+release 2.1's layout (a cluster's gates and ties are 181.4 um\ :sup:`2`, a
+flop 63.5). Release 2.0 left 21,097 um\ :sup:`2` below the area goal of
+750,000 um\ :sup:`2`; the spares take 46% of it, and the rest covers the
+spread of routed area between placement draws (6,135 um\ :sup:`2` over
+release 2.0's three) and the clock and reset leaves of the spare flops.
 
 Placement. The clusters are spread farthest first: each new cluster goes
 to the free place nearest the standard cell that is then farthest from every
@@ -1073,7 +1085,7 @@ centroid. Free places are centres of placed cells that keep:
 The cells of a cluster are set down in two rows from its place, and
 legalization then puts them on free sites nearby.
 
-Inputs and outputs. Every gate input and each flop's D are tied low through
+Inputs and outputs. Every gate input and every flop's D are tied low through
 the cluster's own tie cells, and every output is left open, so no spare
 drives a net. A gate whose inputs are all low gives a known output (a NAND2
 gives a 1, which an ECO may also use as a constant). The gates, the tie cells
@@ -1085,20 +1097,30 @@ Spare flops:
 * Clock: each flop is joined to its domain's clock port before the tree is
   built, so the tree builder hangs it on the ungated branch and balances it
   with the other registers. An ECO then needs no new clock wiring, which
-  could not be balanced in metal alone; the cost is 48 clock pins that
-  toggle every cycle. The three clusters nearest the ring's registers take a
-  ``clk_ring`` flop, the others a ``clk_core`` flop.
+  could not be balanced in metal alone. The registers on ``clk_core``'s
+  ungated branch are the sample buffers' (north), the sequencer's and
+  control's (centre) and the report queue's (east); the correlators, the
+  Hadamard and energy stages and the store are all behind clock gates. A
+  first layout with a flop in every cluster stretched the ungated branch
+  over the whole core: against the same spares with the 48 flops left off
+  the tree, the tree's buffers grew from 24,434 to 26,334 um\ :sup:`2` and
+  sign-off's workload power rose from 22.902 to 24.054 mW. So only clusters within
+  100 um of that branch carry a ``clk_core`` flop, and the three clusters
+  nearest the ring's registers a ``clk_ring`` flop. A register needed in a
+  gated region is a register of that gate's enable, which no spare could
+  give in metal alone either.
 * Reset: each flop takes the reset net of the nearest register of its
   domain, so the core's flops join the core reset tree when it is built
-  (section Reset distribution). Every leaf of that tree drives 8 pins, the
-  limit, so an ECO could not add a reset load to it; a register that must
-  not be reset takes its reset from a spare NAND2's output instead.
+  (section Reset distribution). The tree's leaves drive up to 8 pins, the
+  limit, so an ECO cannot count on room for a reset load on one; a register
+  that must not be reset takes its reset from a spare NAND2's output
+  instead.
 * Scan: the flops are scan flops like every other and are stitched into the
   chains of their domain, so the scan shift test covers them and an ECO
   that uses one keeps it in a chain without new scan wiring. With D tied
   low and the reset applied, each holds 0 in function and never toggles.
 * They are not marked do-not-touch: the tree builder stops on a
-  do-not-touch register. Repair does not remove a register.
+  do-not-touch register, and repair does not remove a register.
 
 The largest distance from a standard cell to the nearest spare of each kind
 is measured on the routed layout by ``scripts/spare_distance.py`` (``make

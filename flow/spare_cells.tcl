@@ -2,17 +2,19 @@
 #
 # After global placement, clusters of spare cells are spread over the standard-cell area, twice as dense where the
 # control, sequencer, ring, code, detector and report logic sit (found from their registers' placement). Every cluster
-# holds the same set, chosen for the changes that a metal-only ECO of this design may need (specification, Spare cells):
-# inverter and buffer, NAND2 and NOR2 (two each), AOI21 and OAI21, XOR2 and XNOR2 for comparisons and counters, two MUX2
-# for a multiplexed field, and a scan flop.
+# holds the same gates, chosen for the changes that a metal-only ECO of this design may need (specification, Spare
+# cells): inverter and buffer, NAND2 and NOR2 (two each), AOI21 and OAI21, XOR2 and XNOR2 for comparisons and counters,
+# and two MUX2 for a multiplexed field. A cluster within 100 um of a register on clk_core's ungated clock branch adds a
+# clk_core scan flop, and the three clusters nearest the ring registers' centroid a clk_ring scan flop. With a flop in
+# every cluster the ungated branch reached over the whole core and the workload power rose 1.15 mW (run record of
+# release 2.1); where the branch already runs, a flop costs little more than its own clock pin.
 #
 # Gates: every input is tied low by a tie cell of the cluster (at most 8 pins a tie cell, the Liberty fanout limit) and
 # every output is left open. Gates, tie cells and tie nets are marked do-not-touch, so that repair keeps them as built.
 # Flops: clocked from their domain's clock port, so the tree builder hangs them on the ungated branch; reset from the
 # reset net of the nearest register of the same domain, so the core's reset tree takes them in; D tied low; scan enable
 # from the nearest register's; their scan input and output are joined by chain stitching, which runs next. They are not
-# marked do-not-touch, which stops the tree builder. The three clusters nearest the ring registers' centroid take a
-# clk_ring flop, the others a clk_core flop.
+# marked do-not-touch, which stops the tree builder.
 #
 # Clusters keep away from the SRAMs (their pin halo and capture band, and a margin elsewhere), from the store's column gap
 # and the mouths of its channels, where the routing record shows the tightest edges, from the pin margins of the core and
@@ -52,8 +54,10 @@ set ::gap_margin 60.0
 set ::mouth_height 100.0
 set ::edge_margin 20.0
 set ::east_margin 75.0
-# The clusters nearest the ring registers that take a clk_ring flop
+# The clusters nearest the ring registers that take a clk_ring flop, and the reach from a clk_core register on the
+# ungated branch within which a cluster takes a clk_core flop
 set ring_clusters 3
+set flop_reach 100.0
 
 proc spare_center {inst} {
   set box [$inst getBBox]
@@ -234,6 +238,16 @@ foreach inst [$block getInsts] {
     dict lappend registers $port [list {*}[spare_center $inst] $inst]
   }
 }
+# Registers on clk_core's ungated branch: their clock pin is on the port's own net
+set ungated {}
+foreach iterm [[[$block findBTerm clk_core] getNet] getITerms] {
+  if {[$iterm getInst] ne "NULL" && [[$iterm getInst] getMaster] eq $flop_master} {
+    lappend ungated [spare_center [$iterm getInst]]
+  }
+}
+if {![llength $ungated]} {
+  utl::error FLW 975 "spare cells: no register on clk_core's ungated branch"
+}
 foreach port {clk_core clk_ring} {
   if {![llength [dict get $registers $port]]} {
     utl::error FLW 973 "spare cells: no register with a reset on $port"
@@ -262,12 +276,21 @@ set site_width 0.48
 set row_height 3.78
 set tie_master [[ord::get_db] findMaster sg13g2_tielo]
 set cluster 0
+set flops 0
 set count [dict create]
 set area 0.0
 set protected {}
 foreach point [lsort -real -index 1 [lsort -real -index 0 $::points]] {
   lassign $point px py
   set domain [expr {$point in $ring_points ? "clk_ring" : "clk_core"}]
+  # A clk_core flop only where the ungated branch already runs
+  set with_flop [expr {$domain eq "clk_ring"}]
+  foreach place $ungated {
+    if {abs([lindex $place 0] - $px) + abs([lindex $place 1] - $py) <= $flop_reach} {
+      set with_flop 1
+      break
+    }
+  }
   # The cells stand in two rows from the point, the flop last
   set cells {}
   foreach {master_name number} $spare_kinds {
@@ -279,7 +302,11 @@ foreach point [lsort -real -index 1 [lsort -real -index 0 $::points]] {
   set row 0
   set made {}
   set tied {}
-  foreach master_name [concat $cells [list $spare_flop_master]] {
+  if {$with_flop} {
+    lappend cells $spare_flop_master
+    incr flops
+  }
+  foreach master_name $cells {
     set master [[ord::get_db] findMaster $master_name]
     if {$master eq "NULL"} {
       utl::error FLW 974 "spare cells: no master $master_name"
@@ -336,7 +363,7 @@ foreach object $protected {
   $object setDoNotTouch 1
 }
 global_connect
-puts [format "spare cells: %d clusters (%d with a clk_ring flop), %.1f um2" $cluster $ring_clusters $area]
+puts [format "spare cells: %d clusters, %d with a flop (%d on clk_ring), %.1f um2" $cluster $flops $ring_clusters $area]
 dict for {master number} $count {
   puts "spare cells: $number $master"
 }

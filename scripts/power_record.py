@@ -540,6 +540,8 @@ def record(options):
             kind_of[inst] = "clock gate"
         elif function == "tie":
             kind_of[inst] = "tie cell"
+        elif inst.startswith("spare_"):
+            kind_of[inst] = f"spare ({function})"
         elif prefix == "synthesis":
             kind_of[inst] = {"logic": "logic (multi-input)", "inverter": "inverter (synthesis)",
                              "buffer": "buffer (synthesis)"}.get(function)
