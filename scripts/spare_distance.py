@@ -5,7 +5,10 @@ from a standard cell to its nearest spare of that kind.
 Spares are the instances named spare_<cluster>_<kind>_<index> by flow/spare_cells.tcl; a spare flop's kind names its
 clock domain. Distances are Manhattan, between cell centres, in um. They are measured from every standard cell that has
 a logic function (fill, decap and antenna cells and the spares themselves left out); for the clk_ring flops, from the
-registers of the ring domain alone (instances under u_ring and u_reset_ring), since only those can use them. Leakage
+registers of the ring domain alone (instances under u_ring and u_reset_ring), since only those can use them. The
+clk_core flops, which stand only where clk_core's ungated branch runs, are measured from all cells and also from the
+registers of the units that hold that branch's registers (u_buffer0, u_buffer1, u_sequencer, u_control and the report
+queue). Leakage
 is the Liberty's cell_leakage_power of the typical corner, the corner of sign-off's power figure.
 """
 
@@ -20,6 +23,7 @@ import numpy
 SPARE = re.compile(r"spare_(\d+)_(.+)_(\d+)$")
 PHYSICAL = re.compile(r"sg13g2_(fill|decap|antenna)")
 RING = re.compile(r"(u_ring|u_reset_ring)\.")
+UNGATED_UNITS = re.compile(r"(u_buffer0|u_buffer1|u_sequencer|u_control|u_back_end\.u_queue)\..*\$_")
 STDCELL_LEF = "ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"
 TYPICAL_LIBERTY = "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 
@@ -110,6 +114,7 @@ def main():
     masters = {}
     logic = []
     ring = []
+    ungated = []
     for name, master, x, y in components:
         if master not in sizes:
             continue
@@ -126,10 +131,14 @@ def main():
         logic.append(centre)
         if RING.match(name):
             ring.append(centre)
+        if UNGATED_UNITS.match(name):
+            ungated.append(centre)
     if not spares:
         fail(f"no spare cell in {options.layout}")
     if not ring:
         fail(f"no ring register in {options.layout}")
+    if not ungated:
+        fail(f"no register of the ungated units in {options.layout}")
     leakage = read_leakage(options.liberty or os.path.join(root, TYPICAL_LIBERTY), set(masters.values()))
 
     clusters = {int(SPARE.match(name).group(1)) for name, _, _, _ in components if SPARE.match(name)}
@@ -140,21 +149,28 @@ def main():
     print("spares: kind                      count   area um2  leakage nW  largest distance um (from)")
     total_area = 0.0
     total_leakage = 0.0
-    for kind in sorted(spares):
-        places = numpy.array(spares[kind])
-        origin = ring_cells if kind.endswith("clk_ring") else cells
+    def reach(origin, places):
         largest = 0.0
         for start in range(0, len(origin), 4096):
             block = origin[start:start + 4096]
             distance = numpy.abs(block[:, None, :] - places[None, :, :]).sum(axis=2).min(axis=1)
             largest = max(largest, float(distance.max()))
+        return largest
+
+    for kind in sorted(spares):
+        places = numpy.array(spares[kind])
+        origin = ring_cells if kind.endswith("clk_ring") else cells
+        largest = reach(origin, places)
         width, height = sizes[masters[kind]]
         area = len(places) * width * height
         power = len(places) * leakage[masters[kind]]
         total_area += area
         total_leakage += power
-        reach = "ring registers" if kind.endswith("clk_ring") else "all cells"
-        print(f"spares: {kind:24s} {len(places):6d} {area:10.1f} {power:11.1f}  {largest:8.1f} ({reach})")
+        origin_name = "ring registers" if kind.endswith("clk_ring") else "all cells"
+        print(f"spares: {kind:24s} {len(places):6d} {area:10.1f} {power:11.1f}  {largest:8.1f} ({origin_name})")
+        if kind.endswith("clk_core"):
+            print(f"spares: {'':24s} {'':6s} {'':10s} {'':11s}  {reach(numpy.array(ungated), places):8.1f} "
+                  f"(registers of the ungated units)")
     print(f"spares: total {total_area:.1f} um2, leakage {total_leakage:.1f} nW at the typical corner")
 
 
