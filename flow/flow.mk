@@ -19,7 +19,7 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/bearing_prach/cpc$(CHIPS_PER_CYCL
 FLOORPLAN_DEF = $(FLOW_RESULTS)/2_1_floorplan.def
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 
-.PHONY: spare-report scan-hops hold-endpoints size-figures check-floorplan check-clock-tree check-sram-reads signoff-early signoff own-checks antenna-strict layout-image layout-image-routed ci-flow
+.PHONY: spare-report spare-map scan-hops hold-endpoints size-figures check-floorplan check-clock-tree check-sram-reads signoff-early signoff own-checks antenna-strict layout-image layout-image-routed ci-flow
 
 # Floorplan and scan targets on the placed design
 check-floorplan:
@@ -83,6 +83,10 @@ antenna-strict:
 # Spare cells of the routed layout: count, area and leakage by kind, and the largest distance from a cell to each kind
 spare-report:
 	python3 scripts/spare_distance.py --def $(FLOW_RESULTS)/6_final.def | tee $(FLOW_REPORTS)/6_final_spares.txt
+
+# Map of the spare cells of the routed layout (doc/layout_spares.png, generated)
+spare-map:
+	python3 scripts/spare_map.py --def $(FLOW_RESULTS)/6_final.def --sram-lef $(PLATFORM_DIR)/lef/$(SRAM).lef --out doc/layout_spares.png
 
 # Every scan hop of the routed layout at the fast corner, on the flow's wires and constraints (scan_en free)
 HOPS_FILE ?= $(FLOW_REPORTS)/6_final_scan_hops.tsv
