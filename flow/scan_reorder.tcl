@@ -23,20 +23,13 @@ proc reorder_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::reorder_dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::reorder_dbu}]]
 }
 
-proc reorder_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
+source [file join [file dirname [info script]] netlist_walk.tcl]
 
 # The clock gate above a flop, or "none" on a free branch
 proc reorder_gate {inst} {
   set net [[$inst findITerm CLK] getNet]
   while {$net ne "NULL" && ![llength [$net getBTerms]]} {
-    set driver [reorder_driver $net]
+    set driver [net_driver $net]
     if {$driver eq ""} {
       break
     }
@@ -185,7 +178,7 @@ dict for {chain flops} $::reorder_chains {
   set sink $port
   set net [$port getNet]
   while {1} {
-    set driver [reorder_driver $net]
+    set driver [net_driver $net]
     if {$driver eq "" || [$driver getInst] eq $old_last} {
       break
     }
@@ -234,7 +227,7 @@ dict for {chain flops} $::reorder_chains {
       if {$loads || [llength [$net getBTerms]]} {
         break
       }
-      set driver [reorder_driver $net]
+      set driver [net_driver $net]
       if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
         break
       }

@@ -5,26 +5,7 @@ set scan_master [[ord::get_db] findMaster $::env(SCAN_FLOP)]
 # Chains 0 to 6 run on clk_core and chain 7 on clk_ring
 set core_chains 7
 
-# Find the clock port behind a clock pin, through buffers and clock gates
-proc clock_root {net} {
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set next NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        foreach input [[$iterm getInst] getITerms] {
-          if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
-            set next [$input getNet]
-          }
-        }
-      }
-    }
-    set net $next
-  }
-  return ""
-}
+source [file join [file dirname [info script]] netlist_walk.tcl]
 
 proc is_buffer {inst} {
   return [string match {sg13g2_buf_*} [[$inst getMaster] getName]]
@@ -51,7 +32,7 @@ foreach inst [$block getInsts] {
   if {[$inst getMaster] ne $scan_master} {
     continue
   }
-  set root [clock_root [[$inst findITerm CLK] getNet]]
+  set root [clock_port [[$inst findITerm CLK] getNet]]
   if {$root ni {clk_core clk_ring}} {
     utl::error FLW 911 "[$inst getName] is clocked from '$root', not from clk_core or clk_ring"
   }
@@ -77,7 +58,7 @@ foreach root [dict keys $domains] {
     if {$follower eq $inst || [$follower getMaster] ne $scan_master || [[$load getMTerm] getName] ne "D"} {
       continue
     }
-    if {[clock_root [[$follower findITerm CLK] getNet]] ne $root || [dict exists $::scan_previous $follower]} {
+    if {[clock_port [[$follower findITerm CLK] getNet]] ne $root || [dict exists $::scan_previous $follower]} {
       continue
     }
     dict set ::scan_next $inst $follower

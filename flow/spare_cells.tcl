@@ -195,33 +195,10 @@ while {1} {
 puts [format "spare cells: %d cluster places, largest weighted distance from a placed cell %.0f um" [llength $::points] $farthest]
 
 # Registers by clock domain, for the flops' reset and scan enable, and the ring's centroid
-proc spare_clock_port {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set next NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        foreach input [[$iterm getInst] getITerms] {
-          if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
-            set next [$input getNet]
-          }
-        }
-      }
-    }
-    set net $next
-  }
-  return ""
-}
+source [file join [file dirname [info script]] netlist_walk.tcl]
 proc spare_driver_master {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [[[$iterm getInst] getMaster] getName]
-    }
-  }
-  return ""
+  set driver [net_driver $net]
+  return [expr {$driver eq "" ? "" : [[[$driver getInst] getMaster] getName]}]
 }
 set registers [dict create clk_core {} clk_ring {}]
 set flop_master [[ord::get_db] findMaster $spare_flop_master]
@@ -233,7 +210,7 @@ foreach inst [$block getInsts] {
   if {$reset eq "NULL" || [string match sg13g2_tie* [spare_driver_master $reset]]} {
     continue
   }
-  set port [spare_clock_port $inst]
+  set port [clock_port [[$inst findITerm CLK] getNet]]
   if {[dict exists $registers $port]} {
     dict lappend registers $port [list {*}[spare_center $inst] $inst]
   }

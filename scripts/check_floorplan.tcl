@@ -361,26 +361,8 @@ proc loads {net {inversions 0}} {
   return $found
 }
 
-# Find the clock port behind a clock pin
-proc clock_port {net} {
-  while {$net ne "NULL"} {
-    if {[llength [$net getBTerms]]} {
-      return [[lindex [$net getBTerms] 0] getName]
-    }
-    set next NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        foreach input [[$iterm getInst] getITerms] {
-          if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
-            set next [$input getNet]
-          }
-        }
-      }
-    }
-    set net $next
-  }
-  return none
-}
+# The clock port behind a clock pin (clock_port), shared with the layout hooks
+source [file join [file dirname [info script]] .. flow netlist_walk.tcl]
 
 # Scan enable on every flop
 set scan_enable [[$block findBTerm scan_en] getNet]
