@@ -170,6 +170,95 @@ under the port budgets, release 1.2's from ``make eco-handoff``. The rest of
 these notes give release 1.1's figures where they give figures, unless they
 say otherwise.
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0's RTL and function laid out again as a base for
+later changes in metal alone: 784 spare cells stand in the base layers, and
+the scan chains are ordered again once the clock tree stands. The outline,
+floorplan, pins and ports are release 2.0's. The run record of release 2.1
+(``runs/release_2_1.rst``) gives the runs. For the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0
+     - Release 2.1
+     - What the top does
+   * - Outline, pins and supply straps
+     - as below
+     - the same: every signal pin equal to release 1.2's to the nanometre
+       (``make handoff-check``), and the LEF differs from release 2.0's only
+       in the pins' antenna areas
+     - nothing at the floorplan; the top's antenna check reads the new LEF
+   * - Configuration frame, ports and their behaviour
+     - Interface document
+     - the same
+     - nothing
+   * - Spare cells
+     - none
+     - 48 clusters of 12 gates and 4 tie cells, 16 of them with a scan flop
+       (13 on ``clk_core``, 3 on ``clk_ring``): 9,725 um2 and 136 nW of
+       leakage; where they stand and why is in the specification, section
+       Spare cells, and in ``doc/layout_spares.png``
+     - a later change to the block in metal alone uses them; the top takes
+       the block's new views then
+   * - ``clk_core`` insertion, slow corner: all registers, mean and largest
+     - 1.746 and 1.842 ns
+     - 1.819 and 1.915 ns, against 2.7 ns at most
+     - nothing
+   * - ``clk_core`` port registers (125), mean arrival, slow and fast
+     - 1.719 and 0.746 ns
+     - 1.791 and 0.772 ns
+     - nothing, or balance to the new mean (below)
+   * - ``clk_ring`` port registers (114), mean arrival, slow and fast
+     - 0.685 and 0.293 ns
+     - 0.717 and 0.306 ns
+     - nothing
+   * - Worst slack inside the block, slow corner, setup and hold: west
+       inputs, ``report_ready``, east outputs
+     - 2.490 and 0.383, 0.516 and 0.668, 1.400 and 0.391 ns
+     - 2.505 and 0.414, 0.750 and 0.513, 0.946 and 0.581 ns
+     - nothing
+   * - The same at the fast corner
+     - 3.225 and 0.145, 1.571 and 0.239, 1.936 and 0.129 ns
+     - 3.240 and 0.149, 1.665 and 0.186, 1.765 and 0.220 ns
+     - nothing
+   * - Scan chains 0 to 6 (``clk_core``) and 7 (``clk_ring``)
+     - 994 to 996 and 125 flops
+     - 996 or 997 and 128 flops (997, 997, 997, 996, 997, 997, 996)
+     - shift 997 cycles on ``clk_core`` and 128 on ``clk_ring``, and
+       generate the scan patterns again; the chains' order is new
+   * - Timing models and netlists
+     - release 2.0's views
+     - views written from the release 2.1 layout, read back with 20 of 20
+       interface comparisons and 9 of 9 layout checks passed
+     - take the new views
+   * - Power at the workload, typical corner
+     - 22.88 mW
+     - 23.22 mW (8,858 nJ in a 381 us run): 0.34 mW more, of which the
+       spare flops and their clock leaves are most (run record of release
+       2.1)
+     - nothing
+   * - Static drop, worst rail
+     - 0.175%
+     - 0.172%
+     - nothing
+   * - Standard-cell area
+     - 728,903 um2
+     - 738,038 um2, of which 9,725 um2 are spares
+     - nothing
+
+A top balanced to release 2.0's port-register mean sees release 2.1's 72 ps
+later at the slow corner and 26 ps later at the fast one. That takes as
+much from input hold and output setup and gives it to input setup and
+output hold; the smallest such slack above, west input hold at the fast
+corner, would be +0.123 ns, so the top needs no change. The arrival figures
+come from ``make check-clock-tree`` on each release's routed layout with the
+flow's extraction, the slacks from ``make handoff-check``'s flat timing
+under the port budgets.
+
 Outline and pins
 ----------------
 

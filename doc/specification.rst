@@ -62,7 +62,7 @@ exception covers, counted as distinct register and clock-gate inputs, output
 ports and SRAM pins. A path exception covers the endpoints of the paths that
 it matches. A constant covers the endpoints that its pin reaches when it is
 left free, because each of them loses those paths. The counts are those of
-release 2.1's routed layout at C = 8 (below), whose 48 spare flops are scan
+release 2.1's routed layout at C = 8 (below), whose 16 spare flops are scan
 flops like the others.
 
 .. list-table::
@@ -77,14 +77,14 @@ flops like the others.
      - ``set_case_analysis 0`` on ``scan_en``
      - the scan enable (``SCE``) of every flop
      - scan shift is off in functional mode
-     - 7,137
+     - 7,105
    * - func
      - ``set_case_analysis 0`` on ``test_mode``
-     - the reset (``RESET_B``) of 7,032 flops through the bypass
+     - the reset (``RESET_B``) of 7,000 flops through the bypass
        multiplexers, the test enables of the 63 clock gates, and the ring
        reset synchronizer into ``clk_core``
      - the reset synchronizers and clock gates run normally
-     - 7,096
+     - 7,064
    * - func
      - ``set_max_delay`` of one ``clk_core`` period from ``clk_ring`` to
        ``clk_core``
@@ -128,22 +128,22 @@ flops like the others.
      - all eight
      - 108 endpoints under the path exceptions
      -
-     - 14,340 of 21,982 timed
+     - 14,276 of 21,918 timed
    * - shift
      - ``set_case_analysis 1`` on ``test_mode``
-     - the same 7,096 endpoints as in func
+     - the same 7,064 endpoints as in func
      - ``test_mode`` opens every clock gate and hands the flops' resets to
        the pins
-     - 7,096
+     - 7,064
    * - shift
      - ``set_max_delay 40`` from ``clk_ring`` to ``clk_core``
-     - the 44 inputs of func, and the scan enable of the 7,009 flops in
+     - the 44 inputs of func, and the scan enable of the 6,977 flops in
        ``clk_core``
      - as in func
-     - 7,053
+     - 7,021
    * - shift
      - ``set_false_path -hold`` from ``clk_ring`` to ``clk_core``
-     - the same 7,053 endpoints
+     - the same 7,021 endpoints
      - as in func
      - 7,008
    * - shift
@@ -159,9 +159,9 @@ flops like the others.
      - 186
    * - shift
      - all five
-     - 7,239 endpoints under the path exceptions
+     - 7,207 endpoints under the path exceptions
      -
-     - 14,334 of 29,116 timed
+     - 14,270 of 29,020 timed
 
 Of the endpoints that ``test_mode`` reaches, only the 63 clock-gate test
 enables leave timing. The others keep their paths from the synchronizers in
@@ -171,16 +171,16 @@ crossing bounds also take in the scan enable of every flop for the delay on
 the other clock. The delay on the flop's own clock is timed for setup and
 hold as usual.
 
-Sign-off's ``excepted_endpoints`` figure (14,598 on release 2.0's layout) is
+Sign-off's ``excepted_endpoints`` figure (14,630 on release 2.1's layout) is
 a different sum. It takes the ten path exceptions alone, counts an endpoint
 once for every exception that matches it, so that each crossing counts
 twice, and adds the two modes. On that basis this count gives 213 for func
-and 14,382 for shift, 14,595 in all. The other 3 are in the hold exception
+and 14,414 for shift, 14,627 in all. The other 3 are in the hold exception
 on the reset pins. Sign-off's audit file lists 6 endpoints for it, because
 sign-off takes its setup paths as well, and the bound ends those at the three
 multiplexer inputs. This count takes the hold paths alone and finds 3.
-Sign-off's ``timed_endpoints`` figure (50,858) is likewise the sum of the two
-modes' 21,886 and 28,972.
+Sign-off's ``timed_endpoints`` figure (50,938) is likewise the sum of the two
+modes' 21,918 and 29,020.
 
 The constraints have not changed since release 1.0, and the exceptions that
 name clocks take in each release's flops. The counts of the four layouts:
@@ -199,15 +199,15 @@ name clocks take in each release's flops. The counts of the four layouts:
      - 6,901
      - 6,949
      - 7,089
-     - 7,137
+     - 7,105
    * - func
      - ``set_case_analysis 0`` on ``test_mode`` (resets, gates and the ring
        reset synchronizer: 6,812, 67 and 1 in 1.1; 6,844, 67 and 1 in 1.2;
-       6,984, 63 and 1 in 2.0; 7,032, 63 and 1 in 2.1)
+       6,984, 63 and 1 in 2.0; 7,000, 63 and 1 in 2.1)
      - 6,880
      - 6,912
      - 7,048
-     - 7,096
+     - 7,064
    * - func
      - bound and hold exception from ``clk_ring`` to ``clk_core`` (26
        configuration bits in 1.1, 42 from 1.2 on, and two synchronizer
@@ -227,14 +227,14 @@ name clocks take in each release's flops. The counts of the four layouts:
      - 92 of 21,342
      - 108 of 21,470
      - 108 of 21,886
-     - 108 of 21,982
+     - 108 of 21,918
    * - shift
      - bound and hold exception from ``clk_ring`` to ``clk_core`` (the func
        endpoints and the scan enable of every ``clk_core`` flop)
      - 6,820
      - 6,868
      - 7,008
-     - 7,053
+     - 7,021
    * - shift
      - bound and hold exception from ``clk_core`` to ``clk_ring`` (the func
        endpoints and the scan enable of every ``clk_ring`` flop)
@@ -247,7 +247,7 @@ name clocks take in each release's flops. The counts of the four layouts:
      - 6,987 of 28,240
      - 7,051 of 28,416
      - 7,191 of 28,972
-     - 7,239 of 29,116
+     - 7,207 of 29,020
 
 At C = 8 the design has 140 more ``clk_core`` flops than release 1.2 and 4
 fewer clock gates (each correlator has 2 bank gates in place of 4). The
@@ -259,11 +259,13 @@ and hold is timed from the reset pins. They are not a sign-off mode, and the
 count stops on them.
 
 The counts come from ``scripts/count_exceptions.tcl`` in OpenROAD 26Q2, with
-the kit's LEFs and the slow-corner Liberty and no parasitics: release 2.0's
-on 2026-12-21 on the routed layout that ``make final`` built at commit
-25eead0 (``6_final.def``, MD5 d575f449), release 1.1's on 2026-12-20 on the
-routed layout of commit 2b99f42 from its sign-off run, and release 1.2's on
-the ECO layout (``build/flow/results/ihp-sg13g2/bearing_prach/cpc4_eco/6_final.def``,
+the kit's LEFs and the slow-corner Liberty and no parasitics: release 2.1's
+on 2026-12-21 on the routed layout that ``make final`` built from the layout
+inputs of commit d5fe4a2 (``6_final.def``, MD5 88407149), release 2.0's on
+2026-12-21 on the routed layout that ``make final`` built at commit 25eead0
+(``6_final.def``, MD5 d575f449), release 1.1's on 2026-12-20 on the routed
+layout of commit 2b99f42 from its sign-off run, and release 1.2's on the ECO
+layout (``build/flow/results/ihp-sg13g2/bearing_prach/cpc4_eco/6_final.def``,
 built by ``make eco-layout`` from commit 1fdb868 on 2026-12-20). You can run
 it again for both modes with::
 
@@ -327,6 +329,14 @@ core with the SRAMs), against release 1.2's 35,234 cells and 714,006 um2 at
 C = 4. Of the 35,822, 7,089 are scan flops, 15,728 multi-input gates from
 synthesis, 1,251 hold cells, 1,293 clock-tree buffers and 1,171 buffers of the
 core reset tree (``scripts/power_record.py`` on that run).
+
+Release 2.1's (the same synthesis; its sign-off run on the working copy of
+commit d5fe4a2's layout inputs, run record of release 2.1) has 36,343
+placed cells with the 8 SRAMs: 738,038 um2 of standard cells (52.0% of the
+core with the SRAMs). Of them, 7,105 are scan flops (16 of them spares), 576
+spare gates and 192 spare tie cells, 15,174 multi-input gates from synthesis,
+1,266 hold cells, 1,247 clock-tree buffers and 1,171 buffers of the core reset
+tree.
 
 Data path
 ---------
@@ -949,6 +959,12 @@ and +5.655 ns at the fast one, and the worst removal check +0.982 and
 worst removal at the fast corner is +0.64 ns. The ring reset (125 flops on
 ``clk_ring`` at 40 ns) and the east output register's own synchronizer have
 few loads and keep the buffering that placement gives them.
+
+Release 2.1's tree also takes in the reset pins of the 13 ``clk_core`` spare
+flops (section Spare cells): 6,868 reset pins on the same 1,171 buffers and
+five levels. On its released layout, with sign-off's extracted wires, the
+worst recovery check is +3.665 ns at the slow corner and +5.614 ns at the
+fast one, and the worst removal check +0.967 and +0.348 ns.
 
 Floorplan
 ---------

@@ -86,3 +86,11 @@ draw_2_0_seed3,8,global route,0.445,0.0,0.102,1,not run,not kept,not kept,releas
 draw_2_0_seed1_routed,8,signoff slack,0.445,0.0,0.106,not kept,0,1471631,not kept,release_2_0.rst
 draw_2_0_seed3_routed,8,signoff slack,0.477,0.0,0.102,not kept,0,1468212,not kept,release_2_0.rst
 signoff_2_0_8081c3d,8,signoff,0.500,0.0,0.105,1,0,1474347,35822,release_2_0.rst
+draw_2_1_seed1,8,global route,0.510,0.0,0.103,2,not run,not kept,not kept,release_2_1.rst
+draw_2_1_seed2,8,global route,0.658,0.0,0.089,1,not run,not kept,not kept,release_2_1.rst
+draw_2_1_seed3,8,global route,0.679,0.0,0.100,4,not run,not kept,not kept,release_2_1.rst
+draw_2_1_seed1_placement_chain_order,8,global route,0.477,0.0,0.100,2,not run,not kept,not kept,release_2_1.rst
+draw_2_1_seed2_placement_chain_order,8,global route,0.692,0.0,0.078,2,not run,not kept,not kept,release_2_1.rst
+draw_2_1_seed3_placement_chain_order,8,global route,0.700,0.0,0.101,5,not run,not kept,not kept,release_2_1.rst
+spares_flop_in_every_cluster_seed2,8,signoff,0.598,0.0,0.116,2,0,1486934,not kept,release_2_1.rst
+signoff_2_1_working_copy_d5fe4a2,8,signoff,0.710,0.0,0.120,1,0,1483482,36343,release_2_1.rst

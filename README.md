@@ -9,42 +9,42 @@ programmable multiple of the mean cell energy, leaving out the signatures
 that the host excludes. It runs at 138.24 MHz (`clk_core`) with a 25 MHz
 register ring (`clk_ring`) and eight 256x64 SRAMs.
 
-Release 2.0 (commit 8081c3d) is the grade of 8 chips per cycle: a
-sweep takes 4,096 cycles where release 1.2, at 4 chips per cycle, takes
-8,192. It is laid out from synthesis to GDS in release 1.2's outline, with
-every pin where release 1.2 has it, so a top can take either release
-without a change of its own (integration notes, Release 2.0).
+Release 2.1 is release 2.0's design (8 chips per cycle, RTL and testbench
+unchanged) laid out again as a base for later changes in metal alone: 784
+spare cells in 48 clusters stand in the base layers, and the scan chains are
+ordered by clock-tree leaf once the tree stands. Outline, floorplan and every
+pin are release 2.0's, so a top takes either without a change of its own
+(integration notes, Release 2.1).
 
-<img src="doc/layout_routed.png" alt="Release 2.0 routed, the eight SRAMs in green" width="320">
+<img src="doc/layout_routed.png" alt="Release 2.1 routed, the eight SRAMs in green" width="320"> <img src="doc/layout_spares.png" alt="Release 2.1's spare clusters: gates blue, clk_core flops red, clk_ring flops orange" width="320">
 
 ## Targets and results
 
-Release 2.0's figures come from its sign-off run: a clean checkout of
-8081c3d beside the locked limits ran `make signoff SIGNOFF_FLAGS=--record`
-on 2026-12-21 (43 min 8 s), which built synthesis to GDS, ran the
-sign-off command and the own checks (`runs/release_2_0.rst`). The testbench,
-coverage and error-injection figures are the same in CI on a clean checkout
-of 8081c3d (7 min 19 s). Release 1.2's come from its sign-off run (clean checkout of
-6f89974, `runs/release_1_2.rst`).
+Release 2.1's figures come from the sign-off run of the working copy at the
+layout inputs of commit d5fe4a2 (`make signoff`, 2026-12-21; placement draw
+2, `6_final.def` MD5 88407149) and its own checks (`runs/release_2_1.rst`).
+Release 2.0's come from its sign-off run (clean checkout of 8081c3d,
+`runs/release_2_0.rst`).
 
-| Target | Limit | Release 2.0, 8 chips per cycle | Release 1.2, 4 chips per cycle |
+| Target | Limit | Release 2.1, with spares | Release 2.0 (8081c3d) |
 |---|---|---|---|
-| `clk_core`, func, setup at slow (1.08 V, 125 C) | 7.2338 ns with 0.217 ns uncertainty and 5% OCV; goal at least +0.217 ns | +0.500 ns, TNS 0 | +0.516 ns |
-| Hold, every mode, slow and fast | 0.05 ns uncertainty; goal at least +0.047 ns | +0.355 / +0.105 ns | +0.329 / +0.110 ns |
-| Shift mode, `clk_core` and `clk_ring` at 40 ns | met | +19.531 ns setup | +17.819 ns |
-| Segment time, four-segment run | at most 4,096 cycles | 4,096 | 8,192 (its limit then) |
-| Report latency | at most 36,864 cycles | 6,433 | 10,529 |
+| `clk_core`, func, setup at slow (1.08 V, 125 C) | 7.2338 ns with 0.217 ns uncertainty and 5% OCV; goal at least +0.217 ns | +0.710 ns, TNS 0 | +0.500 ns |
+| Hold, every mode, slow and fast | 0.05 ns uncertainty; goal at least +0.047 ns | +0.383 / +0.120 ns | +0.355 / +0.105 ns |
+| Shift mode, `clk_core` and `clk_ring` at 40 ns | met | +18.760 ns setup | +19.531 ns |
+| Segment time, four-segment run | at most 4,096 cycles | 4,096 | 4,096 |
+| Report latency | at most 36,864 cycles | 6,433 | 6,433 |
 | Coverage | 90% of lines and branches | 100% (798) and 99.7% (286 of 287) | the same |
-| Error injection | 85% of 30, 70% of 20 in control | 83% (25 of 30), `tool:` row; 95% | 83%, `tool:` row; 95% |
-| Equivalence, routed netlist against the RTL | proved | equivalent (96 of 23,573 compare points on 20,000 random cycles, not proofs) | equivalent |
-| Outline and pins | die 1,907.52 x 1,534.68 um, release 1.2's pins | kept, every pin to the nanometre | |
-| Placed cells, with the 8 SRAMs | ceiling 62,000 | 35,822 | 35,234 |
-| Standard-cell area | goal at most 750,000 um2 | 728,903 um2 | 714,006 um2 |
-| Power at the workload (typical corner) | goal at most 32.4 mW | 22.88 mW; 8,729 nJ a run (-7.0%) | 22.84 mW; 9,390 nJ |
-| `clk_core` insertion, slow | at most 2.7 ns | 1.842 ns largest, port registers' mean 1.719 ns | 1.740 ns, 1.596 ns |
-| Static IR drop, worst rail | 3% | 0.175% | 0.162% |
+| Error injection | 85% of 30, 70% of 20 in control | 83% (25 of 30), `tool:` row; 95% | the same |
+| Outline and pins | die 1,907.52 x 1,534.68 um, release 1.2's pins | kept, every pin to the nanometre | kept |
+| Spare cells | | 48 clusters: 576 gates, 16 scan flops (13 `clk_core`, 3 `clk_ring`), 192 ties; 9,725 um2, 0.14 uW leakage | none |
+| Placed cells, with the 8 SRAMs | ceiling 62,000 | 36,343 | 35,822 |
+| Standard-cell area, spares included | goal at most 750,000 um2 | 738,038 um2 | 728,903 um2 |
+| Power at the workload (typical corner) | goal at most 32.4 mW | 23.22 mW; 8,858 nJ a run | 22.88 mW; 8,729 nJ |
+| `clk_core` insertion, slow | at most 2.7 ns | 1.915 ns largest, port registers' mean 1.791 ns | 1.842 ns, 1.719 ns |
+| Static IR drop, worst rail | 3% | 0.172% | 0.175% |
 | DRC, LVS, antennas | no marker | clean; strict antenna deck 0 markers | clean |
-| Utilization of the core | | 51.7% | 51.1% |
+| Hold cells | | 1,266 (223.5 at scan inputs) | 1,251 (560.8) |
+| Utilization of the core | | 52.0% | 51.7% |
 
 | Release | Commit | Sign-off run of a clean checkout | Release run |
 |---|---|---|---|
@@ -56,36 +56,31 @@ of 8081c3d (7 min 19 s). Release 1.2's come from its sign-off run (clean checkou
 Each release rebuilds from its own commit with the limits committed with it:
 clone the repository beside the locked limits, check out the commit and run
 `make signoff` (and `make handoff`), as that commit's README says. The tables
-that compared releases 1.0 to 1.2 are in `runs/releases_1_x.md`.
+that compared releases 1.0 to 1.2 are in `runs/releases_1_x.md`; release
+2.0's record is `runs/release_2_0.rst`.
 
 ## Status
 
-Closed in release 2.0:
+Closed in release 2.1 (`runs/release_2_1.rst`):
 
-- Layout at 8 chips per cycle to GDS, with scan, clock gating, the power
-  grid, the clock tree, routing and fill, in the frozen outline and
-  floorplan. Every signal pin is placed from release 1.2's routed layout,
-  and `make handoff-check` reads the LEF against the integration notes' pin
-  table, which is unchanged.
-- The core reset has a tree of its own, built from the placement: five
-  buffers from the synchronizer to each of 6,855 reset pins, where placement
-  had made chains 28 deep. Recovery is +3.77 ns at the slow corner and
-  removal +0.35 ns at the fast one on the routed layout (specification,
-  Reset distribution).
-- Three placement draws were judged at global routing and all routed clean;
-  the released layout is the middle one at global routing, chosen before
-  detailed routing (`runs/release_2_0.rst`).
-- Every goal set before the first route holds (setup, hold, area, power),
-  and the energy of the workload is 7% below release 1.2's (review row W5).
-- Hold cells by kind, the hold margin that sign-off's extraction needs, and
-  the two placement slew misses on SRAM data pins traced to their cause
-  (`runs/release_2_0.rst`).
-- The specification's exception counts and the integration notes' insertion
-  delay, port timing, power and area are those of the 2.0 layout; the
-  hand-off views are built and read back (20 of 20 interface comparisons, 9
-  of 9 layout checks).
-- The locked segment limit is 4,096 cycles at 8 chips per cycle (review row
-  W3).
+- Spare cells designed for metal-only changes of control and status logic,
+  comparisons and counters, a multiplexed field and a register in each
+  clock domain (specification, Spare cells), set down by a hook after global
+  placement that finds its objects by query, and measured on the routed
+  layout: every cell has each spare gate kind within 335 um; `clk_core`
+  spare flops stand only where the ungated clock branch runs (370 um from
+  any register of its units), because a flop in every cluster cost 1.15 mW.
+- Scan-path hold cells traced to their cause: hops between flops under two
+  different clock gates, whose derated clock paths share little. Chains are
+  ordered by leaf once the tree stands; hold cells ending at scan inputs fell
+  from 773.5 to 223.5 on the released draw, all hold cells by 193 (13%).
+- Three placement draws judged at global routing, all routed clean; the
+  middle one on setup is released. Every goal holds, and the routed hold
+  margin was read again against sign-off's extraction (0.079 ns needed on
+  2.1, 0.088 ns on 2.0; the margin stays 0.09 ns).
+- The specification's sizes and exception counts, the integration notes and
+  the hand-off views are release 2.1's; `make own-checks` and `make handoff
+  handoff-check` pass on the routed layout.
 
 Open:
 
@@ -94,21 +89,22 @@ Open:
   sign-off's proofs that would set them aside stop at 20 s of CPU and its
   bench rules refuse the monitors. Three change no port in functional
   operation. The `tb/pending` row gives the reason of the sign-off command
-  (`tool:`); it was tried again with sign-off 1.6d in the release run.
-  Releases 1.1, 1.2 and 2.0 are not signed off for this reason alone.
-- The run at 4 chips per cycle covers the testbench only; coverage and error
-  injection run at 8.
-- The late-beat stream replays 6 of its case's 16 searches, to stay inside
-  the bench's 6 s a run, and its seed was picked with a probe on a copy of
-  the RTL's write queue. A word dropped from the write queue in that stream
-  shows only in the power check, which CI runs and sign-off's bench does
-  not.
-- Sign-off leaves the SRAMs' insides and metal density unchecked, and no
-  dynamic IR drop was computed.
+  (`tool:`); it was tried again in the release run. Releases 1.1 to 2.1 are
+  not signed off for this reason alone.
+- No metal-only change has been made on the new base: the spares' use is
+  planned, not exercised. A register in a gated region (correlators,
+  Hadamard, energy, store) has no spare flop nearer than 1,371 um.
+- The routed hold repair once undid its whole round on a draw of an earlier
+  spare set (write data of one store SRAM left at +0.027 ns on the flow's
+  wires); no draw of the final set shows it, and the flow has no second
+  strategy for it.
+- The run at 4 chips per cycle covers the testbench only; the late-beat
+  stream replays 6 of its case's 16 searches, and its seed was picked with a
+  probe on a copy of the RTL's write queue.
+- Sign-off leaves the SRAMs' insides and metal density unchecked; no dynamic
+  IR drop was computed and no ATPG was run.
 - The open items of releases 1.1 and 1.2 that still apply are listed in
-  their run records (`runs/release_1_1.rst`, `runs/release_1_2.rst`): a core
-  reset that failed to clear the exclusions would not be seen at the ports;
-  the power check runs the netlists from unknown values only.
+  their run records (`runs/release_1_1.rst`, `runs/release_1_2.rst`).
 
 ## Using the repository
 
@@ -135,10 +131,12 @@ SG13G2 PDK under `$PDK_ROOT`.
 | `make grt`, `make grt-report` | global routing, and its overflow and timing at both corners, for judging a placement draw | about a minute |
 | `make final` | synthesis and the layout to GDS | about 1.5 min |
 | `make signoff` | `make final`, the whole sign-off run on the routed layout, then `make own-checks` (`SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv`) | 43 min 8 s for release 2.0, own checks included |
-| `make own-checks` | floorplan and scan targets, scan shift, reset from X, the power check on both netlists, clock trees, SRAM read loads and the strict antenna deck | 11 min |
+| `make own-checks` | floorplan and scan targets, scan shift, reset from X, the power check on both netlists, clock trees, SRAM read loads and the strict antenna deck | 17 min for release 2.1 |
 | `make routed-timing` | setup, hold, recovery and removal of the routed layout on sign-off's extracted wires, one corner a session | under a minute |
 | `make handoff`, `make handoff-check` | the views into `build/handoff/cpc8/`, and reading them back: models against flat timing, the LEF against the integration notes and the GDS | about 25 s after `make final` |
 | `make place-timing`, `make size-figures`, `make layout-image-routed` | placed timing, cells by kind and the routed picture | under a minute |
+| `make spare-report`, `make spare-map` | the spare cells by kind with area, leakage and the largest distance from a cell to each kind, and their map `doc/layout_spares.png` | seconds |
+| `make scan-hops`, `make hold-endpoints` | every scan hop's clocks, hold cells and slack; every endpoint's fast hold on the flow's and on sign-off's wires, compared by kind (after sign-off) | under a minute |
 | `make eco-layout` | the ECO stage, for a change in `eco/` on the routed layout in `ECO_START`; it stops while `eco/` holds no patch | |
 
 `build/` is where every result goes; it can be a link to a larger disk.
