@@ -53,8 +53,9 @@ column gap, the registers of the control and report units, the registers on
 The set was first built with a scan flop in every one of the 48 clusters.
 Sign-off's power run on that layout (placement draw 2, ``signoff run ...
 --only power``) read 24.054 mW where release 2.0 reads 22.882 mW. The same
-layout with the 48 flops' clocks tied off the tree (a scratch copy of the
-hook, not kept) read 22.902 mW, so the flops on the tree cost 1.15 mW:
+spares on the same draw with the 48 flops' clocks tied off the tree and the
+flops left out of the chains (a scratch copy of the hooks, not kept) read
+22.902 mW, so the flops on the tree cost 1.15 mW:
 0.29 mW in the flops' own clock pins and 0.81 mW in the clock tree, whose
 buffers grew from 24,434 to 26,334 um2 (``scripts/power_record.py``, clock
 buffers of 1,322 and 1,291 cells). The ungated branch of ``clk_core`` runs
@@ -144,8 +145,8 @@ Liberty; distances are Manhattan, between cell centres):
      - 135.7
      -
 
-The 1,371 um is the far corner of the store from the nearest ``clk_core``
-spare flop: the correlators, the Hadamard and energy stages and the store
+The 1,371 um runs from a cell in the core's south-west corner, beside the
+store, to the nearest ``clk_core`` spare flop: the correlators, the Hadamard and energy stages and the store
 have no register on the ungated branch, so no spare flop stands there (the
 specification gives the reason). The gates reach every cell within 335 um.
 
@@ -372,10 +373,9 @@ Closure by class
 ----------------
 
 Figures after are those of the released layout (draw 2, ``6_final.def`` MD5
-88407149) from sign-off on the working copy at commit d5fe4a2's layout
-inputs (``make signoff``, 2026-12-21, 25 min for sign-off), and before are
-release 2.0's, unless a row says otherwise. The clean-checkout run below
-gave the same figures.
+88407149) from its sign-off run (clean checkout of 54c1ce0, section Runs),
+which gave the same figures as the working copy's, and before are release
+2.0's, unless a row says otherwise.
 
 Setup
 ~~~~~
@@ -471,11 +471,65 @@ draws.
 Runs
 ----
 
+Release 2.1 is commit 54c1ce0. A clean checkout of it, placed beside the
+locked limits, ran ``make signoff SIGNOFF_FLAGS=--record`` on 2026-12-21 from
+10:11 to 10:57 UTC (46 min 5 s at 8 threads, with CI running beside it for
+8 minutes and the release run for the last 6): synthesis to GDS, the whole
+sign-off run and the own checks. Its ``6_final.def`` has the MD5 of the
+working copy's and of draw 2's folder (88407149...), its routed picture is
+byte for byte the committed ``doc/layout_routed.png``, and ``--record``
+wrote the figures now in ``runs/signoff.csv``. The sign-off command ended::
+
+   PASS  slack        42 of 42 items passed, 315 s
+   PASS  lvs          10 of 10 items passed, 594 s
+   PASS  rtl          7 of 7 items passed, 668 s
+   OPEN  mutants      3 of 4 items passed, 836 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent) [open: tool: ...]
+   PASS  drc          3 of 3 items passed, 1753 s
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: ... cell_area_um2=7.3804e+05 wire_length_um=2.6922e+06 power_mw=23.221 period_ns=7.2338 setup_slack_ns=0.71012 hold_slack_ns=0.12048 timed_endpoints=50938 exceptions=13 excepted_endpoints=14630 ...
+   SIGNOFF OPEN bearing_prach (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+Every other check passed: lock, design, size, structure, placement, antenna,
+equiv, crossings, grid, bench, coverage, macros, parasitics, electrical,
+corners, constrained, clocks, exceptions, sdc, routing, power, gatesim and
+ir. The error-injection row of ``tb/pending`` was tried again in this run
+with sign-off 1.6d and gave the same 25 of 30 and the same survivors, so its
+reason still holds. The own checks, from the same log, gave the figures of
+the working copy's (above): 0 floorplan failures, scan shift on 8 chains,
+reset from X on the RTL and the routed netlist, the power check on the RTL,
+synthesized and routed netlists, the clock trees (``clk_core`` insertion
+1.819 mean and 1.915 ns largest at the slow corner, port registers 1.791 ns),
+the SRAM read loads and 0 markers of the strict antenna deck. ``make handoff
+handoff-check`` in the same checkout (28 s): 20 of 20 interface comparisons
+and 9 of 9 layout checks.
+
+The release run in the same checkout, ``signoff run
+signoff/bearing_prach.toml --release -j 8 --out build/signoff/release``
+(11 min 18 s), counts no pending row::
+
+   PASS  drc          3 of 3 items passed, 616 s
+   FAIL  mutants      3 of 4 items passed, 671 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent) [open: tool: ...]
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL bearing_prach (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+Release 2.1 is therefore not signed off, for the reason that releases 1.1 to
+2.0 are not: error injection, whose ``tb/pending`` row gives a reason of the
+sign-off command (``tool:``). Everything else passed, and the figures
+matched the recorded ones (record 17 of 17).
+
+CI on a clean clone of 54c1ce0 (``env -i PATH=... bash .ci/run``) was green
+in 8 min 20 s, beside the sign-off run.
+
 Working copy
 ~~~~~~~~~~~~
 
-On 2026-12-21, at the layout inputs of commit d5fe4a2 (the later commits
-change documents and reports only), ``make signoff`` rebuilt the layout at 8
+Before the release commit, on 2026-12-21, at the layout inputs of commit
+d5fe4a2 (the later flow change, 00a5dff, rebuilt the same DEF), ``make
+signoff`` rebuilt the layout at 8
 threads (``6_final.def`` MD5 88407149, the same as draw 2's folder) and ran
 sign-off (``build/signoff/full/cpc8``)::
 
@@ -493,8 +547,8 @@ sign-off (``build/signoff/full/cpc8``)::
    SIGNOFF FAIL bearing_prach (not signed off): 28 passed; failed: record; open: mutants; not applicable: frozen, rebuilt, levels, faults
 
 Every other check passed. The record check compares with the figures
-recorded for release 2.0 in ``runs/signoff.csv``; the release run below
-records release 2.1's. ``make own-checks`` then passed (17 min 15 s)::
+recorded for release 2.0 in ``runs/signoff.csv``; the clean-checkout run
+above recorded release 2.1's. ``make own-checks`` then passed (17 min 15 s)::
 
    check: 0 failures
    scan: PASS, 8 chains                                (997, 997, 997, 996, 997, 997, 996 and 128 flops)

@@ -1,16 +1,16 @@
 name,figure,value
 bearing_prach,bench_report_latency_cycles,6433
 bearing_prach,bench_segment_cycles,4096
-bearing_prach,cell_area_um2,728903
+bearing_prach,cell_area_um2,738038
 bearing_prach,core_area_um2,2.85369e+06
 bearing_prach,die_area_um2,2.92743e+06
-bearing_prach,excepted_endpoints,14598
+bearing_prach,excepted_endpoints,14630
 bearing_prach,exceptions,13
-bearing_prach,hold_slack_ns,0.105074
+bearing_prach,hold_slack_ns,0.12048
 bearing_prach,max_delays_ns,47.2338
 bearing_prach,period_ns,7.2338
-bearing_prach,power_mw,22.8818
-bearing_prach,setup_slack_ns,0.499603
+bearing_prach,power_mw,23.2209
+bearing_prach,setup_slack_ns,0.710117
 bearing_prach,synth_cells,27698
-bearing_prach,timed_endpoints,50858
-bearing_prach,wire_length_um,2.61158e+06
+bearing_prach,timed_endpoints,50938
+bearing_prach,wire_length_um,2.69221e+06

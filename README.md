@@ -14,19 +14,23 @@ unchanged) laid out again as a base for later changes in metal alone: 784
 spare cells in 48 clusters stand in the base layers, and the scan chains are
 ordered by clock-tree leaf once the tree stands. Outline, floorplan and every
 pin are release 2.0's, so a top takes either without a change of its own
-(integration notes, Release 2.1).
+(integration notes, Release 2.1). Where the spares stand is drawn in
+`doc/layout_spares.png` (`make spare-map`).
 
-<img src="doc/layout_routed.png" alt="Release 2.1 routed, the eight SRAMs in green" width="320"> <img src="doc/layout_spares.png" alt="Release 2.1's spare clusters: gates blue, clk_core flops red, clk_ring flops orange" width="320">
+<img src="doc/layout_routed.png" alt="Release 2.1 routed, the eight SRAMs in green" width="320">
 
 ## Targets and results
 
-Release 2.1's figures come from the sign-off run of the working copy at the
-layout inputs of commit d5fe4a2 (`make signoff`, 2026-12-21; placement draw
-2, `6_final.def` MD5 88407149) and its own checks (`runs/release_2_1.rst`).
-Release 2.0's come from its sign-off run (clean checkout of 8081c3d,
-`runs/release_2_0.rst`).
+Release 2.1 is commit 54c1ce0. Its figures come from its sign-off run: a
+clean checkout of 54c1ce0 beside the locked limits ran `make signoff
+SIGNOFF_FLAGS=--record` on 2026-12-21 (46 min 5 s), which built synthesis to
+GDS (placement draw 2, `6_final.def` MD5 88407149), ran the sign-off command
+and the own checks (`runs/release_2_1.rst`). The testbench, coverage and
+error-injection figures are the same in CI on a clean checkout of 54c1ce0
+(8 min 20 s). Release 2.0's come from its sign-off run (clean checkout of
+8081c3d, `runs/release_2_0.rst`).
 
-| Target | Limit | Release 2.1, with spares | Release 2.0 (8081c3d) |
+| Target | Limit | Release 2.1 (54c1ce0), with spares | Release 2.0 (8081c3d) |
 |---|---|---|---|
 | `clk_core`, func, setup at slow (1.08 V, 125 C) | 7.2338 ns with 0.217 ns uncertainty and 5% OCV; goal at least +0.217 ns | +0.710 ns, TNS 0 | +0.500 ns |
 | Hold, every mode, slow and fast | 0.05 ns uncertainty; goal at least +0.047 ns | +0.383 / +0.120 ns | +0.355 / +0.105 ns |
@@ -52,6 +56,7 @@ Release 2.0's come from its sign-off run (clean checkout of 8081c3d,
 | 1.1 | 4a44ff2 | SIGNOFF OPEN: error injection, a `tool:` row | SIGNOFF FAIL: error injection |
 | 1.2 | 6f89974 | SIGNOFF OPEN: error injection, a `tool:` row | SIGNOFF FAIL: error injection |
 | 2.0 | 8081c3d | SIGNOFF OPEN: error injection, a `tool:` row | SIGNOFF FAIL: error injection |
+| 2.1 | 54c1ce0 | SIGNOFF OPEN: error injection, a `tool:` row | SIGNOFF FAIL: error injection |
 
 Each release rebuilds from its own commit with the limits committed with it:
 clone the repository beside the locked limits, check out the commit and run
@@ -124,13 +129,13 @@ SG13G2 PDK under `$PDK_ROOT`.
 
 | Command | What it does | Time on this machine |
 |---|---|---|
-| `bash .ci/run` | the test command: what CI runs on every landing (`make ci`) | 7 min 19 s (clean checkout of 8081c3d, `env -i PATH=... bash .ci/run`) |
+| `bash .ci/run` | the test command: what CI runs on every landing (`make ci`) | 8 min 20 s (clean checkout of 54c1ce0, `env -i PATH=... bash .ci/run`) |
 | `make bench`, `make bench-cpc4` | the lock, design and testbench checks on the RTL at 8 chips per cycle, and the testbench at 4 on a copy under `build/` | part of CI |
 | `make coverage`, `make mutants`, `make crossing-test`, `make power-check` | coverage, error injection, the crossing unit test and the activity check of the testbench | part of CI |
 | `make ci-flow` | synthesis through placement, the placed-design gate, the floorplan and scan check, equivalence with the RTL and the early sign-off run | part of CI, about 1.5 min |
 | `make grt`, `make grt-report` | global routing, and its overflow and timing at both corners, for judging a placement draw | about a minute |
 | `make final` | synthesis and the layout to GDS | about 1.5 min |
-| `make signoff` | `make final`, the whole sign-off run on the routed layout, then `make own-checks` (`SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv`) | 43 min 8 s for release 2.0, own checks included |
+| `make signoff` | `make final`, the whole sign-off run on the routed layout, then `make own-checks` (`SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv`) | 46 min 5 s for release 2.1, own checks included |
 | `make own-checks` | floorplan and scan targets, scan shift, reset from X, the power check on both netlists, clock trees, SRAM read loads and the strict antenna deck | 17 min for release 2.1 |
 | `make routed-timing` | setup, hold, recovery and removal of the routed layout on sign-off's extracted wires, one corner a session | under a minute |
 | `make handoff`, `make handoff-check` | the views into `build/handoff/cpc8/`, and reading them back: models against flat timing, the LEF against the integration notes and the GDS | about 25 s after `make final` |
