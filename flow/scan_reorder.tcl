@@ -215,9 +215,10 @@ dict for {chain flops} $::reorder_chains {
   $sink disconnect
   $sink connect $previous
 
-  # Buffers and inverters that fed only scan inputs, now without loads, go
+  # Buffers and inverters that fed only scan inputs, now without loads, go; a net already taken out is passed over
+  set gone [dict create]
   foreach net [lsort -unique $old_nets] {
-    while {$net ne "NULL"} {
+    while {$net ne "NULL" && ![dict exists $gone $net]} {
       set loads 0
       foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
@@ -234,6 +235,7 @@ dict for {chain flops} $::reorder_chains {
       set cell [$driver getInst]
       set next [[$cell findITerm A] getNet]
       odb::dbInst_destroy $cell
+      dict set gone $net 1
       odb::dbNet_destroy $net
       incr removed_cells
       set net $next

@@ -190,7 +190,22 @@ while {1} {
   if {[llength $::points] == $clusters} {
     break
   }
-  lappend ::points [spare_nearest_free [lindex $::cell_x $far_index] [lindex $::cell_y $far_index]]
+  # A farthest cell whose nearest free place is already a cluster's counts as served, so no place is taken twice
+  set place [spare_nearest_free [lindex $::cell_x $far_index] [lindex $::cell_y $far_index]]
+  while {$place in $::points} {
+    lset reach $far_index 0.0
+    set farthest 0
+    set index 0
+    foreach d $reach {
+      if {$d > $farthest} {
+        set farthest $d
+        set far_index $index
+      }
+      incr index
+    }
+    set place [spare_nearest_free [lindex $::cell_x $far_index] [lindex $::cell_y $far_index]]
+  }
+  lappend ::points $place
 }
 puts [format "spare cells: %d cluster places, largest weighted distance from a placed cell %.0f um" [llength $::points] $farthest]
 
