@@ -72,3 +72,23 @@ eco-handoff:
 	    echo "eco-handoff: $$view differs from the start's"; diff $(ECO_START_HANDOFF)/$$view build/handoff/$(ECO_VARIANT)/$$view | head -20; \
 	  fi; \
 	done
+
+# Rehearsal of a change in metal alone on the routed layout: two spares take over one register's data net, the function
+# and every cell stay (eco/spare_eco.tcl); then the flow's final report and GDS of the variant
+SPARE_ECO_VARIANT = cpc$(CHIPS_PER_CYCLE)_spare_eco
+SPARE_ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/bearing_prach/$(SPARE_ECO_VARIANT)
+SPARE_ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/bearing_prach/$(SPARE_ECO_VARIANT)
+.PHONY: spare-eco
+spare-eco:
+	@rm -rf $(SPARE_ECO_RESULTS) $(SPARE_ECO_REPORTS) && mkdir -p $(SPARE_ECO_RESULTS) $(SPARE_ECO_REPORTS)
+	SPARE_ECO_START_ODB=$(FLOW_RESULTS)/6_final.odb SPARE_ECO_GUIDES=$(FLOW_RESULTS)/route.guide \
+	  SPARE_ECO_ODB=$(SPARE_ECO_RESULTS)/6_1_fill.odb SPARE_ECO_REPORT=$(SPARE_ECO_REPORTS)/spare_eco.txt \
+	  $(LAYPNR) -exit -no_init -threads $(ECO_THREADS) eco/spare_eco.tcl > $(SPARE_ECO_REPORTS)/spare_eco.log 2>&1 \
+	  || { tail -30 $(SPARE_ECO_REPORTS)/spare_eco.log; exit 1; }
+	cp $(FLOW_RESULTS)/6_final.sdc $(SPARE_ECO_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/6_final.sdc $(SPARE_ECO_RESULTS)/6_final.sdc
+	cp $(FLOW_RESULTS)/scan_chains.tsv $(SPARE_ECO_RESULTS)/scan_chains.tsv
+	$(ORFS) FLOW_VARIANT=$(SPARE_ECO_VARIANT) do-6_report do-gds > $(SPARE_ECO_REPORTS)/final.log 2>&1 || { tail -30 $(SPARE_ECO_REPORTS)/final.log; exit 1; }
+	ODB_FILE=$(SPARE_ECO_RESULTS)/6_final.odb DEF_FILE=$(SPARE_ECO_RESULTS)/6_final.def $(LAYPNR_RUN) flow/write_def.tcl
+	@cat $(SPARE_ECO_REPORTS)/spare_eco.txt
+	@ls -l $(SPARE_ECO_RESULTS)/6_final.*
