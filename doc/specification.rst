@@ -1142,6 +1142,16 @@ The largest distance from a standard cell to the nearest spare of each kind
 is measured on the routed layout by ``scripts/spare_distance.py`` (``make
 spare-report``); the figures are in the run record of release 2.1.
 
+A change in metal alone frees the spares' inputs from their tie net, joins
+the spares into the nets that the change needs, removes the old wiring of
+every changed net and routes those nets again, with no cell added, moved,
+resized or removed; antenna diodes would be new cells, so the new nets must
+pass the antenna rules by their wiring alone. ``make spare-eco`` rehearses this on the routed layout
+with a change that keeps the function (two spares put in the data path of
+one control register), and ``make spare-eco-signoff`` signs the result off
+against the routed layout as its frozen start (run record of release 2.1,
+section Metal-only rehearsal).
+
 RTL freeze
 ~~~~~~~~~~
 

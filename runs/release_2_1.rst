@@ -468,6 +468,64 @@ release 2.0 (46,833 against 50,475 um2), which is within the spread between
 draws.
 
 
+Metal-only rehearsal
+--------------------
+
+``make spare-eco`` (``eco/spare_eco.tcl`` on the routed database) makes a
+change of wiring only, which keeps the function, to show that the spares can
+be used without new base layers: the data input of one control register is
+fed through the nearest cluster's INV4 and its NAND2 with both inputs joined
+(an inverter), so the register sees the same value. The script frees the two
+spares' inputs from their tie net, joins them into the register's data net
+and two new nets, removes the old wiring of the changed nets, routes them
+again incrementally, and checks antennas without repairing them (a diode
+would be a new cell). It then compares every cell's master, place and
+orientation with the start and stops if any differ. ``make
+spare-eco-signoff`` runs sign-off on the result with the routed layout as
+the frozen start.
+
+On release 2.1's layout (2026-12-21, 18 s for the change, routing included)::
+
+   target u_control.status_snapshot\[52\]$_DFFE_PP_/D on net _20540_, driven by _41077_
+   spares spare_30_inv_4_0 and spare_30_nand2_2_2 of cluster 30, 12.7 um from the register
+   nets_rerouted 4: _20540_ spare_30_tielo_0_net spare_eco_inverted spare_eco_restored
+   antenna_violations 0
+   cells_changed 0
+
+Detailed routing ended with 0 violations. The register's data path lost
+0.168 ns of setup at the slow corner (+5.028 to +4.860 ns) and gained hold
+(+0.206 to +0.266 ns at the fast corner); the block's worst setup and hold
+stayed +0.710 and +0.120 ns. Sign-off on the rehearsal (``make
+spare-eco-signoff``, the checks that wiring can move)::
+
+   PASS  bench        16 of 16 items passed, 66 s
+   PASS  slack        42 of 42 items passed, 84 s
+   PASS  equiv        6 of 6 items passed, 90 s
+   PASS  frozen       6 of 6 items passed, 163 s
+   PASS  power        4 of 4 items passed, 210 s
+   PASS  routing      6 of 6 items passed, 298 s
+   PASS  lvs          10 of 10 items passed, 473 s
+   PASS  rtl          7 of 7 items passed, 474 s
+   PASS  drc          3 of 3 items passed, 1708 s
+   PASS  goals        7 of 7 items passed, 0 s
+   figures: ... cell_area_um2=7.3804e+05 wire_length_um=2.6922e+06 power_mw=23.221 period_ns=7.2338 setup_slack_ns=0.71012 hold_slack_ns=0.12048
+   SIGNOFF PARTIAL bearing_prach_spare_eco (not signed off): 19 passed; not run: design, coverage, mutants, gatesim, size, crossings, macros, grid, sdc, constrained, exceptions, rebuilt, levels, faults, record
+
+with ``cells_added``, ``cells_moved``, ``cells_removed`` and ``cells_resized``
+0 and ``nets_rerouted`` 4 in its figures (28 min 37 s at 8 threads; lock,
+structure, placement, antenna, parasitics, electrical, corners, clocks and
+ir passed as well). Gate-level simulation, crossings, the constraint checks,
+the macros and grid checks, coverage and error injection were not run on the
+rehearsal; gate-level simulation would read its changed netlist. A first run without the bench and power left the goals check without their
+figures and failed it; the target now runs both.
+
+The frozen check passed with the start's ports, pins, pin order, outline,
+placement and clock tree kept, so the base layers are those of release 2.1;
+equiv and rtl prove the changed netlist equal to the synthesized netlist and
+to the RTL, and LVS and DRC pass on the new GDS. The rehearsal's layout is
+not a release: it shows the route from a spare to a change, not a change the
+design needs.
+
 Runs
 ----
 
@@ -577,8 +635,10 @@ with the placement's chain order and fails with the clock tree's order
 What went unchecked
 -------------------
 
-* A metal-only change was not tried on the new base: the spares' use is
-  planned, not exercised.
+* The metal-only rehearsal keeps the function. A change of function in metal
+  alone needs its logic mapped onto the spares by hand; the project has no
+  tool that maps a patch onto spares, and the ECO stage of ``eco/`` adds
+  cells, which needs new base layers.
 * The routed hold repair can undo its whole round when it gains nothing at
   the worst end (seen on one draw of an earlier set, above); the flow has no
   second strategy for that case.

@@ -79,6 +79,10 @@ Closed in release 2.1 (`runs/release_2_1.rst`):
   different clock gates, whose derated clock paths share little. Chains are
   ordered by leaf once the tree stands; hold cells ending at scan inputs fell
   from 773.5 to 223.5 on the released draw, all hold cells by 193 (13%).
+- A change in metal alone rehearsed on the routed layout (`make spare-eco`):
+  two spares put in a control register's data path by wiring only, 4 nets
+  routed again, no cell changed; sign-off's frozen check keeps every cell,
+  place and the clock tree, and equivalence, LVS and DRC pass.
 - Three placement draws judged at global routing, all routed clean; the
   middle one on setup is released. Every goal holds, and the routed hold
   margin was read again against sign-off's extraction (0.079 ns needed on
@@ -96,9 +100,10 @@ Open:
   operation. The `tb/pending` row gives the reason of the sign-off command
   (`tool:`); it was tried again in the release run. Releases 1.1 to 2.1 are
   not signed off for this reason alone.
-- No metal-only change has been made on the new base: the spares' use is
-  planned, not exercised. A register in a gated region (correlators,
-  Hadamard, energy, store) has no spare flop nearer than 1,371 um.
+- The metal-only rehearsal keeps the function; a change of function must be
+  mapped onto the spares by hand, since no tool here maps a patch onto
+  spares. A register in a gated region (correlators, Hadamard, energy,
+  store) has no spare flop nearer than 1,371 um.
 - The routed hold repair once undid its whole round on a draw of an earlier
   spare set (write data of one store SRAM left at +0.027 ns on the flow's
   wires); no draw of the final set shows it, and the flow has no second
@@ -141,6 +146,7 @@ SG13G2 PDK under `$PDK_ROOT`.
 | `make handoff`, `make handoff-check` | the views into `build/handoff/cpc8/`, and reading them back: models against flat timing, the LEF against the integration notes and the GDS | about 25 s after `make final` |
 | `make place-timing`, `make size-figures`, `make layout-image-routed` | placed timing, cells by kind and the routed picture | under a minute |
 | `make spare-report`, `make spare-map` | the spare cells by kind with area, leakage and the largest distance from a cell to each kind, and their map `doc/layout_spares.png` | seconds |
+| `make spare-eco`, `make spare-eco-signoff` | a change in metal alone rehearsed on the routed layout, and its sign-off against the layout as the frozen start | 18 s; 28 min |
 | `make scan-hops`, `make hold-endpoints` | every scan hop's clocks, hold cells and slack; every endpoint's fast hold on the flow's and on sign-off's wires, compared by kind (after sign-off) | under a minute |
 | `make eco-layout` | the ECO stage, for a change in `eco/` on the routed layout in `ECO_START`; it stops while `eco/` holds no patch | |
 
