@@ -84,9 +84,14 @@ antenna-strict:
 spare-report:
 	python3 scripts/spare_distance.py --def $(FLOW_RESULTS)/6_final.def | tee $(FLOW_REPORTS)/6_final_spares.txt
 
-# Map of the spare cells of the routed layout (doc/layout_spares.png, generated)
+# Picture of the routed layout with the spare cells marked (doc/layout_spares.png, generated): clk_ring flops orange,
+# clk_core flops red, gates and ties blue
+PYTHON_EXE ?= python3
 spare-map:
-	python3 scripts/spare_map.py --def $(FLOW_RESULTS)/6_final.def --sram-lef $(PLATFORM_DIR)/lef/$(SRAM).lef --out doc/layout_spares.png
+	$(PYTHON_EXE) scripts/eco_image.py --gds $(FLOW_RESULTS)/6_final.gds --def $(FLOW_RESULTS)/6_final.def \
+	  --mark 'spare_.*_clk_ring_.*=0xf09600' --mark 'spare_.*_sdfrbpq_.*=0xdc1e1e' --mark 'spare_.*=0x2858dc' \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SRAM).lef --layers $(PLATFORM_DIR)/sg13g2.lyp \
+	  --output doc/layout_spares.png
 
 # Every scan hop of the routed layout at the fast corner, on the flow's wires and constraints (scan_en free)
 HOPS_FILE ?= $(FLOW_REPORTS)/6_final_scan_hops.tsv

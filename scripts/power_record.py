@@ -110,12 +110,15 @@ def read_liberty(path, cells):
         text = re.sub(r"/\*.*?\*/", "", handle.read(), flags=re.S)
     pattern = re.compile(r'(\w+)\s*\(([^)]*)\)\s*\{|\}|(\w+)\s*:\s*(?:"([^"]*)"|([^;\n]*))')
     stack = []
+    read = []
+    leakage_unit = None
     for match in pattern.finditer(text):
         if match.group(1):
             name = match.group(2).strip().strip('"')
             stack.append((match.group(1), name))
             if match.group(1) == "cell":
                 cells[name] = {"area": None, "pins": {}, "kind": "comb"}
+                read.append(name)
             continue
         if match.group(0) == "}":
             if not stack:
@@ -126,6 +129,8 @@ def read_liberty(path, cells):
         value = (match.group(4) if match.group(4) is not None else match.group(5) or "").strip()
         cell_level = [index for index, (group, _) in enumerate(stack) if group == "cell"]
         if not cell_level:
+            if len(stack) == 1 and attribute == "leakage_power_unit":
+                leakage_unit = value
             continue
         cell = cells[stack[cell_level[0]][1]]
         inner = stack[cell_level[0] + 1:]
@@ -134,12 +139,21 @@ def read_liberty(path, cells):
                 cell["area"] = float(value)
             elif attribute == "clock_gating_integrated_cell":
                 cell["kind"] = "clock_gate"
+            elif attribute == "cell_leakage_power":
+                cell["leakage"] = float(value)
             continue
         if inner[0][0] in ("ff", "latch", "statetable") and cell["kind"] == "comb":
             cell["kind"] = "sequential"
         if inner[-1][0] in ("pin", "bus") and attribute in ("direction", "function"):
             pin = cell["pins"].setdefault(inner[-1][1], {})
             pin[attribute] = value
+    # Leakage in nW, where the library gives a unit
+    scale = {"1mW": 1e6, "1uW": 1e3, "1nW": 1.0, "1pW": 1e-3}.get(leakage_unit)
+    for name in read:
+        if "leakage" in cells[name]:
+            if scale is None:
+                fail(f"{path}: cell_leakage_power of {name} with leakage_power_unit {leakage_unit!r}")
+            cells[name]["leakage_nw"] = cells[name].pop("leakage") * scale
     for cell in cells.values():
         for pin in cell["pins"].values():
             if "function" in pin and re.fullmatch(r"[A-Za-z_0-9!*&+|^() ]+", pin["function"]) \

@@ -20,95 +20,33 @@ import sys
 
 import numpy
 
+import power_record
+from layout_cells import master_sizes, placed_cells
+
 SPARE = re.compile(r"spare_(\d+)_(.+)_(\d+)$")
 PHYSICAL = re.compile(r"sg13g2_(fill|decap|antenna)")
 RING = re.compile(r"(u_ring|u_reset_ring)\.")
 UNGATED_UNITS = re.compile(r"(u_buffer0|u_buffer1|u_sequencer|u_control|u_back_end\.u_queue)\..*\$_")
 STDCELL_LEF = "ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"
-TYPICAL_LIBERTY = "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 
 
 def fail(message):
     sys.exit(f"spare_distance: error: {message}")
 
 
-def read_sizes(path):
-    sizes = {}
-    macro = None
-    with open(path) as handle:
-        for line in handle:
-            words = line.split()
-            if len(words) >= 2 and words[0] == "MACRO":
-                macro = words[1]
-            elif macro and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
-                sizes[macro] = (float(words[1]), float(words[3].rstrip(";")))
-    if not sizes:
-        fail(f"no cell size in {path}")
-    return sizes
-
-
-def read_leakage(path, masters):
-    leakage = {}
-    cell = None
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", line)
-            if match:
-                cell = match.group(1)
-                continue
-            match = re.match(r"\s*cell_leakage_power\s*:\s*([-0-9.eE+]+)", line)
-            if match and cell in masters and cell not in leakage:
-                leakage[cell] = float(match.group(1))
-    missing = sorted(set(masters) - set(leakage))
-    if missing:
-        fail(f"no cell_leakage_power for {', '.join(missing)} in {path}")
-    units = None
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*leakage_power_unit\s*:\s*\"?1?([munp]W)\"?", line)
-            if match:
-                units = match.group(1)
-                break
-    if units is None:
-        fail(f"no leakage_power_unit in {path}")
-    scale = {"mW": 1e6, "uW": 1e3, "nW": 1.0, "pW": 1e-3}[units]
-    return {cell: value * scale for cell, value in leakage.items()}
-
-
-def read_components(path):
-    units = None
-    cells = []
-    in_components = False
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
-            if match:
-                units = int(match.group(1))
-            if re.match(r"\s*COMPONENTS \d+", line):
-                in_components = True
-                continue
-            if in_components and line.strip().startswith("END COMPONENTS"):
-                break
-            if in_components:
-                match = re.match(r"\s*-\s+(\S+)\s+(\S+).*\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
-                if match:
-                    cells.append((match.group(1).replace("\\", ""), match.group(2), int(match.group(4)), int(match.group(5))))
-                elif line.strip().startswith("-"):
-                    fail(f"{path}: cannot read component line {line.strip()[:80]!r}")
-    if units is None or not cells:
-        fail(f"{path}: no units or no placed components")
-    return units, cells
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--lef", help=f"default $PDK_ROOT/{STDCELL_LEF}")
-    parser.add_argument("--liberty", help=f"default $PDK_ROOT/{TYPICAL_LIBERTY}")
+    parser.add_argument("--liberty", help=f"default $PDK_ROOT/{power_record.STDCELL_LIBERTY}")
     options = parser.parse_args()
     root = os.environ.get("PDK_ROOT", "/opt/pdk")
-    sizes = read_sizes(options.lef or os.path.join(root, STDCELL_LEF))
-    units, components = read_components(options.layout)
+    try:
+        sizes = master_sizes([options.lef or os.path.join(root, STDCELL_LEF)])
+        placed, units = placed_cells(options.layout)
+    except (OSError, ValueError) as error:
+        fail(str(error))
+    components = [(name.replace("\\", ""), master, x, y) for name, (master, x, y, _) in placed.items()]
 
     spares = collections.defaultdict(list)
     masters = {}
@@ -139,7 +77,15 @@ def main():
         fail(f"no ring register in {options.layout}")
     if not ungated:
         fail(f"no register of the ungated units in {options.layout}")
-    leakage = read_leakage(options.liberty or os.path.join(root, TYPICAL_LIBERTY), set(masters.values()))
+    try:
+        liberty = power_record.read_cells(options.liberty or os.path.join(root, power_record.STDCELL_LIBERTY),
+                                          os.path.join(root, power_record.SRAM_LIBERTY_DIR))
+    except power_record.RecordError as error:
+        fail(str(error))
+    missing = sorted(master for master in set(masters.values()) if "leakage_nw" not in liberty.get(master, {}))
+    if missing:
+        fail(f"no cell_leakage_power for {', '.join(missing)}")
+    leakage = {master: liberty[master]["leakage_nw"] for master in masters.values()}
 
     clusters = {int(SPARE.match(name).group(1)) for name, _, _, _ in components if SPARE.match(name)}
     cells = numpy.array(logic)
