@@ -11,18 +11,12 @@
 source [file join [file dirname [info script]] .. flow netlist_walk.tcl]
 read_db $::env(SPARE_ECO_START_ODB)
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set report [open $::env(SPARE_ECO_REPORT) w]
 proc note {text} {
   puts "spare eco: $text"
   puts $::spare_eco_report $text
 }
 set ::spare_eco_report $report
-
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
-}
 
 # Spares by cluster: the cluster's INV4 and first NAND2
 set inverters [dict create]
@@ -62,12 +56,12 @@ foreach inst [$block getInsts] {
   if {$loads != 1} {
     continue
   }
-  lassign [centre $inst] x y
+  lassign [inst_centre $inst] x y
   dict for {cluster inverter} $inverters {
     if {![dict exists $nands $cluster]} {
       continue
     }
-    lassign [centre $inverter] ix iy
+    lassign [inst_centre $inverter] ix iy
     set distance [expr {abs($ix - $x) + abs($iy - $y)}]
     if {$distance < $best_distance} {
       set best_distance $distance
@@ -84,7 +78,7 @@ set nand [dict get $nands $cluster]
 set data_pin [$target findITerm D]
 set data_net [$data_pin getNet]
 note "target [$target getName]/D on net [$data_net getName], driven by [[[net_driver $data_net] getInst] getName]"
-note "spares [$inverter getName] and [$nand getName] of cluster $cluster, [format %.1f [expr {$best_distance / $dbu}]] um from the register"
+note "spares [$inverter getName] and [$nand getName] of cluster $cluster, [format %.1f $best_distance] um from the register"
 
 # Remember the start: every cell's master and place, and every net's connections
 set start [dict create]

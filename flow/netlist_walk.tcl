@@ -29,3 +29,34 @@ proc clock_port {net} {
   }
   return ""
 }
+
+# The centre of a cell, in um
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# The clock gate above a clock net, back through buffers: the gate's name, "none" where the net reaches a port first,
+# or "" where it meets no driver or a cell that is neither a buffer nor a clock gate
+proc clock_gate {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return none
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set cell [$driver getInst]
+    if {[string match *lgcp* [[$cell getMaster] getName]]} {
+      return [$cell getName]
+    }
+    set input [$cell findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}

@@ -13,38 +13,11 @@
 # Hook scripts run inside a procedure, so what the procedures below share is global (::).
 
 set block [ord::get_db_block]
-set ::reorder_dbu [$block getDbUnitsPerMicron]
 set ::reorder_choice_um 20.0
 set ::reorder_skew_two_gates 0.02
 set ::reorder_skew_one_gate 0.06
 
-proc reorder_center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::reorder_dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::reorder_dbu}]]
-}
-
 source [file join [file dirname [info script]] netlist_walk.tcl]
-
-# The clock gate above a flop, or "none" on a free branch
-proc reorder_gate {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
-    set driver [net_driver $net]
-    if {$driver eq ""} {
-      break
-    }
-    set cell [$driver getInst]
-    if {[string match *lgcp* [[$cell getMaster] getName]]} {
-      return [$cell getName]
-    }
-    set input [$cell findITerm A]
-    if {$input eq "NULL"} {
-      break
-    }
-    set net [$input getNet]
-  }
-  return none
-}
 
 # Read the placement's chains
 set record_file $::env(RESULTS_DIR)/scan_chains.tsv
@@ -67,12 +40,17 @@ close $stream
 # Facts of each flop: place, leaf net, clock gate, clock arrival
 proc reorder_facts {inst} {
   set name [$inst getName]
-  lassign [reorder_center $inst] x y
+  lassign [inst_centre $inst] x y
   set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
   if {![string is double -strict $arrival]} {
     utl::error FLW 981 "scan reorder: no clock arrival at $name/CLK"
   }
-  set ::reorder_fact($inst) [list $x $y [[[$inst findITerm CLK] getNet] getName] [reorder_gate $inst] $arrival]
+  set clock [[$inst findITerm CLK] getNet]
+  set gate [clock_gate $clock]
+  if {$gate eq ""} {
+    utl::error FLW 985 "scan reorder: the clock of $name meets a cell that is neither a buffer nor a clock gate"
+  }
+  set ::reorder_fact($inst) [list $x $y [$clock getName] $gate $arrival]
 }
 
 # A hop from one flop to another that needs a leaf change the tree clocks too late

@@ -21,6 +21,7 @@
 # from the report stage's band at the east edge.
 
 # Hook scripts run inside a procedure, so what the procedures below share is global (::).
+source [file join [file dirname [info script]] netlist_walk.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -59,11 +60,6 @@ set ::east_margin 75.0
 set ring_clusters 3
 set flop_reach 100.0
 
-proc spare_center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::spare_dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::spare_dbu}]]
-}
-set ::spare_dbu $dbu
 
 # SRAMs: outline and pin edge, by query
 set ::srams {}
@@ -114,7 +110,7 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[regexp {^(u_control|u_sequencer|u_ring|u_code|u_back_end\.u_detector|u_back_end\.u_queue)\.} [$inst getName]]} {
-    lassign [spare_center $inst] x y
+    lassign [inst_centre $inst] x y
     lappend zone_x $x
     lappend zone_y $y
   }
@@ -143,7 +139,7 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     continue
   }
-  lassign [spare_center $inst] x y
+  lassign [inst_centre $inst] x y
   lappend ::cell_x $x
   lappend ::cell_y $y
   lappend ::cell_weight [expr {$x >= $zx0 && $x <= $zx1 && $y >= $zy0 && $y <= $zy1 ? $dense_weight : 1.0}]
@@ -210,7 +206,6 @@ while {1} {
 puts [format "spare cells: %d cluster places, largest weighted distance from a placed cell %.0f um" [llength $::points] $farthest]
 
 # Registers by clock domain, for the flops' reset and scan enable, and the ring's centroid
-source [file join [file dirname [info script]] netlist_walk.tcl]
 proc spare_driver_master {net} {
   set driver [net_driver $net]
   return [expr {$driver eq "" ? "" : [[[$driver getInst] getMaster] getName]}]
@@ -227,14 +222,14 @@ foreach inst [$block getInsts] {
   }
   set port [clock_port [[$inst findITerm CLK] getNet]]
   if {[dict exists $registers $port]} {
-    dict lappend registers $port [list {*}[spare_center $inst] $inst]
+    dict lappend registers $port [list {*}[inst_centre $inst] $inst]
   }
 }
 # Registers on clk_core's ungated branch: their clock pin is on the port's own net
 set ungated {}
 foreach iterm [[[$block findBTerm clk_core] getNet] getITerms] {
   if {[$iterm getInst] ne "NULL" && [[$iterm getInst] getMaster] eq $flop_master} {
-    lappend ungated [spare_center [$iterm getInst]]
+    lappend ungated [inst_centre [$iterm getInst]]
   }
 }
 if {![llength $ungated]} {

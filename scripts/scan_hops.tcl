@@ -7,8 +7,8 @@
 # The layout is read by read_layout.tcl (LEF_FILES, CORNER_LIB_FILES, LAYOUT_DEF, TIMING_SDC, SPEF_FILE).
 
 source [file join [file dirname [info script]] read_layout.tcl]
+source [file join [file dirname [info script]] .. flow netlist_walk.tcl]
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 proc fail {text} {
   puts "scan hops: FAIL $text"
@@ -40,36 +40,11 @@ proc data_early {pin clock} {
 # The leaf net that clocks a flop, and the clock gate above it ("none" on a free branch)
 proc clock_source {inst} {
   set net [[$inst findITerm CLK] getNet]
-  set leaf [$net getName]
-  while {$net ne "NULL"} {
-    if {[llength [$net getBTerms]]} {
-      return [list $leaf none]
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      fail "clock net [$net getName] of [$inst getName] has no driver"
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match *lgcp* $master]} {
-      return [list $leaf [$driver getName]]
-    }
-    set input [$driver findITerm A]
-    if {$input eq "NULL"} {
-      fail "clock cell [$driver getName] ($master) above [$inst getName] is neither a buffer nor a clock gate"
-    }
-    set net [$input getNet]
+  set gate [clock_gate $net]
+  if {$gate eq ""} {
+    fail "the clock of [$inst getName] meets no driver or a cell that is neither a buffer nor a clock gate"
   }
-  fail "no clock above [$inst getName]"
-}
-
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  return [list [$net getName] $gate]
 }
 
 # Read the chains
@@ -98,9 +73,9 @@ dict for {chain flops} $chains {
     if {$launch eq "NULL" || $capture eq "NULL"} {
       fail "chain $chain position $index: no instance $launch_name or $capture_name"
     }
-    lassign [centre $launch] lx ly
-    lassign [centre $capture] cx cy
-    set length [expr {(abs($lx - $cx) + abs($ly - $cy)) / $dbu}]
+    lassign [inst_centre $launch] lx ly
+    lassign [inst_centre $capture] cx cy
+    set length [expr {abs($lx - $cx) + abs($ly - $cy)}]
     set launch_clock [lindex [arrival [get_pins $launch_name/CLK] $clock] 0]
     set capture_clock [lindex [arrival [get_pins $capture_name/CLK] $clock] 1]
     lassign [clock_source $launch] launch_leaf launch_gate
@@ -111,11 +86,9 @@ dict for {chain flops} $chains {
     set first ""
     set net [[$capture findITerm SCD] getNet]
     while {1} {
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        }
+      set driver [net_driver $net]
+      if {$driver ne ""} {
+        set driver [$driver getInst]
       }
       if {$driver eq "" || $driver eq $launch} {
         break
