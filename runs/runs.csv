@@ -95,3 +95,4 @@ draw_2_1_seed3_placement_chain_order,8,global route,0.700,0.0,0.101,5,not run,no
 spares_flop_in_every_cluster_seed2,8,signoff,0.598,0.0,0.116,2,0,1486934,not kept,release_2_1.rst
 signoff_2_1_working_copy_d5fe4a2,8,signoff,0.710,0.0,0.120,1,0,1483482,36343,release_2_1.rst
 signoff_2_1_54c1ce0,8,signoff,0.710,0.0,0.120,1,0,1483482,36343,release_2_1.rst
+spare_eco_rehearsal_7dc05ab,8,signoff partial,0.710,0.0,0.120,not kept,0,1483482,36343,release_2_1.rst
