@@ -198,15 +198,36 @@ Frame layouts are in the Specification, section Register ring and crossings.
 
 From release 1.2, frame bits 49:34 exclude signatures: set bit 34 + s for
 each signature s that the cell does not offer (the PRACH available
-signatures), and write bits 63:50 as 0. A frame with bits 63:34 at 0 behaves
+signatures), and write bits 63:51 as 0. From release 2.2, frame bit 50
+selects the status page: at 1, status bits 49:34 return the exclusions in
+force in the core, in the same places as in the configuration frame. A frame with bits 63:34 at 0 behaves
 exactly as in release 1.1. A host written for release 1.1 must write 0 in
 bits 63:34, because 1s there now exclude signatures. After a core reset no
 signature is excluded.
 
-The status frame does not carry the exclusions, so a status that matches
-your frame does not show that its exclusions were taken: a refused frame that
-differs from the one in force only in bits 49:34 returns the same status. To
-change the exclusions, you:
+From release 2.2, to change the exclusions and confirm them in one frame,
+you:
+
+1. write a frame with the new exclusions in bits 49:34 and bit 50 at 1,
+2. check that its status has marker 0x5 and that status bits 49:34 equal
+   frame bits 49:34, bit for bit.
+
+A good frame loads every field, the page bit with them, in the same cycle,
+and the status is taken after that load, so equal bits show that the new
+exclusions are in force. A refused frame leaves the exclusions and the page
+in force as they were, so its status shows the old exclusions if the page
+was already 1, or page 0 if it was 0 (bits 49:34 then hold the counters),
+and bits 63:60 count it; you repeat the frame. The searcher need not be
+disabled. On page 1 the searches-completed field shows only its bits 6:5
+(status 51:50) and the longest sweep only its bits 2:0 (status 33:31): write
+a frame with bit 50 at 0 to read them whole. After a core reset the page is
+0 again. A frame with bits 63:50 at 0 behaves exactly as in release 2.1.
+
+Up to release 2.1, and for a host written for it, the status frame does not
+carry the exclusions, so a status that matches your frame does not show that
+its exclusions were taken: a refused frame that differs from the one in
+force only in bits 49:34 returns the same status. To change the exclusions
+that way, you:
 
 1. write a frame with the new exclusions and the enable bit at 0, and check
    that its status has marker 0x5 and shows the searcher disabled (bit 29 at
@@ -283,6 +304,30 @@ Where requests meet
    * - Ring reset while a search runs
      - The search runs to its end with the configuration that it sampled,
        and the core keeps its configuration.
+   * - Frame with a wrong check field and bit 50 set (release 2.2)
+     - Ignored and counted like any refused frame: neither the page nor the
+       exclusions in force change, and the status returned shows the page
+       that was in force before it.
+   * - Core reset between an update with bit 50 set and its status (release
+       2.2)
+     - As for any core reset before or after the acknowledge: either the
+       status taken before the reset returns (page 1, the frame's
+       exclusions) and the reset then returns the core to page 0 with no
+       exclusion, or the request is issued again and the frame is applied
+       after the reset, with its status. After a core reset, write the
+       exclusions again and confirm them.
+   * - Ring reset between an update with bit 50 set and its status (release
+       2.2)
+     - The core keeps the page and the exclusions in force, and the shadow
+       keeps the frame's bits. If the toggle had not yet crossed, the ring
+       reset ends the request and the core loads nothing; if it had, the
+       core has loaded the frame. The status does not return (the ring reset
+       clears the shift register), so the frame read back carries no status:
+       repeat the update, and its status shows what is in force.
+   * - Update with bit 50 changed while a search runs (release 2.2)
+     - The page in force changes at once. The running search, its reports
+       and their timing do not change: the page selects only what the
+       status frame shows.
 
 Resets and the first transfer
 -----------------------------

@@ -608,7 +608,8 @@ reported.
 * The exclusions are 0 after a core reset, so every signature is reported. In
   functional mode a frame whose bits 63:34 are all 0 gives exactly the
   behaviour of release 1.1, cycle for cycle at the ports. Bits 63:50 are
-  ignored. In scan shift the chains are longer (Release 1.2: the change and
+  ignored up to release 2.1; from release 2.2 bit 50 selects the status page
+  and bits 63:51 are ignored. In scan shift the chains are longer (Release 1.2: the change and
   its ECO), so scan patterns of release 1.1 do not apply.
 * A search samples the exclusions at its starting strobe, with the code
   number, segment count, threshold and slot number. An update during a search
@@ -622,8 +623,9 @@ reported.
   not skipped, so every report of a signature that is not excluded enters the
   queue in the same cycle as in release 1.1, and the search ends in the same
   cycle.
-* The status frame does not change, so the exclusions are not read back (see
-  the Interface document, section Register ring).
+* Up to release 2.1 the status frame does not show the exclusions. From
+  release 2.2 status page 1 returns them (section Register ring and
+  crossings).
 
 Sequencing
 ----------
@@ -808,7 +810,11 @@ Configuration frame:
      - signature exclusions: bit 34 + s set excludes signature s (release
        1.2; release 1.1 ignores these bits)
      - 0
-   * - 63:50
+   * - 50
+     - status page: 0 for the status frame of release 2.1, 1 for the
+       exclusions in bits 49:34 (release 2.2; earlier releases ignore it)
+     - 0
+   * - 63:51
      - not used, ignored
      -
 
@@ -819,7 +825,7 @@ reset has bit 0 clear and is refused. A frame shifted one place too far has
 bit 0 of the check field (0xA5 has bit 1 clear) in bit 0 and is refused as
 well.
 
-Status frame:
+Status frame (page 0, and every bit but 49:34 of page 1):
 
 .. list-table::
    :header-rows: 1
@@ -845,18 +851,51 @@ Status frame:
    * - 63:60
      - frames ignored for a wrong check field, saturating at 15
 
-The status frame has no room for the signature exclusions (frame bits 49:34),
-so they are not read back, and a status cannot show them. A good frame loads
-all of its fields in one cycle, and a core reset returns all of them to their
-defaults together. A change of exclusions is therefore confirmed only by a
-change of the enable bit that the status shows: two frames carry the new
-exclusions, the first with the enable bit at 0 and the second with it at 1,
-and each status must show its frame's enable bit. A refused frame leaves the
-enable bit where the status shows it. The Interface document gives the
-procedure.
+Status page. From release 2.2 configuration frame bit 50 selects what status
+bits 49:34 carry. The core holds the bit as a configuration field like the
+others: a good frame loads it in the same cycle as its other fields, a
+refused frame leaves it, a core reset clears it to 0, and a ring reset
+leaves it (and its copy in the shadow, which has no reset). It changes no
+search. The snapshot that answers an update is taken in the cycle after that
+update's load, so it shows the page and the exclusions that the update left
+in force:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status bits
+     - Page 0 (bit 50 in force at 0)
+     - Page 1 (bit 50 in force at 1)
+   * - 49:34
+     - bits 4:0 of the searches completed (49:45) and bits 13:3 of the
+       longest sweep (44:34), as in the table above
+     - the signature exclusions in force in the core, bit 34 + s for
+       signature s, in the order of configuration frame bits 49:34
+   * - 51:50
+     - bits 6:5 of the searches completed
+     - the same: the searches completed shows only its bits 6:5
+   * - 33:31
+     - bits 2:0 of the longest sweep
+     - the same: the longest sweep shows only its bits 2:0
+   * - every other bit
+     - as in the table above
+     - the same as page 0
+
+A frame with bits 63:50 at 0 therefore behaves exactly as in release 2.1,
+cycle for cycle at the ports. A host confirms new exclusions in one frame: it
+writes them with bit 50 set, and the status, if its marker is 0x5, shows in
+bits 49:34 the exclusions that the core holds after the update, or the old
+ones if the frame was refused (its bad-frame count in bits 63:60 then rises).
+Up to release 2.1 the status frame has no room for the exclusions, and a
+change of exclusions is confirmed only by a change of the enable bit that the
+status shows: two frames carry the new exclusions, the first with the enable
+bit at 0 and the second with it at 1, and each status must show its frame's
+enable bit. That procedure still holds from release 2.2, and the Interface
+document gives both.
 
 Both directions cross as held data qualified by a toggle through a two-stage
-synchronizer: the shadow configuration (42 bits from release 1.2, 26 before)
+synchronizer: the shadow configuration (43 bits from release 2.2, 42 from release 1.2, 26
+before)
 with the update toggle, and the
 status snapshot with the acknowledge toggle. The held data changes only at
 the next update or snapshot, and the host starts an update only after the
@@ -900,15 +939,16 @@ transfer.
        generator, correlators, back end and energy-store control, the
        detector, the report queue and output register, the status counters,
        and the core's configuration (back to its defaults, searcher disabled,
-       no signature excluded), with the search's own copy of the settings
+       no signature excluded, status page 0), with the search's own copy of
+       the settings
      - the SRAM contents (never read before being written or re-anchored),
        the last status snapshot, and the whole ring side, which issues a
        pending request again
    * - ring alone
      - the shift register, the bad-frame counter, the pending request and the
        ring's toggles
-     - the shadow configuration, and the core, which keeps running with the
-       configuration it holds
+     - the shadow configuration (with the status page bit), and the core,
+       which keeps running with the configuration it holds
 
 An update made while the core is in reset, or one whose acknowledge had not
 reached the ring when a core reset began, is issued again after the reset
@@ -1122,9 +1162,13 @@ Spare flops:
   the tree, the tree's buffers grew from 24,434 to 26,334 um\ :sup:`2` and
   sign-off's workload power rose from 22.902 to 24.054 mW. So only clusters within
   100 um of that branch carry a ``clk_core`` flop, and the three clusters
-  nearest the ring's registers a ``clk_ring`` flop. A register needed in a
-  gated region is a register of that gate's enable, which no spare could
-  give in metal alone either.
+  nearest the ring's registers a ``clk_ring`` flop. The correlators, the
+  Hadamard and energy stages and the store therefore have no spare flop
+  within reach, which is a weakness of the release 2.1 base: a spare flop in
+  a gated region could have been joined, when the base was built, to that
+  region's gated clock leaf, balanced with its neighbours and clocked only
+  while the gate is open, and a later change there could then have used it.
+  A register that such a change needs now takes new base layers.
 * Reset: each flop takes the reset net of the nearest register of its
   domain, so the core's flops join the core reset tree when it is built
   (section Reset distribution). The tree's leaves drive up to 8 pins, the
@@ -1600,3 +1644,84 @@ first sign-off run. It was derived after the first trial placements of the
 edit (commit 1fdb868 and before), not before every ECO run. The patch
 computation itself, a count of the cones to copy, gave 137 cells before any
 placement.
+
+Release 2.2: the status page as a metal-only ECO
+------------------------------------------------
+
+Release 2.2 adds the status page (section Register ring and crossings) to
+release 2.1's routed layout (commit 54c1ce0) in metal alone: no base-layer
+cell is added, removed, moved or resized, and spare cells (section Spare
+cells) do the work. The RTL, testbench, constraints and flow of release 2.1
+stay as they are, ``make final`` still rebuilds release 2.1's routed layout,
+and the change is kept as patches in ``eco/`` that the build applies to a
+copy of the sources.
+
+RTL change of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+     - New registers
+   * - ``bp_ring``
+     - the shadow configuration takes frame bits 50:8 (43 bits) under the
+       same load condition as before (an update edge with a good check field)
+     - ``shadow_config[42]`` in ``clk_ring``, no reset, like the other shadow
+       bits
+   * - ``bp_control``
+     - ``cfg_status_page`` is loaded from ``shadow_config[42]`` with the other
+       fields on a request with a good frame, under the existing configuration
+       clock gate, and cleared to 0 by the core reset. The snapshot takes
+       ``cfg_exclusions`` in place of bits 4:0 of the searches completed and
+       bits 13:3 of the longest sweep (snapshot bits 45:30, status bits 49:34)
+       when ``cfg_status_page`` is 1
+     - ``cfg_status_page`` in ``clk_core``
+   * - ``bearing_prach``
+     - the shadow configuration bus between the two units is 43 bits wide
+     - none
+
+No port, clock, clock gate, SRAM connection or search changes. The new bit
+crosses from ``clk_ring`` to ``clk_core`` as held data qualified by the
+update toggle, exactly like the other configuration bits, so the crossing
+rules and the constraints (which name clocks, not registers) cover it
+unchanged; the sign-off crossing list names the spare flop that holds it.
+
+Mapping onto spares
+~~~~~~~~~~~~~~~~~~~
+
+Synthesis of the patched RTL (``make eco-synth``) shows the difference: two
+registers with a hold multiplexer each (the synthesized netlist holds a
+register by an AOI22 and an inverter with the load enable and its
+complement), and 16 multiplexers in the snapshot's data path. The logic is
+mapped by hand onto spares as below, and ``eco/status_page.tcl`` finds the
+registers, nets and the nearest free spares of each kind by query on the
+routed database:
+
+* The shadow bit: the ``clk_ring`` spare flop nearest the shadow registers;
+  its D from a spare MUX2 of its cluster that selects ``shift_reg[50]`` when
+  the shadow's existing load enable is 1 and the flop's own output
+  otherwise. Its reset pin leaves the ring reset net for a constant 1, the
+  output of a spare NAND2 of its cluster whose inputs stay tied low (section
+  Spare cells), so the bit has no reset, like the rest of the shadow.
+* The status page bit: the ``clk_core`` spare flop nearest the control's
+  configuration registers, on the ungated branch; its D from a spare MUX2 of
+  its cluster that selects the shadow bit when the configuration's existing
+  load enable is 1. The enable is the one that the synthesized netlist
+  already gives the configuration registers' hold gates, so the load happens
+  in the same cycle as the other fields'; on the ungated clock the hold
+  multiplexer does the clock gate's work, which the equivalence check proves
+  as an enable. It keeps the core reset net that it has.
+* The page multiplexers: 16 spare MUX2s, one a status bit, in the clusters
+  nearest the snapshot registers. Each takes the snapshot register's
+  present data input (the counter or sweep bit) on A0 and the exclusion bit
+  on A1, and its output goes to the pin of the snapshot's hold gate that the
+  counter or sweep bit drove. The page bit reaches their selects through two
+  spare BUF4s, each driving at most 8 selects (the Liberty fanout limit).
+
+The spare flops keep their clock, scan enable and chain connections, so
+their chains are as long as in release 2.1 and the scan shift test covers
+them; their names stay those of the spares, and the sign-off crossing list
+names them. Which clusters serve, the fan-outs and the longest new net are
+in the mapping table below, which the stage writes before it routes.
