@@ -214,14 +214,23 @@ you:
 
 A good frame loads every field, the page bit with them, in the same cycle,
 and the status is taken after that load, so equal bits show that the new
-exclusions are in force. A refused frame leaves the exclusions and the page
-in force as they were, so its status shows the old exclusions if the page
-was already 1, or page 0 if it was 0 (bits 49:34 then hold the counters),
-and bits 63:60 count it; you repeat the frame. The searcher need not be
-disabled. On page 1 the searches-completed field shows only its bits 6:5
+exclusions are in force. No status bit shows the page, so you must also
+check that bits 63:60 (frames refused) equal those of the previous status: a
+refused frame leaves the exclusions and the page as they were, so its status
+shows the old exclusions if the page was already 1, or page 0 if it was 0,
+where bits 49:34 hold counter and sweep bits that can equal any pattern. Its
+count in bits 63:60 rises by one, unless it stands at 15: a ring reset
+clears the count and keeps the configuration. Repeat a refused frame. The
+searcher need not be disabled. A search whose starting strobe came in the
+update's cycle or before keeps the exclusions that it sampled. The
+confirmation holds until the next core reset, which returns the core to page
+0 with no exclusion and which a status taken before it cannot show: after a
+core reset, write the exclusions again. On page 1 the searches-completed field shows only its bits 6:5
 (status 51:50) and the longest sweep only its bits 2:0 (status 33:31): write
 a frame with bit 50 at 0 to read them whole. After a core reset the page is
-0 again. A frame with bits 63:50 at 0 behaves exactly as in release 2.1.
+0 again. While page 0 is in force, a frame with bits 63:50 at 0 behaves
+exactly as in release 2.1. A host written for release 2.1 that wrote 1s into
+bit 50, which release 2.1 ignored, now gets page 1.
 
 Up to release 2.1, and for a host written for it, the status frame does not
 carry the exclusions, so a status that matches your frame does not show that
@@ -318,12 +327,17 @@ Where requests meet
        exclusions again and confirm them.
    * - Ring reset between an update with bit 50 set and its status (release
        2.2)
-     - The core keeps the page and the exclusions in force, and the shadow
-       keeps the frame's bits. If the toggle had not yet crossed, the ring
-       reset ends the request and the core loads nothing; if it had, the
-       core has loaded the frame. The status does not return (the ring reset
-       clears the shift register), so the frame read back carries no status:
-       repeat the update, and its status shows what is in force.
+     - The shadow keeps the frame's bits (a good frame loads all 43 in the
+       update edge's cycle). The core loads the frame about four
+       ``clk_core`` cycles after the update toggle flips, so a ring reset
+       that clears on the second edge after the update edge or later finds
+       it loaded. One that clears on the first edge after the update edge
+       can leave the toggle's change too short to cross, and the core then
+       keeps what it held: either way the core holds the whole old or the
+       whole new configuration, never a mix. The status does not return (the
+       ring reset clears the shift register), so the frame read back carries
+       no status: repeat the update, and its status shows what is in
+       force.
    * - Update with bit 50 changed while a search runs (release 2.2)
      - The page in force changes at once. The running search, its reports
        and their timing do not change: the page selects only what the

@@ -881,11 +881,20 @@ in force:
      - as in the table above
      - the same as page 0
 
-A frame with bits 63:50 at 0 therefore behaves exactly as in release 2.1,
-cycle for cycle at the ports. A host confirms new exclusions in one frame: it
-writes them with bit 50 set, and the status, if its marker is 0x5, shows in
-bits 49:34 the exclusions that the core holds after the update, or the old
-ones if the frame was refused (its bad-frame count in bits 63:60 then rises).
+While page 0 is in force (from a core reset until a good frame with bit 50
+set), a frame with bits 63:50 at 0 therefore behaves exactly as in release
+2.1, cycle for cycle at the ports. Once a good frame has set page 1, a
+refused frame's status shows page 1, which release 2.1 never returns. A host
+confirms new exclusions in one frame: it writes them with bit 50 set, and the
+status, if its marker is 0x5, shows in bits 49:34 the exclusions that the
+core holds after the update. No status bit shows the page itself, so a
+refused frame is told by its bad-frame count (bits 63:60), which rises unless
+it stands at 15: a refused frame leaves the page and the exclusions as they
+were, and on page 0 bits 49:34 show counter and sweep bits that can equal any
+pattern. The confirmation holds until the next core reset, which the status
+frame of an earlier snapshot cannot show. It covers every search whose
+starting strobe comes after the load, and a search that started in the
+load's cycle or before keeps the exclusions that it sampled.
 Up to release 2.1 the status frame has no room for the exclusions, and a
 change of exclusions is confirmed only by a change of the enable bit that the
 status shows: two frames carry the new exclusions, the first with the enable
@@ -1721,7 +1730,11 @@ routed database:
   spare BUF4s, each driving at most 8 selects (the Liberty fanout limit).
 
 The spare flops keep their clock, scan enable and chain connections, so
-their chains are as long as in release 2.1 and the scan shift test covers
-them; their names stay those of the spares, and the sign-off crossing list
-names them. Which clusters serve, the fan-outs and the longest new net are
+their chains are as long and in the same order as in release 2.1, and the
+scan shift test covers them. In capture they now take live data, and the
+shadow bit's flop is no longer cleared by ``rst_ring_n`` in ``test_mode``, so
+scan patterns made for release 2.1 do not apply. In a four-state simulation
+the shadow bit is unknown until the first good frame, like the other shadow
+bits. The flops keep the spares' names, and the sign-off crossing list names
+the shadow bit's. Which clusters serve, the fan-outs and the longest new net are
 in the mapping table below, which the stage writes before it routes.
