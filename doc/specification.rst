@@ -1199,11 +1199,10 @@ A change in metal alone frees the spares' inputs from their tie net, joins
 the spares into the nets that the change needs, removes the old wiring of
 every changed net and routes those nets again, with no cell added, moved,
 resized or removed; antenna diodes would be new cells, so the new nets must
-pass the antenna rules by their wiring alone. ``make spare-eco`` rehearses this on the routed layout
-with a change that keeps the function (two spares put in the data path of
-one control register), and ``make spare-eco-signoff`` signs the result off
-against the routed layout as its frozen start (run record of release 2.1,
-section Metal-only rehearsal).
+pass the antenna rules by their wiring alone. Release 2.1 rehearsed this
+with a change that kept the function (run record of release 2.1, section
+Metal-only rehearsal), and release 2.2 makes its status page so (section
+Release 2.2: the status page as a metal-only ECO).
 
 RTL freeze
 ~~~~~~~~~~

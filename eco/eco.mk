@@ -10,12 +10,12 @@ ECO_DIR = build/eco
 ECO_SRC = $(ECO_DIR)/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_DESIGN = $(ECO_SRC)/design.json
-ECO_VARIANT = cpc$(CHIPS_PER_CYCLE)_eco
+ECO_VARIANT = cpc$(CHIPS_PER_CYCLE)_metal
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/bearing_prach/$(ECO_VARIANT)
 ECO_START ?= $(FLOW_RESULTS)
 ECO_CONFIG ?= signoff/bearing_prach_eco.toml
 
-.PHONY: eco-sources eco-config eco-bench eco-mutants eco-image FORCE
+.PHONY: eco-sources eco-config eco-bench eco-mutants eco-image eco-signoff FORCE
 
 # Patch a copy of the sources
 # rsync by checksum keeps the file times of unchanged files, so later stages rebuild only on a change of content.
@@ -56,19 +56,8 @@ eco-image:
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SRAM).lef --layers $(PLATFORM_DIR)/sg13g2.lyp \
 	  --output doc/layout_eco.png
 
-# Sign-off of the metal-only rehearsal (make spare-eco): the main configuration with the variant's files and the routed
-# layout as the frozen start, written under build/; the checks that a change of wiring can move are run, with the bench
-# and power for the goals
-SPARE_ECO_CONFIG = build/spare_eco/bearing_prach_spare_eco.toml
-SPARE_ECO_CHECKS ?= lock,bench,structure,frozen,placement,antenna,routing,equiv,rtl,lvs,drc,parasitics,corners,slack,electrical,clocks,power,ir,goals
-.PHONY: spare-eco-signoff
-spare-eco-signoff:
-	@mkdir -p $(dir $(SPARE_ECO_CONFIG))
-	@sed -e '/^\(def\|gds\) = /s|/cpc$$cpc/|/$(SPARE_ECO_VARIANT)/|' $(CONFIG) > $(SPARE_ECO_CONFIG)
-	@test "$$(grep -c '^\(def\|gds\) = .*/$(SPARE_ECO_VARIANT)/' $(SPARE_ECO_CONFIG))" = 2 \
-	  || { echo "spare-eco-signoff: the configuration's layout files were not found to point at the rehearsal"; exit 1; }
-	@printf '%s\n' '' '# The routed layout is the start: every cell, place and the clock tree stay' '[frozen]' \
-	  'start = "build/flow/results/ihp-sg13g2/bearing_prach/cpc$(CHIPS_PER_CYCLE)/6_final.def"' \
-	  'keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]' \
-	  'reason = "a change in metal alone: spare cells are joined by wiring, no cell is added, moved, resized or removed"' >> $(SPARE_ECO_CONFIG)
-	$(SIGNOFF) run $(SPARE_ECO_CONFIG) -D cpc=$(CHIPS_PER_CYCLE) -j $(SIGNOFF_JOBS) --only $(SPARE_ECO_CHECKS) --out build/signoff/spare_eco
+# Sign-off of the ECO layout, and the project's own checks on it
+eco-signoff: eco-config
+	$(MAKE) --no-print-directory eco-final eco-synth
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full/$(ECO_VARIANT)
+	$(MAKE) --no-print-directory eco-own-checks

@@ -424,6 +424,7 @@ dict for {name net} $touched {
     continue
   }
   set loads [input_loads $net]
+  note "fanout $name $loads"
   set worst_fanout [expr {max($worst_fanout, $loads)}]
   if {$loads > 8} {
     fail 987 "net $name has $loads loads, over the Liberty fanout limit of 8"
