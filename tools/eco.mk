@@ -73,51 +73,28 @@ eco-handoff:
 	  fi; \
 	done
 
-# Rehearsal of a change in metal alone on the routed layout: two spares take over one register's data net, the function
-# and every cell stay (eco/spare_eco.tcl); then the flow's final report and GDS of the variant
-SPARE_ECO_VARIANT = cpc$(CHIPS_PER_CYCLE)_spare_eco
-SPARE_ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/bearing_prach/$(SPARE_ECO_VARIANT)
-SPARE_ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/bearing_prach/$(SPARE_ECO_VARIANT)
-.PHONY: spare-eco
-spare-eco:
-	@rm -rf $(SPARE_ECO_RESULTS) $(SPARE_ECO_REPORTS) && mkdir -p $(SPARE_ECO_RESULTS) $(SPARE_ECO_REPORTS)
-	SPARE_ECO_START_ODB=$(FLOW_RESULTS)/6_final.odb SPARE_ECO_GUIDES=$(FLOW_RESULTS)/route.guide \
-	  SPARE_ECO_ODB=$(SPARE_ECO_RESULTS)/6_1_fill.odb SPARE_ECO_REPORT=$(SPARE_ECO_REPORTS)/spare_eco.txt \
-	  $(LAYPNR) -exit -no_init -threads $(ECO_THREADS) eco/spare_eco.tcl > $(SPARE_ECO_REPORTS)/spare_eco.log 2>&1 \
-	  || { tail -30 $(SPARE_ECO_REPORTS)/spare_eco.log; exit 1; }
-	cp $(FLOW_RESULTS)/6_final.sdc $(SPARE_ECO_RESULTS)/6_1_fill.sdc
-	cp $(FLOW_RESULTS)/6_final.sdc $(SPARE_ECO_RESULTS)/6_final.sdc
-	cp $(FLOW_RESULTS)/scan_chains.tsv $(SPARE_ECO_RESULTS)/scan_chains.tsv
-	$(ORFS) FLOW_VARIANT=$(SPARE_ECO_VARIANT) do-6_report do-gds > $(SPARE_ECO_REPORTS)/final.log 2>&1 || { tail -30 $(SPARE_ECO_REPORTS)/final.log; exit 1; }
-	ODB_FILE=$(SPARE_ECO_RESULTS)/6_final.odb DEF_FILE=$(SPARE_ECO_RESULTS)/6_final.def $(LAYPNR_RUN) flow/write_def.tcl
-	@cat $(SPARE_ECO_REPORTS)/spare_eco.txt
-	@ls -l $(SPARE_ECO_RESULTS)/6_final.*
-
 # Release 2.2: the status page in metal alone on release 2.1's routed layout (eco/status_page.tcl)
 # make eco-map writes the mapping onto spares and the changed nets without routing; make eco-final routes it and writes
 # the variant's final report, DEF and GDS.
-METAL_ECO_VARIANT = cpc$(CHIPS_PER_CYCLE)_metal
-METAL_ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/bearing_prach/$(METAL_ECO_VARIANT)
-METAL_ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/bearing_prach/$(METAL_ECO_VARIANT)
-METAL_ECO_RUN = ECO_START_ODB=$(FLOW_RESULTS)/6_final.odb\
-  ECO_REPORT=$(METAL_ECO_REPORTS)/status_page.txt ECO_MAPPING=$(METAL_ECO_REPORTS)/mapping.tsv \
-  ECO_ROUTE_TCL=tools/eco_route.tcl ECO_ODB=$(METAL_ECO_RESULTS)/6_1_fill.odb \
+METAL_ECO_RUN = ECO_START_ODB=$(ECO_START)/6_final.odb \
+  ECO_REPORT=$(ECO_REPORTS)/status_page.txt ECO_MAPPING=$(ECO_REPORTS)/mapping.tsv \
+  ECO_ROUTE_TCL=tools/eco_route.tcl ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb \
   $(LAYPNR) -exit -no_init -threads $(ECO_THREADS) eco/status_page.tcl
 .PHONY: eco-map eco-final
 
 eco-map:
-	@mkdir -p $(METAL_ECO_REPORTS)
-	ECO_PLAN_ONLY=1 $(METAL_ECO_RUN) > $(METAL_ECO_REPORTS)/eco_map.log 2>&1 || { tail -30 $(METAL_ECO_REPORTS)/eco_map.log; exit 1; }
-	@cat $(METAL_ECO_REPORTS)/status_page.txt
-	@column -t -s '	' $(METAL_ECO_REPORTS)/mapping.tsv
+	@mkdir -p $(ECO_REPORTS)
+	ECO_PLAN_ONLY=1 $(METAL_ECO_RUN) > $(ECO_REPORTS)/eco_map.log 2>&1 || { tail -30 $(ECO_REPORTS)/eco_map.log; exit 1; }
+	@cat $(ECO_REPORTS)/status_page.txt
+	@column -t -s '	' $(ECO_REPORTS)/mapping.tsv
 
 eco-final: final
-	@rm -rf $(METAL_ECO_RESULTS) $(METAL_ECO_REPORTS) && mkdir -p $(METAL_ECO_RESULTS) $(METAL_ECO_REPORTS)
-	$(METAL_ECO_RUN) > $(METAL_ECO_REPORTS)/status_page.log 2>&1 || { tail -30 $(METAL_ECO_REPORTS)/status_page.log; exit 1; }
-	cp $(FLOW_RESULTS)/6_final.sdc $(METAL_ECO_RESULTS)/6_1_fill.sdc
-	cp $(FLOW_RESULTS)/6_final.sdc $(METAL_ECO_RESULTS)/6_final.sdc
-	cp $(FLOW_RESULTS)/scan_chains.tsv $(METAL_ECO_RESULTS)/scan_chains.tsv
-	$(ORFS) FLOW_VARIANT=$(METAL_ECO_VARIANT) do-6_report do-gds > $(METAL_ECO_REPORTS)/final.log 2>&1 || { tail -30 $(METAL_ECO_REPORTS)/final.log; exit 1; }
-	ODB_FILE=$(METAL_ECO_RESULTS)/6_final.odb DEF_FILE=$(METAL_ECO_RESULTS)/6_final.def $(LAYPNR_RUN) flow/write_def.tcl
-	@cat $(METAL_ECO_REPORTS)/status_page.txt
-	@md5sum $(METAL_ECO_RESULTS)/6_final.def
+	@rm -rf $(ECO_RESULTS) $(ECO_REPORTS) && mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	$(METAL_ECO_RUN) > $(ECO_REPORTS)/status_page.log 2>&1 || { tail -30 $(ECO_REPORTS)/status_page.log; exit 1; }
+	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	cp $(ECO_START)/scan_chains.tsv $(ECO_RESULTS)/scan_chains.tsv
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds > $(ECO_REPORTS)/final.log 2>&1 || { tail -30 $(ECO_REPORTS)/final.log; exit 1; }
+	ODB_FILE=$(ECO_RESULTS)/6_final.odb DEF_FILE=$(ECO_RESULTS)/6_final.def $(LAYPNR_RUN) flow/write_def.tcl
+	@cat $(ECO_REPORTS)/status_page.txt
+	@md5sum $(ECO_RESULTS)/6_final.def
