@@ -180,10 +180,11 @@ on the reset pins. Sign-off's audit file lists 6 endpoints for it, because
 sign-off takes its setup paths as well, and the bound ends those at the three
 multiplexer inputs. This count takes the hold paths alone and finds 3.
 Sign-off's ``timed_endpoints`` figure (50,938) is likewise the sum of the two
-modes' 21,918 and 29,020.
+modes' 21,918 and 29,020. On release 2.2's ECO layout sign-off gives 14,634
+and 50,940 (215 + 14,416 + 3, and 21,919 + 29,021).
 
 The constraints have not changed since release 1.0, and the exceptions that
-name clocks take in each release's flops. The counts of the four layouts:
+name clocks take in each release's flops. The counts of the five layouts:
 
 .. list-table::
    :header-rows: 1
@@ -194,30 +195,36 @@ name clocks take in each release's flops. The counts of the four layouts:
      - Release 1.2 (C = 4)
      - Release 2.0 (C = 8)
      - Release 2.1 (C = 8, spares)
+     - Release 2.2 (C = 8, metal ECO)
    * - func
      - ``set_case_analysis 0`` on ``scan_en``
      - 6,901
      - 6,949
      - 7,089
      - 7,105
+     - 7,105
    * - func
      - ``set_case_analysis 0`` on ``test_mode`` (resets, gates and the ring
        reset synchronizer: 6,812, 67 and 1 in 1.1; 6,844, 67 and 1 in 1.2;
-       6,984, 63 and 1 in 2.0; 7,000, 63 and 1 in 2.1)
+       6,984, 63 and 1 in 2.0; 7,000, 63 and 1 in 2.1; 6,999, 63 and 1 in 2.2,
+       whose shadow bit takes a constant reset)
      - 6,880
      - 6,912
      - 7,048
      - 7,064
+     - 7,063
    * - func
      - bound and hold exception from ``clk_ring`` to ``clk_core`` (26
-       configuration bits in 1.1, 42 from 1.2 on, and two synchronizer
-       stages)
+       configuration bits in 1.1, 42 from 1.2, 43 in 2.2, and two
+       synchronizer stages)
      - 28
      - 44
      - 44
      - 44
+     - 45
    * - func
      - bound and hold exception from ``clk_core`` to ``clk_ring``
+     - 58
      - 58
      - 58
      - 58
@@ -228,6 +235,7 @@ name clocks take in each release's flops. The counts of the four layouts:
      - 108 of 21,470
      - 108 of 21,886
      - 108 of 21,918
+     - 109 of 21,919
    * - shift
      - bound and hold exception from ``clk_ring`` to ``clk_core`` (the func
        endpoints and the scan enable of every ``clk_core`` flop)
@@ -235,6 +243,7 @@ name clocks take in each release's flops. The counts of the four layouts:
      - 6,868
      - 7,008
      - 7,021
+     - 7,022
    * - shift
      - bound and hold exception from ``clk_core`` to ``clk_ring`` (the func
        endpoints and the scan enable of every ``clk_ring`` flop)
@@ -242,12 +251,14 @@ name clocks take in each release's flops. The counts of the four layouts:
      - 183
      - 183
      - 186
+     - 186
    * - shift
      - all five: endpoints under the path exceptions, of all timed
      - 6,987 of 28,240
      - 7,051 of 28,416
      - 7,191 of 28,972
      - 7,207 of 29,020
+     - 7,208 of 29,021
 
 At C = 8 the design has 140 more ``clk_core`` flops than release 1.2 and 4
 fewer clock gates (each correlator has 2 bank gates in place of 4). The
@@ -259,8 +270,10 @@ and hold is timed from the reset pins. They are not a sign-off mode, and the
 count stops on them.
 
 The counts come from ``scripts/count_exceptions.tcl`` in OpenROAD 26Q2, with
-the kit's LEFs and the slow-corner Liberty and no parasitics: release 2.1's
-on 2026-12-21 on the routed layout that ``make final`` built from the layout
+the kit's LEFs and the slow-corner Liberty and no parasitics: release 2.2's
+on 2026-12-21 on the ECO layout that ``make eco-final`` built at commit
+359a48c (``build/flow/results/ihp-sg13g2/bearing_prach/cpc8_metal/6_final.def``,
+MD5 e3ee0ded), release 2.1's on 2026-12-21 on the routed layout that ``make final`` built from the layout
 inputs of commit d5fe4a2 (``6_final.def``, MD5 88407149), release 2.0's on
 2026-12-21 on the routed layout that ``make final`` built at commit 25eead0
 (``6_final.def``, MD5 d575f449), release 1.1's on 2026-12-20 on the routed
@@ -1737,3 +1750,134 @@ the shadow bit is unknown until the first good frame, like the other shadow
 bits. The flops keep the spares' names, and the sign-off crossing list names
 the shadow bit's. Which clusters serve, the fan-outs and the longest new net are
 in the mapping table below, which the stage writes before it routes.
+
+The mapping that ``make eco-map`` writes (commit 359a48c, on release 2.1's
+routed layout, ``6_final.def`` MD5 88407149) is below. The distance is
+between cell centres, Manhattan, from the spare to the register or hold gate
+that it serves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spare (cluster)
+     - Serves
+     - Distance
+   * - shadow bit (``clk_ring``, no reset)
+     - ``sdfrbpq_1`` (24)
+     - ``u_ring.shadow_config``
+     - 59 um
+   * - its hold multiplexer
+     - ``mux2_1`` (24)
+     - the same
+     - 36 um
+   * - its constant reset (1)
+     - ``nand2_2`` (24), inputs tied low
+     - the shadow bit's ``RESET_B``
+     - 5 um
+   * - page bit (``clk_core``)
+     - ``sdfrbpq_1`` (28)
+     - ``u_control.cfg_enable``
+     - 63 um
+   * - its hold multiplexer
+     - ``mux2_1`` (28)
+     - the same
+     - 78 um
+   * - page selects
+     - ``buf_4`` (21), ``buf_4`` (28)
+     - 8 multiplexers each
+     - 26, 28 um
+   * - status bits 34 to 49
+     - ``mux2_1`` in clusters 28, 21, 21, 23, 14, 23, 14, 41, 38, 34, 34, 22,
+       22, 17, 26, 26
+     - the snapshot's hold gates
+     - 79 to 342 um
+
+The status bits' multiplexers are paired with their bits shortest first, by
+the sum of the distances to the hold gate, the counter or sweep bit and the
+exclusion bit. Clusters 24 and 28 give their second MUX2 to the hold
+multiplexers, so the 16 bits take MUX2s from 10 clusters. A spare is used
+only if a Via1 still fits on each pin that the change joins, with the
+spacing of its Metal2 pad to other nets' Metal2 and of its cut to their
+Metal1, because every other net keeps its wiring: 17 MUX2s and one BUF4 are
+shut in so, among them the second MUX2 of cluster 24 and both of cluster 30,
+which the first mapping had taken (three of their outputs gave the router no
+way in). The stage stops if a spare stands over 400 um from what it serves,
+since the clusters were spread so that every cell has each kind within 334 um.
+
+Fan-outs after the change, against the Liberty limit of 8: each page select
+drives 8 multiplexer selects; the shadow and configuration load enables
+(``net2805`` and ``net2635``, the copies of the enable at the hold gates of
+``shadow_config[41]`` and ``cfg_enable``) go from 6 to 7; an exclusion bit or
+a counter bit drives 4, a sweep bit 2, the page bit 4 (its hold multiplexer,
+the two buffers and the next flop's scan input) and the shadow bit 3. The
+ring reset net that the shadow bit leaves keeps 3 loads. The longest new
+net, routed, is a page select of 986 um; the other new nets are at most
+about 400 um. Every new net is a single-cycle path of ``clk_core`` or a path
+of ``clk_ring``, except the shadow bit into the page bit's multiplexer, which
+is a crossing under the constraints' bound of one ``clk_core`` period.
+
+The ECO of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-final`` runs ``eco/status_page.tcl`` on release 2.1's routed
+database, as a change in metal alone:
+
+1. Find the registers, the hold gates and their load enables, and the free
+   spares by query, and map the change as above.
+2. Free the chosen spares' inputs from their tie nets, join them into the
+   change's nets, and take out the old wiring of every changed net (the new
+   nets, the nets that gain or lose a pin, and the tie nets that lose pins).
+3. Hold the wiring of every other net: its shapes stand as special wiring
+   while the changed nets are routed, because the router otherwise moves
+   routed neighbours and clock trunks to make way (39 nets in the first
+   trial, three clock nets among them). Route the changed nets on Metal2 to
+   Metal4, with antennas cured by metal bridges alone, and put the held
+   wiring back as it was.
+4. Stop if any cell differs from the start (master, place or orientation),
+   if any other net's wiring differs, if an antenna violation remains, or if
+   the changed wiring reaches Metal5 or above.
+5. Write the database; the flow's final report, DEF and GDS follow. Fill
+   cells stay as they are. The thread count is pinned, and a second run gives
+   the same DEF (MD5 e3ee0ded, twice on 2026-12-21).
+
+Masks: the change is on Metal1 to Metal4 and Via1 to Via3 (the Metal1 of the
+pin connections and of the tie nets' old wiring, which is taken out). Via4,
+Metal5, TopVia1 and TopMetal1 stay, and the sign-off configuration freezes
+them with the base layers, the clock tree, the ports, pins, pin order and
+outline of release 2.1's routed layout.
+
+ECO targets of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Derivation
+   * - ``cells_added``, ``cells_removed``, ``cells_moved``, ``cells_resized``
+     - 0
+     - a change in metal alone
+   * - ``nets_rerouted``
+     - at most 82
+     - the nets whose connections the mapping changes: 21 new, 38 that gain or
+       lose a pin, and 23 spare tie nets that lose pins
+   * - setup slack, func, slow corner
+     - at least +0.217 ns
+     - release 2.1's goal
+   * - hold slack, every mode and corner
+     - at least +0.047 ns
+     - release 2.1's goal
+   * - standard-cell area
+     - at most 750,000 um\ :sup:`2`
+     - release 2.1's goal (the spares were counted in it)
+   * - power at the workload
+     - at most 32.4 mW
+     - release 2.1's goal
+
+The first mapping, before any route, changed 81 nets, and that figure was
+the first goal. The first route trials found three spare outputs shut in by
+wiring that must stay, the stage then took only spares with open pins, and
+that mapping changes 82. The goal was set to 82 then, before the first
+sign-off run of the ECO layout.

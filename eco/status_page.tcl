@@ -402,8 +402,10 @@ dict for {name net} $touched {
 # Write the mapping with distances and fan-outs
 set mapping [open $::env(ECO_MAPPING) w]
 puts $mapping "function\tspare\tcluster\tserves\tdistance_um"
+set ::farthest 0
 proc mapped {function spare serves target} {
   puts $::mapping [format "%s\t%s\t%s\t%s\t%.0f" $function [$spare getName] [cluster_of $spare] $serves [distance $spare $target]]
+  set ::farthest [expr {max($::farthest, [distance $spare $target])}]
 }
 mapped "shadow bit (clk_ring, no reset)" $shadow_flop u_ring.shadow_config $shadow_top
 mapped "shadow bit hold" $shadow_mux u_ring.shadow_config $shadow_top
@@ -418,6 +420,11 @@ for {set bit 0} {$bit < 16} {incr bit} {
   mapped "status bit [expr {34 + $bit}]" [lindex $page_muxes $bit] [$gate getName] $gate
 }
 close $mapping
+
+# Stop on a spare beyond the reach that the spares were spread for (every cell within 334 um of each kind)
+if {$farthest > 400} {
+  fail 992 [format "a spare stands %.0f um from what it serves, over 400 um" $farthest]
+}
 set worst_fanout 0
 dict for {name net} $touched {
   if {[string match spare_*_tielo_* $name]} {
