@@ -48,11 +48,11 @@ eco-bench: eco-sources eco-config
 eco-mutants: eco-sources eco-config
 	signoff run $(ECO_CONFIG) --only mutants -j $(JOBS) --out build/signoff/eco_mutants
 
-# Picture of the edited layout with the new cells marked
+# Picture of the ECO layout with the spares that the change uses marked (red), and the other spares (blue)
 PYTHON_EXE ?= python3
 eco-image:
 	$(PYTHON_EXE) scripts/eco_image.py --gds $(ECO_RESULTS)/6_final.gds --def $(ECO_RESULTS)/6_final.def \
-	  --start $(ECO_START)/6_final.def \
+	  --mark "^($$(tail -n +2 $(ECO_REPORTS)/mapping.tsv | cut -f2 | paste -sd'|'))$$=0xdc1e1e" --mark 'spare_.*=0x2858dc' \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SRAM).lef --layers $(PLATFORM_DIR)/sg13g2.lyp \
 	  --output doc/layout_eco.png
 
