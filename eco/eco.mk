@@ -1,18 +1,16 @@
-# ECO stage: a change to the RTL and testbench, given as patches in eco/, made on a routed database
-#
-# Put the change's patches (made with diff -u from the project's root, so that patch -p1 applies them) in eco/ as
-# *.patch, and give the routed start in ECO_START (a folder with 6_final.odb, .v, .def, .sdc, .spef, route.guide and
-# scan_chains.tsv; the main line's own layout by default). make eco-layout then synthesizes the patched RTL, finds the
-# changed registers' cones and edits the start. With no patch in eco/ the stage stops and says so.
-# A sign-off configuration for the edited layout names build/eco/src/design.json and the ECO results; give it in ECO_CONFIG.
+# ECO stage on a routed layout
 
 ECO_DIR = build/eco
 ECO_SRC = $(ECO_DIR)/src
+# Give the change as eco/*.patch, made with diff -u from the project's root so that patch -p1 applies it
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_DESIGN = $(ECO_SRC)/design.json
 ECO_VARIANT = cpc$(CHIPS_PER_CYCLE)_eco
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/bearing_prach/$(ECO_VARIANT)
+# Give the routed start in ECO_START, a folder with 6_final.odb, .v, .def, .sdc, .spef, route.guide and scan_chains.tsv
+# (the main line's own layout by default)
 ECO_START ?= $(FLOW_RESULTS)
+# Give the edited layout's sign-off configuration, which names build/eco/src/design.json and the ECO results, in ECO_CONFIG
 ECO_CONFIG ?= signoff/bearing_prach_eco.toml
 
 .PHONY: eco-sources eco-config eco-bench eco-mutants eco-image FORCE

@@ -1,21 +1,10 @@
-# Reset tree of the core domain, built from the placement
-#
-# The synchronized core reset (u_reset_core, behind its test-mode bypass) clears about 6,900 flops over the whole core.
-# Left to timing-driven placement and repair, it became a chain of buffers 16 deep after global placement and 28 deep
-# after repair (5.3 ns of the 7.23 ns period to the store's write registers in the south channels).
-# Here the buffers on that net are taken out after global placement and the net is built again as a tree:
-# the loads are split in halves across the wider side of their spread until each group has at most 8 (the Liberty
-# fanout limit), a leaf buffer sits at the middle of each group, and the leaf buffers are grouped the same way, level by
-# level, until at most 8 are left. A root buffer beside the bypass gate drives those.
-# Every load is then as many buffers from the synchronizer as the tree has levels (5 for the 6,855 reset pins of release
-# 2.0), and each buffer drives only what lies around it.
-# Repair rebuilt an unprotected tree into chains again (20 deep after repair, seen), so the tree's buffers and nets are
-# marked do-not-touch: legalization still moves them, repair leaves them as built. Their sizes are chosen so that no
-# tree net needs repair (the electrical report of each stage lists any that would).
+# Core reset tree built from the placement
 
 set block [ord::get_db_block]
 
 # Largest group that one buffer drives, and the buffer for each level from the leaves up
+# Size the levels so that no tree net needs repair, since repair leaves the tree as built. Each stage's electrical
+# report lists any net that would.
 set ::reset_tree_fanout 8
 set reset_tree_masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 set reset_tree_root_master sg13g2_buf_16
@@ -197,6 +186,8 @@ lassign [reset_tree_center $root_gate] x y
 $root setLocation $x $y
 $root setPlacementStatus PLACED
 lappend tree_objects $root $net $root_net
+# Mark the tree do-not-touch, because repair rebuilt an unprotected one into chains again (20 deep). Legalization still
+# moves the buffers.
 foreach object $tree_objects {
   $object setDoNotTouch 1
 }

@@ -1,18 +1,10 @@
 # Scan chain order after the clock tree
-#
-# Chains are stitched after global placement by location alone (scan_stitch.tcl), before any clock tree exists. In
-# release 2.0, 534 of the 7,081 hops (Q to SCD) ended with hold cells, 640 in all: 522 of those hops ran between flops
-# under two different clock gates (or a gate and the ungated branch), whose branches the tree builder balances only
-# coarsely and share little of the tree, and none ran between flops on one leaf net (run record of release 2.1, section
-# Scan-path hold cells).
-# Here each chain keeps its flops but is ordered again once the tree stands: the flops of one leaf net follow each other,
-# and the leaves are taken nearest first, from the chain's first flop. Between leaves, a leaf whose flops the tree clocks
-# later than the last one's by more than the skew that such a hop stands (0.02 ns under two gates, 0.06 ns under one, at
-# the slow corner) is taken only when no other leaf lies within 20 um more than the nearest. The chain report in
-# RESULTS_DIR is written again, the placement's kept as scan_chains_3_place.tsv.
-# Hook scripts run inside a procedure, so what the procedures below share is global (::).
 
 set block [ord::get_db_block]
+# Hook scripts run inside a procedure, so what the procedures below share is global (::).
+# Pass over a leaf that the tree clocks later than the last flop by more than the hop stands without hold cells
+# (0.02 ns under two clock gates, 0.06 ns under one, at the slow corner) while another leaf lies at most 20 um farther
+# than the nearest.
 set ::reorder_choice_um 20.0
 set ::reorder_skew_two_gates 0.02
 set ::reorder_skew_one_gate 0.06

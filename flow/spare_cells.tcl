@@ -1,24 +1,4 @@
 # Spare cells for changes in metal alone
-#
-# After global placement, clusters of spare cells are spread over the standard-cell area, twice as dense where the
-# control, sequencer, ring, code, detector and report logic sit (found from their registers' placement). Every cluster
-# holds the same gates, chosen for the changes that a metal-only ECO of this design may need (specification, Spare
-# cells): inverter and buffer, NAND2 and NOR2 (two each), AOI21 and OAI21, XOR2 and XNOR2 for comparisons and counters,
-# and two MUX2 for a multiplexed field. A cluster within 100 um of a register on clk_core's ungated clock branch adds a
-# clk_core scan flop, and the three clusters nearest the ring registers' centroid a clk_ring scan flop. With a flop in
-# every cluster the ungated branch reached over the whole core and the workload power rose 1.15 mW (run record of
-# release 2.1); where the branch already runs, a flop costs little more than its own clock pin.
-#
-# Gates: every input is tied low by a tie cell of the cluster (at most 8 pins a tie cell, the Liberty fanout limit) and
-# every output is left open. Gates, tie cells and tie nets are marked do-not-touch, so that repair keeps them as built.
-# Flops: clocked from their domain's clock port, so the tree builder hangs them on the ungated branch; reset from the
-# reset net of the nearest register of the same domain, so the core's reset tree takes them in; D tied low; scan enable
-# from the nearest register's; their scan input and output are joined by chain stitching, which runs next. They are not
-# marked do-not-touch, which stops the tree builder.
-#
-# Clusters keep away from the SRAMs (their pin halo and capture band, and a margin elsewhere), from the store's column gap
-# and the mouths of its channels, where the routing record shows the tightest edges, from the pin margins of the core and
-# from the report stage's band at the east edge.
 
 # Hook scripts run inside a procedure, so what the procedures below share is global (::).
 source [file join [file dirname [info script]] netlist_walk.tcl]
@@ -314,6 +294,8 @@ foreach point [lsort -real -index 1 [lsort -real -index 0 $::points]] {
     lappend made $inst
     dict incr count $master_name
     set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+    # Leave the flop without do-not-touch, which would stop the tree builder. Chain stitching, which runs next, joins its
+    # scan input and output.
     if {$master_name eq $spare_flop_master} {
       [$inst findITerm CLK] connect [[$block findBTerm $domain] getNet]
       set neighbour [spare_nearest [dict get $registers $domain] $px $py]

@@ -1,10 +1,4 @@
-# Hold slack of every endpoint of a routed layout at one corner, on the wires of one SPEF
-#
-# It writes one line an endpoint to ENDPOINT_FILE: the pin, its kind (SRAM input, flop D, flop scan data SCD, flop scan
-# enable SCE, reset, output port) and its worst hold slack under TIMING_SDC (the flow's constraints time every kind, with scan_en free). Run it once with the flow's SPEF and once
-# with sign-off's of the same corner, each in a session of its own, and compare the two files by kind
-# (scripts/hold_endpoints.py). The layout is read by read_layout.tcl (LEF_FILES, CORNER_LIB_FILES, LAYOUT_DEF,
-# TIMING_SDC, SPEF_FILE).
+# Hold slack of every endpoint
 
 source [file join [file dirname [info script]] read_layout.tcl]
 if {![info exists ::env(SPEF_FILE)] || $::env(SPEF_FILE) eq ""} {

@@ -1,10 +1,4 @@
-# Scan chain hops of a routed layout at one corner
-#
-# For every hop of the chains in SCAN_CHAINS (flop to flop, Q to SCD) it writes one line to HOPS_FILE: the hop's length,
-# the clock arrival at both flops (early at the launching flop, late at the capturing one, as hold reads them), the leaf
-# net and the clock gate above each flop, the other buffers and inverters and the hold cells on the hop, the hold slack at the SCD pin,
-# and the slack that the hop would have without its hold cells (the delay from the first hold cell to the pin taken out).
-# The layout is read by read_layout.tcl (LEF_FILES, CORNER_LIB_FILES, LAYOUT_DEF, TIMING_SDC, SPEF_FILE).
+# Scan chain hops of a routed layout
 
 source [file join [file dirname [info script]] read_layout.tcl]
 source [file join [file dirname [info script]] .. flow netlist_walk.tcl]
@@ -76,6 +70,7 @@ dict for {chain flops} $chains {
     lassign [inst_centre $launch] lx ly
     lassign [inst_centre $capture] cx cy
     set length [expr {abs($lx - $cx) + abs($ly - $cy)}]
+    # Take the launching flop's early clock and the capturing flop's late one, as hold reads them
     set launch_clock [lindex [arrival [get_pins $launch_name/CLK] $clock] 0]
     set capture_clock [lindex [arrival [get_pins $capture_name/CLK] $clock] 1]
     lassign [clock_source $launch] launch_leaf launch_gate
@@ -112,6 +107,7 @@ dict for {chain flops} $chains {
     if {![string is double -strict $slack]} {
       fail "chain $chain position $index: no hold slack at $capture_name/SCD ('$slack')"
     }
+    # Take the delay from the first hold cell to the pin out of the slack, for the hop without its hold cells
     if {$holds} {
       set delay [expr {[data_early $pin $clock] - [data_early [get_pins [$first getName]/A] $clock]}]
     } else {
