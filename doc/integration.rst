@@ -259,6 +259,70 @@ come from ``make check-clock-tree`` on each release's routed layout with the
 flow's extraction, the slacks from ``make handoff-check``'s flat timing
 under the port budgets.
 
+Release 2.2
+-----------
+
+Release 2.2 adds the status page (Interface document, section Register ring)
+to release 2.1's routed layout in metal alone. Every base-layer cell, the
+clock tree, the pins and the masks from Via4 up are release 2.1's; 82 nets
+on Metal1 to Metal4 are routed again and join 23 spare cells into the
+change (Specification, section Release 2.2: the status page as a metal-only
+ECO). The run record of release 2.2 (``runs/release_2_2.rst``) gives the
+runs. For the top and the host:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.1
+     - Release 2.2
+     - What the top or the host does
+   * - Base layers (wells, diffusion, poly, contacts), Via4, Metal5,
+       TopVia1, TopMetal1
+     - as taped out
+     - unchanged (sign-off's frozen check against release 2.1's routed
+       layout)
+     - re-release only Metal1 to Metal4 and Via1 to Via3
+   * - Outline, pins, ports and supply straps
+     - as below
+     - the same: the LEF equals release 2.1's byte for byte (``make
+       eco-handoff``)
+     - nothing
+   * - Configuration frame bit 50
+     - ignored
+     - selects the status page; bits 63:51 stay ignored
+     - write bit 50 as 0 for release 2.1's status, or as 1 to read the
+       exclusions back; a host that wrote 1s there now gets page 1
+   * - Status bits 49:34
+     - searches completed bits 4:0 and longest sweep bits 13:3
+     - the same on page 0; the exclusions in force on page 1
+     - confirm exclusions in one frame (Interface document); the two-frame
+       procedure of release 2.1 still works
+   * - Scan chains
+     - 996 or 997, and 128 flops
+     - the same chains and order; two spare flops now capture live data, and
+       the shadow bit's flop is not cleared by ``rst_ring_n`` in
+       ``test_mode``
+     - generate the scan patterns again
+   * - Timing models and netlists
+     - release 2.1's views
+     - views written from the ECO layout, read back with 20 of 20 interface
+       comparisons and 9 of 9 layout checks passed
+     - take the new views
+   * - ``clk_core`` insertion, slow corner: all registers, mean and largest
+     - 1.819 and 1.915 ns
+     - 1.821 and 1.932 ns: the tree's cells and wires are release 2.1's, and
+       the new wires beside it add up to 17 ps on the flow's extraction
+     - nothing
+   * - ``clk_core`` port registers (125), mean arrival, slow and fast
+     - 1.791 and 0.772 ns
+     - the same
+     - nothing
+   * - Power at the workload, typical corner, and standard-cell area
+     - 23.22 mW, 738,038 um2
+     - 23.23 mW, the same cells
+     - nothing
+
 Outline and pins
 ----------------
 
