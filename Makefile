@@ -38,7 +38,7 @@ coverage:
 	signoff run $(CONFIG) --only coverage -j $(JOBS) --out build/signoff/coverage
 
 # What runs on every landing
-ci: cases-check model-test bench bench-cpc4 power-check crossing-test coverage mutants ci-flow
+ci: cases-check model-test bench bench-cpc4 power-check crossing-test coverage mutants eco-bench eco-mutants ci-flow
 
 clean:
 	rm -rf build/signoff build/flow build/synth

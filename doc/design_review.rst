@@ -556,3 +556,146 @@ no C = 8 layout had been routed. Release 2.0's limits set the segment goal to
 4,096 cycles (row W3), and its sign-off run measured the workload at
 22.88 mW and 8,729 nJ against release 1.2's 22.84 mW and 9,390 nJ, 7.0% less
 energy for the same segments (row W5, run record of release 2.0).
+
+Release 2.2 review
+------------------
+
+The plan of release 2.2 (the status page in metal alone on release 2.1's
+spares, Specification section Release 2.2: the status page as a metal-only
+ECO, at commit 6dffa80) was read against the requirements, the
+Specification and the Interface document before the RTL and testbench
+patches were written, in a review kept apart from the writing of the change.
+The review read the release 2.1 RTL of the ring and control units, the
+constraints, the sign-off crossing list, and the routed release 2.1 layout
+(DEF and netlist) with scripts of its own: spare inventory, the spare flops'
+resets and chains, the hold gates' enables and their fan-outs, distances and
+a trial assignment of the multiplexers. It ran no timing analysis,
+simulation, route or sign-off, and its cases were worked from the RTL by
+hand. It found sound: the core reset nets of the 13 ``clk_core`` spare flops
+(all on the core reset tree), the ring reset net that the shadow bit leaves
+(3 loads remain), and a constant 1 from a spare NAND2 as a reset like the
+other shadow flops' tie.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - No status bit shows the page. After a core reset the counters are 0;
+       a frame with exclusions 0 and bit 50 set is refused, page 0 stays,
+       and status bits 49:34 read 0, equal to the frame's, so the planned
+       one-frame check passes. The bad-frame count hides the refusal at 15.
+     - serious
+     - The confirmation also needs bits 63:60 equal to the previous
+       status's, and a ring reset clears a count at 15 (Interface, Register
+       ring). Echoing the page in another status bit was not done, because
+       every status bit but 49:34 must stay as in release 2.1.
+     - ``+test=ring_reset`` (refused frames with bit 50 set on page 0
+       and on page 1, their bad-frame counts)
+   * - P2
+     - A core reset after the snapshot: the ring loads the page 1 status of
+       the new exclusions, and the core is back at page 0 with none.
+     - serious
+     - The confirmation is bounded by the next core reset, which the status
+       cannot show; the host writes the exclusions again after one
+       (Specification and Interface).
+     - ``+test=core_reset`` (page 1 in force, a core reset in mid-search,
+       a refused frame after it reads page 0 with no exclusion)
+   * - P3
+     - An update on a starting strobe's cycle: page 1 shows the new
+       exclusions while that search keeps the old ones for up to 16
+       segments.
+     - moderate
+     - The confirmation covers searches whose strobe comes after the load;
+       the Specification and Interface say so.
+     - ``+test=queue_full`` (new exclusions with bit 50 on the next
+       search's starting strobe, every report and its timing unchanged)
+   * - P4
+     - The ring-reset row did not say when the toggle fails to cross.
+     - minor
+     - The Interface names the window (a ring reset that clears on the
+       first edge after the update edge) and says the core holds the whole
+       old or the whole new configuration.
+     - ``+test=ring_reset`` (ring resets 1 to 3 edges after an update with
+       bit 50)
+   * - P5
+     - "A frame with bits 63:50 at 0 behaves as in release 2.1" is false
+       after a page 1 frame: a refused frame then returns page 1.
+     - minor
+     - Qualified: while page 0 is in force. A host that wrote 1s into bit 50
+       now gets page 1 (Interface, integration notes).
+     - ``+test=ring_reset`` (a page 1 frame, then a refused frame with bits
+       63:50 at 0)
+   * - P6
+     - Release 2.1's exclusion case writes bits 63:34 = 0x3fffffff, so bit
+       50 is 1, and its status check and the segment figure read status
+       bits 49:31 as page 0.
+     - serious
+     - The testbench patch models the page in force in every status check
+       and refuses the segment figure on page 1.
+     - ``make eco-bench`` (12 runs, the exclusion case on page 1)
+   * - P7
+     - Two MUX2s a cluster: 18 are needed, from 9 or more clusters up to
+       about 340 um away, and the plan had no mapping table.
+     - moderate
+     - The Specification gives the mapping, distances and fan-outs; the
+       stage stops on a spare over 400 um from what it serves.
+     - ``make eco-map``; the stage's reach stop, seen failing on a copy
+       with a 50 um bound
+   * - P8
+     - The two select nets drive 8 pins each, the limit, over about 1 mm.
+     - risk
+     - Kept at two BUF4s; the longest routed select is 986 um.
+     - sign-off electrical and slack checks on the ECO layout
+   * - P9
+     - "The existing load enable" is 14 copies, 8 of them at fan-out 8.
+     - risk
+     - The stage takes the copy at the hold gate of ``shadow_config[41]``
+       and of ``cfg_enable`` (its polarity from the gate's load pair) and
+       stops on a fan-out over 8; both go from 6 to 7.
+     - the stage's fan-out check; sign-off equiv and electrical
+   * - P10
+     - New runs of 270 to 340 um end on small gate inputs, and no diode may
+       be added.
+     - risk
+     - The route cures antennas with metal bridges alone, and the stage
+       stops on any violation.
+     - the stage (0 violations); sign-off antenna; strict antenna deck on
+       the ECO GDS (0 markers)
+   * - P11
+     - The exception counts change (45 endpoints from ``clk_ring``, 6,999
+       resets through the bypass).
+     - minor
+     - Release 2.2's counts are in the Specification.
+     - ``scripts/count_exceptions.tcl`` on the ECO layout
+   * - P12
+     - The crossing list ``u_ring.shadow_config*`` does not name the spare
+       flop that holds the new shadow bit.
+     - moderate
+     - The ECO's configuration names ``spare_24_sdfrbpq_1_clk_ring_12`` in
+       the qualified crossing.
+     - sign-off crossings check on the ECO layout
+   * - P13
+     - The RTL's new registers and the netlist's spares have other names.
+     - risk
+     - No register map was needed: sign-off's equivalence matched them.
+       The testbench checks the page at the ports only.
+     - sign-off equiv and rtl checks (7,091 of 7,091 registers)
+   * - P14
+     - Two spare flops now capture live data in scan, and the shadow bit's
+       flop is no longer cleared by ``rst_ring_n`` in ``test_mode``.
+     - minor
+     - The Specification and integration notes say that release 2.1's scan
+       patterns do not apply; chain lengths and order are unchanged.
+     - ``make eco-own-checks`` (scan shift, 8 chains; reset from X)
+   * - P15
+     - The new paths' setup and hold were unmeasured.
+     - risk
+     - Timed on the ECO layout with sign-off's parasitics: setup through
+       the change at least +5.285 ns (slow), hold at least +0.170 ns (fast).
+     - sign-off slack check on the ECO layout
