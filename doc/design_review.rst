@@ -638,7 +638,8 @@ other shadow flops' tie.
      - serious
      - The testbench patch models the page in force in every status check
        and refuses the segment figure on page 1.
-     - ``make eco-bench`` (12 runs, the exclusion case on page 1)
+     - ``+test=strobe_rules`` (the exclusion case on page 1) and every run
+       of ``make eco-bench``
    * - P7
      - Two MUX2s a cluster: 18 are needed, from 9 or more clusters up to
        about 340 um away, and the plan had no mapping table.
