@@ -1713,9 +1713,12 @@ Mapping onto spares
 ~~~~~~~~~~~~~~~~~~~
 
 Synthesis of the patched RTL (``make eco-synth``) shows the difference: two
-registers with a hold multiplexer each (the synthesized netlist holds a
-register by an AOI22 and an inverter with the load enable and its
-complement), and 16 multiplexers in the snapshot's data path. The logic is
+registers with a hold gate each (an AOI22 and an inverter with the load
+enable and its complement, as for every register with a load condition), and
+a two-way selection by the page in each of the 16 snapshot bits (an AOI22 a
+bit ahead of the snapshot's hold). It has 2 flops more than release 2.1's
+synthesis (7,091) and 81 cells more without buffers (26,509), most of them
+synthesis choosing other gates away from the change. The logic is
 mapped by hand onto spares as below, and ``eco/status_page.tcl`` finds the
 registers, nets and the nearest free spares of each kind by query on the
 routed database:
