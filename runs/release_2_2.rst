@@ -1,0 +1,176 @@
+Release 2.2: the status page in metal alone on release 2.1's spares
+===================================================================
+
+Release 2.2 adds the status page (configuration frame bit 50; on page 1
+status bits 49:34 return the signature exclusions in force) to release
+2.1's routed layout (commit 54c1ce0, ``6_final.def`` MD5 88407149) without a
+base-layer change. The plan, its mapping onto spares and its targets are in
+the specification, section Release 2.2: the status page as a metal-only
+ECO. This record gives the route trials that shaped the ECO stage, the
+checks, and the figures against release 2.1.
+
+Cause and plan
+--------------
+
+Up to release 2.1 a host confirms new exclusions with two frames and
+disables the searcher for about 2.9 us between them, because the status
+frame cannot show them. The plan (commit 6dffa80) was reviewed before the
+patches were written (design review, section Release 2.2 review). Rows P1,
+P2 and P6 were faults: the confirmation could pass on a refused frame, a
+core reset after the snapshot leaves a true but stale status, and release
+2.1's own exclusion case sets bit 50. The interface now has the host also
+compare the bad-frame count and write the exclusions again after a core
+reset; the testbench patch models the page in every status check.
+
+The RTL patch (``eco/status_page_rtl.patch``) widens the shadow to 43 bits,
+adds ``cfg_status_page`` beside the other configuration fields and selects
+the snapshot's bits 45:30. Synthesis of the patched RTL gives 2 flops more
+(7,091) and 81 cells more without buffers (26,509) than release 2.1's.
+
+Mapping
+-------
+
+``make eco-map`` finds the registers, the hold gates and their load enables
+and the free spares by query, and writes the mapping without routing. It
+takes 23 spares: the ``clk_ring`` flop, a MUX2 and a NAND2 (constant reset)
+of cluster 24, the ``clk_core`` flop and a MUX2 of cluster 28, two BUF4s and
+16 MUX2s from 10 clusters, 5 to 342 um from what they serve. Its first form
+changed 81 nets and that figure was the first goal.
+
+Route trials
+------------
+
+Each trial ran ``make eco-final`` on release 2.1's routed database at 8
+threads, about 20 to 30 s for the stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Stage
+     - Result
+     - Next
+   * - 1
+     - changed nets routed with the rest free to move (incremental global
+       route from the flow's guides)
+     - 0 router violations, 0 antennas, 0 cells changed, but 39 nets that
+       the change does not touch rewired, among them
+       ``clknet_0__00515_``, ``clknet_2_0__f__00523_`` and
+       ``clknet_leaf_0__00516_``
+     - hold every other net's wiring
+   * - (scratch)
+     - the same with every other net marked do-not-touch
+     - 6 nets rewired, a clock leaf among them
+     - not enough; not kept
+   * - 2
+     - every other net's shapes made special wiring during the route, its
+       own wire put back after
+     - stopped: ``[ERROR DRT-0073] No access point for
+       spare_24_mux2_1_11/X``, and two warnings for cluster 30's MUX2 outputs.
+       The X pin (x 1,187.73 to 1,188.19 um) lies under two Metal2 wires of
+       ``_20263_`` and ``net9911`` that now stay, 0.22 um apart
+     - take only spares whose pins a Via1 can still reach
+   * - 3
+     - spares whose joined pins are shut in by other wiring are skipped (17
+       MUX2s and one BUF4)
+     - 82 nets changed and routed again, 0 other nets rewired, 0 router
+       violations, 0 antenna violations, 0 cells changed; wiring on Metal1
+       to Metal4 only; longest net ``eco_status_page_select_1``, 986 um
+     - goal 82, sign-off
+   * - 3 again
+     - the same inputs, a second run
+     - ``6_final.def`` MD5 e3ee0ded both times
+     -
+
+The stage's own stops were each seen failing on a scratch copy of
+``eco/status_page.tcl``: without the hold, ``[ERROR FLW-0989] status page
+eco: 2 nets that the change does not touch were rewired``; with the reach
+bound at 50 um, ``[ERROR FLW-0992]``; with a spare inverter moved after the
+route, ``[ERROR FLW-0988] status page eco: 1 cells differ from the start``.
+
+New paths
+---------
+
+OpenSTA on the ECO layout with sign-off's parasitics (``report_checks
+-through`` the input pins of the changed nets, func):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Slow, setup
+     - Fast, hold
+   * - ``shadow_good`` to the page bit (crossing, one ``clk_core`` period)
+     - +5.983 ns
+     - excepted
+   * - page bit to ``status_snapshot[36]`` (a select of 986 um)
+     - +5.285 ns
+     -
+   * - ``longest_sweep[5]`` to ``status_snapshot[32]``
+     -
+     - +0.170 ns
+   * - ``shift_reg[50]`` to the shadow bit (``clk_ring``)
+     - +21.700 ns (from ``ring_update``)
+     - +0.186 ns
+
+Testbench
+---------
+
+The testbench patch (``eco/status_page_tb.patch``) adds its checks to four
+of the twelve runs: ``strobe_rules`` (the exclusion case on page 1),
+``ring_reset`` (page 1 with one, several, none and all 16 excluded, refused
+frames with bit 50 set on either page, bits 63:51 set, ring resets 1 to 3
+edges after an update), ``core_reset`` (a core reset in mid-search with
+page 1 in force, updates on the first edge that can load them) and
+``queue_full`` (bit 50 changed during a search, new exclusions on a starting
+strobe, reports unchanged). Each new check was seen failing on a faulty copy
+of the patched RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Failing run and line
+   * - exclusions and counter bits swapped on page 1
+     - ``strobe_rules``: "exclusions during search 0: page 1 shows 0004,
+       expected 0001"
+   * - bit 51 taken as the page
+     - ``ring_reset``: "bits 63:51 set on page 0: 7 searches completed,
+       expected 3"
+   * - page loaded by a refused frame
+     - ``ring_reset``: "refused frame with bits 63:50 at 0 on page 1: shows
+       1a00, expected 8a51"
+   * - the first update after a core reset masked a cycle longer
+     - ``core_reset``: "page 1 loaded on the first edge after a core reset:
+       busy 0, expected 1"
+   * - a core reset clears neither page nor exclusions
+     - ``core_reset``: "refused frame on the first edge after a core reset:
+       longest sweep 8224, expected 0"
+   * - the core's page bit cleared by a ring reset
+     - ``ring_reset``: "after a ring reset clearing 1 ring edges: shows 1a00,
+       expected 0222"
+   * - page 1 also excludes signature 0 from searches
+     - ``queue_full``: search 1's reports wrong from signature 0 on
+   * - page 1 shows the running search's exclusions
+     - ``queue_full``: "page 1 with new exclusions at search 1's strobe:
+       shows 0120, expected c003"
+
+Two faults pass every run, because no port shows them in functional
+operation: the page bit not cleared by a core reset (the reset also clears
+the exclusions and the counters, so both pages read 0 until a good frame,
+which loads the page), and the shadow's bit 42 cleared by a ring reset
+(every load after a ring reset follows a new good update, which loads the
+shadow again). Error injection on the patched RTL (``make eco-mutants``):
+25 of 30, the same six survivors as release 2.1 (pending row
+``bearing_prach_eco:mutants:all``), 19 of 20 in control; no mutant of the
+page logic survives.
+
+What was not checked
+--------------------
+
+- On page 1 the searches-completed bits 6:5 and the longest-sweep bits 2:0
+  are checked only at 0: no run completes 32 searches, and every sweep is a
+  multiple of 8 cycles.
+- The two faults above are not seen by any test.
+- The mapping's distances are between cell centres; the router's lengths
+  are in the stage's report for the longest net only.
