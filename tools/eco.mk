@@ -6,7 +6,7 @@ ECO_RTL_FILES = $(shell test -f $(ECO_DESIGN) && python3 -c 'import json, sys; p
 ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/bearing_prach/$(ECO_VARIANT)
 ECO_THREADS ?= 8
 
-.PHONY: eco-synth eco-patch eco-layout eco-own-checks eco-handoff
+.PHONY: eco-synth eco-patch eco-layout eco-own-checks eco-handoff eco-equivalence
 
 # Synthesis of the patched RTL, with the main line's script and settings
 eco-synth: eco-sources
@@ -47,6 +47,13 @@ eco-layout: eco-patch
 # The project's own checks on the ECO layout
 # Scan shift through the ECO's chains, reset from X and the power check with the patched testbench, on the
 # resynthesized and the ECO netlists; then the clock trees, SRAM read loads and strict antenna rules of the ECO layout.
+# Equivalence of the ECO layout's netlist with the patched RTL, by the team's equivalence tool
+# It ends INCONCLUSIVE: the page bit's spare flop is clocked by the ungated branch where the RTL's register is behind the
+# configuration clock gate, and the tool pairs no register with it (run record of release 2.2).
+eco-equivalence: eco-synth
+	$(MAKE) --no-print-directory equivalence-check SYNTH_DIR=$(ECO_SYNTH_DIR) DESIGN_JSON=$(ECO_DESIGN) \
+	  EQUIVALENCE_DIR=$(FLOW_WORK)/equivalence/$(ECO_VARIANT) EQUIVALENCE_ODB=$(ECO_RESULTS)/6_final.odb
+
 ECO_VERIFY = VERIFY_RESULTS=$(ECO_RESULTS) VERIFY_DIR=$(CURDIR)/build/verify/$(ECO_VARIANT) VERIFY_STAGE=6_final
 ECO_POWER = POWER_TB_DIR=$(ECO_SRC)/tb POWER_DESIGN_JSON=$(ECO_DESIGN)
 eco-own-checks: eco-sources

@@ -27,7 +27,7 @@ LAYPNR_RUN = $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS)
 # CTS_ARGS replaces the cluster size, so it is given again; -max_skew keeps the tree builder from spending skew on timing.
 CTS_FLAGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.25
 
-.PHONY: synth synth-reference place-global place-stages place place-check place-timing equivalence cts grt grt-report routed-timing route final handoff handoff-views handoff-check
+.PHONY: synth synth-reference place-global place-stages place place-check place-timing equivalence equivalence-check cts grt grt-report routed-timing route final handoff handoff-views handoff-check
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -93,14 +93,19 @@ place-timing:
 # Scan is held off and its outputs are left out; with two clocks the glitch and crossing rule is off.
 # The reference has x where the RTL reads past a word (its findings name them), so x counts as don't care.
 equivalence: place $(REFERENCE)
+	@$(MAKE) --no-print-directory equivalence-check EQUIVALENCE_ODB=$(FLOW_RESULTS)/3_place.odb
+
+# The same check on the database in EQUIVALENCE_ODB, against the RTL of DESIGN_JSON synthesized in SYNTH_DIR
+EQUIVALENCE_ODB ?= $(FLOW_RESULTS)/3_place.odb
+equivalence-check: $(REFERENCE)
 	@rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/inputs
-	ODB_FILE=$(FLOW_RESULTS)/3_place.odb VERILOG_FILE=$(EQUIVALENCE_DIR)/inputs/placed.v $(LAYPNR_RUN) flow/equivalence_netlist.tcl
+	ODB_FILE=$(EQUIVALENCE_ODB) VERILOG_FILE=$(EQUIVALENCE_DIR)/inputs/layout.v $(LAYPNR_RUN) flow/equivalence_netlist.tcl
 	cp $(REFERENCE) $(REFERENCE).boxes $(EQUIVALENCE_DIR)/inputs/
 	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/inputs/stages
 	@printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['inputs/bearing_prach.v', 'inputs/bearing_prach.v.boxes']" \
-	  "  - ['inputs/placed.v', 'inputs/bearing_prach.v.boxes']" \
+	  "  - ['inputs/layout.v', 'inputs/bearing_prach.v.boxes']" \
 	  "verilog_design1_top: 'bearing_prach'" \
 	  "verilog_design2_top: 'bearing_prach'" \
 	  "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SLOW_LIB_FILES)))]" \
@@ -117,7 +122,7 @@ equivalence: place $(REFERENCE)
 	  "budget_wall_s: 600" \
 	  "report_json: 'report.json'" \
 	  "log_file: 'eqcheck.log'" > $(EQUIVALENCE_DIR)/job.yaml
-	@echo "equivalence: placed netlist against the RTL"
+	@echo "equivalence: $(EQUIVALENCE_ODB) against the RTL"
 	cd $$(readlink -f $(EQUIVALENCE_DIR)) && $(EQCHECK) --config job.yaml
 
 # Stages after placement
