@@ -13,7 +13,7 @@ ECO_START ?= $(FLOW_RESULTS)
 # Give the edited layout's sign-off configuration, which names build/eco/src/design.json and the ECO results, in ECO_CONFIG
 ECO_CONFIG ?= signoff/bearing_prach_eco.toml
 
-.PHONY: eco-sources eco-config eco-bench eco-mutants eco-image eco-signoff FORCE
+.PHONY: eco-sources eco-config eco-bench eco-mutants eco-image eco-signoff eco-masks FORCE
 
 # Patch a copy of the sources
 # rsync by checksum keeps the file times of unchanged files, so later stages rebuild only on a change of content.
@@ -59,3 +59,8 @@ eco-signoff: eco-config
 	$(MAKE) --no-print-directory eco-final eco-synth
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full/$(ECO_VARIANT)
 	$(MAKE) --no-print-directory eco-own-checks
+
+# Masks that the ECO changes: each GDS layer of the ECO layout against the start's
+eco-masks:
+	set -o pipefail; $(PYTHON_EXE) scripts/mask_changes.py --before $(ECO_START)/6_final.gds --after $(ECO_RESULTS)/6_final.gds --top bearing_prach \
+	  --names $(PLATFORM_DIR)/sg13g2.lyp | tee $(ECO_REPORTS)/masks.txt

@@ -96,3 +96,8 @@ spares_flop_in_every_cluster_seed2,8,signoff,0.598,0.0,0.116,2,0,1486934,not kep
 signoff_2_1_working_copy_d5fe4a2,8,signoff,0.710,0.0,0.120,1,0,1483482,36343,release_2_1.rst
 signoff_2_1_54c1ce0,8,signoff,0.710,0.0,0.120,1,0,1483482,36343,release_2_1.rst
 spare_eco_rehearsal_7dc05ab,8,signoff partial,0.710,0.0,0.120,not kept,0,1483482,36343,release_2_1.rst
+eco_2_2_route_neighbours_free,8,metal eco route,not run,not run,not run,not kept,0,1483482,36343,release_2_2.rst
+eco_2_2_route_held_first_mapping,8,metal eco route (stopped: DRT-0073),not run,not run,not run,not kept,not run,1483482,36343,release_2_2.rst
+eco_2_2_route_held_open_pins,8,metal eco route,not run,not run,not run,not kept,0,1483482,36343,release_2_2.rst
+signoff_eco_2_2_working_copy_after_47073fe,8,signoff partial,0.708,0.0,0.120,not kept,not run,1483482,36343,release_2_2.rst
+signoff_eco_2_2_working_copy_after_782fee2,8,signoff partial,not run,not run,not run,not kept,0,not run,not run,release_2_2.rst
