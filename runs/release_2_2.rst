@@ -165,8 +165,28 @@ shadow again). Error injection on the patched RTL (``make eco-mutants``):
 ``bearing_prach_eco:mutants:all``), 19 of 20 in control; no mutant of the
 page logic survives.
 
+Equivalence
+-----------
+
+Sign-off's equiv check proves every one of the 7,091 registers and 50
+outputs of the ECO netlist equal to the resynthesized patched RTL, with no
+point left to simulation. Its rtl check against the patched RTL proves 6,991
+registers' next states and leaves 100 of 23,579 compare points to 64 random
+runs of 20,000 cycles (the energy stage's squarers,
+``u_back_end.u_energy.square_i``, which the change does not touch; release
+2.1's run leaves the same kind). The team's equivalence tool was tried as a
+stand-in for those points (``make eco-equivalence``, commit 3fd93ad): it
+ended ``INCONCLUSIVE (exit 2): budget-exhausted`` at its 600 s budget,
+pairing no register with ``spare_28_sdfrbpq_1_clk_core_12``, whose clock is
+the ungated branch where the RTL's ``cfg_status_page`` is behind the
+configuration clock gate. The same check on the placed netlist of release
+2.1 against its own RTL ends EQUIVALENT in 31 s.
+
 What was not checked
 --------------------
+
+- 100 compare points of the rtl check rest on random runs, and the team's
+  equivalence tool gave no answer on the ECO netlist (above).
 
 - On page 1 the searches-completed bits 6:5 and the longest-sweep bits 2:0
   are checked only at 0: no run completes 32 searches, and every sweep is a
