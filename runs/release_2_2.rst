@@ -174,7 +174,7 @@ point left to simulation. Its rtl check against the patched RTL proves 6,991
 registers' next states and leaves 100 of 23,579 compare points to 64 random
 runs of 20,000 cycles (the energy stage's squarers,
 ``u_back_end.u_energy.square_i``, which the change does not touch; release
-2.1's run leaves the same kind). The team's equivalence tool was tried as a
+2.1's sign-off run leaves 95 of them). The team's equivalence tool was tried as a
 stand-in for those points (``make eco-equivalence``, commit 3fd93ad): it
 ended ``INCONCLUSIVE (exit 2): budget-exhausted`` at its 600 s budget,
 pairing no register with ``spare_28_sdfrbpq_1_clk_core_12``, whose clock is

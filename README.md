@@ -9,46 +9,48 @@ programmable multiple of the mean cell energy, leaving out the signatures
 that the host excludes. It runs at 138.24 MHz (`clk_core`) with a 25 MHz
 register ring (`clk_ring`) and eight 256x64 SRAMs.
 
-Release 2.1 is release 2.0's design (8 chips per cycle, RTL and testbench
-unchanged) laid out again as a base for later changes in metal alone: 784
-spare cells in 48 clusters stand in the base layers, and the scan chains are
-ordered by clock-tree leaf once the tree stands. Outline, floorplan and every
-pin are release 2.0's, so a top takes either without a change of its own
-(integration notes, Release 2.1). Where the spares stand is drawn in
-`doc/layout_spares.png` (`make spare-map`).
+Release 2.2 adds a status page to release 2.1's taped-out base in metal
+alone: configuration frame bit 50 selects it, and on page 1 status bits 49:34
+return the signature exclusions in force, so a host confirms new exclusions
+in one frame. No base-layer cell is added, moved, resized or removed; 23 of
+release 2.1's 784 spare cells do the work, and six masks change (Via1 to
+Metal4). Release 2.1's RTL, testbench, constraints and flow stay as they
+are, and `make final` still rebuilds its routed layout; the change is kept as
+patches in `eco/` and made by a scripted stage on that layout (specification,
+Release 2.2; integration notes, Release 2.2).
 
-<img src="doc/layout_routed.png" alt="Release 2.1 routed, the eight SRAMs in green" width="320">
+<img src="doc/layout_eco.png" alt="Release 2.2: the spares that the change uses in red, the others in blue, the eight SRAMs in yellow" width="320">
 
 ## Targets and results
 
-Release 2.1 is commit 54c1ce0. Its figures come from its sign-off run: a
-clean checkout of 54c1ce0 beside the locked limits ran `make signoff
-SIGNOFF_FLAGS=--record` on 2026-12-21 (46 min 5 s), which built synthesis to
-GDS (placement draw 2, `6_final.def` MD5 88407149), ran the sign-off command
-and the own checks (`runs/release_2_1.rst`). The testbench, coverage and
-error-injection figures are the same in CI on a clean checkout of 54c1ce0
-(8 min 20 s). Release 2.0's come from its sign-off run (clean checkout of
-8081c3d, `runs/release_2_0.rst`).
+Release 2.2 is commit 0076ec1, on release 2.1's layout (commit 54c1ce0,
+`6_final.def` MD5 88407149). Its figures come from its sign-off run: a
+clean checkout of 0076ec1 beside the locked limits ran `make signoff
+SIGNOFF_FLAGS=--record` on 2026-12-21 (RELEASE_TIME), which rebuilt release 2.1's
+layout, ran the sign-off command and the own checks on it, then ran the ECO
+stage, the sign-off command on its configuration `bearing_prach_eco` and the
+own checks on the ECO layout (`runs/release_2_2.rst`). Release 2.1's
+figures come from the same run's first half, which gave release 2.1's
+figures again.
 
-| Target | Limit | Release 2.1 (54c1ce0), with spares | Release 2.0 (8081c3d) |
+| Target | Limit or goal | Release 2.2 (0076ec1) | Release 2.1 (54c1ce0) |
 |---|---|---|---|
-| `clk_core`, func, setup at slow (1.08 V, 125 C) | 7.2338 ns with 0.217 ns uncertainty and 5% OCV; goal at least +0.217 ns | +0.710 ns, TNS 0 | +0.500 ns |
-| Hold, every mode, slow and fast | 0.05 ns uncertainty; goal at least +0.047 ns | +0.383 / +0.120 ns | +0.355 / +0.105 ns |
-| Shift mode, `clk_core` and `clk_ring` at 40 ns | met | +18.760 ns setup | +19.531 ns |
+| `clk_core`, func, setup at slow (1.08 V, 125 C) | 7.2338 ns with 0.217 ns uncertainty and 5% OCV; goal at least +0.217 ns | +0.708 ns, TNS 0 | +0.710 ns |
+| Hold, every mode, slow and fast | goal at least +0.047 ns | +0.372 / +0.120 ns | +0.383 / +0.120 ns |
+| Cells added, moved, removed, resized | goal 0 each | 0, 0, 0, 0 | |
+| Nets routed again | goal at most 82 (the mapping's) | 82 | |
+| Masks changed (layer by layer against release 2.1's GDS) | | Via1, Metal2, Via2, Metal3, Via3, Metal4 | |
+| Frozen against release 2.1's layout | ports, pins, pin order, outline, base layers, clock tree, Via4, Metal5, TopVia1, TopMetal1 | 0 changes | |
+| Standard-cell area | goal at most 750,000 um2 | 738,038 um2 (the same cells) | 738,038 um2 |
+| Power at the workload (typical corner) | goal at most 32.4 mW | 23.23 mW; 8,863 nJ a run | 23.22 mW; 8,858 nJ |
 | Segment time, four-segment run | at most 4,096 cycles | 4,096 | 4,096 |
 | Report latency | at most 36,864 cycles | 6,433 | 6,433 |
-| Coverage | 90% of lines and branches | 100% (798) and 99.7% (286 of 287) | the same |
+| Coverage | 90% of lines and branches | 100% and 99.7% | the same |
 | Error injection | 85% of 30, 70% of 20 in control | 83% (25 of 30), `tool:` row; 95% | the same |
-| Outline and pins | die 1,907.52 x 1,534.68 um, release 1.2's pins | kept, every pin to the nanometre | kept |
-| Spare cells | | 48 clusters: 576 gates, 16 scan flops (13 `clk_core`, 3 `clk_ring`), 192 ties; 9,725 um2, 0.14 uW leakage | none |
-| Placed cells, with the 8 SRAMs | ceiling 62,000 | 36,343 | 35,822 |
-| Standard-cell area, spares included | goal at most 750,000 um2 | 738,038 um2 | 728,903 um2 |
-| Power at the workload (typical corner) | goal at most 32.4 mW | 23.22 mW; 8,858 nJ a run | 22.88 mW; 8,729 nJ |
-| `clk_core` insertion, slow | at most 2.7 ns | 1.915 ns largest, port registers' mean 1.791 ns | 1.842 ns, 1.719 ns |
-| Static IR drop, worst rail | 3% | 0.172% | 0.175% |
+| `clk_core` insertion, slow | at most 2.7 ns | 1.932 ns largest, port registers' mean 1.791 ns | 1.915 ns, 1.791 ns |
+| Static IR drop, worst rail | 3% | 0.172% | 0.172% |
 | DRC, LVS, antennas | no marker | clean; strict antenna deck 0 markers | clean |
-| Hold cells | | 1,266 (223.5 at scan inputs) | 1,251 (560.8) |
-| Utilization of the core | | 52.0% | 51.7% |
+| Outline, pins and LEF | release 1.2's pins | the LEF equals release 2.1's | kept |
 
 | Release | Commit | Sign-off run of a clean checkout | Release run |
 |---|---|---|---|
@@ -57,64 +59,66 @@ error-injection figures are the same in CI on a clean checkout of 54c1ce0
 | 1.2 | 6f89974 | SIGNOFF OPEN: error injection, a `tool:` row | SIGNOFF FAIL: error injection |
 | 2.0 | 8081c3d | SIGNOFF OPEN: error injection, a `tool:` row | SIGNOFF FAIL: error injection |
 | 2.1 | 54c1ce0 | SIGNOFF OPEN: error injection, a `tool:` row | SIGNOFF FAIL: error injection |
+| 2.2 | 0076ec1 | RELEASE_VERDICT | RELEASE_RUN |
 
 Each release rebuilds from its own commit with the limits committed with it:
 clone the repository beside the locked limits, check out the commit and run
-`make signoff` (and `make handoff`), as that commit's README says. The tables
-that compared releases 1.0 to 1.2 are in `runs/releases_1_x.md`; release
-2.0's record is `runs/release_2_0.rst`.
+`make signoff` (and `make handoff`, `make eco-handoff`), as that commit's
+README says. Release 2.1's table against 2.0 is in `runs/release_2_1.rst`;
+the tables that compared releases 1.0 to 1.2 are in `runs/releases_1_x.md`.
 
 ## Status
 
-Closed in release 2.1 (`runs/release_2_1.rst`):
+Closed in release 2.2 (`runs/release_2_2.rst`):
 
-- Spare cells designed for metal-only changes of control and status logic,
-  comparisons and counters, a multiplexed field and a register in each
-  clock domain (specification, Spare cells), set down by a hook after global
-  placement that finds its objects by query, and measured on the routed
-  layout: every cell has each spare gate kind within 335 um; `clk_core`
-  spare flops stand only where the ungated clock branch runs (370 um from
-  any register of its units), because a flop in every cluster cost 1.15 mW.
-- Scan-path hold cells traced to their cause: hops between flops under two
-  different clock gates, whose derated clock paths share little. Chains are
-  ordered by leaf once the tree stands; hold cells ending at scan inputs fell
-  from 773.5 to 223.5 on the released draw, all hold cells by 193 (13%).
-- A change in metal alone rehearsed on the routed layout (`make spare-eco`):
-  two spares put in a control register's data path by wiring only, 4 nets
-  routed again, no cell changed; sign-off's frozen check keeps every cell,
-  place and the clock tree, and equivalence, LVS and DRC pass.
-- Three placement draws judged at global routing, all routed clean; the
-  middle one on setup is released. Every goal holds, and the routed hold
-  margin was read again against sign-off's extraction (0.079 ns needed on
-  2.1, 0.088 ns on 2.0; the margin stays 0.09 ns).
-- The specification's sizes and exception counts, the integration notes and
-  the hand-off views are release 2.1's; `make own-checks` and `make handoff
-  handoff-check` pass on the routed layout.
+- The status page, specified with its confirmation rules, reviewed before
+  the patches were written (design review, Release 2.2 review: 15 rows, each
+  with the test or run that covers it), and tested in four of the twelve
+  testbench runs; eight faulty copies of the RTL each fail a new check.
+- The change mapped onto spares by a scripted stage on release 2.1's routed
+  database (`make eco-final`): it finds registers, hold gates, load enables
+  and free spares by query, holds every other net's wiring while the 82
+  changed nets are routed on Metal2 to Metal4, cures antennas with metal
+  alone, and stops on a changed cell, a rewired net, an antenna or an upper
+  mask. A second run gives the same DEF.
+- Sign-off's frozen check keeps every base-layer cell, the clock tree, the
+  pins and the masks from Via4 up; equivalence with the resynthesized and
+  with the patched RTL, LVS, DRC, gate-level simulation and every goal pass.
+  The hand-off views of the ECO layout pass `make handoff-check` (20 of 20
+  and 9 of 9), and the LEF equals release 2.1's.
 
 Open:
 
-- Error injection counts 25 of 30 against 26. Three survivors change only
-  power, and the power check fails each of them in all 12 runs, but
-  sign-off's proofs that would set them aside stop at 20 s of CPU and its
-  bench rules refuse the monitors. Three change no port in functional
-  operation. The `tb/pending` row gives the reason of the sign-off command
-  (`tool:`); it was tried again in the release run. Releases 1.1 to 2.1 are
-  not signed off for this reason alone.
-- The metal-only rehearsal keeps the function; a change of function must be
-  mapped onto the spares by hand, since no tool here maps a patch onto
-  spares. A register in a gated region (correlators, Hadamard, energy,
-  store) has no spare flop nearer than 1,371 um.
+- Error injection counts 25 of 30 against 26 on both configurations. Three
+  survivors change only power, and the power check fails each of them in
+  all 12 runs, but sign-off's proofs that would set them aside stop at 20 s
+  of CPU and its bench rules refuse the monitors. Three change no port in
+  functional operation. The `tb/pending` rows give the reason of the
+  sign-off command (`tool:`); it was tried again in the release run.
+  Releases 1.1 to 2.2 are not signed off for this reason alone.
+- Two faults of the page logic pass every test because no port shows them:
+  the page bit not cleared by a core reset (both pages read 0 until a good
+  frame loads the page), and the shadow's page bit cleared by a ring reset
+  (every load after a ring reset follows a new good update). On page 1 the
+  shortened counter and sweep fields are checked only at 0.
+- The release 2.1 base has no spare flop in the correlators, the Hadamard
+  and energy stages or the store (the gated regions): a spare flop there
+  could have been joined to its region's gated leaf when the base was
+  built. A change that needs a register there takes new base layers.
+- 17 spare MUX2s and one BUF4 of the base are shut in by wiring that a
+  metal-only change must keep; 18 of the 96 MUX2s are now used, and
+  clusters 14, 21, 22, 23, 24, 26, 28, 30 and 34, around the control and
+  status registers, have no usable MUX2 left.
 - The routed hold repair once undid its whole round on a draw of an earlier
-  spare set (write data of one store SRAM left at +0.027 ns on the flow's
-  wires); no draw of the final set shows it, and the flow has no second
+  spare set; no draw of the final set shows it, and the flow has no second
   strategy for it.
 - The run at 4 chips per cycle covers the testbench only; the late-beat
-  stream replays 6 of its case's 16 searches, and its seed was picked with a
-  probe on a copy of the RTL's write queue.
+  stream replays 6 of its case's 16 searches.
 - Sign-off leaves the SRAMs' insides and metal density unchecked; no dynamic
   IR drop was computed and no ATPG was run.
-- The open items of releases 1.1 and 1.2 that still apply are listed in
-  their run records (`runs/release_1_1.rst`, `runs/release_1_2.rst`).
+- The open items of earlier releases that still apply are listed in their
+  run records (`runs/release_1_1.rst`, `runs/release_1_2.rst`,
+  `runs/release_2_1.rst`).
 
 ## Using the repository
 
@@ -140,14 +144,17 @@ SG13G2 PDK under `$PDK_ROOT`.
 | `make ci-flow` | synthesis through placement, the placed-design gate, the floorplan and scan check, equivalence with the RTL and the early sign-off run | part of CI, about 1.5 min |
 | `make grt`, `make grt-report` | global routing, and its overflow and timing at both corners, for judging a placement draw | about a minute |
 | `make final` | synthesis and the layout to GDS | about 1.5 min |
-| `make signoff` | `make final`, the whole sign-off run on the routed layout, then `make own-checks` (`SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv`) | 46 min 5 s for release 2.1, own checks included |
+| `make signoff` | `make final`, the whole sign-off run on the routed layout and `make own-checks`, then `make eco-signoff` on the ECO layout (`SIGNOFF_FLAGS=--record` records both configurations' figures in `runs/signoff.csv`) | RELEASE_TIME for release 2.2, both layouts and own checks included |
 | `make own-checks` | floorplan and scan targets, scan shift, reset from X, the power check on both netlists, clock trees, SRAM read loads and the strict antenna deck | 17 min for release 2.1 |
 | `make routed-timing` | setup, hold, recovery and removal of the routed layout on sign-off's extracted wires, one corner a session | under a minute |
 | `make handoff`, `make handoff-check` | the views into `build/handoff/cpc8/`, and reading them back: models against flat timing, the LEF against the integration notes and the GDS | about 25 s after `make final` |
 | `make place-timing`, `make size-figures`, `make layout-image-routed` | placed timing, cells by kind and the routed picture | under a minute |
 | `make spare-report`, `make spare-map` | the spare cells by kind with area, leakage and the largest distance from a cell to each kind, and their map `doc/layout_spares.png` | seconds |
-| `make spare-eco`, `make spare-eco-signoff` | a change in metal alone rehearsed on the routed layout, and its sign-off against the layout as the frozen start | 18 s; 28 min |
 | `make scan-hops`, `make hold-endpoints` | every scan hop's clocks, hold cells and slack; every endpoint's fast hold on the flow's and on sign-off's wires, compared by kind (after sign-off) | under a minute |
-| `make eco-layout` | the ECO stage, for a change in `eco/` on the routed layout in `ECO_START`; it stops while `eco/` holds no patch | |
+| `make eco-sources`, `make eco-bench`, `make eco-mutants` | the patched copy of the sources under `build/eco/src`, and its lock, design, testbench and error-injection checks | part of CI, about 4.5 min |
+| `make eco-map`, `make eco-final` | release 2.2's mapping onto spares without routing; the metal-only ECO on the routed layout in `ECO_START`, with the final report, DEF and GDS | 4 s; about 30 s after `make final` |
+| `make eco-signoff`, `make eco-own-checks` | the ECO layout, the sign-off run of `signoff/bearing_prach_eco.toml` and the own checks on it (part of `make signoff`) | |
+| `make eco-handoff`, `make eco-image`, `make eco-masks` | the ECO layout's views and their read-back with the LEF compared with the start's; its picture with the used spares marked; the masks that differ from the start's GDS | about a minute; seconds; 6 min |
+| `make eco-layout` | the ECO stage that adds cells (new base layers), for a change that spares cannot make | |
 
 `build/` is where every result goes; it can be a link to a larger disk.
