@@ -173,7 +173,8 @@ outputs of the ECO netlist equal to the resynthesized patched RTL, with no
 point left to simulation. Its rtl check against the patched RTL proves 6,991
 registers' next states and leaves 100 of 23,579 compare points to 64 random
 runs of 20,000 cycles (the energy stage's squarers,
-``u_back_end.u_energy.square_i``, which the change does not touch; release
+``u_back_end.u_energy.square_i`` and ``square_q``, which the change does not
+touch; release
 2.1's sign-off run leaves 95 of them). The team's equivalence tool was tried as a
 stand-in for those points (``make eco-equivalence``, commit 3fd93ad): it
 ended ``INCONCLUSIVE (exit 2): budget-exhausted`` at its 600 s budget,
