@@ -17,6 +17,15 @@ proc fail {id text} {
   utl::error FLW $id "status page eco: $text"
 }
 
+# The via of a wire shape, from the technology or the block
+proc shape_via {shape} {
+  set via [$shape getTechVia]
+  if {$via eq "NULL"} {
+    set via [$shape getVia]
+  }
+  return $via
+}
+
 proc distance {a b} {
   lassign [inst_centre $a] ax ay
   lassign [inst_centre $b] bx by
@@ -117,10 +126,7 @@ foreach net [$block getNets] {
   $shapes begin $wire
   while {[$shapes next $shape]} {
     if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
-      }
+      set via [shape_via $shape]
       set layer [[$via getBottomLayer] getName]
       if {$layer ni {Metal1 Metal2}} {
         continue
@@ -456,8 +462,6 @@ dict for {name net} $touched {
 
 # Hold every other net's wiring: its shapes stand as special wiring while the changed nets are routed
 # The router moves routed neighbours and clock trunks to make way, so only special wiring stays where it is.
-set shapes [odb::dbWireShapeItr]
-set shape [odb::dbShape]
 set held {}
 foreach net [$block getNets] {
   set wire [$net getWire]
@@ -468,10 +472,7 @@ foreach net [$block getNets] {
   $shapes begin $wire
   while {[$shapes next $shape]} {
     if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
-      }
+      set via [shape_via $shape]
       odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
     } else {
       set box [$shape getBox]
@@ -539,10 +540,7 @@ dict for {name net} $touched {
   $shapes begin $wire
   while {[$shapes next $shape]} {
     if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
-      }
+      set via [shape_via $shape]
       dict set layers [[$via getBottomLayer] getName] 1
       dict set layers [[$via getTopLayer] getName] 1
     } else {
