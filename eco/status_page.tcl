@@ -248,8 +248,13 @@ proc take {kind near {cluster ""}} {
 set shadow_top [register {u_ring.shadow_config[41]}]
 set shift_bit [register {u_ring.shift_reg[50]}]
 set config_top [register u_control.cfg_enable]
-lassign [hold_gate $shadow_top] - shadow_load
-lassign [hold_gate $config_top] - config_load
+lassign [hold_gate $shadow_top] shadow_data shadow_load
+lassign [hold_gate $config_top] config_data config_load
+foreach {data expected} [list $shadow_data u_ring.shift_reg\[49\] $config_data u_ring.shadow_config\[25\]] {
+  if {[plain_name [[net_driver [$data getNet]] getInst]] ne $expected} {
+    fail 986 "[[$data getInst] getName] loads [[$data getNet] getName], not $expected"
+  }
+}
 set snapshot_data {}
 set exclusions {}
 for {set bit 0} {$bit < 16} {incr bit} {
