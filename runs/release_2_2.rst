@@ -86,7 +86,10 @@ The stage's own stops were each seen failing on a scratch copy of
 ``eco/status_page.tcl``: without the hold, ``[ERROR FLW-0989] status page
 eco: 2 nets that the change does not touch were rewired``; with the reach
 bound at 50 um, ``[ERROR FLW-0992]``; with a spare inverter moved after the
-route, ``[ERROR FLW-0988] status page eco: 1 cells differ from the start``.
+route, ``[ERROR FLW-0988] status page eco: 1 cells differ from the start``;
+with the shadow's hold gate expected to load ``shift_reg[48]``, ``[ERROR
+FLW-0986] status page eco: _40630_ loads u_ring.shift_reg\[49\], not
+u_ring.shift_reg[48]`` (commit after 0076ec1, before any route).
 
 New paths
 ---------
