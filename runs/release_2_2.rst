@@ -89,7 +89,7 @@ bound at 50 um, ``[ERROR FLW-0992]``; with a spare inverter moved after the
 route, ``[ERROR FLW-0988] status page eco: 1 cells differ from the start``;
 with the shadow's hold gate expected to load ``shift_reg[48]``, ``[ERROR
 FLW-0986] status page eco: _40630_ loads u_ring.shift_reg\[49\], not
-u_ring.shift_reg[48]`` (commit after 0076ec1, before any route).
+u_ring.shift_reg[48]`` (the check added at commit 078470a, with the mapping alone).
 
 New paths
 ---------
