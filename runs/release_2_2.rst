@@ -174,11 +174,12 @@ Equivalence
 Sign-off's equiv check proves every one of the 7,091 registers and 50
 outputs of the ECO netlist equal to the resynthesized patched RTL, with no
 point left to simulation. Its rtl check against the patched RTL proves 6,991
-registers' next states and leaves 100 of 23,579 compare points to 64 random
-runs of 20,000 cycles (the energy stage's squarers,
+registers' next states and leaves the rest of its 23,579 compare points to
+random runs of 20,000 cycles: 100 in the working copy's run and 149 in the
+release run (below), all in the energy stage's squarers,
 ``u_back_end.u_energy.square_i`` and ``square_q``, which the change does not
-touch; release
-2.1's sign-off run leaves 95 of them). The team's equivalence tool was tried as a
+touch. Release 2.1's check in the same release run leaves 151 of its 23,573
+there; the count follows how far each proof gets in its time-out. The team's equivalence tool was tried as a
 stand-in for those points (``make eco-equivalence``, commit 3fd93ad): it
 ended ``INCONCLUSIVE (exit 2): budget-exhausted`` at its 600 s budget,
 pairing no register with ``spare_28_sdfrbpq_1_clk_core_12``, whose clock is
@@ -186,10 +187,85 @@ the ungated branch where the RTL's ``cfg_status_page`` is behind the
 configuration clock gate. The same check on the placed netlist of release
 2.1 against its own RTL ends EQUIVALENT in 31 s.
 
+Sign-off of release 2.2
+-----------------------
+
+Release 2.2 is commit 8ec7d35. A clean clone of it beside the locked limits
+ran ``make signoff SIGNOFF_FLAGS=--record`` on 2026-12-21 at 8 threads in
+101 min 8 s (one job on the machine): synthesis to GDS of release 2.1, the
+sign-off command on ``signoff/bearing_prach.toml`` and the own checks, then
+``make eco-final``, the sign-off command on ``signoff/bearing_prach_eco.toml``
+and the own checks on the ECO layout. Release 2.1's ``6_final.def`` came out
+with MD5 88407149 and the ECO's with e3ee0ded, both as in the working copy.
+Release 2.1's part ended as its own release run did::
+
+   OPEN  mutants      3 of 4 items passed, 943 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent) [open: tool: ...]
+   PASS  drc          3 of 3 items passed, 1820 s
+   PASS  goals        7 of 7 items passed, 0 s
+   figures: ... cell_area_um2=7.3804e+05 wire_length_um=2.6922e+06 power_mw=23.221 period_ns=7.2338 setup_slack_ns=0.71012 hold_slack_ns=0.12048 timed_endpoints=50938 exceptions=13 ...
+   SIGNOFF OPEN bearing_prach (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+The ECO configuration::
+
+   PASS  frozen       10 of 10 items passed, 217 s
+   PASS  slack        42 of 42 items passed, 251 s
+   PASS  equiv        6 of 6 items passed, 266 s
+   PASS  gatesim      24 of 24 items passed, 617 s
+   PASS  rtl          7 of 7 items passed, 624 s
+           note: not a full proof: 149 of 23579 compare points rest on 20000 random cycles (u_back_end.u_energy.square_i[0][10], ...)
+   PASS  lvs          10 of 10 items passed, 725 s
+   OPEN  mutants      3 of 4 items passed, 928 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent) [open: tool: ...]
+   PASS  drc          3 of 3 items passed, 1916 s
+   PASS  goals        12 of 12 items passed, 0 s
+   figures: ... cell_area_um2=7.3804e+05 wire_length_um=2.7052e+06 power_mw=23.234 period_ns=7.2338 setup_slack_ns=0.70786 hold_slack_ns=0.12048 timed_endpoints=50940 exceptions=13 excepted_endpoints=14634 ...
+   SIGNOFF OPEN bearing_prach_eco (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
+
+Every other check of both configurations passed. The report's figures for
+the ECO: cells added, removed, moved and resized 0, nets rerouted 82, setup
++0.708 ns (func, slow), hold +0.372 ns slow and +0.120 ns fast, power
+23.234 mW and 8,863 nJ for the workload (release 2.1: 23.221 mW, 8,858 nJ),
+IR drop 0.172%, wire length 2,705,240 um (release 2.1: 2,692,210). The
+error-injection rows of ``tb/pending`` were tried again in this run with
+sign-off 1.6d: the same 25 of 30 and the same survivors on both
+configurations. In the mutants folder the proofs of survivors 22, 29 and
+97 (98 on the patched RTL) end with empty logs under ``prlimit --cpu=20``,
+so the rows' reasons still hold.
+
+The own checks on the ECO layout, from the same log: scan shift through the
+8 chains (1,029 or 1,030 bits each, 0 wrong, 0 unknown), reset from X on the
+RTL and the routed netlist (1,644 output checks, none unknown), the power
+check on the patched RTL and the ECO netlist (12 runs each), the clock trees
+(``clk_core`` insertion 1.821 mean and 1.932 ns largest at the slow corner,
+against release 2.1's 1.819 and 1.915 in the same run; port registers 1.791
+ns in both), the SRAM read loads (largest 6.6 fF) and 0 markers of the
+strict antenna deck (31 rules).
+
+The release run in the same checkout, ``signoff run
+signoff/bearing_prach_eco.toml --release -j 8 --out build/signoff/release_eco``
+(13 min 33 s), counts no pending row::
+
+   FAIL  mutants      3 of 4 items passed, 804 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent) [open: tool: ...]
+   PASS  goals        12 of 12 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL bearing_prach_eco (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
+
+Release 2.2 is therefore not signed off, for the reason that releases 1.1
+to 2.1 are not. In the same checkout ``make handoff handoff-check`` (29 s)
+and ``make eco-handoff`` (14 s) gave 20 of 20 interface comparisons and 9
+of 9 layout checks on each layout, and ``eco-handoff: bearing_prach.lef
+equals the start's``. ``make eco-masks`` (7 min) found 6 layers changed:
+Metal2 (338.6 um2 of XOR), Via1 (5.3), Via2 (12.9), Metal3 (1,558.1), Via3
+(6.2) and Metal4 (1,222.3); every other layer of the GDS, Metal1, Via4,
+Metal5, TopVia1 and TopMetal1 among them, is the same. ``make eco-image``
+drew ``doc/layout_eco.png`` byte for byte as committed.
+
 What was not checked
 --------------------
 
-- 100 compare points of the rtl check rest on random runs, and the team's
+- 149 compare points of the rtl check (release run) rest on random runs, and the team's
   equivalence tool gave no answer on the ECO netlist (above).
 
 - On page 1 the searches-completed bits 6:5 and the longest-sweep bits 2:0

@@ -23,17 +23,17 @@ Release 2.2; integration notes, Release 2.2).
 
 ## Targets and results
 
-Release 2.2 is commit 0076ec1, on release 2.1's layout (commit 54c1ce0,
+Release 2.2 is commit 8ec7d35, on release 2.1's layout (commit 54c1ce0,
 `6_final.def` MD5 88407149). Its figures come from its sign-off run: a
-clean checkout of 0076ec1 beside the locked limits ran `make signoff
-SIGNOFF_FLAGS=--record` on 2026-12-21 (RELEASE_TIME), which rebuilt release 2.1's
+clean checkout of 8ec7d35 beside the locked limits ran `make signoff
+SIGNOFF_FLAGS=--record` on 2026-12-21 (101 min 8 s), which rebuilt release 2.1's
 layout, ran the sign-off command and the own checks on it, then ran the ECO
 stage, the sign-off command on its configuration `bearing_prach_eco` and the
 own checks on the ECO layout (`runs/release_2_2.rst`). Release 2.1's
 figures come from the same run's first half, which gave release 2.1's
 figures again.
 
-| Target | Limit or goal | Release 2.2 (0076ec1) | Release 2.1 (54c1ce0) |
+| Target | Limit or goal | Release 2.2 (8ec7d35) | Release 2.1 (54c1ce0) |
 |---|---|---|---|
 | `clk_core`, func, setup at slow (1.08 V, 125 C) | 7.2338 ns with 0.217 ns uncertainty and 5% OCV; goal at least +0.217 ns | +0.708 ns, TNS 0 | +0.710 ns |
 | Hold, every mode, slow and fast | goal at least +0.047 ns | +0.372 / +0.120 ns | +0.383 / +0.120 ns |
@@ -59,7 +59,7 @@ figures again.
 | 1.2 | 6f89974 | SIGNOFF OPEN: error injection, a `tool:` row | SIGNOFF FAIL: error injection |
 | 2.0 | 8081c3d | SIGNOFF OPEN: error injection, a `tool:` row | SIGNOFF FAIL: error injection |
 | 2.1 | 54c1ce0 | SIGNOFF OPEN: error injection, a `tool:` row | SIGNOFF FAIL: error injection |
-| 2.2 | 0076ec1 | RELEASE_VERDICT | RELEASE_RUN |
+| 2.2 | 8ec7d35 | SIGNOFF OPEN on both configurations: error injection, a `tool:` row | SIGNOFF FAIL (`bearing_prach_eco`): error injection |
 
 Each release rebuilds from its own commit with the limits committed with it:
 clone the repository beside the locked limits, check out the commit and run
@@ -94,13 +94,19 @@ Open:
   all 12 runs, but sign-off's proofs that would set them aside stop at 20 s
   of CPU and its bench rules refuse the monitors. Three change no port in
   functional operation. The `tb/pending` rows give the reason of the
-  sign-off command (`tool:`); it was tried again in the release run.
+  sign-off command (`tool:`); they were tried again in the release run,
+  which gave the same survivors.
   Releases 1.1 to 2.2 are not signed off for this reason alone.
 - Two faults of the page logic pass every test because no port shows them:
   the page bit not cleared by a core reset (both pages read 0 until a good
   frame loads the page), and the shadow's page bit cleared by a ring reset
   (every load after a ring reset follows a new good update). On page 1 the
   shortened counter and sweep fields are checked only at 0.
+- Sign-off's rtl check of the ECO netlist passes but leaves 149 of its
+  23,579 compare points, all in the energy stage's squarers, to random runs
+  (release 2.1's leaves 151 in the same run). The team's equivalence tool,
+  tried on the ECO netlist as a stand-in, ended inconclusive at its 600 s
+  budget (`make eco-equivalence`, not part of the own checks).
 - The release 2.1 base has no spare flop in the correlators, the Hadamard
   and energy stages or the store (the gated regions): a spare flop there
   could have been joined to its region's gated leaf when the base was
@@ -144,7 +150,7 @@ SG13G2 PDK under `$PDK_ROOT`.
 | `make ci-flow` | synthesis through placement, the placed-design gate, the floorplan and scan check, equivalence with the RTL and the early sign-off run | part of CI, about 1.5 min |
 | `make grt`, `make grt-report` | global routing, and its overflow and timing at both corners, for judging a placement draw | about a minute |
 | `make final` | synthesis and the layout to GDS | about 1.5 min |
-| `make signoff` | `make final`, the whole sign-off run on the routed layout and `make own-checks`, then `make eco-signoff` on the ECO layout (`SIGNOFF_FLAGS=--record` records both configurations' figures in `runs/signoff.csv`) | RELEASE_TIME for release 2.2, both layouts and own checks included |
+| `make signoff` | `make final`, the whole sign-off run on the routed layout and `make own-checks`, then `make eco-signoff` on the ECO layout (`SIGNOFF_FLAGS=--record` records both configurations' figures in `runs/signoff.csv`) | 101 min for release 2.2, both layouts and own checks included |
 | `make own-checks` | floorplan and scan targets, scan shift, reset from X, the power check on both netlists, clock trees, SRAM read loads and the strict antenna deck | 17 min for release 2.1 |
 | `make routed-timing` | setup, hold, recovery and removal of the routed layout on sign-off's extracted wires, one corner a session | under a minute |
 | `make handoff`, `make handoff-check` | the views into `build/handoff/cpc8/`, and reading them back: models against flat timing, the LEF against the integration notes and the GDS | about 25 s after `make final` |
