@@ -264,8 +264,8 @@ Release 2.2
 
 Release 2.2 adds the status page (Interface document, section Register ring)
 to release 2.1's routed layout in metal alone. Every base-layer cell, the
-clock tree, the pins and the masks from Via4 up are release 2.1's; 82 nets
-on Metal1 to Metal4 are routed again and join 23 spare cells into the
+clock tree, the pins, Metal1 and the masks from Via4 up are release 2.1's;
+82 nets are routed again on Metal2 to Metal4 and join 23 spare cells into the
 change (Specification, section Release 2.2: the status page as a metal-only
 ECO). The run record of release 2.2 (``runs/release_2_2.rst``) gives the
 runs. For the top and the host:
@@ -277,12 +277,14 @@ runs. For the top and the host:
      - Release 2.1
      - Release 2.2
      - What the top or the host does
-   * - Base layers (wells, diffusion, poly, contacts), Via4, Metal5,
-       TopVia1, TopMetal1
+   * - Base layers (wells, diffusion, poly, contacts), Metal1, Via4,
+       Metal5, TopVia1, TopMetal1
      - as taped out
      - unchanged (sign-off's frozen check against release 2.1's routed
        layout)
-     - re-release only Metal1 to Metal4 and Via1 to Via3
+     - re-release the six masks that change, Via1, Metal2, Via2, Metal3,
+       Via3 and Metal4 (``make eco-masks``: Metal1 and every other layer
+       of the GDS are the same)
    * - Outline, pins, ports and supply straps
      - as below
      - the same: the LEF equals release 2.1's byte for byte (``make

@@ -1844,11 +1844,17 @@ database, as a change in metal alone:
    cells stay as they are. The thread count is pinned, and a second run gives
    the same DEF (MD5 e3ee0ded, twice on 2026-12-21).
 
-Masks: the change is on Metal1 to Metal4 and Via1 to Via3 (the Metal1 of the
-pin connections and of the tie nets' old wiring, which is taken out). Via4,
-Metal5, TopVia1 and TopMetal1 stay, and the sign-off configuration freezes
-them with the base layers, the clock tree, the ports, pins, pin order and
-outline of release 2.1's routed layout.
+Masks: the router may use Metal1 to Metal4 and Via1 to Via3 for the
+changed nets. The GDS layers compared with release 2.1's (``make
+eco-masks``, run record of release 2.2) show six masks changed: Via1,
+Metal2, Via2, Metal3, Via3 and Metal4. Metal1 is the same, since the new
+wiring reaches the cells' Metal1 pins by Via1 and the tie nets' removed
+wiring had no Metal1 shape of its own. Via4, Metal5, TopVia1, TopMetal1,
+TopVia2 and TopMetal2 stay, and the sign-off configuration freezes them with
+the base layers, the clock tree, the ports, pins, pin order and outline of
+release 2.1's routed layout. Metal1 is left out of that list because
+sign-off's frozen check counts a new Via1's bottom enclosure as a Metal1
+change (73 of the nets in a trial with Metal1 listed).
 
 ECO targets of release 2.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -262,6 +262,25 @@ Metal2 (338.6 um2 of XOR), Via1 (5.3), Via2 (12.9), Metal3 (1,558.1), Via3
 Metal5, TopVia1 and TopMetal1 among them, is the same. ``make eco-image``
 drew ``doc/layout_eco.png`` byte for byte as committed.
 
+Frozen layers
+~~~~~~~~~~~~~
+
+The first release run's configuration froze Via4, Metal5, TopVia1 and
+TopMetal1, but not TopVia2 and TopMetal2, which the change needs no more
+than those. A trial in that run's checkout with Metal1, TopVia2 and
+TopMetal2 added (``signoff run signoff/bearing_prach_eco.toml --only frozen
+--out build/signoff/frozen_try``) gave::
+
+   FAIL  frozen       12 of 13 items passed, 71 s
+           fail layer/Metal1: 73 changes: eco_shadow_page_d (Via1_YY new at 1200.79 912.64), eco_shadow_page_reset_n (Via1_XY new at 1205.82 908.37), ...
+           pass layer/TopVia2: 0 changes
+           pass layer/TopMetal2: 0 changes
+
+so the check counts each new Via1's bottom enclosure as a Metal1 change,
+though the Metal1 mask is the same (``make eco-masks``). The configuration
+now freezes TopVia2 and TopMetal2 as well and leaves Metal1 out with that
+reason, and the release was run again on the commit that has it.
+
 What was not checked
 --------------------
 

@@ -40,7 +40,7 @@ figures again.
 | Cells added, moved, removed, resized | goal 0 each | 0, 0, 0, 0 | |
 | Nets routed again | goal at most 82 (the mapping's) | 82 | |
 | Masks changed (layer by layer against release 2.1's GDS) | | Via1, Metal2, Via2, Metal3, Via3, Metal4 | |
-| Frozen against release 2.1's layout | ports, pins, pin order, outline, base layers, clock tree, Via4, Metal5, TopVia1, TopMetal1 | 0 changes | |
+| Frozen against release 2.1's layout | ports, pins, pin order, outline, base layers, clock tree, Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2 | 0 changes | |
 | Standard-cell area | goal at most 750,000 um2 | 738,038 um2 (the same cells) | 738,038 um2 |
 | Power at the workload (typical corner) | goal at most 32.4 mW | 23.23 mW; 8,863 nJ a run | 23.22 mW; 8,858 nJ |
 | Segment time, four-segment run | at most 4,096 cycles | 4,096 | 4,096 |
