@@ -190,48 +190,54 @@ configuration clock gate. The same check on the placed netlist of release
 Sign-off of release 2.2
 -----------------------
 
-Release 2.2 is commit 8ec7d35. A clean clone of it beside the locked limits
+Release 2.2 is commit f22893b. A clean clone of it beside the locked limits
 ran ``make signoff SIGNOFF_FLAGS=--record`` on 2026-12-21 at 8 threads in
-101 min 8 s (one job on the machine): synthesis to GDS of release 2.1, the
+102 min 27 s (one job on the machine): synthesis to GDS of release 2.1, the
 sign-off command on ``signoff/bearing_prach.toml`` and the own checks, then
 ``make eco-final``, the sign-off command on ``signoff/bearing_prach_eco.toml``
 and the own checks on the ECO layout. Release 2.1's ``6_final.def`` came out
 with MD5 88407149 and the ECO's with e3ee0ded, both as in the working copy.
 Release 2.1's part ended as its own release run did::
 
-   OPEN  mutants      3 of 4 items passed, 943 s
+   PASS  slack        42 of 42 items passed, 240 s
+   PASS  rtl          7 of 7 items passed, 674 s
+           note: not a full proof: 151 of 23573 compare points rest on 20000 random cycles (u_back_end.u_energy.square_i[0][10], ...)
+   OPEN  mutants      3 of 4 items passed, 878 s
            fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent) [open: tool: ...]
-   PASS  drc          3 of 3 items passed, 1820 s
+   PASS  drc          3 of 3 items passed, 1964 s
    PASS  goals        7 of 7 items passed, 0 s
-   figures: ... cell_area_um2=7.3804e+05 wire_length_um=2.6922e+06 power_mw=23.221 period_ns=7.2338 setup_slack_ns=0.71012 hold_slack_ns=0.12048 timed_endpoints=50938 exceptions=13 ...
+   figures: ... cell_area_um2=7.3804e+05 wire_length_um=2.6922e+06 power_mw=23.221 period_ns=7.2338 setup_slack_ns=0.71012 hold_slack_ns=0.12048 timed_endpoints=50938 exceptions=13 excepted_endpoints=14630 ...
    SIGNOFF OPEN bearing_prach (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
 
 The ECO configuration::
 
-   PASS  frozen       10 of 10 items passed, 217 s
-   PASS  slack        42 of 42 items passed, 251 s
-   PASS  equiv        6 of 6 items passed, 266 s
-   PASS  gatesim      24 of 24 items passed, 617 s
-   PASS  rtl          7 of 7 items passed, 624 s
+   PASS  frozen       12 of 12 items passed, 190 s
+   PASS  slack        42 of 42 items passed, 227 s
+   PASS  equiv        6 of 6 items passed, 379 s
+   PASS  gatesim      24 of 24 items passed, 568 s
+   PASS  lvs          10 of 10 items passed, 613 s
+   PASS  rtl          7 of 7 items passed, 687 s
            note: not a full proof: 149 of 23579 compare points rest on 20000 random cycles (u_back_end.u_energy.square_i[0][10], ...)
-   PASS  lvs          10 of 10 items passed, 725 s
-   OPEN  mutants      3 of 4 items passed, 928 s
+   OPEN  mutants      3 of 4 items passed, 891 s
            fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent) [open: tool: ...]
-   PASS  drc          3 of 3 items passed, 1916 s
+   PASS  drc          3 of 3 items passed, 1855 s
    PASS  goals        12 of 12 items passed, 0 s
    figures: ... cell_area_um2=7.3804e+05 wire_length_um=2.7052e+06 power_mw=23.234 period_ns=7.2338 setup_slack_ns=0.70786 hold_slack_ns=0.12048 timed_endpoints=50940 exceptions=13 excepted_endpoints=14634 ...
    SIGNOFF OPEN bearing_prach_eco (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
 
-Every other check of both configurations passed. The report's figures for
-the ECO: cells added, removed, moved and resized 0, nets rerouted 82, setup
+Every other check of both configurations passed. The frozen check's 12
+items are ports, pins, pin order, outline, base layers and the clock tree
+with 0 changes each, and the layers Via4, Metal5, TopVia1, TopMetal1,
+TopVia2 and TopMetal2 with 0 changes each. The report's figures for the
+ECO: cells added, removed, moved and resized 0, nets rerouted 82, setup
 +0.708 ns (func, slow), hold +0.372 ns slow and +0.120 ns fast, power
 23.234 mW and 8,863 nJ for the workload (release 2.1: 23.221 mW, 8,858 nJ),
 IR drop 0.172%, wire length 2,705,240 um (release 2.1: 2,692,210). The
 error-injection rows of ``tb/pending`` were tried again in this run with
 sign-off 1.6d: the same 25 of 30 and the same survivors on both
-configurations. In the mutants folder the proofs of survivors 22, 29 and
-97 (98 on the patched RTL) end with empty logs under ``prlimit --cpu=20``,
-so the rows' reasons still hold.
+configurations. In the mutants folder of an earlier run of this session
+(``make mutants``, 6 min), the proofs of survivors 22, 29 and 97 end with
+empty logs under ``prlimit --cpu=20``, so the rows' reasons still hold.
 
 The own checks on the ECO layout, from the same log: scan shift through the
 8 chains (1,029 or 1,030 bits each, 0 wrong, 0 unknown), reset from X on the
@@ -244,28 +250,33 @@ strict antenna deck (31 rules).
 
 The release run in the same checkout, ``signoff run
 signoff/bearing_prach_eco.toml --release -j 8 --out build/signoff/release_eco``
-(13 min 33 s), counts no pending row::
+(13 min 29 s), counts no pending row::
 
-   FAIL  mutants      3 of 4 items passed, 804 s
+   PASS  frozen       12 of 12 items passed, 197 s
+   PASS  drc          3 of 3 items passed, 736 s
+   FAIL  mutants      3 of 4 items passed, 805 s
            fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent) [open: tool: ...]
    PASS  goals        12 of 12 items passed, 0 s
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF FAIL bearing_prach_eco (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
 
 Release 2.2 is therefore not signed off, for the reason that releases 1.1
-to 2.1 are not. In the same checkout ``make handoff handoff-check`` (29 s)
+to 2.1 are not. In the same checkout ``make handoff handoff-check`` (31 s)
 and ``make eco-handoff`` (14 s) gave 20 of 20 interface comparisons and 9
 of 9 layout checks on each layout, and ``eco-handoff: bearing_prach.lef
-equals the start's``. ``make eco-masks`` (7 min) found 6 layers changed:
+equals the start's``. ``make eco-masks`` (6 min) found 6 layers changed:
 Metal2 (338.6 um2 of XOR), Via1 (5.3), Via2 (12.9), Metal3 (1,558.1), Via3
 (6.2) and Metal4 (1,222.3); every other layer of the GDS, Metal1, Via4,
 Metal5, TopVia1 and TopMetal1 among them, is the same. ``make eco-image``
-drew ``doc/layout_eco.png`` byte for byte as committed.
+drew ``doc/layout_eco.png`` byte for byte as committed, and the recorded
+``runs/signoff.csv`` came out byte for byte as committed.
 
 Frozen layers
 ~~~~~~~~~~~~~
 
-The first release run's configuration froze Via4, Metal5, TopVia1 and
+A first release run, of commit 8ec7d35 (101 min 8 s), ended as the one
+above, with the same figures, frozen 10 of 10 and the release run SIGNOFF
+FAIL on error injection alone. Its configuration froze Via4, Metal5, TopVia1 and
 TopMetal1, but not TopVia2 and TopMetal2, which the change needs no more
 than those. A trial in that run's checkout with Metal1, TopVia2 and
 TopMetal2 added (``signoff run signoff/bearing_prach_eco.toml --only frozen
@@ -279,7 +290,8 @@ TopMetal2 added (``signoff run signoff/bearing_prach_eco.toml --only frozen
 so the check counts each new Via1's bottom enclosure as a Metal1 change,
 though the Metal1 mask is the same (``make eco-masks``). The configuration
 now freezes TopVia2 and TopMetal2 as well and leaves Metal1 out with that
-reason, and the release was run again on the commit that has it.
+reason (commit f22893b), and the release was run again on that commit
+(above).
 
 What was not checked
 --------------------

@@ -23,17 +23,17 @@ Release 2.2; integration notes, Release 2.2).
 
 ## Targets and results
 
-Release 2.2 is commit 8ec7d35, on release 2.1's layout (commit 54c1ce0,
+Release 2.2 is commit f22893b, on release 2.1's layout (commit 54c1ce0,
 `6_final.def` MD5 88407149). Its figures come from its sign-off run: a
-clean checkout of 8ec7d35 beside the locked limits ran `make signoff
-SIGNOFF_FLAGS=--record` on 2026-12-21 (101 min 8 s), which rebuilt release 2.1's
+clean checkout of f22893b beside the locked limits ran `make signoff
+SIGNOFF_FLAGS=--record` on 2026-12-21 (102 min 27 s), which rebuilt release 2.1's
 layout, ran the sign-off command and the own checks on it, then ran the ECO
 stage, the sign-off command on its configuration `bearing_prach_eco` and the
 own checks on the ECO layout (`runs/release_2_2.rst`). Release 2.1's
 figures come from the same run's first half, which gave release 2.1's
 figures again.
 
-| Target | Limit or goal | Release 2.2 (8ec7d35) | Release 2.1 (54c1ce0) |
+| Target | Limit or goal | Release 2.2 (f22893b) | Release 2.1 (54c1ce0) |
 |---|---|---|---|
 | `clk_core`, func, setup at slow (1.08 V, 125 C) | 7.2338 ns with 0.217 ns uncertainty and 5% OCV; goal at least +0.217 ns | +0.708 ns, TNS 0 | +0.710 ns |
 | Hold, every mode, slow and fast | goal at least +0.047 ns | +0.372 / +0.120 ns | +0.383 / +0.120 ns |
@@ -59,7 +59,7 @@ figures again.
 | 1.2 | 6f89974 | SIGNOFF OPEN: error injection, a `tool:` row | SIGNOFF FAIL: error injection |
 | 2.0 | 8081c3d | SIGNOFF OPEN: error injection, a `tool:` row | SIGNOFF FAIL: error injection |
 | 2.1 | 54c1ce0 | SIGNOFF OPEN: error injection, a `tool:` row | SIGNOFF FAIL: error injection |
-| 2.2 | 8ec7d35 | SIGNOFF OPEN on both configurations: error injection, a `tool:` row | SIGNOFF FAIL (`bearing_prach_eco`): error injection |
+| 2.2 | f22893b | SIGNOFF OPEN on both configurations: error injection, a `tool:` row | SIGNOFF FAIL (`bearing_prach_eco`): error injection |
 
 Each release rebuilds from its own commit with the limits committed with it:
 clone the repository beside the locked limits, check out the commit and run
@@ -144,13 +144,13 @@ SG13G2 PDK under `$PDK_ROOT`.
 
 | Command | What it does | Time on this machine |
 |---|---|---|
-| `bash .ci/run` | the test command: what CI runs on every landing (`make ci`) | 8 min 20 s (clean checkout of 54c1ce0, `env -i PATH=... bash .ci/run`) |
+| `bash .ci/run` | the test command: what CI runs on every landing (`make ci`) | 13 min 15 s (clean checkout of f7d8f9b, `env -i PATH=... bash .ci/run`, beside a sign-off run of the frozen check) |
 | `make bench`, `make bench-cpc4` | the lock, design and testbench checks on the RTL at 8 chips per cycle, and the testbench at 4 on a copy under `build/` | part of CI |
 | `make coverage`, `make mutants`, `make crossing-test`, `make power-check` | coverage, error injection, the crossing unit test and the activity check of the testbench | part of CI |
 | `make ci-flow` | synthesis through placement, the placed-design gate, the floorplan and scan check, equivalence with the RTL and the early sign-off run | part of CI, about 1.5 min |
 | `make grt`, `make grt-report` | global routing, and its overflow and timing at both corners, for judging a placement draw | about a minute |
 | `make final` | synthesis and the layout to GDS | about 1.5 min |
-| `make signoff` | `make final`, the whole sign-off run on the routed layout and `make own-checks`, then `make eco-signoff` on the ECO layout (`SIGNOFF_FLAGS=--record` records both configurations' figures in `runs/signoff.csv`) | 101 min for release 2.2, both layouts and own checks included |
+| `make signoff` | `make final`, the whole sign-off run on the routed layout and `make own-checks`, then `make eco-signoff` on the ECO layout (`SIGNOFF_FLAGS=--record` records both configurations' figures in `runs/signoff.csv`) | 102 min for release 2.2, both layouts and own checks included |
 | `make own-checks` | floorplan and scan targets, scan shift, reset from X, the power check on both netlists, clock trees, SRAM read loads and the strict antenna deck | 17 min for release 2.1 |
 | `make routed-timing` | setup, hold, recovery and removal of the routed layout on sign-off's extracted wires, one corner a session | under a minute |
 | `make handoff`, `make handoff-check` | the views into `build/handoff/cpc8/`, and reading them back: models against flat timing, the LEF against the integration notes and the GDS | about 25 s after `make final` |
