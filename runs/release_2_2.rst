@@ -90,6 +90,14 @@ route, ``[ERROR FLW-0988] status page eco: 1 cells differ from the start``;
 with the shadow's hold gate expected to load ``shift_reg[48]``, ``[ERROR
 FLW-0986] status page eco: _40630_ loads u_ring.shift_reg\[49\], not
 u_ring.shift_reg[48]`` (the check added at commit 078470a, with the mapping alone).
+The antenna and upper-layer stops were seen failing later, on release 2.1's
+layout in the release run's checkout (f22893b): with the route script
+followed by a cumulative antenna ratio of 2 in place of the kit's 200 on
+Metal2 to Metal4, ``[ERROR FLW-0990] status page eco: 22424 antenna
+violations, and a diode would be a new cell``; with Metal4 counted as an
+upper layer, ``[ERROR FLW-0991] status page eco: changed wiring on Metal4,
+which the change is to keep``. The same route without the router's antenna
+bridging also gave 0 antenna violations and 0 other nets rewired.
 
 New paths
 ---------
