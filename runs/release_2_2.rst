@@ -82,7 +82,7 @@ threads, about 20 to 30 s for the stage.
      - ``6_final.def`` MD5 e3ee0ded both times
      -
 
-The stage's own stops were each seen failing on a scratch copy of
+The stage's own stops were seen failing on scratch copies of
 ``eco/status_page.tcl``: without the hold, ``[ERROR FLW-0989] status page
 eco: 2 nets that the change does not touch were rewired``; with the reach
 bound at 50 um, ``[ERROR FLW-0992]``; with a spare inverter moved after the
@@ -272,7 +272,10 @@ Release 2.2 is therefore not signed off, for the reason that releases 1.1
 to 2.1 are not. In the same checkout ``make handoff handoff-check`` (31 s)
 and ``make eco-handoff`` (14 s) gave 20 of 20 interface comparisons and 9
 of 9 layout checks on each layout, and ``eco-handoff: bearing_prach.lef
-equals the start's``. ``make eco-masks`` (6 min) found 6 layers changed:
+equals the start's`` (against a copy of the start's LEF with its width
+changed to 1907.04, the same target printed ``eco-handoff: bearing_prach.lef
+differs from the start's`` and the diff). ``make eco-masks`` (6 min) found 6
+layers changed:
 Metal2 (338.6 um2 of XOR), Via1 (5.3), Via2 (12.9), Metal3 (1,558.1), Via3
 (6.2) and Metal4 (1,222.3); every other layer of the GDS, Metal1, Via4,
 Metal5, TopVia1 and TopMetal1 among them, is the same. ``make eco-image``
