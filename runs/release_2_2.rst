@@ -273,7 +273,7 @@ to 2.1 are not. In the same checkout ``make handoff handoff-check`` (31 s)
 and ``make eco-handoff`` (14 s) gave 20 of 20 interface comparisons and 9
 of 9 layout checks on each layout, and ``eco-handoff: bearing_prach.lef
 equals the start's`` (against a copy of the start's LEF with its width
-changed to 1907.04, the same target printed ``eco-handoff: bearing_prach.lef
+changed to 1907.04 and a space added in one antenna line, the same target printed ``eco-handoff: bearing_prach.lef
 differs from the start's`` and the diff). ``make eco-masks`` (6 min) found 6
 layers changed:
 Metal2 (338.6 um2 of XOR), Via1 (5.3), Via2 (12.9), Metal3 (1,558.1), Via3
