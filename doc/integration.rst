@@ -280,8 +280,9 @@ runs. For the top and the host:
    * - Base layers (wells, diffusion, poly, contacts), Metal1, Via4,
        Metal5, TopVia1, TopMetal1
      - as taped out
-     - unchanged (sign-off's frozen check against release 2.1's routed
-       layout)
+     - unchanged: Metal1 by the GDS comparison (``make eco-masks``), the
+       rest also by sign-off's frozen check against release 2.1's routed
+       layout
      - re-release the six masks that change, Via1, Metal2, Via2, Metal3,
        Via3 and Metal4 (``make eco-masks``: Metal1 and every other layer
        of the GDS are the same)

@@ -1844,12 +1844,11 @@ database, as a change in metal alone:
    cells stay as they are. The thread count is pinned, and a second run gives
    the same DEF (MD5 e3ee0ded, twice on 2026-12-21).
 
-Masks: the router may use Metal1 to Metal4 and Via1 to Via3 for the
-changed nets. The GDS layers compared with release 2.1's (``make
-eco-masks``, run record of release 2.2) show six masks changed: Via1,
-Metal2, Via2, Metal3, Via3 and Metal4. Metal1 is the same, since the new
-wiring reaches the cells' Metal1 pins by Via1 and the tie nets' removed
-wiring had no Metal1 shape of its own. Via4, Metal5, TopVia1, TopMetal1,
+Masks: the stage routes the changed nets on Metal2 to Metal4 and reaches
+the cells' Metal1 pins by Via1. The GDS layers compared with release 2.1's
+(``make eco-masks``, run record of release 2.2) show six masks changed:
+Via1, Metal2, Via2, Metal3, Via3 and Metal4; the Metal1 mask shows no
+difference. Via4, Metal5, TopVia1, TopMetal1,
 TopVia2 and TopMetal2 stay, and the sign-off configuration freezes them with
 the base layers, the clock tree, the ports, pins, pin order and outline of
 release 2.1's routed layout. Metal1 is left out of that list because

@@ -187,8 +187,8 @@ random runs of 20,000 cycles: 100 in the working copy's run and 149 in the
 release run (below), all in the energy stage's squarers,
 ``u_back_end.u_energy.square_i`` and ``square_q``, which the change does not
 touch. Release 2.1's check in the same release run leaves 151 of its 23,573
-there; the count follows how far each proof gets in its time-out. The team's equivalence tool was tried as a
-stand-in for those points (``make eco-equivalence``, commit 3fd93ad): it
+there. The count is not the same from run to run of one netlist (100 and
+149 on the ECO's). The team's equivalence tool was tried as a stand-in for those points (``make eco-equivalence``, commit 3fd93ad): it
 ended ``INCONCLUSIVE (exit 2): budget-exhausted`` at its 600 s budget,
 pairing no register with ``spare_28_sdfrbpq_1_clk_core_12``, whose clock is
 the ungated branch where the RTL's ``cfg_status_page`` is behind the
@@ -205,7 +205,8 @@ sign-off command on ``signoff/bearing_prach.toml`` and the own checks, then
 ``make eco-final``, the sign-off command on ``signoff/bearing_prach_eco.toml``
 and the own checks on the ECO layout. Release 2.1's ``6_final.def`` came out
 with MD5 88407149 and the ECO's with e3ee0ded, both as in the working copy.
-Release 2.1's part ended as its own release run did::
+Release 2.1's part ended as release 2.1's own clean-checkout sign-off run
+did::
 
    PASS  slack        42 of 42 items passed, 240 s
    PASS  rtl          7 of 7 items passed, 674 s
@@ -243,9 +244,11 @@ ECO: cells added, removed, moved and resized 0, nets rerouted 82, setup
 IR drop 0.172%, wire length 2,705,240 um (release 2.1: 2,692,210). The
 error-injection rows of ``tb/pending`` were tried again in this run with
 sign-off 1.6d: the same 25 of 30 and the same survivors on both
-configurations. In the mutants folder of an earlier run of this session
-(``make mutants``, 6 min), the proofs of survivors 22, 29 and 97 end with
-empty logs under ``prlimit --cpu=20``, so the rows' reasons still hold.
+configurations. In the mutants folder of an earlier run of this session on
+release 2.1's configuration (``make mutants``, 6 min), the proofs of
+survivors 22, 29 and 97 end with empty logs under ``prlimit --cpu=20``, as
+that row says; the ECO draw's proof logs (its control survivor is 98) were
+not read.
 
 The own checks on the ECO layout, from the same log: scan shift through the
 8 chains (1,029 or 1,030 bits each, 0 wrong, 0 unknown), reset from X on the
@@ -273,10 +276,9 @@ to 2.1 are not. In the same checkout ``make handoff handoff-check`` (31 s)
 and ``make eco-handoff`` (14 s) gave 20 of 20 interface comparisons and 9
 of 9 layout checks on each layout, and ``eco-handoff: bearing_prach.lef
 equals the start's`` (against a copy of the start's LEF with its width
-changed to 1907.04 and a space added in one antenna line, the same target printed ``eco-handoff: bearing_prach.lef
-differs from the start's`` and the diff). ``make eco-masks`` (6 min) found 6
-layers changed:
-Metal2 (338.6 um2 of XOR), Via1 (5.3), Via2 (12.9), Metal3 (1,558.1), Via3
+changed to 1907.04 and a space added in one antenna line, the same target
+printed ``eco-handoff: bearing_prach.lef differs from the start's`` and the
+diff). ``make eco-masks`` (6 min) found 6 layers changed: Metal2 (338.6 um2 of XOR), Via1 (5.3), Via2 (12.9), Metal3 (1,558.1), Via3
 (6.2) and Metal4 (1,222.3); every other layer of the GDS, Metal1, Via4,
 Metal5, TopVia1 and TopMetal1 among them, is the same. ``make eco-image``
 drew ``doc/layout_eco.png`` byte for byte as committed, and the recorded
@@ -307,8 +309,9 @@ reason (commit f22893b), and the release was run again on that commit
 What was not checked
 --------------------
 
-- 149 compare points of the rtl check (release run) rest on random runs, and the team's
-  equivalence tool gave no answer on the ECO netlist (above).
+- 149 compare points of the rtl check (release run) rest on random runs,
+  and the team's equivalence tool gave no answer on the ECO netlist
+  (above).
 
 - On page 1 the searches-completed bits 6:5 and the longest-sweep bits 2:0
   are checked only at 0: no run completes 32 searches, and every sweep is a

@@ -101,7 +101,7 @@ eco_2_2_route_held_first_mapping,8,metal eco route (stopped: DRT-0073),not run,n
 eco_2_2_route_held_open_pins,8,metal eco route,not run,not run,not run,not kept,0,1483482,36343,release_2_2.rst
 signoff_eco_2_2_working_copy_after_47073fe,8,signoff partial,0.708,0.0,0.120,not kept,not run,1483482,36343,release_2_2.rst
 signoff_eco_2_2_working_copy_after_782fee2,8,signoff partial,not run,not run,not run,not kept,0,not run,not run,release_2_2.rst
-signoff_2_1_rebuilt_f22893b,8,signoff,0.710,0.0,0.120,1,0,1483482,36343,release_2_2.rst
+signoff_2_1_rebuilt_f22893b,8,signoff,0.710,0.0,0.120,not kept,0,1483482,36343,release_2_2.rst
 signoff_eco_2_2_f22893b,8,signoff,0.708,0.0,0.120,not kept,0,1483482,36343,release_2_2.rst
 frozen_layers_trial_8ec7d35,8,signoff partial (frozen: Metal1 73 changes),not run,not run,not run,not kept,not run,1483482,36343,release_2_2.rst
 signoff_eco_2_2_8ec7d35,8,signoff,0.708,0.0,0.120,not kept,0,1483482,36343,release_2_2.rst
