@@ -36,7 +36,7 @@ module bearing_prach #(
   logic rst_core_sync_n;
   logic rst_east_n;
 
-  logic [41:0] shadow_config;
+  logic [42:0] shadow_config;
   logic shadow_good;
   logic update_toggle;
   logic [55:0] status_snapshot;

@@ -5,7 +5,7 @@ module bp_control (
   input  logic        rst_n,
   input  logic        rst_ring_sync_n,
   input  logic        test_mode,
-  input  logic [41:0] shadow_config,
+  input  logic [42:0] shadow_config,
   input  logic        shadow_good,
   input  logic        update_toggle,
   output logic [55:0] status_snapshot,
@@ -39,6 +39,7 @@ module bp_control (
   logic [3:0] strobes_ignored;
   logic [3:0] reports_dropped;
   logic [2:0] ready_count;
+  logic       cfg_status_page;
   logic       config_clk;
   logic       snapshot_clk;
 
@@ -102,12 +103,14 @@ module bp_control (
       cfg_code      <= 13'd0;
       cfg_enable    <= 1'b0;
       cfg_exclusions <= 16'd0;
+      cfg_status_page <= 1'b0;
     end else if (request && shadow_good) begin
       cfg_threshold <= shadow_config[7:0];
       cfg_segments  <= shadow_config[11:8];
       cfg_code      <= shadow_config[24:12];
       cfg_enable    <= shadow_config[25];
       cfg_exclusions <= shadow_config[41:26];
+      cfg_status_page <= shadow_config[42];
     end
   end
 
@@ -134,12 +137,16 @@ module bp_control (
 
   // The load keeps its condition, because test_mode opens the gate on every
   // edge and the snapshot must not change while it crosses.
+  // Page 1 puts the exclusions over the counter's low bits and the sweep's
+  // high bits.
   always_ff @(posedge snapshot_clk) begin
     if (snapshot_load) begin
       status_snapshot <= {reports_dropped,
                           strobes_ignored,
-                          searches_completed,
-                          longest_sweep,
+                          searches_completed[6:5],
+                          cfg_status_page ? cfg_exclusions
+                                          : {searches_completed[4:0], longest_sweep[13:3]},
+                          longest_sweep[2:0],
                           busy,
                           cfg_enable,
                           cfg_code,

@@ -7,7 +7,7 @@ module bp_ring (
   input  logic        ring_si,
   input  logic        ring_update,
   output logic        ring_so,
-  output logic [41:0] shadow_config,
+  output logic [42:0] shadow_config,
   output logic        shadow_good,
   output logic        update_toggle,
   input  logic [55:0] status_snapshot,
@@ -147,7 +147,7 @@ module bp_ring (
   // ring reset has begun, so a reset must not change them while they cross.
   always_ff @(posedge clk) begin
     if (update_edge && frame_good) begin
-      shadow_config <= shift_reg[49:8];
+      shadow_config <= shift_reg[50:8];
     end
   end
 
