@@ -6,8 +6,9 @@ kit = "ihp-sg13g2"
 # planned size: twice the 31,000-cell estimate, as a ceiling
 cells = 62000
 
+# static IR drop: the block's share of the chip's 3% per rail (the chip grid takes the other 2%)
 [limits]
-ir_drop_pct = 3.0
+ir_drop_pct = 1.0
 
 # TopMetal2 belongs to the chip grid
 [routing]
