@@ -20,7 +20,7 @@ CELLS = DELAYS * SIGNATURES * BINS
 SWEEP_ORDER = list(range(0, DELAYS, 2)) + list(range(1, DELAYS, 2))
 
 # busy window of a search, in beats after its strobe
-SWEEP_START_SAMPLE = 637
+SWEEP_START_SAMPLE = 639
 SEGMENT_SAMPLES = 512
 
 # The tail covers the sweep (228 beats at 8 chips a cycle, 456 at 4) and the

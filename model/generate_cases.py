@@ -284,7 +284,7 @@ def summary(case, result):
     noise = sorted({s.noise for s in result.searches})
     noise_text = str(noise[0]) if len(noise) == 1 else f"{noise[0]}..{noise[-1]}"
     energy = np.mean([mean_cell_energy(s) for s in result.searches])
-    return (f"{case.name:15s} searches {len(result.searches):2d}  reports {reports:3d}  "
+    return (f"{case.name:19s} searches {len(result.searches):2d}  reports {reports:3d}  "
             f"strobes ignored {result.ignored_strobes}  noise {noise_text} "
             f"({energy:.1f} LSB a segment and antenna)")
 
@@ -352,6 +352,25 @@ def exclusion_searches():
     return searches
 
 
+# Preambles at 1.5 LSB rms on each component, in noise of 0.5 LSB rms
+PAUSE_AMPLITUDE = 1.5 * math.sqrt(2)
+PAUSE_NOISE_RMS = 0.5
+
+
+def pause_searches(count, segments_field):
+    # Every signature s at delay 112 + s, so that delays 112 to 127 read the
+    # last buffer word of each segment. The testbench pauses the stream in
+    # each search (tests/cases/README.rst).
+    searches = []
+    strobe = 20
+    for index in range(count):
+        if index:
+            strobe = earliest_next_strobe(strobe, segments_field)
+        searches.append(SearchPlan(strobe, 3, [Preamble(s, 112 + s, 0, PAUSE_AMPLITUDE)
+                                               for s in range(model.SIGNATURES)]))
+    return searches
+
+
 def all_cases():
     two_segments_next = earliest_next_strobe(20, 1)
     return [
@@ -367,7 +386,7 @@ def all_cases():
         Case("beat_positions", 103, config(0x40, 1, 8191), beat_position_searches()),
         Case("segments_zero", 104, config(0x40, 0, 1), [
             SearchPlan(30, 2, [Preamble(12, 77, 1, 1.0)])]),
-        # The same search with its strobe after the first segment's start sample (637), for the segments run on
+        # The same search with its strobe after the first segment's start sample (639), for the segments run on
         # tests/cases/late_strobe: nothing may start before the strobe.
         Case("segments_zero", 111, config(0x40, 0, 1), [
             SearchPlan(700, 2, [Preamble(12, 77, 1, 1.0)])], directory="late_strobe"),
@@ -390,6 +409,8 @@ def all_cases():
                 spaced_strobes(20, 3, 2100),
                 [Preamble(8, 5, 0, 1.0), Preamble(10, 71, 1, 1.0), Preamble(15, 120, -1, 1.0)]))]),
         Case("exclusions", 112, config(0x40, 1, 2468), exclusion_searches()),
+        Case("late_pause", 113, config(0x00, 1, 3535), pause_searches(2, 1), noise_rms=PAUSE_NOISE_RMS),
+        Case("late_pause_segments", 114, config(0x00, 2, 1357), pause_searches(4, 2), noise_rms=PAUSE_NOISE_RMS),
     ]
 
 

@@ -144,10 +144,12 @@ module bp_sequencer #(
     end
   end
 
-  // Start segment s once sample 512 s + 637 has arrived. In the circle of
-  // 2,048 samples that sample sits at 125 in quarter s + 1.
+  // Start segment s with sample 512 s + 639, the last of buffer word 32 s + 39,
+  // the last word that the sweep reads: every word that it reads is then
+  // finished, and queued or written, however late the beats. In the circle of
+  // 2,048 samples that sample sits at 127 in quarter s + 1.
   assign next_quarter = segment[1:0] + 2'd1;
-  assign trigger = beat_valid && waiting && position[8:0] == 9'd125 && position[10:9] == next_quarter;
+  assign trigger = beat_valid && waiting && position[8:0] == 9'd127 && position[10:9] == next_quarter;
   assign sweep_end = sweeping && delay_index == 7'd127 && slot == LAST_SLOT;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -409,12 +411,21 @@ module bp_sequencer #(
   end
 
   // Sweeps never overlap in the back end, a finished word never finds its
-  // phase's queue entry still waiting, and every correlator load falls in a
-  // cycle that the correlator's own clock gate lets through
+  // phase's queue entry still waiting, a sweep reads no word that is still
+  // being collected or waits in the queue, and every correlator load falls in
+  // a cycle that the correlator's own clock gate lets through
+  logic read_phase;
+  logic read_collecting;
+  logic read_queued;
+  assign read_phase = delay_index[6];
+  assign read_collecting = read_word_index == write_position[10:4] && !(!read_phase && write_position[3:0] == 4'd15);
+  assign read_queued = pending[read_phase] && pending_word[read_phase] == read_word_index;
+
   always @(posedge clk) begin
     if (rst_n && reset_seen) begin
       back_end_drained : assert (!(trigger && back_end_active));
       write_queue_free : assert (!(word_done && pending[store_phase]));
+      sweep_reads_written : assert (!(slot_read && (read_collecting || read_queued)));
       correlator_loads_gated : assert (correlator_enable || !(capture_load || first_boundary_load || last_boundary_load || (|bank_enable) || hold_load || output_load));
     end
   end

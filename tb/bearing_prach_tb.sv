@@ -196,9 +196,9 @@ module bearing_prach_tb;
     return (field < 1 ? 1 : field) + 1;
   endfunction
 
-  // Beat that starts a segment's sweep: the one carrying sample 512 s + 637 of the slot
+  // Beat that starts a segment's sweep: the one carrying sample 512 s + 639 of the slot
   function automatic int sweep_start_beat(int strobe, int segment);
-    return strobe + 512 * segment + 637;
+    return strobe + 512 * segment + 639;
   endfunction
 
   // Beat spacing, in cycles after beat 0. With seed 6 the late stream below holds a finished word that
@@ -1469,6 +1469,51 @@ module bearing_prach_tb;
     wait (stream_done);
     wait_reports(2000);
     check_all_received("beat_positions with late beats");
+  endtask
+
+  // Pauses in the stream. The beats may come later than every 18 cycles, so the stream stops for one
+  // sweep and 500 cycles after the beat that carries a chosen sample of the slot, once in each search.
+  // Search k of late_pause (two segments) pauses after sample 637 + k of segment 0. Search k of
+  // late_pause_segments (three segments) pauses after sample 512 s + 637 + k % 2 of segment s = 1 + k / 2,
+  // the middle and then the last segment. Samples 512 s + 636 to 639 fill the last buffer word of each
+  // phase that segment s reads, and the case's preambles lie at delays 112 to 127, which read it.
+  localparam int PAUSE_EXTRA_CYCLES = 500;
+
+  task automatic run_pause_case(string name);
+    int pause_cycles;
+    start_run(name, READY_HIGH);
+    wanted.delete();
+    received = 0;
+    pause_cycles = sweep_cycles + PAUSE_EXTRA_CYCLES;
+    for (int k = 0; k < search_count; k++) begin
+      int segment;
+      int sample;
+      int beat;
+      segment = name == "late_pause" ? 0 : 1 + k / 2;
+      sample = 512 * segment + 637 + (name == "late_pause" ? k : k % 2);
+      beat = search_beat[k] + sample;
+      if (segment >= search_segments[k] || (k + 1 < search_count && beat >= search_beat[k + 1]))
+        fail($sformatf("%s: the pause of search %0d after sample %0d falls outside the search", name, k, sample));
+      for (int i = beat + 1; i < MAX_BEATS; i++)
+        beat_offset[i] += pause_cycles;
+      $display("%s: search %0d pauses %0d cycles after beat %0d, which carries sample %0d (segment %0d of %0d)",
+               name, k, pause_cycles, beat, sample, segment, search_segments[k]);
+    end
+    // The busy windows follow the paused beats
+    measure_gaps();
+    find_searches();
+    if (gap_longest != BEAT_CYCLES + pause_cycles)
+      fail($sformatf("%s: the longest gap is %0d cycles, expected %0d", name, gap_longest, BEAT_CYCLES + pause_cycles));
+    if (errors > 0)
+      abort_run();
+    arm_watchdog();
+    want_all();
+    configure("before the stream", case_config, 0, 0, 0, 0, 0, 0);
+    start_stream();
+    follow_searches("", 0, 0);
+    wait (stream_done);
+    wait_reports(2000);
+    check_all_received(name);
   endtask
 
   // Report queue filled with report_ready held low. Ten reports leave between the searches, so the
@@ -2807,6 +2852,8 @@ module bearing_prach_tb;
       "beat_positions": begin
         run_beat_positions();
         run_late_beats();
+        run_pause_case("late_pause");
+        run_pause_case("late_pause_segments");
       end
       "core_reset": begin
         run_core_reset();
