@@ -38,10 +38,12 @@ coverage:
 	signoff run $(CONFIG) --only coverage -j $(JOBS) --out build/signoff/coverage
 
 # What runs on every landing
-ci: cases-check model-test bench bench-cpc4 power-check crossing-test coverage mutants eco-bench eco-mutants ci-flow
+ci: cases-check model-test bench bench-cpc4 power-check crossing-test coverage mutants ci-flow
 
 clean:
 	rm -rf build/signoff build/flow build/synth
 
 # Synthesis, layout and the project's own checks
-include flow/flow.mk eco/eco.mk $(wildcard tools/*.mk)
+# Release 2.2's metal-only ECO (eco/, tools/eco.mk, tools/eco_route.tcl, signoff/bearing_prach_eco.toml) ran at
+# commit f22893b on release 2.1's layout; the status page is now in the RTL, so those files are not part of the build.
+include flow/flow.mk $(filter-out tools/eco.mk,$(wildcard tools/*.mk))

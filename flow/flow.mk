@@ -49,16 +49,15 @@ check-sram-reads:
 	  LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def SPEF_FILE=$(FLOW_RESULTS)/6_final.spef TIMING_SDC=constraints/bearing_prach_func.sdc \
 	  $(OPENROAD) -exit -no_init -threads 8 scripts/check_sram_reads.tcl
 
-# Every sign-off check and the project's own checks on the routed layout, then on the ECO layout (release 2.2), each built first if it is missing or stale
+# Every sign-off check and the project's own checks on the routed layout, built first if it is missing or stale
 # After a change that moves the main figures, give SIGNOFF_FLAGS=--record and commit runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff: final
 	$(SIGNOFF) run signoff/bearing_prach.toml -D cpc=$(CHIPS_PER_CYCLE) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full/cpc$(CHIPS_PER_CYCLE)
 	$(MAKE) --no-print-directory own-checks
-	$(MAKE) --no-print-directory eco-signoff
 
 # Floorplan and scan targets, scan shift, reset check, the routed clock trees, the SRAM read loads and the strict antenna rules
-# of the routed layout; eco-own-checks runs the same on an ECO layout.
+# of the routed layout
 own-checks: check-floorplan verify
 	$(MAKE) --no-print-directory check-clock-tree CLOCK_TREE_DEF=$(FLOW_RESULTS)/6_final.def CLOCK_TREE_SPEF=$(FLOW_RESULTS)/6_final.spef
 	$(MAKE) --no-print-directory check-sram-reads
