@@ -83,9 +83,10 @@ Release 2.0
 -----------
 
 Release 2.0 is release 1.2's function at 8 chips per cycle: a sweep takes
-4,096 ``clk_core`` cycles where release 1.2 takes 8,192, and a report comes
-6,433 cycles after its search's strobe in the testbench's latency run where
-release 1.2 takes 10,529. It is a new layout from synthesis to GDS in the same
+4,096 ``clk_core`` cycles where release 1.2 takes 8,192, and in the
+testbench's latency run a report comes at most 6,433 cycles after the beat
+that carries the last sample of its preamble's last chip, where release 1.2
+takes 10,529 (release 2.3: 6,469, and 10,565 at 4 chips per cycle). It is a new layout from synthesis to GDS in the same
 outline, with every signal pin where release 1.2 has it, so a top can take
 either release without a change of its own. The run record of release 2.0
 (``runs/release_2_0.rst``) gives the runs. For the top:

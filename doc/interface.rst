@@ -194,6 +194,9 @@ To write a configuration and read the status, you:
 2. raise ``ring_update`` for at least 7 edges, then lower it,
 3. take the frame read out as a status only if its bits 3:0 are 0x5.
 
+``clk_ring`` may stop between frames once the status of the last update has
+returned. It must run while a request is pending.
+
 Frame layouts are in the Specification, section Register ring and crossings.
 
 From release 1.2, frame bits 49:34 exclude signatures: set bit 34 + s for
@@ -211,6 +214,9 @@ you:
 1. write a frame with the new exclusions in bits 49:34 and bit 50 at 1,
 2. check that its status has marker 0x5 and that status bits 49:34 equal
    frame bits 49:34, bit for bit.
+
+If the previous status shows 15 in bits 63:60, reset the ring first and
+expect 0 there.
 
 A good frame loads every field, the page bit with them, in the same cycle,
 and the status is taken after that load, so equal bits show that the new
@@ -309,7 +315,8 @@ Where requests meet
    * - ``ring_update`` falls before the status returns
      - The status is not loaded. The update cleared bits 3:0, so the frame
        read back has a marker of 0x0 (no status), with the rest of the frame
-       that was shifted in above it.
+       that was shifted in above it. The request is then complete, and a
+       later core reset does not issue it again.
    * - Ring reset while a search runs
      - The search runs to its end with the configuration that it sampled,
        and the core keeps its configuration.

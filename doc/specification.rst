@@ -769,7 +769,8 @@ status did not return while ``ring_update`` was high, and the bits above the
 marker are what was shifted in. Repeat the update to get a status.
 
 A request that meets a core reset is not lost. The ring side marks a
-request as pending from its update until the acknowledge is acted on. When
+request as pending from its update until its acknowledge reaches the ring,
+whether or not the status is loaded. When
 it sees a core reset while a request is pending, it flips the update toggle
 again once its masking of the core has ended, and the core then loads the
 shadow (if its frame was good), takes the snapshot and acknowledges as for
