@@ -700,3 +700,52 @@ other shadow flops' tie.
      - Timed on the ECO layout with sign-off's parasitics: setup through
        the change at least +5.285 ns (slow), hold at least +0.170 ns (fast).
      - sign-off slack check on the ECO layout
+
+Release 2.3 review
+------------------
+
+The sweep start of release 2.3 (Specification, sections Sweeps and Sample
+buffer) was checked against the read schedule of the sample buffer at both
+widths, by working through the schedule and by simulation; no review apart
+from the writing of the change was held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - Up to release 2.2 a sweep started with sample 512 s + 637, before
+       buffer word 32 s + 39 was finished (lane 7, samples 638 and 639). A
+       pause of the stream just after sample 637 or 638 longer than about
+       1,850 cycles at C = 8 (3,700 at C = 4) let delays 114 to 127 read
+       that word before it was written, and their reports and the noise
+       field were wrong.
+     - serious
+     - The sweep starts with sample 512 s + 639, which finishes the last
+       word that it reads.
+     - ``late_pause`` and ``late_pause_segments`` in ``+test=beat_positions``
+       at C = 8 and C = 4; assertion ``sweep_reads_written``
+   * - L2
+     - Another word with the same cause: a word that a sweep reads and that
+       finishes, or waits in the queue, after the sweep starts.
+     - none found
+     - With the new start every word that a sweep reads (32 s to 32 s + 39)
+       is finished when it starts. Words that finish during a run of read
+       slots are 32 s + 40 on, which the sweep does not read; a word that
+       the sweep reads and is still queued at its start is written within
+       96 cycles, and the earliest read of such a word comes in the sweep's
+       cycle 1,855.
+     - assertion ``sweep_reads_written`` in every run, the late-beat
+       stream and the pause cases
+   * - L3
+     - Every sweep, busy window and report comes 2 beats (36 cycles) later.
+     - minor
+     - The model and testbench take sample 639; the segment time stays
+       4,096 cycles and the report latency is 6,469 cycles at C = 8 (10,565
+       at C = 4), against 36,864.
+     - ``+test=latency``, ``+test=workload``

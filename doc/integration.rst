@@ -327,6 +327,101 @@ runs. For the top and the host:
      - 23.23 mW, the same cells
      - nothing
 
+Release 2.3
+-----------
+
+Release 2.3 starts each segment's sweep two samples later (Specification,
+section Release 2.3), so that a pause in the sample stream can no longer
+corrupt delays 114 to 127, and carries release 2.2's status page in the
+RTL. It is a new layout from synthesis to GDS in the same outline, with every
+signal pin where release 1.2 has it. The run record of release 2.3
+(``runs/release_2_3.rst``) gives the runs. For the top and the host:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.2
+     - Release 2.3
+     - What the top or the host does
+   * - Masks
+     - release 2.1's, with six changed (Via1 to Metal4)
+     - every mask new
+     - take the new GDS
+   * - Outline, pins, ports and supply straps
+     - as below
+     - the same: every signal pin equal to release 1.2's to the nanometre
+       (``make handoff-check``); the LEF differs from release 2.2's only in
+       the pins' antenna areas
+     - nothing at the floorplan; the top's antenna check reads the new LEF
+   * - Sample stream
+     - beats at least 18 cycles apart; a pause just after sample
+       512 s + 637 or 638 of a segment, longer than about 1,850 cycles,
+       gave wrong reports for delays 114 to 127
+     - beats at least 18 cycles apart, with pauses of any length
+     - nothing
+   * - Report timing
+     - latest report 6,433 cycles after the beat that carries the last
+       sample of its preamble's last chip (latency run)
+     - every sweep and report 36 cycles later: 6,469 cycles, against 36,864
+     - nothing
+   * - Configuration frame and status page
+     - Interface document
+     - the same
+     - nothing
+   * - Spare cells
+     - release 2.1's 784, 23 of them used by the status page
+     - 782 in 48 clusters, 14 with a scan flop (11 on ``clk_core``, 3 on
+       ``clk_ring``), all free: 9,598 um2 and 134 nW of leakage
+     - nothing
+   * - Scan chains 0 to 6 (``clk_core``) and 7 (``clk_ring``)
+     - release 2.1's chains and order
+     - 996 or 997 and 129 flops (997, 997, 996, 997, 996, 997, 996), the
+       status page's two registers among them
+     - shift 997 cycles on ``clk_core`` and 129 on ``clk_ring``, and
+       generate the scan patterns again; the chains' order is new
+   * - Timing models and netlists
+     - views of the ECO layout
+     - views written from the release 2.3 layout, read back with 20 of 20
+       interface comparisons and 9 of 9 layout checks passed
+     - take the new views
+   * - ``clk_core`` insertion, slow corner: all registers, mean and largest
+     - 1.821 and 1.932 ns
+     - 1.741 and 1.821 ns, against 2.7 ns at most
+     - nothing
+   * - ``clk_core`` port registers (125), mean arrival, slow and fast
+     - 1.791 and 0.772 ns
+     - 1.730 and 0.752 ns
+     - nothing, or balance to the new mean
+   * - Worst slack inside the block, slow corner, setup and hold: west
+       inputs, ``report_ready``, east outputs
+     - release 2.1's layout: 2.505 and 0.414, 0.750 and 0.513, 0.946 and
+       0.581 ns
+     - 2.528 and 0.350, 0.689 and 0.581, 1.259 and 0.511 ns
+     - nothing
+   * - The same at the fast corner
+     - release 2.1's layout: 3.240 and 0.149, 1.665 and 0.186, 1.765 and
+       0.220 ns
+     - 3.245 and 0.125, 1.645 and 0.207, 1.886 and 0.187 ns
+     - nothing
+   * - Power at the workload, typical corner, and standard-cell area
+     - 23.23 mW, 738,038 um2
+     - 23.16 mW (8,843 nJ), 736,249 um2
+     - nothing
+   * - Static drop, worst rail
+     - 0.172%
+     - 0.163% (``VSS``; ``VDD`` 0.134%), against the block's 1.0%
+     - nothing
+
+A top balanced to release 2.2's port-register mean sees release 2.3's 61 ps
+earlier at the slow corner and 20 ps earlier at the fast one. That takes as
+much from input setup and output hold; the smallest such slacks above,
+``report_ready`` setup at the slow corner and east output hold at the fast
+corner, would be +0.628 and +0.167 ns, so the top needs no change. The
+slacks come from ``make handoff-check``'s flat timing under the port
+budgets, the insertion figures from ``make check-clock-tree`` on the routed
+layout with the flow's extraction.
+
 Outline and pins
 ----------------
 
@@ -446,15 +541,15 @@ as follows:
      - Measured
    * - the block, from the crossings above to its cells
      - 1.0%
-     - 0.147% on ``VDD``, 0.162% on ``VSS`` (0.196% and 0.224% in
-       release 1.0)
+     - 0.134% on ``VDD``, 0.163% on ``VSS`` in release 2.3 (0.196% and
+       0.224% in release 1.0)
    * - the chip, from its supply to the crossings
      - 2.0%
      - your grid's own analysis
 
-The block's figure is the static drop at the workload's power (22.81 mW at
-the typical corner, against 36.05 mW in release 1.0), from the sign-off run.
-Your grid must keep the crossings above within 2% of the supply, and must
+The block's figure is the static drop at the workload's power (23.16 mW at
+the typical corner, against 36.05 mW in release 1.0), from the sign-off run,
+which holds the block to its 1.0% share. Your grid must keep the crossings above within 2% of the supply, and must
 join every one of them.
 
 Clocks and resets
@@ -628,26 +723,26 @@ Scan is full, with eight chains stitched by location. Chain i runs from
    * - Chains
      - Clock
      - Flip-flops in each
-   * - 0 and 3
+   * - 0, 1, 3 and 5
      - ``clk_core``
-     - 971
-   * - 1, 2, 4, 5 and 6
+     - 997
+   * - 2, 4 and 6
      - ``clk_core``
-     - 970
+     - 996
    * - 7
      - ``clk_ring``
-     - 109
+     - 129
 
-The lengths, the same as in release 1.0, come from the scan chain report of
-the sign-off run's layout, and its scan shift simulation passed a pattern
-through every chain of the routed netlist with no wrong bit. To shift:
+The lengths are release 2.3's, from the scan chain report of the sign-off
+run's layout, and its scan shift simulation passed a pattern through every
+chain of the routed netlist with no wrong bit. To shift:
 
 #. Hold ``test_mode`` at 1. This opens every clock gate and hands the
    flip-flops' resets to ``rst_core_n`` and ``rst_ring_n`` directly, so hold
    both high.
 #. Raise ``scan_en`` and run both clocks at a period of 40 ns or longer,
    with the scan ports within 16 ns of the clock each way.
-#. Shift 971 cycles on ``clk_core`` and 109 on ``clk_ring`` to load or
+#. Shift 997 cycles on ``clk_core`` and 129 on ``clk_ring`` to load or
    unload every chain, then lower ``scan_en`` for the capture cycle.
 
 Sign-off times the shift mode with ``bearing_prach_shift.sdc``.

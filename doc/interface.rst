@@ -100,7 +100,9 @@ Sample stream (west)
 A beat is accepted on a rising edge of ``clk_core`` with ``s_axis_tvalid``
 high. There is no ``tready``: the block takes every beat that arrives while
 its core is out of reset. Beats come at 7.68 MS/s, one every 18 cycles, and
-must never come closer than 18 cycles. Each beat holds one sample for each
+must never come closer than 18 cycles. They may come later, with pauses of
+any length: a sweep starts on a sample count, once every word that it reads
+has been finished (Specification, section Sample buffer). Each beat holds one sample for each
 antenna:
 
 .. list-table::

@@ -180,11 +180,12 @@ on the reset pins. Sign-off's audit file lists 6 endpoints for it, because
 sign-off takes its setup paths as well, and the bound ends those at the three
 multiplexer inputs. This count takes the hold paths alone and finds 3.
 Sign-off's ``timed_endpoints`` figure (50,938) is likewise the sum of the two
-modes' 21,918 and 29,020. On release 2.2's ECO layout sign-off gives 14,634
-and 50,940 (215 + 14,416 + 3, and 21,919 + 29,021).
+modes' 21,918 and 29,020. On release 2.2's ECO layout and on release 2.3's
+layout sign-off gives 14,634 and 50,940 (215 + 14,416 + 3, and 21,919 +
+29,021).
 
 The constraints have not changed since release 1.0, and the exceptions that
-name clocks take in each release's flops. The counts of the five layouts:
+name clocks take in each release's flops. The counts of the six layouts:
 
 .. list-table::
    :header-rows: 1
@@ -196,6 +197,7 @@ name clocks take in each release's flops. The counts of the five layouts:
      - Release 2.0 (C = 8)
      - Release 2.1 (C = 8, spares)
      - Release 2.2 (C = 8, metal ECO)
+     - Release 2.3 (C = 8)
    * - func
      - ``set_case_analysis 0`` on ``scan_en``
      - 6,901
@@ -203,27 +205,31 @@ name clocks take in each release's flops. The counts of the five layouts:
      - 7,089
      - 7,105
      - 7,105
+     - 7,105
    * - func
      - ``set_case_analysis 0`` on ``test_mode`` (resets, gates and the ring
        reset synchronizer: 6,812, 67 and 1 in 1.1; 6,844, 67 and 1 in 1.2;
        6,984, 63 and 1 in 2.0; 7,000, 63 and 1 in 2.1; 6,999, 63 and 1 in 2.2,
-       whose shadow bit takes a constant reset)
+       whose shadow bit takes a constant reset, and in 2.3)
      - 6,880
      - 6,912
      - 7,048
      - 7,064
      - 7,063
+     - 7,063
    * - func
      - bound and hold exception from ``clk_ring`` to ``clk_core`` (26
-       configuration bits in 1.1, 42 from 1.2, 43 in 2.2, and two
+       configuration bits in 1.1, 42 from 1.2, 43 from 2.2, and two
        synchronizer stages)
      - 28
      - 44
      - 44
      - 44
      - 45
+     - 45
    * - func
      - bound and hold exception from ``clk_core`` to ``clk_ring``
+     - 58
      - 58
      - 58
      - 58
@@ -236,6 +242,7 @@ name clocks take in each release's flops. The counts of the five layouts:
      - 108 of 21,886
      - 108 of 21,918
      - 109 of 21,919
+     - 109 of 21,919
    * - shift
      - bound and hold exception from ``clk_ring`` to ``clk_core`` (the func
        endpoints and the scan enable of every ``clk_core`` flop)
@@ -244,6 +251,7 @@ name clocks take in each release's flops. The counts of the five layouts:
      - 7,008
      - 7,021
      - 7,022
+     - 7,021
    * - shift
      - bound and hold exception from ``clk_core`` to ``clk_ring`` (the func
        endpoints and the scan enable of every ``clk_ring`` flop)
@@ -252,12 +260,14 @@ name clocks take in each release's flops. The counts of the five layouts:
      - 183
      - 186
      - 186
+     - 187
    * - shift
      - all five: endpoints under the path exceptions, of all timed
      - 6,987 of 28,240
      - 7,051 of 28,416
      - 7,191 of 28,972
      - 7,207 of 29,020
+     - 7,208 of 29,021
      - 7,208 of 29,021
 
 At C = 8 the design has 140 more ``clk_core`` flops than release 1.2 and 4
@@ -270,8 +280,9 @@ and hold is timed from the reset pins. They are not a sign-off mode, and the
 count stops on them.
 
 The counts come from ``scripts/count_exceptions.tcl`` in OpenROAD 26Q2, with
-the kit's LEFs and the slow-corner Liberty and no parasitics: release 2.2's
-on 2026-12-21 on the ECO layout that ``make eco-final`` built at commit
+the kit's LEFs and the slow-corner Liberty and no parasitics: release 2.3's
+on 2026-12-22 on the routed layout that ``make final`` built at commit
+8d6ebc8 (``6_final.def``, MD5 1def06a3), release 2.2's on 2026-12-21 on the ECO layout that ``make eco-final`` built at commit
 359a48c (``build/flow/results/ihp-sg13g2/bearing_prach/cpc8_metal/6_final.def``,
 MD5 e3ee0ded), release 2.1's on 2026-12-21 on the routed layout that ``make final`` built from the layout
 inputs of commit d5fe4a2 (``6_final.def``, MD5 88407149), release 2.0's on
@@ -350,6 +361,11 @@ core with the SRAMs). Of them, 7,105 are scan flops (16 of them spares), 576
 spare gates and 192 spare tie cells, 15,174 multi-input gates from synthesis,
 1,266 hold cells, 1,247 clock-tree buffers and 1,171 buffers of the core reset
 tree.
+
+Release 2.3's (its sign-off run, run record of release 2.3) has 27,644
+synthesized cells with 7,091 flops and 63 clock gates, and 36,283 placed
+cells with the 8 SRAMs: 736,249 um2 of standard cells (51.9% of the core
+with the SRAMs), of which 7,105 are scan flops (14 of them spares).
 
 Data path
 ---------
@@ -663,19 +679,22 @@ so 0 and 1 both mean two segments and 15 means sixteen.
 Sweeps
 ~~~~~~
 
-The sweep of segment s starts once sample 512 s + 637 of the slot has been
-accepted, which is the last sample that delay 127 needs in that segment. It
-takes 128 delays in the order 0, 2, 4, ..., 126 (phase 0) and then 1, 3, ...,
+The sweep of segment s starts once sample 512 s + 639 of the slot has been
+accepted. Delay 127 needs samples up to 512 s + 637, but that sample lies in
+buffer word 32 s + 39 of phase 1, which is finished by sample 512 s + 639, so
+every word that the sweep reads is finished when it starts (Sample buffer).
+It takes 128 delays in the order 0, 2, 4, ..., 126 (phase 0) and then 1, 3, ...,
 127 (phase 1), each in exactly 256 / C cycles with no stall, so a sweep takes
 4,096 cycles at C = 8. The sequencer counts the cycles of each sweep from its
 first read cycle to its last slot cycle inclusive and keeps the longest of the
 search for the status register.
 
 The next segment's sweep starts 9,216 cycles after the previous one, so
-sweeps never overlap. With 16 segments the last sweep starts (126 - d) x 18
+sweeps never overlap. With 16 segments the last sweep starts (128 - d) x 18
 cycles after the last sample of a preamble at delay d, and its reports leave
-about 4,200 to 6,500 cycles after the preamble's last chip at C = 8 (8,300 to
-10,600 at C = 4), well inside the 36,864-cycle deadline.
+about 4,180 to 6,470 cycles after the beat that carries the preamble's last
+sample at C = 8 (8,280 to 10,570 at C = 4), well inside the 36,864-cycle
+deadline.
 
 Sample buffer
 ~~~~~~~~~~~~~
@@ -733,11 +752,20 @@ beat apart) waits at most 95 cycles in the two-word queue. Beats that come
 later than every 18 cycles are handled too, because sweeps are keyed to sample
 counts, but a word can then finish just after a free slot: its wait is then up
 to 96 cycles, and the second word of its pair can wait for the next free slot
-after that, 32 cycles on (109 and 110 cycles were seen in the release 2.0
-review and its late-beat test, with beats 18 to 48 cycles apart). The next
+after that, 32 cycles on. A probe on a copy of the RTL, counting from the
+cycle that takes a word's last sample to the cycle that issues its write
+(one cycle more than the wait in the queue), measured at most 82 and 96 cycles for the two words of a pair in every run
+at 18 cycles a beat, and 96 and 107 in the testbench's late-beat stream
+(beats 18 to 48 cycles apart) and pause cases; at C = 4, 2 cycles. The next
 pair comes at least 288 cycles later, so the queue never overflows at any beat
-spacing. Every word that a sweep reads was complete, and written, more than
-1,500 cycles before its first read.
+spacing. A sweep starts with the sample that finishes its last word, so every
+word that it reads is finished, and written or in the queue, when it starts,
+however late the beats come; a word still in the queue at the start is
+written within 96 cycles. Counted from 0 at the sweep's first read, the last
+word is first read in cycle 1,855 in phase 0 (delay 114) and 3,903 in phase 1
+(delay 115) at C = 8 (3,710 and 7,806 at C = 4), and every other word earlier in the sweep was finished at
+least 16 beats before the start. The RTL asserts in every simulation that no
+read slot addresses a word still being collected or still in the queue.
 
 Because the slot's first chip is lane 0 of a word, each phase starts with an
 aligned delay, which reads its own first word. Two boundary registers are
@@ -1284,6 +1312,14 @@ flop power, clock duty and Q toggles a cycle of each register group):
      - ``u_control.status_snapshot``: 56 flops, 0.332 mW at clock duty 1.00,
        Q toggles 0.000 a cycle. ``cfg_code`` and ``cfg_threshold``: 13 and
        8 flops, about 0.05 mW each, Q toggles 0
+   * - a772f45
+     - release 2.2's status page patches applied to ``rtl/``
+     - release 2.2's function, taken into the base layers of release 2.3's
+       new layout
+   * - 5695f8e
+     - the sweep of segment s starts with sample 512 s + 639
+     - the ``late_pause`` cases failed: a pause just after sample
+       512 s + 637 or 638 let delays 114 to 127 read an unwritten word
 
 Power and clocks
 ----------------
@@ -1300,7 +1336,8 @@ a via stack two cuts wide (0.7 um). A stack as wide as the strap would leave
 Metal2 and Metal4 only two tracks in each routing cell under the straps, and
 global routing overflowed there. The chip's TopMetal2 straps
 are assumed to cross them at the points that the Integration notes give,
-and the static drop is judged from those points against 3% per rail.
+and the static drop is judged from those points against the block's 1.0%
+share of the 3% per rail (Integration notes, Power).
 
 Both clock trees start at their pins in the north gap. The ``clk_core`` tree
 runs its trunk straight to the centre and keeps the insertion delay at most
@@ -1673,10 +1710,14 @@ Release 2.2: the status page as a metal-only ECO
 Release 2.2 adds the status page (section Register ring and crossings) to
 release 2.1's routed layout (commit 54c1ce0) in metal alone: no base-layer
 cell is added, removed, moved or resized, and spare cells (section Spare
-cells) do the work. The RTL, testbench, constraints and flow of release 2.1
-stay as they are, ``make final`` still rebuilds release 2.1's routed layout,
-and the change is kept as patches in ``eco/`` that the build applies to a
-copy of the sources.
+cells) do the work. At release 2.2 (commit f22893b) the RTL, testbench,
+constraints and flow of release 2.1 stayed as they were, ``make final``
+rebuilt release 2.1's routed layout, and the change was kept as patches in
+``eco/`` that the build applied to a copy of the sources. The main line has
+since taken the change into ``rtl/`` and ``tb/`` (section Release 2.3), and
+release 2.2 rebuilds from its own commit; the patches, ``eco/eco.mk``, the
+ECO stage and its sign-off configuration stay in the tree for the record, but
+they are not part of the build from release 2.3 on.
 
 RTL change of release 2.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1890,3 +1931,22 @@ the first goal. The first route trials found three spare outputs shut in by
 wiring that must stay, the stage then took only spares with open pins, and
 that mapping changes 82. The goal was set to 82 then, before the first
 sign-off run of the ECO layout.
+
+Release 2.3: sweep start and a new layout
+-----------------------------------------
+
+Release 2.3 starts the sweep of segment s with sample 512 s + 639 in place
+of 512 s + 637 (sections Sweeps and Sample buffer), so that every word that
+a sweep reads is finished when it starts, at any beat spacing. Every sweep,
+busy window and report comes 2 beats (36 cycles) later than in release 2.2;
+the segment time stays 4,096 cycles at C = 8.
+
+The status page of release 2.2 is in ``rtl/`` and ``tb/``, and release 2.3
+is a new layout from synthesis to GDS with release 2.1's flow, floorplan,
+outline, pins and spare-cell plan (section Spare cells): every mask is new.
+Its spares are 782 cells in 48 clusters, 14 of them with a flop (11 on
+``clk_core``, 3 on ``clk_ring``), 9,598 um\ :sup:`2` and 134 nW of leakage
+(``make spare-report``): in this placement 11 clusters lie within 100 um of
+a register on ``clk_core``'s ungated branch, against 13 in release 2.1's.
+The run record of
+release 2.3 (``runs/release_2_3.rst``) gives the runs and figures.

@@ -105,3 +105,4 @@ signoff_2_1_rebuilt_f22893b,8,signoff,0.710,0.0,0.120,not kept,0,1483482,36343,r
 signoff_eco_2_2_f22893b,8,signoff,0.708,0.0,0.120,not kept,0,1483482,36343,release_2_2.rst
 frozen_layers_trial_8ec7d35,8,signoff partial (frozen: Metal1 73 changes),not run,not run,not run,not kept,not run,1483482,36343,release_2_2.rst
 signoff_eco_2_2_8ec7d35,8,signoff,0.708,0.0,0.120,not kept,0,1483482,36343,release_2_2.rst
+signoff_2_3_8d6ebc8,8,signoff,0.658,0.0,0.111,not kept,0,1481693,36283,release_2_3.rst

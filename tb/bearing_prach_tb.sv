@@ -202,8 +202,8 @@ module bearing_prach_tb;
   endfunction
 
   // Beat spacing, in cycles after beat 0. With seed 6 the late stream below holds a finished word that
-  // waits 96 cycles for a free slot and a second word that waits 110, the longest waits of twelve seeds
-  // tried with a probe on a copy of the RTL.
+  // waits 95 cycles in the queue for a free slot and a second word that waits 106 (a probe on a copy of
+  // the RTL).
   localparam logic [15:0] LATE_SEED = 16'h0006;
   localparam int LATE_SPREAD = 31;
 
@@ -444,7 +444,7 @@ module bearing_prach_tb;
   localparam int SRAMS = 8;
 
   // A finished word waits at most 95 cycles for a free read slot at C = 8 with a beat every 18 cycles,
-  // up to 110 with late beats, and fewer at C = 4.
+  // 106 in the late-beat stream, and 1 at C = 4.
   localparam int WRITE_SETTLE_CYCLES = 120;
 
   // Gates at either width: 6 in each correlator, 32 in the sample buffers, 6 store write gates, the
