@@ -560,8 +560,8 @@ other and enter at the north edge. The block's insertion delay is at most
 2.7 ns at the slow corner. The port budgets count from the mean clock arrival
 at the block's port registers (the registers that a port reaches without
 passing another register), so you balance your own tree to the east
-neighbour against that mean. The sign-off run measured, in the functional
-mode with the extracted wires:
+neighbour against that mean. Release 2.3's sign-off run measured, in the
+functional mode with the extracted wires:
 
 .. list-table::
    :header-rows: 1
@@ -576,47 +576,47 @@ mode with the extracted wires:
    * - ``clk_core``
      - slow
      - 125
-     - 1.596
-     - 1.673
-     - 1.732
+     - 1.730
+     - 1.750
+     - 1.821
      - 1.784
    * - ``clk_core``
      - fast
      - 125
-     - 0.705
-     - 0.726
-     - 0.748
+     - 0.752
+     - 0.763
+     - 0.803
      - 0.774
    * - ``clk_ring``
      - slow
-     - 98
-     - 0.663
-     - 0.666
-     - 0.666
+     - 115
+     - 0.567
+     - 0.570
+     - 0.570
      - 0.596
    * - ``clk_ring``
      - fast
-     - 98
-     - 0.282
-     - 0.284
-     - 0.284
+     - 115
+     - 0.242
+     - 0.243
+     - 0.243
      - 0.259
 
 These figures come from the project's clock-tree check, which ``make
 signoff`` runs on the run's layout and extracted wires after the sign-off
 command (``make check-clock-tree``). The same check measured a skew of
-0.175 ns over the 6,792 ``clk_core`` registers and 0.008 ns over the 109
-``clk_ring`` registers at the slow corner (0.068 and 0.004 ns at the fast
-corner). Against release 1.0 the mean arrival is 188 ps earlier on
-``clk_core`` at the slow corner and 69 ps earlier at the fast one, and 67 ps
-and 23 ps later on ``clk_ring``. A tree that was balanced against release 1.0
-must therefore be balanced again.
+0.175 ns over the 6,976 ``clk_core`` registers and 0.005 ns over the 129
+``clk_ring`` registers at the slow corner (0.083 and 0.002 ns at the fast
+corner). Against release 1.0 the mean arrival is 54 ps earlier on
+``clk_core`` at the slow corner and 22 ps earlier at the fast one, and 29 ps
+and 17 ps earlier on ``clk_ring``; against release 2.2 see section Release
+2.3.
 
 The sign-off command finds its port registers by its own rule (139 on
-``clk_core`` and 98 on ``clk_ring``) and puts their mean at 1.653 and
-0.654 ns at the slow corner and 0.721 and 0.267 ns at the fast corner, every
-one within 0.069 ns of it. Either mean serves to balance against, because
-they differ by 57 ps at most (``clk_core`` at the slow corner), well inside
+``clk_core`` and 116 on ``clk_ring``) and puts their mean at 1.752 and
+0.564 ns at the slow corner and 0.757 and 0.233 ns at the fast corner, every
+one within 0.089 ns of it. Either mean serves to balance against, because
+they differ by 22 ps at most (``clk_core`` at the slow corner), well inside
 the port slack below.
 
 ``rst_core_n`` and ``rst_ring_n`` are asynchronous at the pins and
@@ -643,9 +643,10 @@ Inputs are timed with a ``sg13g2_buf_4`` driver, outputs with a 10 fF load,
 and the east outputs with 20 fF. The budgets are those of release 1.0.
 
 The table gives the worst slack inside the block at each interface in the
-functional mode, under these budgets. It was read from the slack of every
-endpoint in the sign-off run, inputs by startpoint and outputs by endpoint,
-and release 1.0's figures from its run in the same way:
+functional mode, under these budgets: release 2.3's from ``make
+handoff-check``'s flat timing of its routed layout with the flow's
+extraction, and release 1.0's from the slack of every endpoint in its
+sign-off run, inputs by startpoint and outputs by endpoint:
 
 .. list-table::
    :header-rows: 1
@@ -657,53 +658,53 @@ and release 1.0's figures from its run in the same way:
      - Release 1.0 setup and hold (ns)
    * - west inputs
      - slow
-     - 2.526
-     - 0.435
+     - 2.528
+     - 0.350
      - 2.699 and 0.387
    * - west inputs
      - fast
-     - 3.248
-     - 0.136
+     - 3.245
+     - 0.125
      - 3.315 and 0.131
    * - ``report_ready``
      - slow
-     - 0.541
-     - 0.620
+     - 0.689
+     - 0.581
      - 0.217 and 0.565
    * - ``report_ready``
      - fast
-     - 1.606
-     - 0.190
+     - 1.645
+     - 0.207
      - 1.454 and 0.200
    * - east outputs
      - slow
-     - 1.485
-     - 0.564
+     - 1.259
+     - 0.511
      - 1.526 and 0.523
    * - east outputs
      - fast
-     - 1.977
-     - 0.211
+     - 1.886
+     - 0.187
      - 2.017 and 0.165
    * - ring inputs
      - slow
-     - 18.956
-     - 0.629
+     - 19.667
+     - 0.564
      - 19.412 and 0.538
    * - ring inputs
      - fast
-     - 21.889
-     - 0.204
+     - 22.080
+     - 0.198
      - 22.098 and 0.175
    * - ring output
      - slow
-     - 22.791
-     - 0.790
+     - 22.783
+     - 0.747
      - 22.805 and 0.743
    * - ring output
      - fast
-     - 23.412
-     - 0.265
+     - 23.375
+     - 0.274
      - 23.418 and 0.246
 
 Release 1.1 holds the report queue's head, output register and read pointer,
