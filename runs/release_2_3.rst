@@ -241,3 +241,12 @@ What was not checked
   and page 1's shortened fields are checked only at 0.
 - No dynamic IR drop, metal density, SRAM insides or ATPG; the scan
   patterns must be generated again for the new chains.
+
+CI
+--
+
+``env -i PATH=... bash .ci/run`` on a clean clone of df9f89d (the last
+commit before the documents of this release; its RTL, testbench, cases and
+flow are the head's, whose later testbench change is in comments only) was
+green in 15 min 17 s, with the mutants check OPEN on its ``tool:`` row as
+in sign-off.
