@@ -236,7 +236,9 @@ What was not checked
   the first, a middle and the last segment; other pause places and lengths
   are covered by the schedule argument (design review, row L2) and the
   assertion, not by a case each.
-- 146 compare points of the rtl check rest on random runs.
+- 146 compare points of the rtl check rest on random runs: 136 in the
+  energy stage's squarers and 10 in ``u_hadamard.row_sum``
+  (``rtl/points.txt`` of the sign-off run).
 - The two page faults of release 2.2's record are still seen by no test,
   and page 1's shortened fields are checked only at 0.
 - No dynamic IR drop, metal density, SRAM insides or ATPG; the scan

@@ -43,7 +43,7 @@ its own sign-off run (commit f22893b).
 | Coverage | 90% of lines and branches | 100% and 99.7% | 100% and 99.7% |
 | Error injection | 85% of 30, 70% of 20 in control | 83% (25 of 30), `tool:` row; 95% | the same |
 | `clk_core` insertion, slow | at most 2.7 ns | 1.821 ns largest, port registers' mean 1.730 ns | 1.932 ns, 1.791 ns |
-| Static IR drop, worst rail | 1.0%, the block's share of the chip's 3% per rail | 0.163% (`VSS`; `VDD` 0.134%) | 0.172% (then held to 3%) |
+| Static IR drop, worst rail | 1.0%, the block's share of the chip's 3% per rail | 0.163% on `VSS`, 0.134% on `VDD` | 0.172% (then held to 3%) |
 | DRC, LVS, antennas | no marker | clean; strict antenna deck 0 markers | clean |
 | Outline, pins and LEF | release 1.2's pins | the same pins to the nanometre; the LEF differs from release 2.2's only in the pins' antenna areas | the LEF equals release 2.1's |
 
@@ -82,7 +82,7 @@ Closed in release 2.3 (`runs/release_2_3.rst`):
   from synthesis: sign-off, the own checks and the hand-off views (`make
   handoff-check`: 20 of 20 and 9 of 9) pass on it.
 - Static IR drop is held to the block's 1.0% share of the chip's 3% per
-  rail, and the layout meets it (0.163% (`VSS`; `VDD` 0.134%)).
+  rail, and the layout meets it (0.163% on `VSS`, 0.134% on `VDD`).
 
 Open:
 
@@ -92,9 +92,11 @@ Open:
   bench rules refuse the monitors. Three change no port in functional
   operation. The `tb/pending` row gives the reason of the sign-off command
   (`tool:`); it was tried again in the release run, which gave the same
-  survivors. Releases 1.1 to 2.3 are not signed off for this reason alone.
-- Sign-off's rtl check passes but leaves 146 of its 23,579 of its compare points,
-  all in the energy stage's squarers, to random runs.
+  six survivors as release 2.2 under new numbers. Releases 1.1 to 2.3 are
+  not signed off for this reason alone.
+- Sign-off's rtl check passes but leaves 146 of its 23,579 compare points to
+  random runs: 136 in the energy stage's squarers and 10 in the Hadamard
+  stage's row sums.
 - Two faults of the page logic pass every test because no port shows them:
   the page bit not cleared by a core reset (both pages read 0 until a good
   frame loads the page), and the shadow's page bit cleared by a ring reset
