@@ -252,3 +252,7 @@ commit before the documents of this release; its RTL, testbench, cases and
 flow are the head's, whose later testbench change is in comments only) was
 green in 15 min 17 s, with the mutants check OPEN on its ``tool:`` row as
 in sign-off.
+
+A clean clone of 500b11f (documents after 8d6ebc8) ran the same command
+green in about 14 min 40 s (from the clone's file times), and then ``make
+final`` in it rebuilt ``6_final.def`` with MD5 1def06a3, the sign-off run's.
