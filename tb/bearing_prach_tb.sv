@@ -1472,14 +1472,14 @@ module bearing_prach_tb;
   endtask
 
   // Pauses in the stream. The beats may come later than every 18 cycles, so the stream stops for one
-  // sweep and 500 cycles after the beat that carries a chosen sample of the slot, once in each search.
-  // Search k of late_pause (two segments) pauses after sample 637 + k of segment 0. Search k of
-  // late_pause_segments (three segments) pauses after sample 512 s + 637 + k % 2 of segment s = 1 + k / 2,
-  // the middle and then the last segment. Samples 512 s + 636 to 639 fill the last buffer word of each
-  // phase that segment s reads, and the case's preambles lie at delays 112 to 127, which read it.
+  // sweep and 500 cycles after the beat that carries a chosen sample of the slot, once in each search:
+  // search k pauses after sample 512 s + 637 + k % 2 of segment s = first_segment + k / 2. late_pause
+  // (two segments) pauses in segment 0; late_pause_segments (three segments) in the middle and then the
+  // last segment. Samples 512 s + 636 to 639 fill the last buffer word of each phase that segment s
+  // reads, and the case's preambles lie at delays 112 to 127, which read it.
   localparam int PAUSE_EXTRA_CYCLES = 500;
 
-  task automatic run_pause_case(string name);
+  task automatic run_pause_case(string name, int first_segment);
     int pause_cycles;
     start_run(name, READY_HIGH);
     wanted.delete();
@@ -1489,8 +1489,8 @@ module bearing_prach_tb;
       int segment;
       int sample;
       int beat;
-      segment = name == "late_pause" ? 0 : 1 + k / 2;
-      sample = 512 * segment + 637 + (name == "late_pause" ? k : k % 2);
+      segment = first_segment + k / 2;
+      sample = 512 * segment + 637 + k % 2;
       beat = search_beat[k] + sample;
       if (segment >= search_segments[k] || (k + 1 < search_count && beat >= search_beat[k + 1]))
         fail($sformatf("%s: the pause of search %0d after sample %0d falls outside the search", name, k, sample));
@@ -2852,8 +2852,8 @@ module bearing_prach_tb;
       "beat_positions": begin
         run_beat_positions();
         run_late_beats();
-        run_pause_case("late_pause");
-        run_pause_case("late_pause_segments");
+        run_pause_case("late_pause", 0);
+        run_pause_case("late_pause_segments", 1);
       end
       "core_reset": begin
         run_core_reset();
