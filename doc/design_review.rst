@@ -721,9 +721,10 @@ from the writing of the change was held.
    * - L1
      - Up to release 2.2 a sweep started with sample 512 s + 637, before
        buffer word 32 s + 39 was finished (lane 7, samples 638 and 639). A
-       pause of the stream just after sample 637 or 638 longer than about
-       1,850 cycles at C = 8 (3,700 at C = 4) let delays 114 to 127 read
-       that word before it was written, and their reports and the noise
+       pause of the stream just after sample 637 or 638 that lasted past
+       the word's first read (sweep cycle 1,855 in phase 0 and 3,903 in
+       phase 1 at C = 8; 3,710 and 7,806 at C = 4) let delays 114 to 127
+       read that word before it was written, and their reports and the noise
        field were wrong.
      - serious
      - The sweep starts with sample 512 s + 639, which finishes the last

@@ -356,8 +356,9 @@ signal pin where release 1.2 has it. The run record of release 2.3
      - nothing at the floorplan; the top's antenna check reads the new LEF
    * - Sample stream
      - beats at least 18 cycles apart; a pause just after sample
-       512 s + 637 or 638 of a segment, longer than about 1,850 cycles,
-       gave wrong reports for delays 114 to 127
+       512 s + 637 or 638 of a segment that lasted past the first read of
+       buffer word 32 s + 39 (sweep cycle 1,855 or 3,903 at C = 8) gave
+       wrong reports for delays 114 to 127
      - beats at least 18 cycles apart, with pauses of any length
      - nothing
    * - Report timing

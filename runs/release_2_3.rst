@@ -256,3 +256,9 @@ in sign-off.
 A clean clone of 500b11f (documents after 8d6ebc8) ran the same command
 green in about 14 min 40 s (from the clone's file times), and then ``make
 final`` in it rebuilt ``6_final.def`` with MD5 1def06a3, the sign-off run's.
+
+After that, the testbench's ``run_pause_case`` was rewritten to take the
+first paused segment as an argument instead of testing the case's name. Its
+log lists the same six pauses (beats 657, 2110, 1169, 3134, 5609 and 7574),
+and ``make bench`` (12 runs, latency 6,469) and ``make bench-cpc4`` (12
+runs, latency 10,565) pass on it in the working copy.

@@ -26,8 +26,9 @@ Release 2.3's figures come from its sign-off run: a clean checkout of
 8d6ebc8 beside the locked limits ran `make signoff SIGNOFF_FLAGS=--record`
 on 2026-12-22 (91 min 42 s), which built the layout from synthesis, ran the
 sign-off command and the own checks (`runs/release_2_3.rst`). The commits
-after 8d6ebc8 change documents, run records, testbench comments and the
-reason text of the pending row only; a clean checkout of the head rebuilds the same routed
+after 8d6ebc8 change documents, run records, testbench comments, the
+reason text of the pending row and the form of the testbench's pause task
+(the same six pauses; `make bench` and `make bench-cpc4` pass on it); a clean checkout of the head rebuilds the same routed
 layout (`6_final.def` MD5 1def06a3). Release 2.2's figures are those of
 its own sign-off run (commit f22893b).
 
