@@ -262,3 +262,6 @@ first paused segment as an argument instead of testing the case's name. Its
 log lists the same six pauses (beats 657, 2110, 1169, 3134, 5609 and 7574),
 and ``make bench`` (12 runs, latency 6,469) and ``make bench-cpc4`` (12
 runs, latency 10,565) pass on it in the working copy.
+
+CI on a clean clone of fdcced2, with that rewrite, was green in 12 min 31 s
+(mutants OPEN on the ``tool:`` row).

@@ -137,7 +137,7 @@ SG13G2 PDK under `$PDK_ROOT`.
 
 | Command | What it does | Time on this machine |
 |---|---|---|
-| `bash .ci/run` | the test command: what CI runs on every landing (`make ci`) | 15 min 17 s (clean checkout of df9f89d, `env -i PATH=... bash .ci/run`) |
+| `bash .ci/run` | the test command: what CI runs on every landing (`make ci`) | 12 min 31 s (clean checkout of fdcced2, `env -i PATH=... bash .ci/run`) |
 | `make bench`, `make bench-cpc4` | the lock, design and testbench checks on the RTL at 8 chips per cycle, and the testbench at 4 on a copy under `build/` | part of CI |
 | `make coverage`, `make mutants`, `make crossing-test`, `make power-check` | coverage, error injection, the crossing unit test and the activity check of the testbench | part of CI |
 | `make ci-flow` | synthesis through placement, the placed-design gate, the floorplan and scan check, equivalence with the RTL and the early sign-off run | part of CI, about 1.5 min |
